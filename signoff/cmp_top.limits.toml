@@ -1,0 +1,92 @@
+# Brackley-CMP top level: the specification's limits
+
+kind = "block"
+kit = "asap7"
+cells = 26000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[timing]
+max_delay_ns = 1.0
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk_axi"
+modes = ["func"]
+period_ns = 2.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.port]]
+name = "pat_*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "axi_*"
+modes = ["func"]
+input_ns = [0.0, 0.9]
+output_ns = [0.0, 0.9]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "fail_flag"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# drive and load of every other port, clocks and resets included, in both modes
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[power.macro_mw]
+fakeram7_2048x39 = 5.0
+fakeram_256x64 = 2.0
+
+[[goal]]
+figure = "bench_compared_bits_per_cycle"
+min = 512
+
+[[goal]]
+figure = "bench_counter_updates_per_cycle"
+min = 512
+
+[[goal]]
+figure = "bench_fail_flag_cycles"
+max = 8
