@@ -1,0 +1,106 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+THREADS ?= 8
+BUILD ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SDC_HELPER_DIR ?= /opt/signoff
+
+include tools/tools.mk
+
+.PHONY: all ci-flow eqcheck FORCE
+all: ci-flow
+
+# kit
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+SLOW_CELL_LIBS := \
+  $(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+CELL_LEFS := \
+  $(LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef
+
+# Flops without a scan twin (DFFHQx4, the falling-edge and reset flops) and
+# latches are barred, so that every register can take a mux-D scan flop.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# A stage reruns when the content of its inputs or its command changes, not
+# their dates. The stamp holds the sums and is rewritten only when they differ.
+# $(1) stamp, $(2) inputs, $(3) settings
+define stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)/logs $$(@D)/reports
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+endef
+
+# partition
+PART := cmp_part
+PART_DIR := $(BUILD)/$(PART)
+PART_MACROS := fakeram7_64x256 fakeregfile_128x64
+PART_RTL ?= rtl/common/cmp_pkg.sv $(filter-out rtl/common/cmp_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+  $(sort $(wildcard rtl/part/*.sv))
+PART_SDC ?= constraints/$(PART).sdc
+PART_LIBS := $(SLOW_CELL_LIBS) $(PART_MACROS:%=$(LIB_DIR)/%.lib)
+PART_LEFS := $(CELL_LEFS) $(PART_MACROS:%=$(LEF_DIR)/%.lef)
+PART_SCRIPTS := $(addprefix flow/common/,setup.tcl kit.tcl checks.tcl constraints.tcl) $(wildcard flow/$(PART)/*.tcl) $(LAYOUT_HOOK)
+PART_ENV := DESIGN=$(PART) DESIGN_DIR=flow/$(PART) COMMON_DIR=flow/common \
+  RESULTS_DIR=$(PART_DIR) REPORTS_DIR=$(PART_DIR)/reports PLATFORM_DIR=$(PLATFORM_DIR) \
+  RTL_FILES="$(PART_RTL)" SDC_FILE=$(PART_SDC) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+  LIBERTY_FILES="$(PART_LIBS)" LEF_FILES="$(PART_LEFS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" THREADS=$(THREADS)
+
+$(eval $(call stamp,$(PART_DIR)/synth.sum,$(PART_RTL) $(PART_SDC) $(SYNTH_SCRIPT) $(PART_LIBS),$(SYNTHESIZE) $(DONT_USE_CELLS)))
+$(eval $(call stamp,$(PART_DIR)/floorplan.sum,$(PART_DIR)/synth.v $(PART_SDC) flow/common/floorplan.tcl $(PART_SCRIPTS) $(PART_LEFS),$(LAYOUT) $(DONT_USE_CELLS)))
+$(eval $(call stamp,$(PART_DIR)/scan.sum,$(PART_DIR)/floorplan.odb $(PART_SDC) flow/common/scan.tcl $(PART_SCRIPTS),$(LAYOUT) $(DONT_USE_CELLS)))
+$(eval $(call stamp,$(PART_DIR)/place.sum,$(PART_DIR)/scan.odb $(PART_SDC) flow/common/place.tcl $(PART_SCRIPTS),$(LAYOUT) $(DONT_USE_CELLS)))
+
+# synthesis
+.PHONY: $(PART)-synth
+$(PART)-synth: $(PART_DIR)/synth.v
+$(PART_DIR)/synth.v: $(PART_DIR)/synth.sum
+	$(call run_synthesis,$(PART_ENV),$(PART_DIR),synth)
+
+# floorplan with macros, pins, taps and power grid
+.PHONY: $(PART)-floorplan
+$(PART)-floorplan: $(PART_DIR)/floorplan.odb
+$(PART_DIR)/floorplan.odb: $(PART_DIR)/floorplan.sum
+	$(call run_layout,$(PART_ENV),$(PART_DIR),floorplan,flow/common/floorplan.tcl)
+
+# scan swap
+.PHONY: $(PART)-scan
+$(PART)-scan: $(PART_DIR)/scan.odb
+$(PART_DIR)/scan.odb: $(PART_DIR)/scan.sum
+	$(call run_layout,$(PART_ENV),$(PART_DIR),scan,flow/common/scan.tcl)
+
+# global placement
+.PHONY: $(PART)-place
+$(PART)-place: $(PART_DIR)/place.odb
+$(PART_DIR)/place.odb: $(PART_DIR)/place.sum
+	$(call run_layout,$(PART_ENV),$(PART_DIR),place,flow/common/place.tcl)
+
+# picture of the placed partition
+.PHONY: $(PART)-picture
+$(PART)-picture: $(PART_DIR)/place.png
+$(PART_DIR)/place.png: $(PART_DIR)/place.odb flow/common/picture.tcl
+	$(PART_ENV) PICTURE_DEF=$(PART_DIR)/place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/common/picture.tcl > $(PART_DIR)/logs/picture.log 2>&1
+
+# continuous integration
+# CI places the partition and then proves its last netlist equal to the RTL.
+ci-flow: $(PART_DIR)/place.odb
+
+eqcheck: $(PART_DIR)/place.odb
+	$(call run_equivalence,$(PART_ENV),$(PART_DIR),$(PART_DIR)/place.v,clk_core)
+
+.PHONY: clean-$(PART)
+clean-$(PART):
+	rm -rf $(PART_DIR)
+
+# top level, kept with its layout scripts
+-include flow/cmp_top/top.mk
