@@ -1,0 +1,90 @@
+# mode
+# Sign-off names func or shift. The layout flow names none and gets the functional clock with scan_en free.
+set timing_mode layout
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set timing_mode $::env(SIGNOFF_MODE)
+}
+if {[info exists ::SIGNOFF_MODE]} {
+    set timing_mode $::SIGNOFF_MODE
+}
+if {$timing_mode ni {layout func shift}} {
+    error "cmp_part.sdc: unknown mode $timing_mode"
+}
+
+# clk_core
+set core_period [dict get {layout 1000 func 1000 shift 5000} $timing_mode]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The counter and alignment macros have a typical view only, so they take 10% at every corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fake*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fake*]
+
+# scan enable
+if {$timing_mode ne "layout"} {
+    # Held low in func and high in shift. The layout flow leaves it free, so that hold repair covers the shift paths too.
+    set_case_analysis [dict get {func 0 shift 1} $timing_mode] [get_ports scan_en]
+}
+
+# drivers and loads
+# Timing views are written without input drivers, because the view would add the clock driver's delay to every arc.
+set timing_views 0
+if {[info exists ::env(TIMING_VIEWS)]} {
+    set timing_views $::env(TIMING_VIEWS)
+}
+if {[info exists ::TIMING_VIEWS]} {
+    set timing_views $::TIMING_VIEWS
+}
+if {!$timing_views} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+
+# pattern slice, north edge
+set pattern_slice [get_ports {pat_expect[*] pat_mask[*]}]
+set_input_delay {*}$core -max 700 $pattern_slice
+set_input_delay {*}$core -min 0 $pattern_slice
+
+# response slice, south edge
+set response_slice [get_ports {rsp_valid rsp_data[*]}]
+set_input_delay {*}$core -max 500 $response_slice
+set_input_delay {*}$core -min 0 $response_slice
+
+# tag, reset, configuration and counter requests, east edge
+set east_inputs [get_ports {rst_n cmp_valid cmp_armed cmp_word[*] cfg_round_trip[*] cnt_req cnt_addr[*] cnt_clear}]
+set_input_delay {*}$core -max 600 $east_inputs
+set_input_delay {*}$core -min 5 $east_inputs
+
+# summary and counter read data, east edge
+set east_outputs [get_ports {sum_valid sum_count[*] sum_first[*] sum_error sum_overrun cnt_rdata[*] cnt_rvalid cnt_busy}]
+set_output_delay {*}$core -max 550 $east_outputs
+set_output_delay {*}$core -min -20 $east_outputs
+
+# scan, east edge
+# scan_en changes only between shift and capture. Outside shift it gets the whole cycle, so that one buffer tree can reach every scan flop and clock gate.
+if {$timing_mode eq "shift"} {
+    set scan_enable_delay 2500
+    set scan_input_delay 2500
+    set scan_input_minimum 0
+    set scan_output_delay 2500
+} else {
+    set scan_enable_delay 0
+    set scan_input_delay 600
+    set scan_input_minimum 5
+    set scan_output_delay 550
+}
+set_input_delay {*}$core -max $scan_enable_delay [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$core -max $scan_input_delay [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min $scan_input_minimum [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max $scan_output_delay [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min -20 [get_ports {scan_out[*]}]

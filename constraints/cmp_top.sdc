@@ -1,0 +1,101 @@
+# mode
+# Sign-off names func or shift. The layout flow names none and gets the functional clocks with scan_en free.
+set timing_mode layout
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set timing_mode $::env(SIGNOFF_MODE)
+}
+if {[info exists ::SIGNOFF_MODE]} {
+    set timing_mode $::SIGNOFF_MODE
+}
+if {$timing_mode ni {layout func shift}} {
+    error "cmp_top.sdc: unknown mode $timing_mode"
+}
+
+# clocks
+# Both are edge-aligned and timed together. Shift runs them at one period.
+set core_period [dict get {layout 1000 func 1000 shift 5000} $timing_mode]
+set axi_period [dict get {layout 2000 func 2000 shift 5000} $timing_mode]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_axi -period $axi_period [get_ports clk_axi]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The memories have a typical view only, so they take 10% at every corner. The pattern also finds the partition's memories in flat timing.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fake*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fake*]
+
+# scan enable
+if {$timing_mode ne "layout"} {
+    # Held low in func and high in shift. The layout flow leaves it free, so that hold repair covers the shift paths too.
+    set_case_analysis [dict get {func 0 shift 1} $timing_mode] [get_ports scan_en]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set axi [at_mean_arrival clk_axi]
+
+# clk_core
+
+# pattern stream, north edge
+set pattern_stream [get_ports pat_*]
+set_input_delay {*}$core -max 550 $pattern_stream
+set_input_delay {*}$core -min 0 $pattern_stream
+
+# responses, south edge
+set responses [get_ports rsp_*]
+set_input_delay {*}$core -max 350 $responses
+set_input_delay {*}$core -min 0 $responses
+
+# fail flag, east edge
+set_output_delay {*}$core -max 500 [get_ports fail_flag]
+set_output_delay {*}$core -min 0 [get_ports fail_flag]
+
+# clk_axi
+
+# AXI4-Lite, east edge
+set axi_inputs [get_ports -filter "direction == input" axi_*]
+set axi_outputs [get_ports -filter "direction == output" axi_*]
+set_input_delay {*}$axi -max 900 $axi_inputs
+set_input_delay {*}$axi -min 0 $axi_inputs
+set_output_delay {*}$axi -max 900 $axi_outputs
+set_output_delay {*}$axi -min 0 $axi_outputs
+
+# both clocks
+
+# scan, east edge
+# Chains of both clocks share the scan pins, so every pin is timed against both clocks. Outside shift the data pins take the fail flag's budget.
+# scan_en changes only between shift and capture, so outside shift it gets the whole cycle to reach every scan flop and clock gate.
+set scan_delay [dict get {layout 500 func 500 shift 2000} $timing_mode]
+set scan_enable_delay [dict get {layout 0 func 0 shift 2000} $timing_mode]
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$core -max $scan_enable_delay [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$axi -max $scan_enable_delay -add_delay [get_ports scan_en]
+set_input_delay {*}$axi -min 0 -add_delay [get_ports scan_en]
+set_input_delay {*}$core -max $scan_delay $scan_inputs
+set_input_delay {*}$core -min 0 $scan_inputs
+set_input_delay {*}$axi -max $scan_delay -add_delay $scan_inputs
+set_input_delay {*}$axi -min 0 -add_delay $scan_inputs
+set_output_delay {*}$core -max $scan_delay $scan_outputs
+set_output_delay {*}$core -min 0 $scan_outputs
+set_output_delay {*}$axi -max $scan_delay -add_delay $scan_outputs
+set_output_delay {*}$axi -min 0 -add_delay $scan_outputs
+
+# resets
+# The zero delay on clk_axi, the synchronizers' clock, only gives the reset paths a launch clock, so that check_setup finds no unconstrained endpoint.
+set resets [get_ports {rst_core_n rst_axi_n}]
+set_input_delay -clock clk_axi 0 $resets
+# Both resets are asserted asynchronously and released through two-stage synchronizers, so they get a bound instead of a budget. It also covers any path from them to the AXI outputs.
+set_max_delay 1000 -ignore_clock_latency -from $resets
+# No hold check on them, because assertion is asynchronous and release is sampled again by the synchronizers.
+set_false_path -hold -from $resets

@@ -1,0 +1,332 @@
+Port budgets
+============
+
+The compare partition ``cmp_part`` is hardened once and placed four times,
+so one set of port delays must hold for every instance. Every input of the
+partition is registered next to its pin and every output comes from a
+register. A path across the boundary is therefore cut at the pin into a
+share outside the partition and a short share inside it. The outside share
+of a port group is its budget. It stands as the port's external delay in
+``constraints/cmp_part.sdc`` and as a sign-off limit in
+``signoff/cmp_part.budget.toml``, which the partition's sign-off
+configuration includes.
+
+Budgets count from the mean clock arrival at the registers of the level
+that is timed. The top's clock tree reaches each partition's clock pin
+early by the partition's insertion delay, so that the mean arrival inside
+every partition lines up with the top's own registers. The top keeps that
+alignment within 15 ps on the hold side, and the minimum budgets below
+allow for it.
+
+Counting a budget
+-----------------
+
+For an input, the maximum budget is the latest arrival at the pin, and the
+partition must reach its register within the rest of the cycle less the
+setup uncertainty of 30 ps. For an output, the maximum budget is the time
+that the top needs from the pin to its own register. The share that is
+left to the partition is split into a target for its own path and a margin
+of at least 50 ps. The margin covers the setup time of the port register,
+its offset from the mean clock arrival and what the route estimates below
+leave out.
+
+The minimum budget is the earliest arrival at an input pin, or for an
+output the earliest that the data may change at the pin (a negative value
+asks the partition to hold the data past the clock edge). It comes from the
+shortest route of the four instances at the fast corner, less the 15 ps of
+clock alignment.
+
+Floorplan routes
+----------------
+
+The routes follow the first floorplan: a top of about 505 x 410 um,
+partitions of about 205 x 160 um, channels of 12 um, the west column 50 um
+above the south edge to clear the PLL keep-out, and the east column near
+the south edge with the corridor above it.
+
+.. list-table:: Assumed partition places (um, lower left to upper right)
+   :header-rows: 1
+
+   * - Instance
+     - Place
+     - Outline
+   * - ``u_part0``
+     - south-west
+     - (5, 50) to (210, 210)
+   * - ``u_part1``
+     - north-west
+     - (5, 222) to (210, 382)
+   * - ``u_part2``
+     - south-east
+     - (222, 5) to (427, 165)
+   * - ``u_part3``
+     - north-east
+     - (222, 177) to (427, 337)
+
+The pattern bits run on M7 from the north pins to each partition's north
+edge, and the response bits from the south pins to each south edge. Those
+of the far row cross the near row on M7 without repeaters. The response
+bits of ``u_part0`` also run up to 40 um east and west below it, because
+no wire may pass over the keep-out. The east-edge ports meet the top's
+stage registers, which stand in the channel beside the west column and
+beside the east strip for the east column, within about 60 um.
+
+.. list-table:: Route lengths (um)
+   :header-rows: 1
+
+   * - Route
+     - ``u_part0``
+     - ``u_part1``
+     - ``u_part2``
+     - ``u_part3``
+   * - North pins to the pattern pins
+     - 200
+     - 28
+     - 245
+     - 73
+   * - South pins to the response pins
+     - 95
+     - 222
+     - 5
+     - 177
+   * - Stage register to an east-edge pin
+     - 10 to 60
+     - 10 to 60
+     - 10 to 60
+     - 10 to 60
+
+Route delays
+------------
+
+Each route was timed in OpenSTA with the kit's LVT cells: the port's
+driver, a ``BUFx4f_ASAP7_75t_L`` port buffer, the wire as ten RC sections
+with the platform's M7 or M6 figures, and an ``SDFHx1_ASAP7_75t_L``
+register at the far end. The figures have no derate. They are estimates
+before layout, and the first synthesis will move the outlines.
+
+.. list-table:: Estimated route delays (ps)
+   :header-rows: 1
+
+   * - Route
+     - SS, latest
+     - FF, earliest
+     - Setup at SS, far end
+   * - Pattern, 245 um (``u_part2``)
+     - 95
+     - 64
+     - 48
+   * - Pattern, 28 um (``u_part1``)
+     - 28
+     - 15
+     - 28
+   * - Response, 222 um (``u_part1``)
+     - 86
+     - 56
+     - 45
+   * - Response, 5 um (``u_part2``)
+     - 21
+     - 11
+     - 27
+   * - East edge, 60 um of M6
+     - 37
+     - 19
+     - 36
+   * - East edge, 10 um of M6
+     - 22
+     - 12
+     - 27
+
+The slow edge at the end of a long M7 route (190 ps at SS, within the
+cells' limit of 320 ps) adds about 20 ps to the setup time of the port
+register. The partition's own timing sees a sharp edge from its driver,
+so this cost is counted in the top's route. The stage register's
+clock-to-output is 50 ps at SS and 25 ps at FF, and its hold time at FF is
+about 3 ps.
+
+First budgets
+-------------
+
+The table gives the external delays in ps at ``clk_core`` (1,000 ps) in
+``func``. The inside target and the margin make up the rest of the cycle
+with the setup uncertainty.
+
+.. list-table:: First port budgets of ``cmp_part``
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Dir
+     - Maximum
+     - Minimum
+     - Inside
+     - Margin
+   * - Pattern slice
+     - ``pat_expect``, ``pat_mask``
+     - in
+     - 700
+     - 0
+     - 220
+     - 50
+   * - Response slice
+     - ``rsp_valid``, ``rsp_data``
+     - in
+     - 500
+     - 0
+     - 400
+     - 70
+   * - East inputs
+     - ``rst_n``, ``cmp_valid``, ``cmp_armed``, ``cmp_word``,
+       ``cfg_round_trip``, ``cnt_req``, ``cnt_addr``, ``cnt_clear``
+     - in
+     - 600
+     - 5
+     - 300
+     - 70
+   * - East outputs
+     - ``sum_valid``, ``sum_count``, ``sum_first``, ``sum_error``,
+       ``sum_overrun``, ``cnt_rdata``, ``cnt_rvalid``, ``cnt_busy``
+     - out
+     - 550
+     - -20
+     - 350
+     - 70
+   * - Scan enable
+     - ``scan_en``
+     - in
+     - 0
+     - 0
+     - 970
+     -
+   * - Scan inputs
+     - ``scan_in``
+     - in
+     - 600
+     - 5
+     - 300
+     - 70
+   * - Scan outputs
+     - ``scan_out``
+     - out
+     - 550
+     - -20
+     - 350
+     - 70
+
+Pattern slice
+   The specification gives 550 ps outside the top. The longest route
+   (``u_part2``) takes 100 ps with the 5% derate and 20 ps more of setup
+   for its slow edge, so 150 ps of top route leaves 30 ps for jogs and
+   extraction. The maximum is 700 ps. The shortest route (``u_part1``)
+   arrives 14 ps after the edge at FF with the early derate, which the
+   clock alignment takes up, so the minimum is the top's own, 0.
+
+Response slice
+   The specification gives 350 ps outside the top. The longest route
+   (``u_part1``) takes 90 ps with the derate and 17 ps of setup for its
+   edge, within the same 150 ps of top route. The maximum is 500 ps. The
+   shortest route (``u_part2``) arrives after 10 ps at FF, so the minimum
+   is again 0.
+
+East inputs
+   These ports come from the top's stage registers. Clock-to-output and
+   60 um of route take about 90 ps at SS, so 600 ps leaves the top room to
+   move the stages and add repeaters. At FF the earliest arrival is 23 ps
+   of clock-to-output with the early derate and 1 ps of route, less the
+   15 ps of alignment. That is 9 ps, and the budget is 5 ps. ``rst_n`` is
+   a registered copy of the core reset and is timed like any other of
+   these inputs.
+
+East outputs
+   These ports go to the top's stage registers. The route and the stage's
+   setup take about 75 ps at SS, well inside 550 ps. The stage register
+   needs about 3 ps of hold at FF, a short route gives about 1 ps, and the
+   clock alignment adds 15 ps. The partition must therefore hold its
+   outputs for 17 ps after the edge, and the budget asks for 20 ps (a
+   minimum of -20 ps).
+
+Scan ports
+   In ``func`` the scan data pins carry no test data and are budgeted as
+   east-edge ports. ``scan_en`` changes only between shift and capture,
+   and it is held in both sign-off modes. Outside ``shift`` it has a
+   maximum of 0, which gives the whole cycle to the buffer tree that
+   reaches every scan flop and clock gate. The setup time at a scan
+   enable pin alone was 57 to 83 ps at SS in the first placement. In
+   ``shift`` every clock runs at 5,000 ps. The specification gives
+   2,000 ps outside the top, and the top
+   route to the west column through the corridor, with its repeaters, is
+   allowed 500 ps, so every scan pin has a maximum of 2,500 ps. That leaves
+   2,470 ps inside. The minimum is 0 for ``scan_en`` and ``scan_in`` and
+   -20 ps for ``scan_out``, as for the other outputs.
+
+The partition's other ports keep their ``func`` delays in ``shift``.
+
+Top-level ports
+---------------
+
+The top's budgets are the specification's external delays, counted from
+the mean arrival at the top's registers. Two additions are needed to time
+every port in both modes. In ``func`` the scan data pins take the fail
+flag's 500 ps in both directions, against ``clk_core`` and ``clk_axi``, so
+that they fit the core period, and ``scan_en`` takes 0 for the reason given
+for the partition. In ``shift`` the functional ports keep their ``func``
+delays. The top's sign-off configuration therefore carries port limits
+for these two cases beside the specification's.
+
+The resets ``rst_core_n`` and ``rst_axi_n`` have no budget. Every path
+from them is bounded by a maximum delay of 1,000 ps and has no hold check.
+Note that a path from a reset pin to an AXI output, such as a READY output
+gated by the reset pin itself, ends at an output delay of 900 ps, which
+counts inside the bound. Such a path has 100 ps from pin to pin, so its
+gate and both pin buffers must stand together at the east edge. Gating
+with the synchronized resets avoids the path.
+
+Constraint files and modes
+--------------------------
+
+Each level has one constraint file, ``constraints/cmp_part.sdc`` and
+``constraints/cmp_top.sdc``, read in every mode. The mode comes from
+``SIGNOFF_MODE``, as a Tcl variable or from the environment. Without it,
+the file gives the layout flow's setting, which has the functional clocks
+and leaves ``scan_en`` free so that hold repair covers the shift paths too.
+
+.. list-table:: Settings by mode
+   :header-rows: 1
+
+   * - Setting
+     - No mode (layout)
+     - ``func``
+     - ``shift``
+   * - ``clk_core`` period (ps)
+     - 1,000
+     - 1,000
+     - 5,000
+   * - ``clk_axi`` period (ps)
+     - 2,000
+     - 2,000
+     - 5,000
+   * - ``scan_en``
+     - free
+     - 0
+     - 1
+   * - Top ``scan_en``, maximum (ps)
+     - 0
+     - 0
+     - 2,000
+   * - Top ``scan_in``, ``scan_out``, maximum (ps)
+     - 500
+     - 500
+     - 2,000
+   * - Partition ``scan_en``, maximum (ps)
+     - 0
+     - 0
+     - 2,500
+   * - Partition ``scan_in``, ``scan_out``, maximum (ps)
+     - 600, 550
+     - 600, 550
+     - 2,500
+
+The partition's timing views are written with ``TIMING_VIEWS`` set to 1,
+which leaves out the input drivers, because a view would otherwise count
+the clock driver's delay into every arc. The port delays take a reference
+pin only once the clock tree is built, so the flow reads the file again
+after the tree with ``clock_tree_built`` set to 1.

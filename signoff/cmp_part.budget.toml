@@ -1,0 +1,62 @@
+# first port budgets, derived in doc/budgets.rst
+
+kind = "block"
+kit = "asap7"
+
+# pattern slice
+[[timing.port]]
+name = "pat_*"
+input_ns = [0.0, 0.7]
+
+# response slice
+[[timing.port]]
+name = "rsp_*"
+input_ns = [0.0, 0.5]
+
+# east edge, from the top's stage registers
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.005, 0.6]
+
+[[timing.port]]
+name = "cmp_*"
+input_ns = [0.005, 0.6]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.005, 0.6]
+
+# east edge, both ways
+[[timing.port]]
+name = "cnt_*"
+input_ns = [0.005, 0.6]
+output_ns = [-0.02, 0.55]
+
+# east edge, to the top's stage registers
+[[timing.port]]
+name = "sum_*"
+output_ns = [-0.02, 0.55]
+
+# scan
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [-0.02, 2.5]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.005, 0.6]
+output_ns = [-0.02, 0.55]
+
+# drive and load of every port, clock included
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
