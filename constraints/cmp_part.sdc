@@ -70,12 +70,18 @@ set_output_delay {*}$core -max 550 $east_outputs
 set_output_delay {*}$core -min -20 $east_outputs
 
 # scan, east edge
-# scan_en changes only between shift and capture. Outside shift it gets the whole cycle, so that one buffer tree can reach every scan flop and clock gate.
+# scan_en changes only with the shift clock. The layout flow times it at 1 GHz, so it is given the 2.5 ns that it has inside a shift
+# cycle (a negative input delay), which lets one buffer tree reach every scan flop and clock gate. In func it is held by case analysis.
 if {$timing_mode eq "shift"} {
     set scan_enable_delay 2500
     set scan_input_delay 2500
     set scan_input_minimum 0
     set scan_output_delay 2500
+} elseif {$timing_mode eq "layout"} {
+    set scan_enable_delay -1500
+    set scan_input_delay 600
+    set scan_input_minimum 5
+    set scan_output_delay 550
 } else {
     set scan_enable_delay 0
     set scan_input_delay 600

@@ -73,9 +73,10 @@ set_output_delay {*}$axi -min 0 $axi_outputs
 
 # scan, east edge
 # Chains of both clocks share the scan pins, so every pin is timed against both clocks. Outside shift the data pins take the fail flag's budget.
-# scan_en changes only between shift and capture, so outside shift it gets the whole cycle to reach every scan flop and clock gate.
+# scan_en changes only with the shift clock. The layout flow times it at 1 GHz, so it is given the 3 ns that it has inside a shift
+# cycle (a negative input delay), which lets one buffer tree reach every scan flop and clock gate. In func it is held by case analysis.
 set scan_delay [dict get {layout 500 func 500 shift 2000} $timing_mode]
-set scan_enable_delay [dict get {layout 0 func 0 shift 2000} $timing_mode]
+set scan_enable_delay [dict get {layout -2000 func 0 shift 2000} $timing_mode]
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$core -max $scan_enable_delay [get_ports scan_en]
