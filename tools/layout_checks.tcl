@@ -8,7 +8,7 @@ switch $::env(STAGE) {
   scan {
     check_run {clocked timed}
   }
-  place {
+  place - stitch {
     check_run {placement power_grid clocked timed}
   }
 }

@@ -22,3 +22,10 @@ endef
 define run_equivalence
 $(1) tools/equivalence.sh $(2) $(3) "$(4)"
 endef
+
+# gate-level simulation, with the cell models' timing off
+SIMULATE := poppy sim
+
+define run_simulation
+$(SIMULATE) -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) --top $(2) $(1) 2>&1 | tee $(3)
+endef
