@@ -50,6 +50,7 @@ PART_SDC ?= constraints/$(PART).sdc
 PART_LIBS := $(SLOW_CELL_LIBS) $(PART_MACROS:%=$(LIB_DIR)/%.lib)
 PART_LEFS := $(CELL_LEFS) $(PART_MACROS:%=$(LEF_DIR)/%.lef)
 PART_SCRIPTS := $(addprefix flow/common/,setup.tcl kit.tcl checks.tcl constraints.tcl) $(wildcard flow/$(PART)/*.tcl) $(LAYOUT_HOOK)
+PART_CHAINS := clk_core:0 clk_core:1 clk_core:2 clk_core:3
 PART_ENV := DESIGN=$(PART) DESIGN_DIR=flow/$(PART) COMMON_DIR=flow/common \
   RESULTS_DIR=$(PART_DIR) REPORTS_DIR=$(PART_DIR)/reports PLATFORM_DIR=$(PLATFORM_DIR) \
   RTL_FILES="$(PART_RTL)" SDC_FILE=$(PART_SDC) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
@@ -59,6 +60,7 @@ $(eval $(call stamp,$(PART_DIR)/synth.sum,$(PART_RTL) $(PART_SDC) $(SYNTH_SCRIPT
 $(eval $(call stamp,$(PART_DIR)/floorplan.sum,$(PART_DIR)/synth.v $(PART_SDC) flow/common/floorplan.tcl $(PART_SCRIPTS) $(PART_LEFS),$(LAYOUT) $(DONT_USE_CELLS)))
 $(eval $(call stamp,$(PART_DIR)/scan.sum,$(PART_DIR)/floorplan.odb $(PART_SDC) flow/common/scan.tcl $(PART_SCRIPTS),$(LAYOUT) $(DONT_USE_CELLS)))
 $(eval $(call stamp,$(PART_DIR)/place.sum,$(PART_DIR)/scan.odb $(PART_SDC) flow/common/place.tcl $(PART_SCRIPTS),$(LAYOUT) $(DONT_USE_CELLS)))
+$(eval $(call stamp,$(PART_DIR)/stitch.sum,$(PART_DIR)/place.odb $(PART_SDC) flow/common/stitch.tcl $(PART_SCRIPTS),$(LAYOUT) $(DONT_USE_CELLS) $(PART_CHAINS)))
 
 # synthesis
 .PHONY: $(PART)-synth
@@ -84,6 +86,12 @@ $(PART)-place: $(PART_DIR)/place.odb
 $(PART_DIR)/place.odb: $(PART_DIR)/place.sum
 	$(call run_layout,$(PART_ENV),$(PART_DIR),place,flow/common/place.tcl)
 
+# scan chains stitched by location
+.PHONY: $(PART)-stitch
+$(PART)-stitch: $(PART_DIR)/stitch.odb
+$(PART_DIR)/stitch.odb: $(PART_DIR)/stitch.sum
+	$(call run_layout,$(PART_ENV) SCAN_CHAINS="$(PART_CHAINS)",$(PART_DIR),stitch,flow/common/stitch.tcl)
+
 # picture of the placed partition
 .PHONY: $(PART)-picture
 $(PART)-picture: $(PART_DIR)/place.png
@@ -92,11 +100,12 @@ $(PART_DIR)/place.png: $(PART_DIR)/place.odb flow/common/picture.tcl
 	  openroad -exit flow/common/picture.tcl > $(PART_DIR)/logs/picture.log 2>&1
 
 # continuous integration
-# CI places the partition and then proves its last netlist equal to the RTL.
-ci-flow: $(PART_DIR)/place.odb
+# CI places and stitches the partition and then proves its last netlist equal
+# to the RTL.
+ci-flow: $(PART_DIR)/stitch.odb
 
-eqcheck: $(PART_DIR)/place.odb
-	$(call run_equivalence,$(PART_ENV),$(PART_DIR),$(PART_DIR)/place.v,clk_core)
+eqcheck: $(PART_DIR)/stitch.odb
+	$(call run_equivalence,$(PART_ENV),$(PART_DIR),$(PART_DIR)/stitch.v,clk_core)
 
 .PHONY: clean-$(PART)
 clean-$(PART):
@@ -104,3 +113,29 @@ clean-$(PART):
 
 # top level, kept with its layout scripts
 -include flow/cmp_top/top.mk
+
+# scan shift simulation
+# Every chain of both levels is flushed on the stitched netlists. The kit's
+# cell models are of the RVT cells alone, so the LVT names are given to a copy.
+SIM_DIR := $(BUILD)/scan_flush
+SIM_THREADS ?= 4
+SIM_CELLS := $(SIM_DIR)/cells_lvt.v
+KIT_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
+FLUSH := scripts/scan_flush/flush.py
+PART_NETLIST ?= $(PART_DIR)/stitch.v
+TOP_NETLIST ?= $(TOP_DIR)/stitch.v
+PART_CHAIN_REPORT := $(PART_DIR)/reports/stitch_chains.txt
+
+$(SIM_CELLS): $(KIT_MODELS)
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $^ > $@
+
+.PHONY: scan-sim
+scan-sim: $(SIM_CELLS) $(FLUSH) $(PART_DIR)/stitch.odb $(TOP_DIR)/stitch.odb
+	python3 $(FLUSH) --top $(PART) --netlist $(PART_NETLIST) --clock clk_core \
+	  --chains $(PART_CHAIN_REPORT) -o $(SIM_DIR)/$(PART)_flush.sv
+	$(call run_simulation,$(SIM_CELLS) $(PART_MACROS:%=models/%.v) $(PART_NETLIST) $(SIM_DIR)/$(PART)_flush.sv,scan_flush_tb,$(SIM_DIR)/$(PART).log)
+	python3 $(FLUSH) --top $(TOP) --netlist $(TOP_NETLIST) --clock clk_core --clock clk_axi \
+	  --chains $(TOP_DIR)/reports/stitch_chains.txt $(foreach offset,0 4 8 12,--chains $(PART_CHAIN_REPORT):$(offset)) \
+	  -o $(SIM_DIR)/$(TOP)_flush.sv
+	$(call run_simulation,$(SIM_CELLS) $(PART_MACROS:%=models/%.v) $(TOP_MACROS:%=models/%.v) $(PART_NETLIST) $(TOP_NETLIST) $(SIM_DIR)/$(TOP)_flush.sv,scan_flush_tb,$(SIM_DIR)/$(TOP).log)

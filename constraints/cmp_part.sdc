@@ -70,15 +70,14 @@ set_output_delay {*}$core -max 550 $east_outputs
 set_output_delay {*}$core -min -20 $east_outputs
 
 # scan, east edge
-# scan_en changes only with the shift clock. The layout flow times it at 1 GHz, so it is given the 2.5 ns that it has inside a shift
-# cycle (a negative input delay), which lets one buffer tree reach every scan flop and clock gate. In func it is held by case analysis.
+# scan_en changes only with the shift clock, and shift times it at 5 ns. In func it is held by case analysis.
 if {$timing_mode eq "shift"} {
     set scan_enable_delay 2500
     set scan_input_delay 2500
     set scan_input_minimum 0
     set scan_output_delay 2500
 } elseif {$timing_mode eq "layout"} {
-    set scan_enable_delay -1500
+    set scan_enable_delay 500
     set scan_input_delay 600
     set scan_input_minimum 5
     set scan_output_delay 550
@@ -94,3 +93,12 @@ set_input_delay {*}$core -max $scan_input_delay [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min $scan_input_minimum [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max $scan_output_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min -20 [get_ports {scan_out[*]}]
+
+# scan enable in the layout flow
+if {$timing_mode eq "layout"} {
+    # The layout flow leaves scan_en free at the functional clock, so that hold repair sees the shift paths. Its setup gets three
+    # cycles, the 2.5 ns that it has inside a shift cycle, because it changes only with the shift clock. Sign-off times these paths
+    # in shift mode at 5 ns, and holds scan_en at 0 in func, so this multicycle path is never used at sign-off.
+    set_multicycle_path -setup 3 -from [get_ports scan_en]
+    set_multicycle_path -hold 2 -from [get_ports scan_en]
+}

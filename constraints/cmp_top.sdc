@@ -72,11 +72,10 @@ set_output_delay {*}$axi -min 0 $axi_outputs
 # both clocks
 
 # scan, east edge
-# Chains of both clocks share the scan pins, so every pin is timed against both clocks. Outside shift the data pins take the fail flag's budget.
-# scan_en changes only with the shift clock. The layout flow times it at 1 GHz, so it is given the 3 ns that it has inside a shift
-# cycle (a negative input delay), which lets one buffer tree reach every scan flop and clock gate. In func it is held by case analysis.
-set scan_delay [dict get {layout 500 func 500 shift 2000} $timing_mode]
-set scan_enable_delay [dict get {layout -2000 func 0 shift 2000} $timing_mode]
+# Chains of both clocks share the scan pins, so every pin is timed against both clocks.
+# Outside shift the scan data pins carry nothing, so they get the whole cycle.
+set scan_delay [dict get {layout 0 func 0 shift 2000} $timing_mode]
+set scan_enable_delay [dict get {layout 0 func 0 shift 2000} $timing_mode]
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$core -max $scan_enable_delay [get_ports scan_en]
@@ -100,3 +99,12 @@ set_input_delay -clock clk_axi 0 $resets
 set_max_delay 1000 -ignore_clock_latency -from $resets
 # No hold check on them, because assertion is asynchronous and release is sampled again by the synchronizers.
 set_false_path -hold -from $resets
+
+# scan enable in the layout flow
+if {$timing_mode eq "layout"} {
+    # The layout flow leaves scan_en free at the functional clocks, so that hold repair sees the shift paths. Its setup gets three
+    # core cycles, the 3 ns that it has inside a shift cycle, because it changes only with the shift clock. Sign-off times these
+    # paths in shift mode at 5 ns, and holds scan_en at 0 in func, so this multicycle path is never used at sign-off.
+    set_multicycle_path -setup 3 -from [get_ports scan_en]
+    set_multicycle_path -hold 2 -from [get_ports scan_en]
+}

@@ -12,7 +12,7 @@ TOP_SCRIPTS := $(wildcard flow/common/*.tcl) $(filter-out flow/$(TOP)/abstract.t
 
 # partition abstract and slow timing view, from the partition's database of
 # this stage
-PART_ABSTRACT_STAGE ?= place
+PART_ABSTRACT_STAGE ?= stitch
 PART_DB := $(PART_DIR)/$(PART_ABSTRACT_STAGE).odb
 ABSTRACT_DIR := $(TOP_DIR)/abstract
 PART_LEF := $(ABSTRACT_DIR)/$(PART).lef
@@ -21,6 +21,9 @@ PART_LIB := $(ABSTRACT_DIR)/$(PART)_slow.lib
 TOP_SYNTH_LIBS := $(SLOW_CELL_LIBS) $(TOP_MACROS:%=$(LIB_DIR)/%.lib)
 TOP_LIBS := $(TOP_SYNTH_LIBS) $(PART_LIB)
 TOP_LEFS := $(CELL_LEFS) $(TOP_MACROS:%=$(LEF_DIR)/%.lef) $(PART_LEF)
+
+# the top's own chains, each within one clock
+TOP_CHAINS := clk_core:16 clk_core:17 clk_core:18 clk_axi:19
 
 # $(1) libraries
 top_env = DESIGN=$(TOP) DESIGN_DIR=flow/$(TOP) COMMON_DIR=flow/common \
@@ -35,6 +38,7 @@ $(eval $(call stamp,$(TOP_DIR)/abstract.sum,$(PART_DB) $(PART_SDC) flow/$(TOP)/a
 $(eval $(call stamp,$(TOP_DIR)/floorplan.sum,$(TOP_DIR)/synth.v $(PART_LEF) $(PART_LIB) $(TOP_SDC) $(TOP_SCRIPTS),$(LAYOUT)))
 $(eval $(call stamp,$(TOP_DIR)/scan.sum,$(TOP_DIR)/floorplan.odb $(TOP_SDC) $(TOP_SCRIPTS),$(LAYOUT)))
 $(eval $(call stamp,$(TOP_DIR)/place.sum,$(TOP_DIR)/scan.odb $(TOP_SDC) $(TOP_SCRIPTS),$(LAYOUT)))
+$(eval $(call stamp,$(TOP_DIR)/stitch.sum,$(TOP_DIR)/place.odb $(TOP_SDC) $(TOP_SCRIPTS),$(LAYOUT) $(TOP_CHAINS)))
 
 # synthesis
 .PHONY: $(TOP)-synth
@@ -66,6 +70,12 @@ $(TOP_DIR)/scan.odb: $(TOP_DIR)/scan.sum
 $(TOP)-place: $(TOP_DIR)/place.odb
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.sum
 	$(call run_top_layout,$(call top_env,$(TOP_LIBS)),$(TOP_DIR),place,flow/common/place.tcl)
+
+# the top's own scan chains stitched by location
+.PHONY: $(TOP)-stitch
+$(TOP)-stitch: $(TOP_DIR)/stitch.odb
+$(TOP_DIR)/stitch.odb: $(TOP_DIR)/stitch.sum
+	$(call run_top_layout,$(call top_env,$(TOP_LIBS)) SCAN_CHAINS="$(TOP_CHAINS)",$(TOP_DIR),stitch,flow/common/stitch.tcl)
 
 # picture of the placed top
 .PHONY: $(TOP)-picture
