@@ -72,24 +72,30 @@ set_output_delay {*}$axi -min 0 $axi_outputs
 # both clocks
 
 # scan, east edge
-# Chains of both clocks share the scan pins, so every pin is timed against both clocks.
+# Chains 0 to 18 hold clk_core flops and chain 19 the clk_axi flops, so each pin is timed on its chain's clock. scan_en reaches both.
 # Outside shift the scan data pins carry nothing, so they get the whole cycle.
 set scan_delay [dict get {layout 0 func 0 shift 2000} $timing_mode]
 set scan_enable_delay [dict get {layout 0 func 0 shift 2000} $timing_mode]
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+set core_chains {}
+for {set chain 0} {$chain < 19} {incr chain} {
+    lappend core_chains $chain
+}
+set core_scan_inputs [get_ports [lmap chain $core_chains {string cat "scan_in\[" $chain "\]"}]]
+set core_scan_outputs [get_ports [lmap chain $core_chains {string cat "scan_out\[" $chain "\]"}]]
+set axi_scan_inputs [get_ports {scan_in[19]}]
+set axi_scan_outputs [get_ports {scan_out[19]}]
 set_input_delay {*}$core -max $scan_enable_delay [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$axi -max $scan_enable_delay -add_delay [get_ports scan_en]
 set_input_delay {*}$axi -min 0 -add_delay [get_ports scan_en]
-set_input_delay {*}$core -max $scan_delay $scan_inputs
-set_input_delay {*}$core -min 0 $scan_inputs
-set_input_delay {*}$axi -max $scan_delay -add_delay $scan_inputs
-set_input_delay {*}$axi -min 0 -add_delay $scan_inputs
-set_output_delay {*}$core -max $scan_delay $scan_outputs
-set_output_delay {*}$core -min 0 $scan_outputs
-set_output_delay {*}$axi -max $scan_delay -add_delay $scan_outputs
-set_output_delay {*}$axi -min 0 -add_delay $scan_outputs
+set_input_delay {*}$core -max $scan_delay $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max $scan_delay $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_input_delay {*}$axi -max $scan_delay $axi_scan_inputs
+set_input_delay {*}$axi -min 0 $axi_scan_inputs
+set_output_delay {*}$axi -max $scan_delay $axi_scan_outputs
+set_output_delay {*}$axi -min 0 $axi_scan_outputs
 
 # resets
 # The zero delay on clk_axi, the synchronizers' clock, only gives the reset paths a launch clock, so that check_setup finds no unconstrained endpoint.
