@@ -1,0 +1,28 @@
+include = ["signoff/cmp_part.limits.toml", "signoff/cmp_part.budget.toml"]
+design = "designs/cmp_part.json"
+
+[files]
+synth = "build/cmp_part/synth.v"
+def = "build/cmp_part/stitch.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cmp_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cmp_part.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement; the RTL ties scan_out low"

@@ -1,0 +1,75 @@
+include = "signoff/cmp_top.limits.toml"
+design = "design.json"
+related_clocks = [["clk_core", "clk_axi"]]
+
+[files]
+synth = "build/cmp_top/synth.v"
+def = "build/cmp_top/stitch.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cmp_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cmp_top.sdc"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["models/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement; the RTL ties the top's own scan_out pins low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_axi_n"]
+reason = "both resets are asserted asynchronously at the pins and pass two-stage synchronizers on clk_axi"
+
+# port delays in the modes that the specification's limits leave open
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "pat_*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.9]
+output_ns = [0.0, 0.9]
+
+[[timing.port]]
+name = "fail_flag"
+modes = ["shift"]
+output_ns = [0.0, 0.5]
