@@ -139,3 +139,21 @@ scan-sim: $(SIM_CELLS) $(FLUSH) $(PART_DIR)/stitch.odb $(TOP_DIR)/stitch.odb
 	  --chains $(TOP_DIR)/reports/stitch_chains.txt $(foreach offset,0 4 8 12,--chains $(PART_CHAIN_REPORT):$(offset)) \
 	  -o $(SIM_DIR)/$(TOP)_flush.sv
 	$(call run_simulation,$(SIM_CELLS) $(PART_MACROS:%=models/%.v) $(TOP_MACROS:%=models/%.v) $(PART_NETLIST) $(TOP_NETLIST) $(SIM_DIR)/$(TOP)_flush.sv,scan_flush_tb,$(SIM_DIR)/$(TOP).log)
+
+# continuous integration
+# The bench, its mutants and the early sign-off run at both levels, the
+# partition is placed and proved equal to its RTL, both levels are held to
+# the floorplan and scan targets, and every chain is flushed.
+SIGNOFF := signoff
+CI_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci ci-bench ci-early
+ci: ci-bench ci-flow eqcheck ci-early scan-sim check-floorplan check-floorplan-faults
+
+ci-bench:
+	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_CHECKS)
+	$(SIGNOFF) run signoff/$(PART).toml --only $(CI_CHECKS)
+
+ci-early: $(PART_DIR)/stitch.odb $(TOP_DIR)/stitch.odb
+	$(SIGNOFF) run signoff/$(PART).toml --early $(PART_DIR)/stitch.def
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_DIR)/stitch.def

@@ -73,3 +73,9 @@ output_ns = [0.0, 0.9]
 name = "fail_flag"
 modes = ["shift"]
 output_ns = [0.0, 0.5]
+
+# the hardened partition, by its abstract and timing view
+[[macro]]
+name = "cmp_part"
+lef = "build/cmp_top/abstract/cmp_part.lef"
+lib = { slow = "build/cmp_top/abstract/cmp_part_slow.lib" }
