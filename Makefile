@@ -140,6 +140,41 @@ scan-sim: $(SIM_CELLS) $(FLUSH) $(PART_DIR)/stitch.odb $(TOP_DIR)/stitch.odb
 	  -o $(SIM_DIR)/$(TOP)_flush.sv
 	$(call run_simulation,$(SIM_CELLS) $(PART_MACROS:%=models/%.v) $(TOP_MACROS:%=models/%.v) $(PART_NETLIST) $(TOP_NETLIST) $(SIM_DIR)/$(TOP)_flush.sv,scan_flush_tb,$(SIM_DIR)/$(TOP).log)
 
+# floorplan and scan targets
+# Each level's placed design and the flow's settings are held to the
+# specification's floorplan and scan targets, and planted faults must fail.
+FLOORPLAN_CHECK := scripts/floorplan_check/floorplan_check.tcl
+FLOORPLAN_CHECK_DIR := $(BUILD)/floorplan_check
+FLOORPLAN_CHECK_THREADS ?= 4
+PART_SETTINGS ?= flow/$(PART)/settings.tcl
+TOP_SETTINGS ?= flow/$(TOP)/settings.tcl
+CHECK_COMMAND := $(LAYOUT) -threads $(FLOORPLAN_CHECK_THREADS) -exit $(FLOORPLAN_CHECK)
+CHECK_INPUTS := $(PART_DIR)/stitch.def $(PART_DIR)/floorplan.def $(TOP_DIR)/stitch.def $(PART_LEF) \
+  $(wildcard scripts/floorplan_check/*)
+
+$(PART_DIR)/floorplan.def: $(PART_DIR)/floorplan.odb ;
+$(PART_DIR)/stitch.def: $(PART_DIR)/stitch.odb ;
+$(TOP_DIR)/stitch.def: $(TOP_DIR)/stitch.odb ;
+
+.PHONY: check-floorplan check-floorplan-faults
+check-floorplan: $(CHECK_INPUTS)
+	status=0; \
+	LEF_FILES="$(PART_LEFS)" LIBERTY_FILES="$(SLOW_CELL_LIBS)" SETTINGS_FILE=$(PART_SETTINGS) \
+	  DEF_FILE=$(PART_DIR)/stitch.def FLOORPLAN_DEF=$(PART_DIR)/floorplan.def \
+	  scripts/floorplan_check/run.sh $(FLOORPLAN_CHECK_DIR)/$(PART).log $(CHECK_COMMAND) || status=1; \
+	LEF_FILES="$(TOP_LEFS)" LIBERTY_FILES="$(SLOW_CELL_LIBS)" SETTINGS_FILE=$(TOP_SETTINGS) \
+	  DEF_FILE=$(TOP_DIR)/stitch.def \
+	  scripts/floorplan_check/run.sh $(FLOORPLAN_CHECK_DIR)/$(TOP).log $(CHECK_COMMAND) || status=1; \
+	exit $$status
+
+check-floorplan-faults: $(CHECK_INPUTS) $(wildcard tests/cases/floorplan/*)
+	tclsh tests/cases/floorplan/make_faults.tcl $(PART_DIR)/stitch.def $(PART_DIR)/floorplan.def \
+	  $(TOP_DIR)/stitch.def $(FLOORPLAN_CHECK_DIR)/faults
+	PART_DEF=$(PART_DIR)/stitch.def PART_FLOORPLAN_DEF=$(PART_DIR)/floorplan.def TOP_DEF=$(TOP_DIR)/stitch.def \
+	  PART_LEF_FILES="$(PART_LEFS)" TOP_LEF_FILES="$(TOP_LEFS)" LIBERTY_FILES="$(SLOW_CELL_LIBS)" \
+	  PART_SETTINGS=$(PART_SETTINGS) TOP_SETTINGS=$(TOP_SETTINGS) \
+	  tests/cases/floorplan/run_faults.sh $(FLOORPLAN_CHECK_DIR)/faults $(CHECK_COMMAND)
+
 # continuous integration
 # The bench, its mutants and the early sign-off run at both levels, the
 # partition is placed and proved equal to its RTL, both levels are held to

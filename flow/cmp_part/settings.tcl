@@ -38,3 +38,6 @@ set tap_distance 25
 
 # placement
 set place_density 0.55
+
+# routing
+set signal_layers M1-M6

@@ -20,12 +20,12 @@ set keepout_edge [expr {$keepout_size + $keepout_halo}]
 set clock_pin_x [expr {$keepout_edge + $clock_pin_offset}]
 set bus_start [expr {$clock_pin_x + 2 * $clock_pin_pitch}]
 set west_x [snap_up [expr {max($core_margin + $channel, $bus_start - $bus_left)}] $partition_grid_x]
-set east_x [snap_up [expr {$west_x + $partition_width + $channel}] $partition_grid_x]
+set east_x [snap_down [expr {$west_x + $partition_width + $channel}] $partition_grid_x]
 
 # The west column stands on the keep-out, the east column on the south margin.
 set west_y [snap_up [expr {$keepout_edge + $keepout_clearance}] $partition_grid_y]
 set east_y [snap_up [expr {$core_margin + $channel}] $partition_grid_y]
-set row_step [snap_up [expr {$partition_height + $channel}] $partition_grid_y]
+set row_step [snap_down [expr {$partition_height + $channel}] $partition_grid_y]
 
 # east strip: bin table and event log against the east edge, logic beside them
 set strip_x [expr {$east_x + $partition_width + $channel}]

@@ -53,3 +53,6 @@ set tap_distance 25
 # placement
 set place_density 0.55
 set fence_density 0.4
+
+# routing
+set signal_layers M1-M7

@@ -4,6 +4,7 @@ foreach lef $::env(LEF_FILES) {
 source $::env(COMMON_DIR)/setup.tcl
 read_verilog $results/synth.v
 link_design $design
+set_routing_layers -signal $signal_layers
 source $::env(COMMON_DIR)/constraints.tcl
 check_constraints floorplan
 

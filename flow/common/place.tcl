@@ -1,5 +1,6 @@
 source $::env(COMMON_DIR)/setup.tcl
 read_db $results/scan.odb
+set_routing_layers -signal $signal_layers
 source $::env(COMMON_DIR)/constraints.tcl
 
 global_placement -timing_driven -density $place_density

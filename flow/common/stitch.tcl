@@ -1,5 +1,6 @@
 source $::env(COMMON_DIR)/setup.tcl
 read_db $results/place.odb
+set_routing_layers -signal $signal_layers
 source $::env(COMMON_DIR)/constraints.tcl
 
 set block [ord::get_db_block]
