@@ -21,9 +21,10 @@ every edge.
 
 Both resets are active low and asynchronous at the pins. Each passes
 through a two-stage synchronizer before it reaches any register, and every
-register has a synchronous reset. So a reset takes effect at the second or
-third edge of the synchronizing clock after the pin falls, and ends at the
-second or third edge after the pin rises.
+register has a synchronous reset. So a reset takes effect at the third or
+fourth edge of the synchronizing clock after the pin falls (the fourth when
+the first stage goes metastable), and ends at the third or fourth edge
+after the pin rises.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -56,12 +57,11 @@ unreset. The memories are not cleared by either reset. Counters, bins and
 event records read before the first Start after a core reset have no
 defined value.
 
-The minimum length covers, for ``rst_core_n``, three ``clk_axi`` edges to
-synchronize, four ``clk_core`` copy stages to reach the partition
-registers and one ``clk_axi`` edge for the slave to see the core's ready
-level fall. For ``rst_axi_n`` it covers three edges to synchronize, one
-edge for the slave's registers to reset while the request to the core is
-low, and the core's acknowledge falling in return.
+For ``rst_core_n`` the minimum length makes the synchronized reset stay
+high until every core register has been reset and the slave has seen the
+core's ready level low. For ``rst_axi_n`` it makes the slave's request
+level stay low long enough for the core to abandon an unanswered request
+and lower its acknowledge. The plan derives both.
 
 After either reset ends, no AXI transfer is accepted until the slave and
 the core are both out of reset. The master can hold VALID from the first
@@ -119,8 +119,9 @@ has an even number of words, or is followed by at least one slot that is
 not compared before the next pattern starts, so the same bank is never
 updated in two consecutive cycles. Unload words within a pattern arrive in
 order from 0, one per compared slot or with gaps. A stream that breaks the
-rule (two consecutive compared slots whose words have the same parity) sets
-``STATUS.OVERRUN``, and counter values are not exact from that slot on.
+rule (compared slots in two consecutive cycles whose words have the same
+parity) sets ``STATUS.OVERRUN``, and counter values are not exact from that
+slot on.
 Streams that keep the rule count exactly, whatever their gaps.
 
 Checker states
@@ -249,7 +250,8 @@ order. When 256 records are held, later events are not recorded and
      - The slot's distance in cycles from the first armed slot after
        Start, modulo 2^27. The first armed slot has stamp 0.
 
-A record that has not been written reads as zero. A log read waits inside
+A record at an index of ``LOG_COUNT`` or more reads as zero, whatever the
+memory holds from an earlier run. A log read waits inside
 the core for a cycle in which no record is written, so it never meets a
 write on the memory's port.
 
@@ -325,7 +327,8 @@ Address map
    * - ``0x18008``
      - ``ROUND_TRIP``
      - read, write when idle
-     - Bits 6:0. Reset value 16. A write outside 4 to 120 gives SLVERR.
+     - Bits 6:0. Reset value 16. A write whose 32-bit value is outside 4
+       to 120 gives SLVERR.
    * - ``0x1800C``
      - ``INFO``
      - read
@@ -387,8 +390,8 @@ Writing both bits gives SLVERR. Writing neither is accepted with no effect.
      - A misaligned slot since Start.
    * - 5
      - ``OVERRUN``
-     - Two consecutive compared slots used the same counter bank since
-       Start.
+     - Compared slots in two consecutive cycles used the same counter
+       bank since Start.
    * - 6
      - ``LOG_FULL``
      - ``LOG_COUNT`` is 256.
@@ -410,6 +413,15 @@ Requests that meet
   written) or the final record.
 * Start and Stop arrive one at a time through the single request path, in
   the order the slave accepted them.
+* The core takes a request in one cycle and judges it against the state
+  held in that cycle. At the edge at which draining ends, or clearing ends,
+  a request sees the state before that edge.
+* When the slave sees the core's acknowledge and the core reset at the
+  same edge, the reset wins and the transfer ends with SLVERR.
+* A write that the slave abandons because of ``rst_axi_n`` may or may not
+  have taken effect in the core.
+* When ``CORE_RESET_SEEN`` is set and cleared at the same edge, it is
+  set.
 
 Partition ``cmp_part``
 ----------------------
@@ -464,12 +476,14 @@ the first edge after it arrives, and every output comes from a register.
    * - ``cnt_rdata[31:0]``, ``cnt_rvalid``
      - out
      - east
-     - Read data, valid for one cycle, a fixed 3 edges after ``cnt_req``
-       is registered.
+     - Read data, valid for one cycle. A request at the pins in cycle 0
+       is registered at edge 1 and its data at edge 3.
    * - ``cnt_busy``
      - out
      - east
-     - A clear, a counter update or a slot is still in the partition.
+     - A clear, a counter update or a slot is still in the partition. It
+       lags by one cycle: it rises at edge 2 for a clear or a slot at the
+       pins in cycle 0, and falls one edge after the last write.
    * - ``sum_valid``
      - out
      - east
@@ -490,7 +504,8 @@ the first edge after it arrives, and every output comes from a register.
    * - ``sum_overrun``
      - out
      - east
-     - The slot used the same counter bank as the slot before it.
+     - The slot used the same counter bank as a slot compared in the
+       cycle before.
    * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, in, out
      - east

@@ -1,0 +1,225 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+reviewers who had no part in it and got only the requirements and the
+plan. They worked concrete cases through it and reported the faults that
+they could show. The plan was then fixed. The changes that the plan made
+later (configuration kept in the core, the core reset synchronized in the
+``clk_axi`` domain first, the armed bit, the bin clear at Start, the
+counter bank rules) were reviewed again in the same way, against the
+requirements, the plan and the interface specification.
+
+Each row gives the failing case, its severity, the fix or the reason for
+none, and the test or run that covers it. Bench runs are named by their
+plus-argument (``test=NAME``). A row whose cover is a layout run names the
+run record in ``runs/``, or says that the run has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two-word unloads: word 0 of the next pattern is read while the
+       update of the previous word 0 is still pending, so a flop that
+       fails in every pattern ends at 1.
+     - serious
+     - A read of a pending word counts as a read of its bank. The pending
+       value moves into the bank's write-back register, the increment
+       reads it there, and it is written later.
+     - bench ``test=unloads``
+   * - R2
+     - A register stage on the paths of one column only: a word that
+       fails in two columns is seen by the top in two cycles, giving
+       wrong bins and two log records.
+     - serious
+     - Every partition has the same register stages on every path. The
+       top has one stage per partition on both sides.
+     - bench ``test=unloads`` (one word failing in all four partitions);
+       flat timing not run yet
+   * - R3
+     - A one-cycle pulse between ``clk_axi`` and ``clk_core`` is lost or
+       seen twice, depending on the phase left by the reset.
+     - serious
+     - Four-phase request and acknowledge levels, each seen once.
+     - bench ``test=axi`` (both reset phases, back-to-back reads, one
+       response per accepted request)
+   * - R4
+     - Stop followed at once by a bin or counter read meets the updates
+       still in flight. Reads during the clear are accepted.
+     - serious
+     - States idle, clearing, armed and draining. Memory reads and
+       configuration writes are refused outside idle.
+     - bench ``test=control``
+   * - R5
+     - An AXI reset in mid-test returns the round trip and map to their
+       reset values under a running test.
+     - serious
+     - The configuration is kept in the core, written only in idle and
+       reset only by the core reset.
+     - bench ``test=resets``
+   * - R6
+     - A handshake completes at the edge at which the slave enters reset.
+       A counter read accepted before a core reset hangs the bus.
+     - serious
+     - READY is a register gated by the synchronized reset states. A core
+       reset ends every accepted core transfer not yet answered with SLVERR, and sets
+       a sticky bit in the ``clk_axi`` domain.
+     - bench ``test=resets``
+   * - R7
+     - Partition M6 straps joined to parallel top M8 straps give an M7
+       bar across every track.
+     - serious
+     - Vertical M7 straps over the partitions, clear of the crossing bus
+       columns, join M6 to M8.
+     - top grid and global route, not run yet
+   * - R8
+     - Top IR drop with one feed point per bump exceeds its 2% share.
+     - serious
+     - Bumps at 50 um or less per rail, each given as its pad footprint.
+       Partition M6 straps at 25 um or less.
+     - sign-off IR at both levels, not run yet
+   * - R9
+     - A square partition fits two counter pairs per row only with
+       channels too dense to route.
+     - serious
+     - Partition width set by the macro rows, height by utilization. The
+       west column stands on the keep-out.
+     - first partition placement
+   * - R10
+     - Hold at the macros' inputs at FF needs thousands of buffers.
+     - serious
+     - The macros' clock pins are on an early branch of the tree.
+     - partition clock tree, not run yet
+   * - R11
+     - Boundary budgets summed to the whole period with nothing for OCV.
+     - serious
+     - First budgets keep 50 ps of margin, and every port group has a
+       maximum and a minimum.
+     - partition timing against the budgets, then flat timing, not run yet
+   * - R12
+     - A word with only one of the two valids is compared against stale
+       data, silently.
+     - moderate
+     - Compare only with both valids. One valid alone, while armed, sets
+       the alignment error and writes a record.
+     - bench ``test=align``
+   * - R13
+     - A round trip of 0 or 1 is accepted, and is the reset value.
+     - moderate
+     - Writes outside 4 to 120 get SLVERR. The reset value is 16.
+     - bench ``test=align``
+   * - R14
+     - Short unloads and Stop overflow the bin queue.
+     - moderate
+     - 8-entry queue, seen map, dropped count, exact bounds in the
+       specification.
+     - bench ``test=bins``
+   * - R15
+     - Gapless odd unloads overload the even bank.
+     - moderate
+     - Even length or one idle slot. Otherwise detected and flagged.
+     - bench ``test=unloads``
+   * - R16
+     - A partition timing view written with ``scan_en`` held at 0 has no
+       scan arcs.
+     - moderate
+     - Views are written with ``scan_en`` free.
+     - top timing in shift mode, not run yet
+   * - R17
+     - Sign-off fails driver and load on ports outside the locked entries.
+     - moderate
+     - A catch-all port entry gives every port a driver and a load.
+     - sign-off early run at the top in both modes
+   * - R18
+     - An AXI port on a ``clk_core`` register has 70 ps.
+     - moderate
+     - Every AXI port is launched or captured by a ``clk_axi`` register.
+     - top port paths in func mode
+   * - R19
+     - The tag line's depth, the first failing flop, the full log and the
+       6-bit packing were undefined.
+     - moderate
+     - The interface specification gives each.
+     - bench ``test=align``, ``test=log``
+   * - R20
+     - The locked cell figure is twice the estimate, so the size check
+       passes three times the estimate.
+     - moderate
+     - No change to the lock. The first synthesis is compared with the
+       estimates.
+     - first synthesis of both levels (plan, section Sizes)
+   * - R21
+     - A core reset 0.5 ns before a ``clk_axi`` edge: READY gated
+       asynchronously falls inside the slave but still reaches the master
+       high, so the master counts a write that the slave never took.
+     - serious
+     - The core reset is synchronized in the ``clk_axi`` domain first.
+       READY is a register output gated only by registers, and the core
+       is reset only after the slave has lowered READY.
+     - bench ``test=resets``
+   * - R22
+     - An AXI reset alone while a log read waits in the core. The first
+       read after the reset receives the abandoned read's data.
+     - serious
+     - Levels, not toggles. The core abandons a request whose level falls.
+       The slave leaves reset waiting for the acknowledge to be low.
+     - bench ``test=resets``
+   * - R23
+     - Stop lowers ``cmp_valid`` while responses continue, so every later
+       word is counted as misaligned and fills the log.
+     - serious
+     - An armed bit travels beside the ungated valid. Compare, alignment
+       error and records are qualified by it.
+     - bench ``test=control``
+   * - R24
+     - One seen bit per pattern cannot mark four bins fresh: a bin from
+       the previous run is added to.
+     - serious
+     - Start writes zeros to all 2,048 bins. The seen bit only skips the
+       read of a first result.
+     - bench ``test=bins``
+   * - R25
+     - Odd unloads with no idle slot, one-word unloads included, lose
+       counts, although the requirement asks forwarding to cover short
+       unloads.
+     - serious
+     - No change. Transition-delay patterns have launch and capture
+       cycles between unloads, which give the idle slot. Streams without
+       it are detected and flagged (R15). Forwarding covers the two-word
+       unload.
+     - bench ``test=unloads``
+   * - R26
+     - OVERRUN was defined on consecutive compared slots, which also
+       flags a legal stream with one idle slot.
+     - minor
+     - Defined on compared slots in consecutive cycles.
+     - bench ``test=unloads``
+   * - R27
+     - Requests that meet the end of draining or clearing, an acknowledge
+       that meets a core reset, an abandoned write and a sticky bit set
+       and cleared at once had no stated outcome.
+     - minor
+     - The interface specification states each.
+     - bench ``test=resets``
+   * - R28
+     - The reset edge counts left out the metastable case.
+     - minor
+     - Corrected, and the minimum lengths derived from what must overlap.
+     - bench ``test=resets`` at the minimum length
+   * - R29
+     - A round-trip write of ``0x84`` is 4 in bits 6:0 but 132 as a
+       value.
+     - minor
+     - The whole 32-bit value is checked.
+     - bench ``test=align``
+   * - R30
+     - A log record beyond ``LOG_COUNT`` read back an earlier run's data.
+     - minor
+     - Records at ``LOG_COUNT`` or above read as zero.
+     - bench ``test=log``

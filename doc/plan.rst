@@ -1,0 +1,254 @@
+Brackley-CMP plan
+=================
+
+Brackley-CMP is the transition-delay scan capture checker of the ATE test
+processor. It compares the scan-out responses of 64 chains with the
+expected data at 1.0 GHz, counts the fails of every scan flop, bins them by
+pattern and capture clock domain and logs the first fail events. It is
+built in ASAP7 as two levels: the top level ``cmp_top`` and four instances
+(``u_part0`` to ``u_part3``) of one hardened compare partition
+``cmp_part``. One partition netlist, one abstract and one partition
+constraint set serve all four instances. The ports and registers are
+specified in the interface document (Brackley-CMP interface).
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+     - Value
+   * - Top level
+     - ``cmp_top``
+     - about 13,000 cells, ``fakeram7_2048x39`` and ``fakeram_256x64``
+   * - Partition
+     - ``cmp_part``
+     - about 20,000 cells, 12 SRAMs, four instances
+   * - Core clock
+     - ``clk_core``
+     - 1.0 ns, the deserializers' 1:8 word rate
+   * - Bus clock
+     - ``clk_axi``
+     - 2.0 ns, synchronous and edge-aligned to ``clk_core``
+   * - Modes
+     - ``func``, ``shift``
+     - shift runs every clock at 5.0 ns with ``scan_en`` high
+   * - Corners
+     - SS, TT, FF
+     - setup at SS (0.63 V, 100 C), hold at SS and FF, 5% OCV
+   * - Counter width
+     - ``COUNTER_WIDTH``
+     - 8 bits, 6 to 8 allowed
+
+Both clocks come from the test processor's clock generator beside the PLL,
+so their pins sit on the south edge just east of the PLL keep-out. They are
+timed together with no clock groups. ``clk_axi`` clocks only the AXI4-Lite
+slave. The partitions have ``clk_core`` only.
+
+Crossings between the clocks
+----------------------------
+
+Every path between ``clk_axi`` and ``clk_core`` is timed, with 1.0 ns from a
+``clk_axi`` edge to the next ``clk_core`` edge and from a ``clk_core`` edge
+to the next ``clk_axi`` edge. No synchronizer is needed on these paths.
+What the core cannot know is which of its edges are shared with
+``clk_axi``, because that depends on where the reset was released. A
+one-cycle core pulse can fall between two ``clk_axi`` edges, and a
+one-cycle ``clk_axi`` pulse is seen on two core edges. Every transfer
+between the clocks is therefore a pair of levels in four phases. The slave
+raises a request level with its address and data held in ``clk_axi``
+registers. The core samples the level on every edge, does the access once,
+and raises an acknowledge level with its result held in ``clk_core``
+registers. The slave takes the result and lowers the request, and the core
+then lowers the acknowledge. Each level is seen exactly once whatever the
+phase.
+
+The configuration registers (round trip, chain-to-domain map) are kept in
+the core and written through the same request path. They accept writes
+only in idle, so a running test never sees them change, and an AXI reset
+cannot reach them.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_axi_n`` are asserted asynchronously at the pins
+and pass through two-stage synchronizers. Every register has a synchronous
+reset, because the ASAP7 scan flops have no asynchronous reset. The core
+reset is synchronized in the ``clk_axi`` domain and copied from there into
+the core, so the slave always sees a core reset before any core register
+does. The slave's READY outputs are registers gated by the synchronized
+states of both resets and by the core's ready level, so READY changes only
+after a ``clk_axi`` edge and the master and slave always agree on whether a
+handshake took place.
+
+.. list-table:: Reset paths
+   :header-rows: 1
+
+   * - Reset
+     - Path
+     - Reaches the last register
+   * - ``rst_axi_n``
+     - two ``clk_axi`` synchronizer stages
+     - the fourth ``clk_axi`` edge after the pin at the latest (8 ns)
+   * - ``rst_core_n``
+     - two ``clk_axi`` synchronizer stages, one ``clk_core`` copy stage,
+       the top's reset register, the partition stage and the partition's
+       input register
+     - 8 ns plus 5 ``clk_core`` edges after the pin at the latest (13 ns)
+
+A register pipeline keeps the width of the pulse, so a reset's minimum
+length is set by what must overlap while it is held, not by its latency.
+For ``rst_core_n`` the synchronized reset must stay high in the
+``clk_axi`` domain until the core's ready level has fallen and the slave
+has sampled it. That level falls 3 ``clk_core`` edges after the copy stage
+first sees the reset and reaches the slave at the next ``clk_axi`` edge, at
+most 3 ``clk_axi`` cycles (6 ns) after the synchronizer output rises. The
+synchronizer adds up to one cycle of uncertainty at each end (2 ns each).
+The sum, 10 ns, is rounded up to 16 ns (8 ``clk_axi`` cycles). For
+``rst_axi_n`` the slave's request level must stay low for at least one
+``clk_axi`` cycle, so that the core sees it low on two edges and abandons
+an unanswered request, and the core's acknowledge must have fallen before
+the slave leaves reset. That is 2 ``clk_axi`` cycles plus the 4 ns of
+synchronizer uncertainty. The same 16 ns is used for both resets, so one
+figure serves the test sequencer.
+
+Pipeline and latency
+--------------------
+
+Edge ``k+1`` ends cycle ``k``. A slot's response is at the south pins in
+cycle ``m``. Its expected data reached the north pins in cycle
+``n = m - RT``.
+
+.. list-table:: Slot pipeline
+   :header-rows: 1
+
+   * - Edge
+     - Level
+     - Register
+   * - ``n+1``
+     - partition
+     - pattern slice input register
+   * - ``n+1``
+     - top
+     - tag input register (valid, pattern, word)
+   * - ``n+2``
+     - partition, top
+     - alignment buffer and tag line written
+   * - ``m-1``
+     - top
+     - tag output register, with the armed bit (the arm point)
+   * - ``m``
+     - top
+     - per-partition stage register
+   * - ``m+1``
+     - partition
+     - response and tag input registers, alignment buffer read
+   * - ``m+2``
+     - partition
+     - fail register, counter read
+   * - ``m+3``
+     - partition
+     - summary output register, update register
+   * - ``m+4``
+     - top
+     - channel stage register, one per partition
+   * - ``m+5``
+     - top
+     - summary input register
+   * - ``m+6``
+     - top
+     - ``fail_flag``
+
+The fail flag is high six cycles after the failing word is at the south
+pins, against the requirement's eight. The two spare cycles are kept for
+the OR-reduction across partitions, which is the last stage ahead of the
+flag.
+
+The alignment buffer is written at edge ``n+2`` and read at edge ``m+1``,
+``RT-1`` edges later. The tag line is written at edge ``n+2`` and read
+into the tag output register at edge ``m-1``, ``RT-3`` edges later. A
+flip-flop array can be read one edge after it is written, so the smallest
+round trip is 4. The buffer has 128 entries, which bounds the round trip at
+128. The requirement's 120 is the largest round trip accepted.
+
+Every partition sees the same number of register stages on each path, and
+the top places the per-partition stages for both columns, so all four
+partitions work on the same slot in the same cycle.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Ports
+   * - Alignment buffer
+     - ``fakeregfile_128x64``
+     - 4 per partition, 16 in all
+     - write and read port, both on ``clk_core``
+   * - Fail counters
+     - ``fakeram7_64x256``
+     - 8 per partition, 32 in all
+     - single port, even and odd banks of four
+   * - Bin table
+     - ``fakeram7_2048x39``
+     - 1 in the top
+     - single port
+   * - Event log
+     - ``fakeram_256x64``
+     - 1 in the top
+     - single port
+
+Every macro stands behind a wrapper, and the project has its own
+simulation model of each. The kit's Liberty for these macros is typical
+only, so sign-off derates them by 10%, and every figure that rests on them
+is an estimate. Every macro input has 50 ps of hold at every corner. The
+macros' clock pins are therefore fed from an early branch of the tree,
+about 60 ps ahead of the registers that drive them.
+
+Counter update
+--------------
+
+A partition's counters are 128 words of 1,024 bits, one word for each
+unload word, with 8 bits for each of the 8 flops of each of its 16 chains.
+Even words are in the even bank and odd words in the odd bank, four macros
+each, and macro ``j`` holds chains ``4j`` to ``4j+3``.
+
+Word ``w`` is read at edge ``R``. During the next cycle each of its 128
+counters is incremented with saturation where its fail bit is set, and the
+result is registered in the update register at ``R+1``. This loop is one
+cycle and is not pipelined. It holds about 240 ps of derated memory access,
+a forwarding multiplexer and an 8-bit saturating increment. The update
+register writes its bank at ``R+2``. If the bank is read at ``R+2``, the
+value moves to the bank's write-back register instead, which writes the
+bank at the next edge at which the bank is not read.
+
+A read of a word whose update is still pending counts as a read of its
+bank. The pending value moves into the write-back register at the read
+edge, and the increment takes its input from there. This serves two-word
+unloads, in which word 0 of the next pattern is read two cycles after word
+0 of the pattern before. In a gapless stream the banks alternate, so a bank
+is read at most on every second edge and the write-back register is always
+free in time.
+
+Top functions
+-------------
+
+The top splits each slot's fails by capture domain through the
+chain-to-domain map, accumulates them per pattern and domain, and passes
+the results of each finished pattern through an 8-entry queue to the bin
+table. Start writes zeros to all 2,048 bins, so every bin holds the results
+of the current run only. A 512-bit seen map lets the first result of a
+pattern be written without a read, and later ones use read-modify-write.
+The event log keeps one 64-bit record for each failing or misaligned slot,
+up to 256 after Start.
+
+A slot is armed by the state of the checker at the tag output register,
+and the armed bit travels with the slot to every partition. Slots outside
+the armed window are neither compared nor counted as misaligned, so Stop
+and Start leave no false records.
