@@ -44,6 +44,7 @@ module cmp_bin_queue (
   logic [10:0] ram_addr;
   logic [38:0] ram_wdata;
   result_t     head_entry;
+  logic [22:0] head_count;
   logic [23:0] merge_sum;
   logic [22:0] merge_count;
   logic [15:0] merge_first;
@@ -111,7 +112,13 @@ module cmp_bin_queue (
     end
   end
 
-  assign merge_sum = {1'b0, bin_rdata[38:16]} + {1'b0, head_entry.count};
+  // A merged result stays at the head from its read to its write, so its
+  // count is taken from a copy made in the read cycle.
+  always_ff @(posedge clk_core) begin
+    head_count <= head_entry.count;
+  end
+
+  assign merge_sum = {1'b0, bin_rdata[38:16]} + {1'b0, head_count};
   assign merge_count = merge_sum[23] ? COUNT_MAX : merge_sum[22:0];
   assign merge_first = (bin_rdata[38:16] != 23'd0) ? bin_rdata[15:0] : head_entry.first;
 

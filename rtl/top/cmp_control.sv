@@ -195,7 +195,6 @@ module cmp_control
   end
 
   // memory and counter reads
-  assign cnt_part = req_addr[15:14];
   assign cnt_addr = req_addr[13:2];
   assign bin_read = take & bin_op;
   assign bin_index = req_addr[13:3];
@@ -204,6 +203,7 @@ module cmp_control
 
   always_ff @(posedge clk_core) begin
     cnt_req <= take & counter_op;
+    cnt_part <= req_addr[15:14];
   end
 
   // commands

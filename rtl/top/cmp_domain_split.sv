@@ -19,6 +19,7 @@ module cmp_domain_split (
   output logic [5:0]   result_chain [4],
   output logic [2:0]   result_bit [4],
   output logic [9:0]   result_total,
+  output logic         result_failed,
   output logic [5:0]   result_first_chain,
   output logic [2:0]   result_first_bit
 );
@@ -44,10 +45,10 @@ module cmp_domain_split (
     end
   end
 
-  // first stage: per partition and domain
+  // first stage: per half partition and domain
   logic [3:0] chain_domain [64];
   logic [3:0] chain_hit [64];
-  logic [7:0] part_sum [4][4];
+  logic [6:0] half_sum [8][4];
   logic [3:0] part_chain [4][4];
   logic [2:0] part_bit [4][4];
   logic [3:0] part_first_chain [4];
@@ -63,11 +64,11 @@ module cmp_domain_split (
   end
 
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
+    for (int h = 0; h < 8; h++) begin
       for (int d = 0; d < 4; d++) begin
-        part_sum[k][d] = '0;
-        for (int j = 0; j < 16; j++) begin
-          part_sum[k][d] = part_sum[k][d] + (chain_domain[16 * k + j][d] ? 8'(slot_count[4 * (16 * k + j) +: 4]) : 8'd0);
+        half_sum[h][d] = '0;
+        for (int j = 0; j < 8; j++) begin
+          half_sum[h][d] = half_sum[h][d] + (chain_domain[8 * h + j][d] ? 7'(slot_count[4 * (8 * h + j) +: 4]) : 7'd0);
         end
       end
     end
@@ -110,7 +111,7 @@ module cmp_domain_split (
   logic       stage_armed;
   logic [8:0] stage_pattern;
   logic [6:0] stage_word;
-  logic [7:0] stage_sum [4][4];
+  logic [6:0] stage_sum [8][4];
   logic [3:0] stage_chain [4][4];
   logic [2:0] stage_bit [4][4];
   logic [3:0] stage_first_chain [4];
@@ -123,7 +124,7 @@ module cmp_domain_split (
     stage_armed <= pipe_armed[TAG_STAGES - 1];
     stage_pattern <= pipe_pattern[TAG_STAGES - 1];
     stage_word <= pipe_word[TAG_STAGES - 1];
-    stage_sum <= part_sum;
+    stage_sum <= half_sum;
     stage_chain <= part_chain;
     stage_bit <= part_bit;
     stage_first_chain <= part_first_chain;
@@ -131,37 +132,46 @@ module cmp_domain_split (
   end
 
   // second stage: per domain across the partitions
+  logic [3:0] part_failed [4];
   logic [9:0] domain_count [4];
   logic [5:0] domain_chain [4];
   logic [2:0] domain_bit [4];
-  logic [9:0] total;
   logic [5:0] first_chain;
   logic [2:0] first_bit;
+  logic       failed;
 
   always_comb begin
-    total = '0;
+    for (int k = 0; k < 4; k++) begin
+      for (int d = 0; d < 4; d++) begin
+        part_failed[k][d] = (stage_sum[2 * k][d] | stage_sum[2 * k + 1][d]) != 7'd0;
+      end
+    end
+  end
+
+  always_comb begin
     for (int d = 0; d < 4; d++) begin
       domain_count[d] = '0;
       domain_chain[d] = '0;
       domain_bit[d] = '0;
       for (int k = 3; k >= 0; k--) begin
-        domain_count[d] = domain_count[d] + 10'(stage_sum[k][d]);
-        if (stage_sum[k][d] != 8'd0) begin
+        domain_count[d] = domain_count[d] + 10'(stage_sum[2 * k][d]) + 10'(stage_sum[2 * k + 1][d]);
+        if (part_failed[k][d]) begin
           domain_chain[d] = {2'(k), stage_chain[k][d]};
           domain_bit[d] = stage_bit[k][d];
         end
       end
-      total = total + domain_count[d];
     end
   end
 
   always_comb begin
     first_chain = '0;
     first_bit = '0;
+    failed = 1'b0;
     for (int k = 3; k >= 0; k--) begin
-      if ((stage_sum[k][0] | stage_sum[k][1] | stage_sum[k][2] | stage_sum[k][3]) != 8'd0) begin
+      if (part_failed[k] != 4'd0) begin
         first_chain = {2'(k), stage_first_chain[k]};
         first_bit = stage_first_bit[k];
+        failed = 1'b1;
       end
     end
   end
@@ -176,9 +186,13 @@ module cmp_domain_split (
     result_count <= domain_count;
     result_chain <= domain_chain;
     result_bit <= domain_bit;
-    result_total <= total;
     result_first_chain <= first_chain;
     result_first_bit <= first_bit;
+    result_failed <= failed;
   end
+
+  // The total is added behind the register, where it only feeds the log
+  // record. Whether to write the record is judged by result_failed instead.
+  assign result_total = (result_count[0] + result_count[1]) + (result_count[2] + result_count[3]);
 
 endmodule

@@ -9,6 +9,7 @@ module cmp_event_log (
   input  logic [8:0]  slot_pattern,
   input  logic [6:0]  slot_word,
   input  logic [9:0]  slot_total,
+  input  logic        slot_failed,
   input  logic [5:0]  slot_first_chain,
   input  logic [2:0]  slot_first_bit,
   input  logic        log_read,
@@ -38,7 +39,7 @@ module cmp_event_log (
   end
 
   // record
-  assign log_write = (slot_misaligned | (slot_compared & (slot_total != 10'd0))) & ~log_count[8];
+  assign log_write = (slot_misaligned | (slot_compared & slot_failed)) & ~log_count[8];
   assign record = {slot_misaligned, slot_valid, slot_pattern, slot_word, slot_total, slot_first_chain, slot_first_bit, stamp};
 
   always_ff @(posedge clk_core) begin

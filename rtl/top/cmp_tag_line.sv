@@ -24,11 +24,16 @@ module cmp_tag_line (
     tag_in <= {pat_valid, pat_pattern, pat_word};
   end
 
+  // written at edge n+2 and read at edge n+RT-1, so the read trails by RT-3
+  // The read pointer is registered a cycle ahead to keep the subtraction out
+  // of the read path. It lags a write to round_trip by a cycle, in idle only.
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
       write_pointer <= '0;
+      read_pointer <= 7'd3 - round_trip;
     end else begin
       write_pointer <= write_pointer + 7'd1;
+      read_pointer <= write_pointer + 7'd4 - round_trip;
     end
   end
 
@@ -50,9 +55,6 @@ module cmp_tag_line (
 
     assign entry[i] = entry_data;
   end
-
-  // written at edge n+2 and read at edge n+RT-1, so the read trails by RT-3
-  assign read_pointer = write_pointer + 7'd3 - round_trip;
 
   always_ff @(posedge clk_core) begin
     {tag_valid, tag_pattern, tag_word} <= entry[read_pointer];

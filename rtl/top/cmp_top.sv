@@ -405,6 +405,7 @@ module cmp_top (
   logic [5:0] result_chain [4];
   logic [2:0] result_bit [4];
   logic [9:0] result_total;
+  logic       result_failed;
   logic [5:0] result_first_chain;
   logic [2:0] result_first_bit;
 
@@ -429,6 +430,7 @@ module cmp_top (
     .result_chain       (result_chain),
     .result_bit         (result_bit),
     .result_total       (result_total),
+    .result_failed      (result_failed),
     .result_first_chain (result_first_chain),
     .result_first_bit   (result_first_bit)
   );
@@ -489,6 +491,7 @@ module cmp_top (
     .slot_pattern     (result_pattern),
     .slot_word        (result_word),
     .slot_total       (result_total),
+    .slot_failed      (result_failed),
     .slot_first_chain (result_first_chain),
     .slot_first_bit   (result_first_bit),
     .log_read         (log_read),
