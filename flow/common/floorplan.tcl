@@ -4,11 +4,11 @@ foreach lef $::env(LEF_FILES) {
 source $::env(COMMON_DIR)/setup.tcl
 read_verilog $results/synth.v
 link_design $design
-set_routing_layers -signal $signal_layers
 source $::env(COMMON_DIR)/constraints.tcl
 check_constraints floorplan
 
 source $::env(DESIGN_DIR)/outline.tcl
+set_routing_layers -signal $signal_layers
 source $::env(DESIGN_DIR)/macros.tcl
 source $::env(DESIGN_DIR)/pins.tcl
 source $::env(DESIGN_DIR)/regions.tcl
