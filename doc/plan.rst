@@ -252,3 +252,107 @@ A slot is armed by the state of the checker at the tag output register,
 and the armed bit travels with the slot to every partition. Slots outside
 the armed window are neither compared nor counted as misaligned, so Stop
 and Start leave no false records.
+
+Sizes
+-----
+
+The counter width sets the partition's size more than anything else. The
+first synthesis of both levels (run record ``runs/01-first-synthesis.rst``)
+was made with each allowed width. The cell counts include the macros.
+
+.. list-table:: First synthesis
+   :header-rows: 1
+
+   * - ``COUNTER_WIDTH``
+     - ``cmp_part``
+     - ``cmp_top``
+     - Whole design (four partitions and the top)
+   * - 6
+     - 12,848
+     - 17,828
+     - 69,220
+   * - 7
+     - 14,462
+     - 17,828
+     - 75,676
+   * - 8
+     - 15,742
+     - 17,828
+     - 80,796
+
+The width is 8, the largest allowed, because it comes nearest the estimate
+of about 93,000 cells. The design stays about 13% under the estimate at
+synthesis, with nothing added to fill it. The partition is smaller than its
+estimate of 20,000 cells and the top larger than its 13,000, mainly through
+the domain split's adders (about 5,000 cells). Scan, clock buffers and hold
+repair add to both counts after placement, and the runs record them.
+
+Floorplan
+---------
+
+The partition's width is set by its counter macros. Each of the four pairs
+of ``fakeram7_64x256`` (33.25 x 46.8 um) stands with its two pin edges
+facing a 25.92 um slice channel, the even macro mirrored (MY) and the odd
+macro in R0, which are the only two orientations that keep the pins on the
+M4 tracks. Two pairs stand side by side in each of two rows: 4 x 33.25 um
+of macros, 2 x 25.92 um of channels and a 16.2 um strip on the east edge
+give a core 201.04 um wide. The height follows from the 52% starting
+utilization: 15,819 um2 of cells and macros at 52% over that width is
+151.3 um, rounded up to the 2.16 um macro grid. With a 2.16 um margin, the
+partition is 205.36 x 157.68 um.
+
+The four alignment macros stand along the north edge under the pattern
+pins, with the pattern input registers around them. The response registers
+run along the south edge and the summary and request registers along the
+east edge, each in a fenced band beside its pins, so that every port path
+inside the partition is short and the same for all instances.
+
+Pattern pins are on M5 on the north edge, ordered by chain west to east, at
+0.576 um (three times the 0.192 um spacing that leaves a free M7 track
+beside each pin for a crossing wire). Response pins are on the south edge
+at 1.152 um. The tag pins stand at the east end of the north edge. All
+other pins are on the east edge on M4.
+
+The top is 499.82 x 416.88 um (1.20:1). The partitions stand in two columns
+of two rows, all in R0, with channels of 10.6 um between the columns and
+11.9 um between the rows, which the partition grid rounds down from the
+12 um limit. The PLL keep-out takes the south-west 45 x 45 um (40 um and the
+5 um halo), with no rows and an M7 obstruction. The west column stands on
+it, 50.1 um above the south edge. Its west edge is set so that the
+partition's first response pin, 20.9 um from its west edge, lies east of the
+keep-out and of the clock pins, which stand just east of the keep-out on
+the south edge. The strip above the east column is the east-west corridor of
+the top, and a strip along the east edge holds the bin table and the event
+log against the east pins, with the top's logic beside them.
+
+The top's pattern pins stand on the north edge over the columns that use
+them, and its response pins on the south edge. Bits for the row that the
+wire must cross are on M7 and reach the far row's pins by one jog in the
+channel. The other bits are on M5. AXI4-Lite, the fail flag, the resets and
+the scan ports are on the east edge.
+
+Power grid
+----------
+
+The static drop limit of 3% is shared as 2% at the top and 1% inside a
+partition. The partition has M1 and M2 rails, M5 straps every 10.8 um and
+M6 straps every 21.6 um. The M6 straps are its supply pins. The top joins
+them with vertical M7 straps every 5.4 um, kept out of the columns that the
+crossing buses use, and carries power on an M8 and M9 mesh at the 50 um
+bump pitch. M6 and M8 are never joined directly, because that via stack
+would bar M7 across every track. The connections between M6 and M7 and
+between M8 and M9 use a wider cut pitch than the kit's default, which the
+rule deck needs.
+
+Scan
+----
+
+Full scan uses the kit's mux-D scan flops, swapped in after the floorplan,
+and the kit's ICG clock gates, instantiated in the RTL behind a wrapper
+with ``scan_en`` on their test enable. Chains are stitched by location after
+global placement. The partition has four chains of 957 flops. The top has
+three ``clk_core`` chains of 1,816 and 1,817 flops and one ``clk_axi`` chain
+of 92 flops, so no chain mixes clocks and no lockup latch is needed. No
+chain ends on a synchronizer's first stage. The 16 partition chains pass
+through the top to ``scan_in[15:0]`` and ``scan_out[15:0]``, and the top's
+own chains use bits 16 to 19.

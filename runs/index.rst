@@ -1,0 +1,82 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are setup at SS
+on ``clk_core`` (ps), with ideal clocks before the clock tree. Hold is not
+timed before the clock tree. Overflow is the global placement's density
+overflow until a global route exists. Area is the standard-cell area
+reported by the flow (um2), macros excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 01
+     - both
+     - synthesis
+     - +1 (part), +12 (top), synthesis estimate
+     - 0
+     - not timed
+     - none
+     - none
+     - 2,247 (part), 6,944 (top)
+     - ``01-first-synthesis.rst``
+   * - 02
+     - ``cmp_part``
+     - scan stitching
+     - +147 placed, +90 stitched
+     - 0
+     - not timed
+     - 0.097
+     - none
+     - 16,335 with macros
+     - ``02-partition-placement.rst``
+   * - 03a
+     - ``cmp_top``
+     - global placement
+     - -93 (``scan_en`` free), -57 (held)
+     - -253
+     - not timed
+     - 0.098
+     - none
+     - 3,436
+     - ``03-top-placement.rst``
+   * - 03b
+     - ``cmp_top``
+     - scan stitching
+     - -77
+     - -187
+     - not timed
+     - 0.098
+     - none
+     - 137,402 with partitions and macros
+     - ``03-top-placement.rst``
+   * - 03c
+     - ``cmp_top``
+     - scan stitching
+     - +5
+     - 0
+     - not timed
+     - 0.098
+     - none
+     - 137,462 with partitions and macros
+     - ``03-top-placement.rst``
+   * - 04
+     - both
+     - floorplan check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``04-floorplan-check.rst``
