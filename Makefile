@@ -22,6 +22,10 @@ SLOW_CELL_LIBS := \
   $(LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+FAST_CELL_LIBS := $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
+TYPICAL_CELL_LIBS := $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_LEFS := \
   $(LEF_DIR)/asap7_tech_1x_201209.lef \
   $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef
@@ -29,6 +33,19 @@ CELL_LEFS := \
 # Flops without a scan twin (DFFHQx4, the falling-edge and reset flops) and
 # latches are barred, so that every register can take a mux-D scan flop.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# macro abstracts
+# The kit's abstract of fakeregfile_128x64 starts its M4 supply stripes 24 nm
+# from its signal pins, inside M4's end-of-line spacing, so that no wire
+# reaches those pins clean. The layout reads a copy with the stripes set back
+# to 96 nm, as the fakeram7 abstracts have them.
+MACRO_VIEW_DIR := $(BUILD)/macros
+MENDED_MACROS := fakeregfile_128x64
+macro_lef = $(if $(filter $(1),$(MENDED_MACROS)),$(MACRO_VIEW_DIR)/$(1).lef,$(LEF_DIR)/$(1).lef)
+
+$(MACRO_VIEW_DIR)/fakeregfile_128x64.lef: $(LEF_DIR)/fakeregfile_128x64.lef
+	@mkdir -p $(@D)
+	awk '/^  PIN (VDD|VSS)$$/ { supply = 1 } /^  END (VDD|VSS)$$/ { supply = 0 } supply { sub(/RECT 0\.048 /, "RECT 0.096 ") } { print }' $< > $@
 
 # A stage reruns when the content of its inputs or its command changes, not
 # their dates. The stamp holds the sums and is rewritten only when they differ.
@@ -48,7 +65,7 @@ PART_RTL ?= rtl/common/cmp_pkg.sv $(filter-out rtl/common/cmp_pkg.sv,$(sort $(wi
   $(sort $(wildcard rtl/part/*.sv))
 PART_SDC ?= constraints/$(PART).sdc
 PART_LIBS := $(SLOW_CELL_LIBS) $(PART_MACROS:%=$(LIB_DIR)/%.lib)
-PART_LEFS := $(CELL_LEFS) $(PART_MACROS:%=$(LEF_DIR)/%.lef)
+PART_LEFS := $(CELL_LEFS) $(foreach macro,$(PART_MACROS),$(call macro_lef,$(macro)))
 PART_SCRIPTS := $(addprefix flow/common/,setup.tcl kit.tcl checks.tcl constraints.tcl) $(wildcard flow/$(PART)/*.tcl) $(LAYOUT_HOOK)
 PART_CHAINS := clk_core:0 clk_core:1 clk_core:2 clk_core:3
 PART_ENV := DESIGN=$(PART) DESIGN_DIR=flow/$(PART) COMMON_DIR=flow/common \
@@ -61,6 +78,23 @@ $(eval $(call stamp,$(PART_DIR)/floorplan.sum,$(PART_DIR)/synth.v $(PART_SDC) fl
 $(eval $(call stamp,$(PART_DIR)/scan.sum,$(PART_DIR)/floorplan.odb $(PART_SDC) flow/common/scan.tcl $(PART_SCRIPTS),$(LAYOUT) $(DONT_USE_CELLS)))
 $(eval $(call stamp,$(PART_DIR)/place.sum,$(PART_DIR)/scan.odb $(PART_SDC) flow/common/place.tcl $(PART_SCRIPTS),$(LAYOUT) $(DONT_USE_CELLS)))
 $(eval $(call stamp,$(PART_DIR)/stitch.sum,$(PART_DIR)/place.odb $(PART_SDC) flow/common/stitch.tcl $(PART_SCRIPTS),$(LAYOUT) $(DONT_USE_CELLS) $(PART_CHAINS)))
+
+# back end, timed at the slow and fast corners
+PART_FAST_LIBS := $(FAST_CELL_LIBS) $(PART_MACROS:%=$(LIB_DIR)/%.lib)
+PART_TYPICAL_LIBS := $(TYPICAL_CELL_LIBS) $(PART_MACROS:%=$(LIB_DIR)/%.lib)
+PART_BACK_SCRIPTS := $(PART_SCRIPTS) flow/common/corners.tcl flow/common/report.tcl
+PART_BACK_ENV := $(PART_ENV) FAST_LIBERTY_FILES="$(PART_FAST_LIBS)"
+PART_VIEWS := $(addprefix $(PART_DIR)/views/$(PART),.lef _slow.lib _typical.lib _fast.lib)
+
+# The fake macros have no layout of their own and stay empty in the GDS.
+GDS_ALLOW_EMPTY := fake.*
+
+$(eval $(call stamp,$(PART_DIR)/cts.sum,$(PART_DIR)/stitch.odb $(PART_SDC) flow/common/cts.tcl $(PART_BACK_SCRIPTS) $(PART_FAST_LIBS),$(LAYOUT) $(DONT_USE_CELLS)))
+$(eval $(call stamp,$(PART_DIR)/grt.sum,$(PART_DIR)/cts.odb $(PART_SDC) flow/common/global_route.tcl $(PART_BACK_SCRIPTS) $(PART_FAST_LIBS),$(LAYOUT) $(DONT_USE_CELLS)))
+$(eval $(call stamp,$(PART_DIR)/route.sum,$(PART_DIR)/grt.odb $(PART_SDC) flow/common/route.tcl $(PART_BACK_SCRIPTS) $(PART_FAST_LIBS),$(LAYOUT) $(DONT_USE_CELLS)))
+$(eval $(call stamp,$(PART_DIR)/final.sum,$(PART_DIR)/route.odb $(PART_SDC) flow/common/final.tcl $(PART_BACK_SCRIPTS) $(PART_FAST_LIBS),$(LAYOUT)))
+$(eval $(call stamp,$(PART_DIR)/gds.sum,$(PART_DIR)/final.def flow/common/stream.py $(PART_LEFS) $(CELL_GDS) $(KLAYOUT_TECH),klayout $(GDS_ALLOW_EMPTY)))
+$(eval $(call stamp,$(PART_DIR)/views.sum,$(PART_DIR)/final.odb $(PART_SDC) flow/common/views.tcl $(PART_SCRIPTS) $(PART_LIBS) $(PART_TYPICAL_LIBS) $(PART_FAST_LIBS),$(LAYOUT)))
 
 # synthesis
 .PHONY: $(PART)-synth
@@ -92,12 +126,61 @@ $(PART)-stitch: $(PART_DIR)/stitch.odb
 $(PART_DIR)/stitch.odb: $(PART_DIR)/stitch.sum
 	$(call run_layout,$(PART_ENV) SCAN_CHAINS="$(PART_CHAINS)",$(PART_DIR),stitch,flow/common/stitch.tcl)
 
+# clock tree, with the macros on an early branch
+.PHONY: $(PART)-cts
+$(PART)-cts: $(PART_DIR)/cts.odb
+$(PART_DIR)/cts.odb: $(PART_DIR)/cts.sum
+	$(call run_layout,$(PART_BACK_ENV),$(PART_DIR),cts,flow/common/cts.tcl)
+
+# global route and repair on the routes
+.PHONY: $(PART)-grt
+$(PART)-grt: $(PART_DIR)/grt.odb
+$(PART_DIR)/grt.odb: $(PART_DIR)/grt.sum
+	$(call run_layout,$(PART_BACK_ENV),$(PART_DIR),grt,flow/common/global_route.tcl)
+
+# fill and detailed route
+.PHONY: $(PART)-route
+$(PART)-route: $(PART_DIR)/route.odb
+$(PART_DIR)/route.odb: $(PART_DIR)/route.sum
+	$(call run_layout,$(PART_BACK_ENV),$(PART_DIR),route,flow/common/route.tcl)
+
+# hand-off: database, DEF, netlist and parasitics of each corner
+.PHONY: $(PART)-final
+$(PART)-final: $(PART_DIR)/final.odb
+$(PART_DIR)/final.odb: $(PART_DIR)/final.sum
+	$(call run_layout,$(PART_BACK_ENV),$(PART_DIR),final,flow/common/final.tcl)
+
+$(PART_DIR)/final.def $(PART_DIR)/final.v: $(PART_DIR)/final.odb ;
+
+# GDS, with the kit's cells as instances
+.PHONY: $(PART)-gds
+$(PART)-gds: $(PART_DIR)/final.gds
+$(PART_DIR)/final.gds: $(PART_DIR)/gds.sum
+	klayout -zz -rd design=$(PART) -rd def_file=$(PART_DIR)/final.def -rd lef_files="$(abspath $(PART_LEFS))" \
+	  -rd gds_files="$(CELL_GDS)" -rd tech_file=$(KLAYOUT_TECH) -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out_file=$@ \
+	  -r flow/common/stream.py 2>&1 | tee $(PART_DIR)/logs/gds.log
+
+# views for the top: abstract, and timing at each corner in a session of its own
+.PHONY: $(PART)-views
+$(PART)-views: $(PART_VIEWS)
+$(PART_VIEWS) &: $(PART_DIR)/views.sum
+	$(call run_layout,$(PART_ENV) TIMING_VIEWS=1 CORNER=slow,$(PART_DIR),views_slow,flow/common/views.tcl)
+	$(call run_layout,$(PART_ENV) TIMING_VIEWS=1 CORNER=typical LIBERTY_FILES="$(PART_TYPICAL_LIBS)",$(PART_DIR),views_typical,flow/common/views.tcl)
+	$(call run_layout,$(PART_ENV) TIMING_VIEWS=1 CORNER=fast LIBERTY_FILES="$(PART_FAST_LIBS)",$(PART_DIR),views_fast,flow/common/views.tcl)
+
 # picture of the placed partition
 .PHONY: $(PART)-picture
 $(PART)-picture: $(PART_DIR)/place.png
 $(PART_DIR)/place.png: $(PART_DIR)/place.odb flow/common/picture.tcl
 	$(PART_ENV) PICTURE_DEF=$(PART_DIR)/place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/common/picture.tcl > $(PART_DIR)/logs/picture.log 2>&1
+
+# picture of the routed partition
+.PHONY: $(PART)-route-picture
+$(PART)-route-picture: $(PART_DIR)/final.png
+$(PART_DIR)/final.png: $(PART_DIR)/final.def flow/common/picture.tcl
+	$(PART_ENV) PICTURE_DEF=$(PART_DIR)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/common/picture.tcl > $(PART_DIR)/logs/final_picture.log 2>&1
 
 # continuous integration
 # CI places and stitches the partition and then proves its last netlist equal
@@ -183,7 +266,7 @@ SIGNOFF := signoff
 CI_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci ci-bench ci-early
-ci: ci-bench ci-flow eqcheck ci-early scan-sim check-floorplan check-floorplan-faults
+ci: ci-bench ci-flow eqcheck ci-early scan-sim xcheck xcheck-faults check-floorplan check-floorplan-faults
 
 ci-bench:
 	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_CHECKS)
@@ -192,3 +275,23 @@ ci-bench:
 ci-early: $(PART_DIR)/stitch.odb $(TOP_DIR)/stitch.odb
 	$(SIGNOFF) run signoff/$(PART).toml --early $(PART_DIR)/stitch.def
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_DIR)/stitch.def
+
+# four-state check
+# No control output of the top may be unknown once the resets have acted.
+# It runs on the stitched netlists of both levels, with the kit's cell models.
+XCHECK_DIR := $(BUILD)/xcheck
+
+.PHONY: xcheck
+xcheck: $(SIM_CELLS) $(PART_DIR)/stitch.odb $(TOP_DIR)/stitch.odb scripts/xcheck/cmp_top_xcheck.sv
+	@mkdir -p $(XCHECK_DIR)
+	$(call run_simulation,$(SIM_CELLS) $(PART_MACROS:%=models/%.v) $(TOP_MACROS:%=models/%.v) $(PART_NETLIST) $(TOP_NETLIST) scripts/xcheck/cmp_top_xcheck.sv,cmp_top_xcheck,$(XCHECK_DIR)/$(TOP).log)
+	grep -q '^XCHECK PASS' $(XCHECK_DIR)/$(TOP).log
+
+# The four-state check must fail on a netlist whose read valid is never reset.
+.PHONY: xcheck-faults
+xcheck-faults: $(SIM_CELLS) $(PART_DIR)/stitch.odb $(TOP_DIR)/stitch.odb scripts/xcheck/cmp_top_xcheck.sv
+	@mkdir -p $(XCHECK_DIR)
+	python3 tests/cases/xcheck/unreset_rvalid.py $(TOP_NETLIST) $(XCHECK_DIR)/unreset_rvalid.v
+	$(call run_simulation,$(SIM_CELLS) $(PART_MACROS:%=models/%.v) $(TOP_MACROS:%=models/%.v) $(PART_NETLIST) $(XCHECK_DIR)/unreset_rvalid.v scripts/xcheck/cmp_top_xcheck.sv,cmp_top_xcheck,$(XCHECK_DIR)/unreset_rvalid.log) || true
+	grep -q 'XCHECK FAIL' $(XCHECK_DIR)/unreset_rvalid.log
+	@echo "caught unreset_rvalid: $$(grep -m1 'unknown control output' $(XCHECK_DIR)/unreset_rvalid.log)"

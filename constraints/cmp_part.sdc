@@ -77,9 +77,10 @@ if {$timing_mode eq "shift"} {
     set scan_input_minimum 0
     set scan_output_delay 2500
 } elseif {$timing_mode eq "layout"} {
+    # The layout flow repairs hold on the shift paths, so scan_in takes the shift mode's minimum.
     set scan_enable_delay 500
     set scan_input_delay 600
-    set scan_input_minimum 5
+    set scan_input_minimum 0
     set scan_output_delay 550
 } else {
     set scan_enable_delay 0

@@ -3,7 +3,8 @@ design = "designs/cmp_part.json"
 
 [files]
 synth = "build/cmp_part/synth.v"
-def = "build/cmp_part/stitch.def"
+def = "build/cmp_part/final.def"
+gds = "build/cmp_part/final.gds"
 
 [[mode]]
 name = "func"
@@ -16,6 +17,8 @@ sdc = ["constraints/cmp_part.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+# the kit's abstract with its M4 supply stripes set back from the signal pins, written by make
+lef = "build/macros/fakeregfile_128x64.lef"
 
 [[macro]]
 name = "fakeram7_64x256"

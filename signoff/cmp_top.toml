@@ -25,6 +25,8 @@ model = ["models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+# the kit's abstract with its M4 supply stripes set back from the signal pins, written by make
+lef = "build/macros/fakeregfile_128x64.lef"
 
 [[macro]]
 name = "fakeram7_64x256"

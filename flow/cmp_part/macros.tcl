@@ -13,7 +13,8 @@ set counter_width [microns [$counter getWidth]]
 set counter_height [microns [$counter getHeight]]
 set even_x0 $core_left
 set odd_x0 [snap_up [expr {$even_x0 + $counter_width + $pair_channel}] $site_width]
-set even_x1 [snap_up [expr {$odd_x0 + $counter_width}] $site_width]
+# The two middle macros keep the wide-metal spacing of their M4 blockages apart.
+set even_x1 [snap_up [expr {$odd_x0 + $counter_width + $macro_wide_spacing}] $site_width]
 set odd_x1 [snap_up [expr {$even_x1 + $counter_width + $pair_channel}] $site_width]
 set north_row [snap_down [expr {$core_top - $north_strip - $counter_height}] $macro_grid_y]
 set south_row [snap_up [expr {$core_bottom + $south_strip}] $macro_grid_y]

@@ -17,6 +17,7 @@ set counter_name {g_bank\[([0-9]+)\]\.g_macro\[([0-9]+)\]}
 set buffer_master fakeregfile_128x64
 set buffer_name {u_align\.g_macro\[([0-9]+)\]}
 set macro_halo 1.08
+set macro_wide_spacing 0.072
 
 # pins
 set pattern_pitch 0.576
@@ -39,5 +40,38 @@ set tap_distance 25
 # placement
 set place_density 0.55
 
+# clock tree
+set clock_layers M5-M6
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 20
+set clock_max_slew 40
+
+# The top reaches clk_core earlier than its own registers by the target, the
+# mean arrival at the registers at the slow corner, and keeps that alignment
+# within the window.
+set clock_insertion_targets {clk_core 250}
+set clock_insertion_window 15
+
+# early branch of the macros
+set macro_clock_lead 60
+set macro_lead_window 15
+set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set macro_max_skew 10
+
+# timing repair
+# The hold margin is kept at the clock tree alone. Later repairs aim just
+# under 0, so that they pad only the ends that the routes pushed below it.
+# At 0 or above, every end that meets hold narrowly is padded again.
+set setup_margin 5
+set hold_margin 2
+set routed_hold_margin -0.5
+
 # routing
 set signal_layers M1-M6
+set routing_adjustment 0.25
+set fill_cells {
+  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+}

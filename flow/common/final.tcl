@@ -1,0 +1,34 @@
+source $::env(COMMON_DIR)/setup.tcl
+source $::env(COMMON_DIR)/corners.tcl
+source $::env(COMMON_DIR)/report.tcl
+read_db $results/route.odb
+set ::clock_tree_built 1
+source $::env(COMMON_DIR)/constraints.tcl
+
+# hand-off to sign-off and the top, ahead of extraction
+write_db $results/final.odb
+write_def $results/final.def
+write_verilog -remove_cells [concat $tap_master $fill_cells] $results/final.v
+
+# parasitics of each corner
+# The kit has one set of extraction rules, so the corners share one extraction.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+foreach corner {slow typical fast} {
+  write_spef $results/final_$corner.spef
+}
+foreach scene $scenes {
+  read_spef -corner $scene $results/final_$scene.spef
+}
+
+check_constraints final
+report_stage final
+
+# insertion delay against the target that the top's tree is built to
+dict for {clock target} $clock_insertion_targets {
+  set mean [mean [dict values [clock_arrivals $clock slow [register_clock_pins [get_clocks $clock]]]]]
+  puts [format "final: %s reaches its registers after %.1f ps at the slow corner, target %s ps" $clock $mean $target]
+  if {abs($mean - $target) > $clock_insertion_window} {
+    error "final: the insertion delay of $clock is off its target by over $clock_insertion_window ps"
+  }
+}

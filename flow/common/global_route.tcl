@@ -1,0 +1,30 @@
+source $::env(COMMON_DIR)/setup.tcl
+source $::env(COMMON_DIR)/corners.tcl
+source $::env(COMMON_DIR)/report.tcl
+read_db $results/cts.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set ::clock_tree_built 1
+source $::env(COMMON_DIR)/constraints.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -congestion_report_file $reports/grt_congestion.rpt
+estimate_parasitics -global_routing
+
+# repairs on the routes
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $routed_hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement
+
+estimate_parasitics -global_routing
+check_constraints grt
+check_macros
+check_supplies
+report_stage grt
+
+write_db $results/grt.odb
+write_def $results/grt.def
