@@ -23,7 +23,7 @@ switch $::env(STAGE) {
   cts - grt {
     check_run -allow $back_end_messages {placement power_grid clocked timed limits}
   }
-  route - final {
+  route - eco - final {
     check_run -allow [concat $back_end_messages $router_messages] {placement power_grid routed route_violations clocked timed limits}
   }
 }
