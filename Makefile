@@ -92,7 +92,8 @@ GDS_ALLOW_EMPTY := fake.*
 $(eval $(call stamp,$(PART_DIR)/cts.sum,$(PART_DIR)/stitch.odb $(PART_SDC) flow/common/cts.tcl $(PART_BACK_SCRIPTS) $(PART_FAST_LIBS),$(LAYOUT) $(DONT_USE_CELLS)))
 $(eval $(call stamp,$(PART_DIR)/grt.sum,$(PART_DIR)/cts.odb $(PART_SDC) flow/common/global_route.tcl $(PART_BACK_SCRIPTS) $(PART_FAST_LIBS),$(LAYOUT) $(DONT_USE_CELLS)))
 $(eval $(call stamp,$(PART_DIR)/route.sum,$(PART_DIR)/grt.odb $(PART_SDC) flow/common/route.tcl $(PART_BACK_SCRIPTS) $(PART_FAST_LIBS),$(LAYOUT) $(DONT_USE_CELLS)))
-$(eval $(call stamp,$(PART_DIR)/final.sum,$(PART_DIR)/route.odb $(PART_SDC) flow/common/final.tcl $(PART_BACK_SCRIPTS) $(PART_FAST_LIBS),$(LAYOUT)))
+$(eval $(call stamp,$(PART_DIR)/eco.sum,$(PART_DIR)/route.odb $(PART_SDC) flow/common/eco.tcl $(PART_BACK_SCRIPTS) $(PART_FAST_LIBS),$(LAYOUT)))
+$(eval $(call stamp,$(PART_DIR)/final.sum,$(PART_DIR)/eco.odb $(PART_SDC) flow/common/final.tcl $(PART_BACK_SCRIPTS) $(PART_FAST_LIBS),$(LAYOUT)))
 $(eval $(call stamp,$(PART_DIR)/gds.sum,$(PART_DIR)/final.def flow/common/stream.py $(PART_LEFS) $(CELL_GDS) $(KLAYOUT_TECH),klayout $(GDS_ALLOW_EMPTY)))
 $(eval $(call stamp,$(PART_DIR)/views.sum,$(PART_DIR)/final.odb $(PART_SDC) flow/common/views.tcl $(PART_SCRIPTS) $(PART_LIBS) $(PART_TYPICAL_LIBS) $(PART_FAST_LIBS),$(LAYOUT)))
 
@@ -143,6 +144,12 @@ $(PART_DIR)/grt.odb: $(PART_DIR)/grt.sum
 $(PART)-route: $(PART_DIR)/route.odb
 $(PART_DIR)/route.odb: $(PART_DIR)/route.sum
 	$(call run_layout,$(PART_BACK_ENV),$(PART_DIR),route,flow/common/route.tcl)
+
+# hold mended on the routed database
+.PHONY: $(PART)-eco
+$(PART)-eco: $(PART_DIR)/eco.odb
+$(PART_DIR)/eco.odb: $(PART_DIR)/eco.sum
+	$(call run_layout,$(PART_BACK_ENV),$(PART_DIR),eco,flow/common/eco.tcl)
 
 # hand-off: database, DEF, netlist and parasitics of each corner
 .PHONY: $(PART)-final

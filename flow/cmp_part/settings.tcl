@@ -67,9 +67,13 @@ set macro_max_skew 10
 set setup_margin 5
 set hold_margin 2
 set routed_hold_margin -0.5
+# The ECO on the routed database mends what detailed routing leaves under this.
+set eco_hold_margin 0.5
+set final_from eco
 
 # routing
-set signal_layers M1-M6
+# M1 carries the cells' own pins, and router wires on it break the V0 rule of the deck.
+set signal_layers M2-M6
 set routing_adjustment 0.25
 set fill_cells {
   DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L

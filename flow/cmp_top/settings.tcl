@@ -54,5 +54,53 @@ set tap_distance 25
 set place_density 0.55
 set fence_density 0.4
 
+# slice repeaters
+set slice_port_buffer BUFx4f_ASAP7_75t_L
+set slice_channel_buffer BUFx4f_ASAP7_75t_L
+set repeater_offset 1.0
+
+# clock tree
+set clock_layers M5-M6
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 20
+set clock_max_slew 40
+
+# Trees are aligned by buffers ahead of a root, each of which must move the
+# tree by less than the narrowest window.
+set clock_delay_buffer BUFx6f_ASAP7_75t_L
+set clock_delay_buffers 16
+
+# The partitions get a branch of their own, which reaches their clock pins
+# earlier than the top's registers by the partition's insertion target, so
+# that the registers of both levels are clocked together.
+set block_clock_leads {cmp_part 250}
+set block_lead_window 15
+set block_max_skew 10
+
+# clk_axi is matched to the clk_core registers, since both clocks are timed
+# as edge-aligned.
+set clock_alignments {clk_axi clk_core}
+set clock_alignment_window 30
+
+# early branch of the macros, fed from deep in the tree
+set macro_clock_lead 60
+set macro_lead_window 15
+set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set macro_max_skew 10
+set macro_feed_lead 120
+
+# timing repair
+set setup_margin 5
+set hold_margin 2
+set routed_hold_margin -0.5
+
 # routing
-set signal_layers M1-M7
+# M1 carries the cells' own pins, and router wires on it break the V0 rule of the deck.
+set signal_layers M2-M7
+set routing_adjustment 0.25
+set fill_cells {
+  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+}

@@ -1,7 +1,11 @@
 source $::env(COMMON_DIR)/setup.tcl
 source $::env(COMMON_DIR)/corners.tcl
 source $::env(COMMON_DIR)/report.tcl
-read_db $results/route.odb
+# the routed database, or the ECO's where a level has one
+if {![info exists final_from]} {
+  set final_from route
+}
+read_db $results/$final_from.odb
 set ::clock_tree_built 1
 source $::env(COMMON_DIR)/constraints.tcl
 
@@ -25,10 +29,12 @@ check_constraints final
 report_stage final
 
 # insertion delay against the target that the top's tree is built to
-dict for {clock target} $clock_insertion_targets {
-  set mean [mean [dict values [clock_arrivals $clock slow [register_clock_pins [get_clocks $clock]]]]]
-  puts [format "final: %s reaches its registers after %.1f ps at the slow corner, target %s ps" $clock $mean $target]
-  if {abs($mean - $target) > $clock_insertion_window} {
-    error "final: the insertion delay of $clock is off its target by over $clock_insertion_window ps"
+if {[info exists clock_insertion_targets]} {
+  dict for {clock target} $clock_insertion_targets {
+    set mean [mean [dict values [clock_arrivals $clock slow [register_clock_pins [get_clocks $clock]]]]]
+    puts [format "final: %s reaches its registers after %.1f ps at the slow corner, target %s ps" $clock $mean $target]
+    if {abs($mean - $target) > $clock_insertion_window} {
+      error "final: the insertion delay of $clock is off its target by over $clock_insertion_window ps"
+    }
   }
 }

@@ -232,11 +232,13 @@ proc highest_pin_layer {} {
   list $highest $name
 }
 
-# signal layers as the router takes them, such as M1-M6
-proc check_signal_layers {expected} {
+# signal layers as the router takes them, such as M2-M6, within M1 to the
+# specification's highest layer
+proc check_signal_layers {highest} {
   set layers [setting signal_layers]
-  verdict settings_routing_layers [expr {$layers eq $expected}] \
-    "signal_layers $layers, the specification's $expected"
+  set fits [regexp {^M([0-9]+)-M([0-9]+)$} $layers - low high]
+  verdict settings_routing_layers [expr {$fits && $low >= 1 && $high == $highest}] \
+    "signal_layers $layers, the specification's M1 to M$highest"
 }
 
 proc check_pin_layers {top_level} {

@@ -260,7 +260,7 @@ check settings_supply_pitch {
 # routing layers
 # Partitions route signals on M1 to M6, and the top passes over them on M7.
 check settings_routing_layers {
-  check_signal_layers M1-M6
+  check_signal_layers 6
 }
 
 check pin_layers {

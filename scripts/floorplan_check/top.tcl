@@ -227,7 +227,7 @@ check other_pins {
 # The top routes signals on M1 to M7, M8 and M9 carry power, and the
 # partitions keep to M1 to M6 under the top's M7.
 check settings_routing_layers {
-  check_signal_layers M1-M7
+  check_signal_layers 7
 }
 
 check pin_layers {
