@@ -53,27 +53,30 @@
  "bench": {
   "top": "cmp_tb",
   "files": [
+   "tb/cmp_pins_if.sv",
    "tb/cmp_stream_pkg.sv",
    "tb/cmp_model_pkg.sv",
-   "tb/cmp_axi_master.sv",
+   "tb/cmp_driver_pkg.sv",
+   "tb/cmp_bench_pkg.sv",
    "tb/cmp_axi_monitor.sv",
-   "tb/cmp_stream_player.sv",
    "tb/cmp_tb.sv"
   ],
   "inc": [],
   "data": [],
-  "seconds": 40,
+  "seconds": 20,
   "plusargs": [
    "+test=workload",
    "+test=counters",
    "+test=bins",
    "+test=log",
-   "+test=control",
    "+test=round_trip",
-   "+test=axi_reset",
-   "+test=reset_edge",
+   "+test=control",
    "+test=reset_phase",
-   "+test=reset_sweep"
+   "+test=axi_reset",
+   "+test=reset_sweep +seed=1",
+   "+test=reset_sweep +seed=2",
+   "+test=reset_edge",
+   "+test=random +seed=3"
   ],
   "timescale": "1ns/1ps"
  },
@@ -83,7 +86,8 @@
   "fakeregfile_128x64",
   "fakeram7_64x256",
   "fakeram7_2048x39",
-  "fakeram_256x64"
+  "fakeram_256x64",
+  "cmp_part"
  ],
  "platform": "asap7",
  "flow": {

@@ -41,28 +41,31 @@
    "rtl/top/cmp_summary_input.sv",
    "rtl/top/cmp_tag_line.sv",
    "rtl/top/cmp_top.sv",
+   "tb/cmp_pins_if.sv",
    "tb/cmp_stream_pkg.sv",
    "tb/cmp_model_pkg.sv",
-   "tb/cmp_axi_master.sv",
+   "tb/cmp_driver_pkg.sv",
+   "tb/cmp_bench_pkg.sv",
    "tb/cmp_axi_monitor.sv",
-   "tb/cmp_stream_player.sv",
    "tb/cmp_tb.sv"
   ],
   "inc": [],
   "data": [],
-  "seconds": 40,
+  "seconds": 20,
   "instance": "dut.u_part0",
   "plusargs": [
    "+test=workload",
    "+test=counters",
    "+test=bins",
    "+test=log",
-   "+test=control",
    "+test=round_trip",
-   "+test=axi_reset",
-   "+test=reset_edge",
+   "+test=control",
    "+test=reset_phase",
-   "+test=reset_sweep"
+   "+test=axi_reset",
+   "+test=reset_sweep +seed=1",
+   "+test=reset_sweep +seed=2",
+   "+test=reset_edge",
+   "+test=random +seed=3"
   ],
   "timescale": "1ns/1ps"
  },

@@ -29,3 +29,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# the top's memories, which the bench at the top needs
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["models/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
