@@ -270,7 +270,7 @@ check-floorplan-faults: $(CHECK_INPUTS) $(wildcard tests/cases/floorplan/*)
 # partition is placed and proved equal to its RTL, both levels are held to
 # the floorplan and scan targets, and every chain is flushed.
 SIGNOFF := signoff
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-bench ci-early
 ci: ci-bench ci-flow eqcheck ci-early scan-sim xcheck xcheck-faults check-floorplan check-floorplan-faults
@@ -302,3 +302,27 @@ xcheck-faults: $(SIM_CELLS) $(PART_DIR)/stitch.odb $(TOP_DIR)/stitch.odb scripts
 	$(call run_simulation,$(SIM_CELLS) $(PART_MACROS:%=models/%.v) $(TOP_MACROS:%=models/%.v) $(PART_NETLIST) $(XCHECK_DIR)/unreset_rvalid.v scripts/xcheck/cmp_top_xcheck.sv,cmp_top_xcheck,$(XCHECK_DIR)/unreset_rvalid.log) || true
 	grep -q 'XCHECK FAIL' $(XCHECK_DIR)/unreset_rvalid.log
 	@echo "caught unreset_rvalid: $$(grep -m1 'unknown control output' $(XCHECK_DIR)/unreset_rvalid.log)"
+
+# flat timing
+# Both levels are timed flat, each with its own final netlist and parasitics
+# and the partition's read into all four instances, in both modes at the slow
+# and fast corners. Every figure must be met, and the worst boundary slack of
+# each instance is recorded.
+FLAT_DIR := $(BUILD)/flat_timing
+FLAT_LEFS := $(CELL_LEFS) $(foreach macro,$(PART_MACROS) $(TOP_MACROS),$(call macro_lef,$(macro)))
+FLAT_MACRO_LIBS := $(foreach macro,$(PART_MACROS) $(TOP_MACROS),$(LIB_DIR)/$(macro).lib)
+FLAT_RUNS := func_slow func_fast shift_slow shift_fast
+flat_libs = $(if $(filter slow,$(1)),$(SLOW_CELL_LIBS),$(FAST_CELL_LIBS)) $(FLAT_MACRO_LIBS)
+
+.PHONY: flat-timing
+flat-timing: $(FLAT_RUNS:%=$(FLAT_DIR)/%.txt)
+	cat $^
+
+$(FLAT_DIR)/%.txt: $(PART_DIR)/final.odb $(TOP_DIR)/final.odb scripts/flat_timing/flat_timing.tcl $(TOP_SDC)
+	@mkdir -p $(@D)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT=$@.new \
+	  LEF_FILES="$(FLAT_LEFS)" LIBERTY_FILES="$(call flat_libs,$(word 2,$(subst _, ,$*)))" \
+	  PART_NETLIST=$(PART_DIR)/final.v TOP_NETLIST=$(TOP_DIR)/final.v SDC_FILE=$(TOP_SDC) \
+	  PART_SPEF=$(PART_DIR)/final_$(word 2,$(subst _, ,$*)).spef TOP_SPEF=$(TOP_DIR)/final_$(word 2,$(subst _, ,$*)).spef \
+	  $(LAYOUT) -threads $(THREADS) -exit scripts/flat_timing/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1
+	mv -f $@.new $@
