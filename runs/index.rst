@@ -80,3 +80,33 @@ reported by the flow (um2), macros excluded.
      - 
      - 
      - ``04-floorplan-check.rst``
+   * - 05
+     - ``cmp_part``
+     - views
+     - +79.8
+     - 0
+     - +12.9 SS, +2.7 FF
+     - 0
+     - 0
+     - 2,873 cells, 16,568 with macros
+     - ``05-partition-back-end.rst``
+   * - 06
+     - ``cmp_part``
+     - whole sign-off
+     - +80.5
+     - 0
+     - +1.8
+     - 0
+     - 2 (V0.M1.AUX.3)
+     - 2,873 cells
+     - ``06-partition-signoff-1.rst``
+   * - 07
+     - ``cmp_part``
+     - ECO
+     - +83.5
+     - 0
+     - +12.9 SS, +1.7 FF
+     - 0
+     - 0
+     - 16,560 with macros
+     - ``07-partition-eco.rst``
