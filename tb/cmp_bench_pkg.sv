@@ -865,6 +865,17 @@ package cmp_bench_pkg;
       run_segment(stream);
       check_segment(stream, 16, BINS, 16, 1'b1, "recurring patterns");
 
+      // every pattern number recurs after all the others, with fails in one domain alone both
+      // times. The domain moves on at each Start, so each number meets each domain once.
+      for (int turn = 0; turn < DOMAINS; turn++) begin
+        stream = new();
+        for (int pass = 0; pass < 2; pass++)
+          for (int p = 0; p < 512; p++)
+            add_single_domain_unload(stream, p, 2, (p + turn) % DOMAINS);
+        run_segment(stream);
+        check_segment(stream, 8, BINS, 8, 1'b1, $sformatf("recurring numbers, turn %0d", turn));
+      end
+
       // saturation: every chain in domain 0, and one pattern's bin passes 8,388,607 fails
       for (int i = 0; i < 4; i++)
         domain_map[i] = '0;
