@@ -37,7 +37,8 @@ after the pin rises.
      - ``clk_axi``, then a copy stage in ``clk_core``
      - 16 ns (8 ``clk_axi`` cycles)
      - Returns the checker to idle, disarms it, clears the configuration,
-       the sticky status bits, the event log count and ``fail_flag``,
+       the sticky status bits, the event log count, ``WORDS``,
+       ``BIN_DROPS`` and ``fail_flag``,
        and ends every accepted core-bound AXI transfer with SLVERR. Sets
        ``CORE_RESET_SEEN``.
    * - ``rst_axi_n``
