@@ -29,10 +29,12 @@ set east_pin_spacing 0.192
 
 # power grid
 set rail_width 0.018
-set strap_m5_width 0.12
-set strap_m5_pitch 10.8
-set strap_m6_width 0.288
-set strap_m6_pitch 21.6
+# The first grid (M5 0.12 um every 10.8 um, M6 0.288 um every 21.6 um) dropped
+# 2.1% on VDD and 2.5% on VSS at 92 mW, against the partition's 1%.
+set strap_m5_width 0.216
+set strap_m5_pitch 5.4
+set strap_m6_width 0.576
+set strap_m6_pitch 10.8
 set macro_strap_pitch 2.7
 set macro_grid_halo 0.54
 set tap_distance 25

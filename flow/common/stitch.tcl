@@ -209,6 +209,15 @@ report_tns -digits 1 >> $reports/stitch_summary.txt
 report_checks -path_delay max -group_path_count 20 > $reports/stitch_setup.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/stitch_limits.txt
 
+# The fences have placed the port registers. Later stages only legalize, and
+# their new buffers and moved cells are free of the fences.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 write_db $results/stitch.odb
 write_def $results/stitch.def
 write_verilog -remove_cells [list $tap_master] $results/stitch.v
