@@ -335,8 +335,11 @@ Power grid
 ----------
 
 The static drop limit of 3% is shared as 2% at the top and 1% inside a
-partition. The partition has M1 and M2 rails, M5 straps every 10.8 um and
-M6 straps every 21.6 um. The M6 straps are its supply pins. The top joins
+partition. The partition has M1 and M2 rails, M5 straps 0.216 um wide every
+5.4 um and M6 straps 0.576 um wide every 10.8 um. The M6 straps are its
+supply pins. A first grid of half that density dropped 2.5% inside the
+partition at its 92 mW (run record ``runs/08-partition-grid.rst``), and this
+one drops 0.51%. The top joins
 them with vertical M7 straps every 5.4 um, kept out of the columns that the
 crossing buses use, and carries power on an M8 and M9 mesh at the 50 um
 bump pitch. M6 and M8 are never joined directly, because that via stack
