@@ -377,6 +377,14 @@ package cmp_bench_pkg;
                        flop + 3, data, expected));
     endtask
 
+    // every counter of some unload words
+    task automatic check_counter_words(int first_word, int last_word);
+      for (int w = first_word; w <= last_word; w++)
+        for (int c = 0; c < CHAINS; c++)
+          for (int half = 0; half < 2; half++)
+            check_counter_word(counter_address(c, 8 * w + 4 * half));
+    endtask
+
     task automatic check_segment(cmp_stream stream, input int counter_reads = 32, input int bin_reads = 16,
                                  input int log_reads = 16, input bit check_counters = 1'b1,
                                  input string what = "segment", input int first_armed = 0);
@@ -781,6 +789,107 @@ package cmp_bench_pkg;
       check_segment(stream, 8, 16, 16, 1'b1, "saturation");
       if (model.counter[10][0] != model.counter_max() || model.held_records() != LOG_DEPTH)
         fail("the saturation stream did not reach saturation and a full log");
+
+      // every field of both banks saturates, and after the first pattern each increment takes
+      // its count from the write-back register
+      stream = new();
+      for (int p = 0; p < 300; p++) begin
+        stream.add_word(9'(p), 7'd0, '1);
+        stream.add_word(9'(p), 7'd1, '1);
+      end
+      focus_flop.delete();
+      run_segment(stream);
+      check_segment(stream, 0, 8, 8, 1'b1, "every field saturated");
+      check_counter_words(0, 1);
+      for (int c = 0; c < CHAINS; c++)
+        for (int f = 0; f < 16; f++)
+          if (model.counter[c][f] != model.counter_max())
+            fail($sformatf("the saturation stream left chain %0d flop %0d at %0d", c, f, model.counter[c][f]));
+
+      // a different count in each word and bit, and in each word two apart in the same bank
+      stream = new();
+      for (int p = 0; p < 48; p++) begin
+        for (int w = 0; w < 8; w++) begin
+          bit [511:0] fails;
+          for (int b = 0; b < 512; b++)
+            fails[b] = ((p + b) % 8) <= ((b + 3 * w) % 8);
+          stream.add_word(9'(100 + p), 7'(w), fails);
+        end
+        stream.add_idle(p % 2);
+      end
+      for (int p = 0; p < 40; p++) begin
+        stream.add_word(9'(200 + p), 7'd0, (p % 3 == 0) ? '1 : '0);
+        stream.add_word(9'(200 + p), 7'd1, (p % 5 == 0) ? '1 : '0);
+        stream.add_idle(p % 3);
+      end
+      run_segment(stream);
+      check_segment(stream, 0, 8, 8, 1'b1, "distinct counts");
+      check_counter_words(0, 7);
+      for (int c = 0; c < CHAINS; c++)
+        for (int f = 0; f < 48; f++)
+          if (model.counter[c][f] == model.counter[c][f + 16])
+            fail($sformatf("the distinct-count stream gave chain %0d flops %0d and %0d the same count", c, f,
+                           f + 16));
+
+      // Stop as the last slot passes the arm point, with counter reads raised behind it. Leads
+      // of 6 to 8 cycles put the arm point's cut on either side of the last slot.
+      for (int lead = 6; lead <= 8; lead++)
+        stop_at_last_slot(lead);
+    endtask
+
+    task automatic stop_at_last_slot(int lead);
+      cmp_stream stream;
+      bit [16:0] addresses [$];
+      bit [31:0] early_data [$];
+      int        chain;
+      int        refusals;
+      string     what;
+
+      what = $sformatf("Stop %0d cycles before the last slot", lead);
+      chain = $urandom_range(CHAINS - 1);
+      stream = new();
+      for (int p = 0; p < 40; p++)
+        for (int w = 0; w < 2; w++)
+          stream.add_word(9'(p), 7'(w), cmp_stream::chain_bits(chain, 8'hff) | cmp_stream::sparse_bits(50, 2));
+      for (int w = 0; w < 2; w++)
+        for (int half = 0; half < 2; half++)
+          addresses.push_back(counter_address(chain, 8 * w + 4 * half));
+      focus_flop.delete();
+
+      start_test();
+      player.start(stream, round_trip);
+      segment_first_cycle = player.first_cycle;
+      while (pins.cycle < segment_first_cycle + stream.length() - 1 + round_trip - lead)
+        @(posedge pins.clk_core);
+      refusals = 0;
+      fork
+        expect_write(CONTROL, 32'h2);
+        begin
+          @(posedge pins.clk_axi);
+          foreach (addresses[i]) begin
+            bit [31:0] data;
+            bit [1:0]  response;
+            do begin
+              axi_read(addresses[i], data, response);
+              if (response != OKAY)
+                refusals++;
+            end while (response != OKAY && refusals < 100);
+            early_data.push_back(data);
+          end
+        end
+      join
+      segment_stop_cycle = axi.write_accept_cycle;
+      segment_stop_in_traffic = 1'b1;
+      player.finish();
+      wait_idle(what);
+      check_segment(stream, 0, 8, 8, 1'b1, what);
+      foreach (addresses[i]) begin
+        check_counter_word(addresses[i]);
+        if (early_data[i] != observed_counter[addresses[i]])
+          fail($sformatf("%s: counters at %05h read at once %08h, final %08h", what, addresses[i],
+                         early_data[i], observed_counter[addresses[i]]));
+      end
+      $display("%s: %0d refusals", what, refusals);
     endtask
 
     // bins
@@ -1967,6 +2076,33 @@ package cmp_bench_pkg;
       random_domain_map();
       configure($urandom_range(4, 120));
       short_test("after a core reset in traffic");
+
+      // a core reset while back-to-back two-word unloads keep a write-back pending, then
+      // counters that start from the clear
+      stream = new();
+      for (int p = 0; p < 300; p++) begin
+        stream.add_word(9'(p), 7'd0, '1);
+        stream.add_word(9'(p), 7'd1, '1);
+      end
+      start_test();
+      player.start(stream, round_trip);
+      segment_first_cycle = player.first_cycle;
+      while (pins.cycle < segment_first_cycle + round_trip + 200 + $urandom_range(1))
+        @(posedge pins.clk_core);
+      pulse_reset(RESET_CORE);
+      player.finish();
+      check_after_reset(RESET_CORE, 16, 1'b0, "core reset with write-backs pending");
+      random_domain_map();
+      configure($urandom_range(4, 120));
+      stream = new();
+      for (int p = 0; p < 30; p++) begin
+        stream.add_word(9'(p), 7'd0, (p % 2 == 0) ? '1 : '0);
+        stream.add_word(9'(p), 7'd1, (p % 3 == 0) ? '1 : '0);
+      end
+      focus_flop.delete();
+      run_segment(stream);
+      check_segment(stream, 0, 8, 8, 1'b1, "after a core reset with write-backs pending");
+      check_counter_words(0, 1);
     endtask
 
     task automatic run(string test);
