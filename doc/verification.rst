@@ -1,0 +1,174 @@
+Verification
+============
+
+The testbench (``tb/``) is written from the interface specification, with a
+reference model in SystemVerilog that keeps every flop's counter, the bin
+queue edge by edge, the event log and the status registers. It drives
+``cmp_top`` at its ports alone and checks every read against the model. The
+partition is tested where it stands, through all four instances. The bench
+runs in Verilator, which sign-off uses, and in the team's four-state
+simulator.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+     - Review rows
+   * - ``test=workload``
+     - A sustained gapless stream at full rate with a mix of fails and
+       masks. Measures compared bits and counter updates per cycle from
+       the log records and the counters read back, and the fail flag's
+       latency. Gives the activity for power.
+     - 
+   * - ``test=counters``
+     - Two-word unloads with the same flop failing, with and without
+       gaps, mixed with 4, 64 and 128-word unloads. One word failing in
+       all four partitions. Saturation of every counter field through the
+       write-back registers, distinct counts in every word, Stop at the
+       last slot with counter reads right behind it, a full log.
+     - R1, R2, R15, R19
+   * - ``test=bins``
+     - One, two and four failing domains on two and four-word unloads,
+       the dropped count against the model, recurring pattern numbers in
+       every domain, a second Start, Stop in two-word traffic, bin
+       saturation.
+     - R14, R24
+   * - ``test=log``
+     - Records and stamps, a full log, log reads while armed, Start during
+       traffic, a slip, an extra and a missing response word.
+     - R12, R19, R30
+   * - ``test=round_trip``
+     - Round trips 4, 120 and 61, refused values 0, 3, 121, 127, 0x104 and
+       0x80000010 (legal in bits 6:0 alone), fails on
+       the first and last word.
+     - R13, R29
+   * - ``test=control``
+     - Every access rule, write before read, Stop then reads in the same
+       and the next cycle, reads during the clear, Start refused while
+       armed, Stop during the clear, overrun of a gapless odd stream.
+     - R4, R15, R23, R26
+   * - ``test=reset_phase``
+     - Every access type with the core reset released on both phases of
+       ``clk_axi``, back-to-back reads.
+     - R3
+   * - ``test=axi_reset``
+     - An AXI reset alone in mid-traffic, and one that abandons a log read
+       waiting in the core.
+     - R5, R22
+   * - ``test=reset_sweep +seed=1``, ``+seed=2``
+     - Each reset alone and both together at the minimum length, in each
+       cycle of a counter read and of a register write, with an access in
+       the first cycle after the reset.
+     - R6, R21, R27, R28
+   * - ``test=reset_edge``
+     - A core reset just before a handshake edge, during the clear, during
+       traffic with write-backs pending.
+     - R6, R21
+   * - ``test=random +seed=3``
+     - Random traffic against the model.
+     - 
+
+An assertion in the bench checks one response for each accepted request,
+in acceptance order, and that READY is constant between edges.
+
+Mutants
+-------
+
+Sign-off's mutant check catches 27 of 30 drawn mutants at the top and 28 of
+30 at the partition, and 20 of 20 and 14 of 20 in control logic. The
+surviving mutants below were each traced through the RTL. No sequence that
+the specification allows at the ports shows them, so they are listed here
+and no test can be added for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - Why no legal sequence shows it
+   * - top
+     - ``u_part2.reset_n`` inverted in the logic of ``sum_valid``
+     - The four partitions' ``sum_valid`` are equal in every cycle and
+       reach the top through an OR. A core reset of the minimum length
+       holds the top's status in reset until the one extra slot has
+       passed.
+   * - top
+     - ``wait_op`` stuck at 1 in ``take & wait_op``
+     - It sets ``working`` for one cycle after a register request is
+       taken, while the request level is still high, and the slave has
+       already taken the answer by the time it matters.
+   * - top
+     - ``stamp_running`` stuck at 0
+     - The stamp then counts armed cycles only. Every record is written in
+       an armed cycle, and the armed cycles between two Starts form one
+       unbroken stretch.
+   * - partition
+     - Address bit 0 of the odd bank's port inverted
+     - Every read and write of the bank outside the clear is inverted
+       alike, so the bank holds the same words at swapped addresses.
+   * - partition
+     - ``port_busy`` stuck at 0, and ``writeback_valid & port_busy`` stuck
+       at 0
+     - Both matter only when a write-back is valid while its bank is read
+       again at once, which only an overrunning stream does, after which
+       the specification promises no exact count.
+   * - partition
+     - ``writeback_valid[1]`` inverted in the load of the write-back
+       register
+     - A directly written update is also loaded into the write-back
+       register and written again with the same value a cycle later. The
+       top's drain outlasts the longer ``cnt_busy``.
+   * - partition
+     - ``counter_pending | slot_valid`` stuck at 0 in ``cnt_busy``
+     - The top never waits on ``cnt_busy`` alone: its bin clear takes
+       2,048 cycles against the counters' 64, and its drain timer covers
+       the last writes. A bench at the partition's own ports would see
+       it.
+   * - partition
+     - ``writeback_valid`` kept out of reset
+     - It clears itself within two cycles of reset, and the only effect is
+       a counter write during reset, before the Start that clears them.
+   * - partition
+     - Bit 5 of the alignment write pointer's reset value inverted
+     - The read pointer follows the write pointer, and every compared
+       entry is written after the reset, since Start's clear outlasts the
+       longest round trip.
+
+Coverage at both levels reaches the 90% bar of lines and branches.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Seen to fail on
+   * - Scan shift simulation of every chain, at both levels, on the
+       stitched netlists
+     - ``make scan-sim``
+     - a skipped flop, a flop moved to another chain, a tied SI
+   * - Four-state check: no control output unknown after reset
+     - ``make xcheck``
+     - ``make xcheck-faults``: a read valid register never reset
+   * - Floorplan and scan targets of both placed levels
+     - ``make check-floorplan``
+     - ``make check-floorplan-faults``: six planted faults
+   * - Flat timing across both levels and all four instances
+     - ``make flat-timing``
+     - a hold miss in the first top layout (run 09)
+
+Not covered
+-----------
+
+* Counter widths other than 8, since the bench may not override the
+  package. A trial synthesis at 6 and 7 bits was made (run 01).
+* Wrap of the stamps (2^27 cycles) and of ``WORDS`` (2^32 slots), and
+  saturation of ``BIN_DROPS``.
+* Start while draining.
+* Scan capture (only shift is simulated).
