@@ -69,8 +69,10 @@ set macro_max_skew 10
 set setup_margin 5
 set hold_margin 2
 set routed_hold_margin -0.5
-# The ECO on the routed database mends what detailed routing leaves under this.
-set eco_hold_margin 0.5
+# The ECO on the routed database mends what detailed routing leaves under
+# its own margin, which covers the 1.2 ps by which sign-off's extraction read
+# a scan link's hold below the flow's.
+set eco_hold_margin 3
 set final_from eco
 
 # routing
