@@ -326,3 +326,58 @@ $(FLAT_DIR)/%.txt: $(PART_DIR)/final.odb $(TOP_DIR)/final.odb scripts/flat_timin
 	  PART_SPEF=$(PART_DIR)/final_$(word 2,$(subst _, ,$*)).spef TOP_SPEF=$(TOP_DIR)/final_$(word 2,$(subst _, ,$*)).spef \
 	  $(LAYOUT) -threads $(THREADS) -exit scripts/flat_timing/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1
 	mv -f $@.new $@
+
+# targets that sign-off does not measure
+# The SLVT share of both levels' final netlists, and no M7 wire of the
+# routed top in the PLL keep-out. Both must fail on planted faults.
+TARGETS_DIR := $(BUILD)/targets
+
+.PHONY: check-targets check-targets-faults
+check-targets: $(PART_DIR)/final.odb $(TOP_DIR)/final.odb scripts/targets/targets.py
+	python3 scripts/targets/targets.py --netlist $(PART_DIR)/final.v --netlist $(TOP_DIR)/final.v \
+	  --top-def $(TOP_DIR)/final.def
+
+check-targets-faults: $(PART_DIR)/final.odb $(TOP_DIR)/final.odb scripts/targets/targets.py tests/cases/targets/make_faults.py
+	@mkdir -p $(TARGETS_DIR)
+	python3 tests/cases/targets/make_faults.py $(PART_DIR)/final.v $(TOP_DIR)/final.def $(TARGETS_DIR)
+	! python3 scripts/targets/targets.py --netlist $(TARGETS_DIR)/all_slvt.v --top-def $(TOP_DIR)/final.def \
+	  > $(TARGETS_DIR)/all_slvt.log
+	grep -q '^FAIL slvt_share' $(TARGETS_DIR)/all_slvt.log
+	! python3 scripts/targets/targets.py --netlist $(PART_DIR)/final.v --top-def $(TARGETS_DIR)/keepout_wire.def \
+	  > $(TARGETS_DIR)/keepout_wire.log
+	grep -q '^FAIL keepout_m7_wires' $(TARGETS_DIR)/keepout_wire.log
+	@grep -h '^FAIL' $(TARGETS_DIR)/all_slvt.log $(TARGETS_DIR)/keepout_wire.log
+
+# hand-off views for chip integration
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+
+.PHONY: handoff
+handoff: $(PART)-gds $(PART)-views $(TOP)-gds
+	@mkdir -p $(HANDOFF_DIR)/$(PART) $(HANDOFF_DIR)/$(TOP)
+	cp $(PART_DIR)/final.gds $(HANDOFF_DIR)/$(PART)/$(PART).gds
+	cp $(PART_DIR)/views/$(PART).lef $(HANDOFF_DIR)/$(PART)/$(PART).lef
+	cp $(PART_DIR)/final.v $(HANDOFF_DIR)/$(PART)/$(PART).v
+	cp $(PART_SDC) $(HANDOFF_DIR)/$(PART)/$(PART).sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(PART_DIR)/views/$(PART)_$$corner.lib $(HANDOFF_DIR)/$(PART)/; \
+	  cp $(PART_DIR)/final_$$corner.spef $(HANDOFF_DIR)/$(PART)/$(PART)_$$corner.spef; \
+	  cp $(TOP_DIR)/final_$$corner.spef $(HANDOFF_DIR)/$(TOP)/$(TOP)_$$corner.spef; \
+	done
+	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/$(TOP)/$(TOP).gds
+	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/$(TOP)/$(TOP).v
+	cp $(TOP_SDC) $(HANDOFF_DIR)/$(TOP)/$(TOP).sdc
+	ls -l $(HANDOFF_DIR)/$(PART) $(HANDOFF_DIR)/$(TOP)
+
+# sign-off
+# Every level from the checkout to GDS, the sign-off command at each level,
+# the partition first, and the project's own checks. The own checks run even
+# when a level fails, and the target fails if anything failed.
+.PHONY: signoff
+signoff: handoff
+	status=0; \
+	$(SIGNOFF) run signoff/$(PART).toml || status=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml || status=1; \
+	$(MAKE) -k scan-sim xcheck xcheck-faults check-floorplan check-floorplan-faults check-targets \
+	  check-targets-faults flat-timing || status=1; \
+	exit $$status
