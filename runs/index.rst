@@ -110,3 +110,23 @@ reported by the flow (um2), macros excluded.
      - 0
      - 16,560 with macros
      - ``07-partition-eco.rst``
+   * - 08
+     - ``cmp_part``
+     - whole sign-off, then grid
+     - +75.0
+     - 0
+     - +16.9 SS, +1.0 FF
+     - 0
+     - 0
+     - 2,917 cells
+     - ``08-partition-grid.rst``
+   * - 09
+     - ``cmp_part``
+     - SIGNOFF PASS
+     - +75.3
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 2,919 cells
+     - ``09-partition-signoff-pass.rst``

@@ -1,0 +1,16 @@
+name,figure,value
+cmp_part,bench_compared_bits_per_cycle,512
+cmp_part,bench_counter_updates_per_cycle,512
+cmp_part,bench_fail_flag_cycles,6
+cmp_part,cell_area_um2,2918.9
+cmp_part,core_area_um2,30831.8
+cmp_part,die_area_um2,32381.5
+cmp_part,excepted_endpoints,0
+cmp_part,exceptions,1
+cmp_part,hold_slack_ns,0.001888
+cmp_part,period_ns,1
+cmp_part,power_mw,91.9337
+cmp_part,setup_slack_ns,0.075272
+cmp_part,synth_cells,15730
+cmp_part,timed_endpoints,20474
+cmp_part,wire_length_um,268220
