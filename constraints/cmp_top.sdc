@@ -112,5 +112,5 @@ if {$timing_mode eq "layout"} {
     # core cycles, the 3 ns that it has inside a shift cycle, because it changes only with the shift clock. Sign-off times these
     # paths in shift mode at 5 ns, and holds scan_en at 0 in func, so this multicycle path is never used at sign-off.
     set_multicycle_path -setup 3 -from [get_ports scan_en]
-    set_multicycle_path -hold 2 -from [get_ports scan_en]
+    set_multicycle_path -hold 2 -end -from [get_ports scan_en]
 }
