@@ -4,7 +4,8 @@ related_clocks = [["clk_core", "clk_axi"]]
 
 [files]
 synth = "build/cmp_top/synth.v"
-def = "build/cmp_top/stitch.def"
+def = "build/cmp_top/final.def"
+gds = "build/cmp_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -76,8 +77,9 @@ name = "fail_flag"
 modes = ["shift"]
 output_ns = [0.0, 0.5]
 
-# the hardened partition, by its abstract and timing view
+# the hardened partition, by its routed views and GDS
 [[macro]]
 name = "cmp_part"
-lef = "build/cmp_top/abstract/cmp_part.lef"
-lib = { slow = "build/cmp_top/abstract/cmp_part_slow.lib" }
+lef = "build/cmp_part/views/cmp_part.lef"
+gds = "build/cmp_part/final.gds"
+lib = { slow = "build/cmp_part/views/cmp_part_slow.lib", typical = "build/cmp_part/views/cmp_part_typical.lib", fast = "build/cmp_part/views/cmp_part_fast.lib" }

@@ -83,5 +83,6 @@ foreach bterm [$block getBTerms] {
 set_io_pin_constraint -pin_names $east -region right:[format %.3f $macros_top]-[format %.3f [expr {$die_top - $core_margin}]]
 place_pins -hor_layers $edge_pin_layer -ver_layers $direct_pin_layer -min_distance $east_pin_spacing
 
-# The slices run from pin to pin on one layer, so they get no buffers.
+# The placement's repairs leave the slices alone. Their repeaters are placed
+# by plan ahead of the clock tree.
 set_dont_touch [get_nets {pat_expect* pat_mask* rsp_data*}]

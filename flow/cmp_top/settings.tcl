@@ -55,7 +55,10 @@ set place_density 0.55
 set fence_density 0.4
 
 # slice repeaters
+# A bit that crosses the other row drives some 200 um of M7 from its port
+# buffer, so that buffer is a strong one.
 set slice_port_buffer BUFx4f_ASAP7_75t_L
+set slice_cross_buffer BUFx12f_ASAP7_75t_L
 set slice_channel_buffer BUFx4f_ASAP7_75t_L
 set repeater_offset 1.0
 
@@ -67,15 +70,17 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 20
 set clock_max_slew 40
 
-# Trees are aligned by buffers ahead of a root, each of which must move the
-# tree by less than the narrowest window.
+# Trees are aligned by buffers ahead of a root, each of which moves the tree
+# by about the step at the slow corner, less than the narrowest window.
 set clock_delay_buffer BUFx6f_ASAP7_75t_L
+set clock_delay_step 16
 set clock_delay_buffers 16
 
 # The partitions get a branch of their own, which reaches their clock pins
-# earlier than the top's registers by the partition's insertion target, so
-# that the registers of both levels are clocked together.
-set block_clock_leads {cmp_part 250}
+# earlier than the top's registers by the insertion delay that the
+# partition's view gives, so that the registers of both levels are clocked
+# together.
+set clock_tree_blocks {cmp_part}
 set block_lead_window 15
 set block_max_skew 10
 
@@ -84,22 +89,30 @@ set block_max_skew 10
 set clock_alignments {clk_axi clk_core}
 set clock_alignment_window 30
 
-# early branch of the macros, fed from deep in the tree
+# early branch of the macros
+# The top's tree is deep, so the branch is fed from a tree net that leads the
+# registers by macro_feed_lead, and then delayed down to its own lead.
 set macro_clock_lead 60
 set macro_lead_window 15
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
 set macro_max_skew 10
-set macro_feed_lead 120
+set macro_feed_lead 160
 
 # timing repair
 set setup_margin 5
 set hold_margin 2
 set routed_hold_margin -0.5
+# The ECO on the routed database mends what detailed routing leaves under
+# this. Sign-off reads paths from ports at FF up to 6.5 ps below the flow,
+# since its clock arrivals at the far registers come later, so the top keeps
+# that much in hand.
+set eco_hold_margin 7
+set final_from eco
 
 # routing
 # M1 carries the cells' own pins, and router wires on it break the V0 rule of the deck.
 set signal_layers M2-M7
-set routing_adjustment 0.25
+set routing_adjustment 0.15
 set fill_cells {
   DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
   FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

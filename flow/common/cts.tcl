@@ -6,6 +6,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source $::env(COMMON_DIR)/constraints.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 
+# repeaters that the level plans by hand
+if {[file exists $::env(DESIGN_DIR)/repeaters.tcl]} {
+  source $::env(DESIGN_DIR)/repeaters.tcl
+}
+
 # a buffer behind every input port, where sign-off wants one before logic
 buffer_ports -inputs
 detailed_placement
@@ -13,7 +18,8 @@ detailed_placement
 # macro clock pins off the clock nets
 # The tree builder would balance the macros with the registers. Their clock
 # pins are taken off here and hung on an early branch once the tree stands,
-# so that the 50 ps of hold at every macro input needs few buffers.
+# so that the 50 ps of hold at every macro input needs few buffers. Blocks
+# with a tree of their own get a branch of their own too.
 set block [ord::get_db_block]
 set source_nets {}
 foreach clock [all_clocks] {
@@ -22,6 +28,7 @@ foreach clock [all_clocks] {
   }
 }
 set macro_pins {}
+set block_pins {}
 foreach inst [$block getInsts] {
   if {![$inst isBlock]} {
     continue
@@ -29,7 +36,11 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [dict exists $source_nets $net]} {
-      dict lappend macro_pins [$inst getName] [list [[$iterm getMTerm] getName] $net]
+      if {[tree_block $inst]} {
+        dict lappend block_pins $net $iterm
+      } else {
+        dict lappend macro_pins [$inst getName] [list [[$iterm getMTerm] getName] $net]
+      }
       $iterm disconnect
     }
   }
@@ -40,10 +51,91 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 estimate_parasitics -placement
 
+# branches of the blocks
+# Each clock's blocks get a branch from beside the root of the tree. The
+# registers' tree or the branch is then delayed until the blocks are reached
+# ahead of the registers by the insertion delay that their views give.
+dict for {net pins} $block_pins {
+  set clock [get_clocks [dict get $source_nets $net]]
+  set name [get_name $clock]
+  set tree_root [first_load $net]
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  set branch_buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins [lmap iterm $pins {sta_pin $iterm}] \
+    -location [place_of $tree_root] -buffer_name block_clkbuf -net_name block_clk]
+  set branch_net [[[$block findInst [get_full_name $branch_buffer]] findITerm Y] getNet]
+  clock_tree_synthesis -clk_nets [$branch_net getName] -buf_list $clock_buffers \
+    -max_skew $block_max_skew -max_slew $clock_max_slew
+  estimate_parasitics -placement
+  set branch_root [[$block findInst [get_full_name $branch_buffer]] findITerm A]
+
+  set count 0
+  set step $clock_delay_step
+  while 1 {
+    set arrivals [dict values [clock_arrivals $name slow [lmap iterm $pins {sta_pin $iterm}]]]
+    set lead [expr {[register_mean $clock] - [mean $arrivals]}]
+    set target [mean [lmap iterm $pins {view_insertion [sta_pin $iterm] slow}]]
+    if {$count > 0} {
+      set step [expr {abs($lead - $last_lead)}]
+    }
+    if {abs($lead - $target) <= $step / 2} {
+      break
+    }
+    if {$count == $clock_delay_buffers} {
+      error [format "cts: the blocks of %s lead its registers by %.1f ps, not %.1f" $name $lead $target]
+    }
+    if {$lead < $target} {
+      set tree_root [delay_ahead $tree_root ${name}_tree_delay]
+    } else {
+      set branch_root [delay_ahead $branch_root ${name}_block_delay]
+    }
+    estimate_parasitics -placement
+    set last_lead $lead
+    incr count
+  }
+  puts [format "cts: %d blocks of %s on %s, %.1f ps ahead of the registers for %.1f, %d delay buffers" \
+    [llength $pins] $name [$branch_net getName] $lead $target $count]
+}
+
+# clocks matched to the registers of another
+# A tree that ends earlier than its reference gets buffers ahead of its root,
+# until it is as near to it as one buffer's step allows.
+if {[info exists clock_alignments]} {
+  dict for {name reference} $clock_alignments {
+    set clock [get_clocks $name]
+    set root [first_load [[$block findBTerm [get_full_name [get_property $clock sources]]] getNet]]
+    set count 0
+    set step $clock_delay_step
+    while 1 {
+      set gap [expr {[register_mean [get_clocks $reference]] - [register_mean $clock]}]
+      if {$count > 0} {
+        set step [expr {$last_gap - $gap}]
+      }
+      if {$gap <= $step / 2} {
+        break
+      }
+      if {$count == $clock_delay_buffers} {
+        break
+      }
+      set root [delay_ahead $root ${name}_delay]
+      estimate_parasitics -placement
+      set last_gap $gap
+      incr count
+    }
+    if {abs($gap) > $clock_alignment_window} {
+      error [format "cts: the registers of %s are reached %.1f ps ahead of those of %s" $name $gap $reference]
+    }
+    puts [format "cts: %s matched to %s by %d buffers, %.1f ps apart" $name $reference $count $gap]
+  }
+}
+
 # early branch for the macros
 # The macros of each clock get a tree of their own, fed from the output of
 # the root buffer of the register tree, so that the registers' branches see
-# no added load but for one pin near the middle.
+# no added load but for one pin near the middle. In a deep tree the branch is
+# fed instead from the tree net nearest to the macros among those that lead
+# the registers by macro_feed_lead.
 set branch 0
 dict for {net clock} $source_nets {
   set pins {}
@@ -79,6 +171,37 @@ dict for {net clock} $source_nets {
     }
   }
 
+  if {[info exists macro_feed_lead]} {
+    set mean [register_mean [get_clocks $clock]]
+    set latest [expr {$mean - $macro_feed_lead}]
+    set best {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      set output [$inst findITerm Y]
+      if {![string match clkbuf* $name] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set times [clock_arrivals $clock slow [get_pins $name/Y]]
+      if {[dict size $times] == 0} {
+        continue
+      }
+      set time [lindex [dict values $times] 0]
+      if {$time > $latest || $time < $latest - 2 * $macro_lead_window} {
+        continue
+      }
+      lassign [place_of $output] buffer_x buffer_y
+      set distance [expr {abs($buffer_x - [microns [expr {$x / [llength $pins]}]]) + abs($buffer_y - [microns [expr {$y / [llength $pins]}]])}]
+      if {$best eq {} || $distance < $best_distance} {
+        set best [$output getNet]
+        set best_distance $distance
+      }
+    }
+    if {$best eq {}} {
+      error "cts: no net of the $clock tree leads its registers by $macro_feed_lead ps"
+    }
+    set feed $best
+  }
+
   set loads {}
   foreach iterm $pins {
     $iterm connect $feed
@@ -91,12 +214,33 @@ dict for {net clock} $source_nets {
   set macro_net [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
   clock_tree_synthesis -clk_nets [$macro_net getName] -buf_list $clock_buffers \
     -max_skew $macro_max_skew -max_slew $clock_max_slew
+  estimate_parasitics -placement
+
+  # a branch fed from deep in the tree is delayed down to its lead
+  if {[info exists macro_feed_lead]} {
+    set branch_root [[$block findInst [get_full_name $buffer]] findITerm A]
+    set loads [lmap iterm $pins {sta_pin $iterm}]
+    for {set delays 0} {$delays < $clock_delay_buffers} {incr delays} {
+      set lead [expr {[register_mean [get_clocks $clock]] - [tcl::mathfunc::min {*}[dict values [clock_arrivals $clock slow $loads]]]}]
+      if {$lead <= $macro_clock_lead + $macro_lead_window} {
+        break
+      }
+      set branch_root [delay_ahead $branch_root ${clock}_macro_delay]
+      estimate_parasitics -placement
+    }
+  }
   puts "cts: $count macro clock pins of $clock on [$macro_net getName], fed from [$feed getName]"
   incr branch
 }
 estimate_parasitics -placement
 
-# lead of the early branch
+# The delays are kept through timing repair, which would take them for
+# needless buffers.
+if {[llength $delay_buffers] > 0} {
+  set_dont_touch $delay_buffers
+}
+
+# leads of the early branch and the blocks
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set mean [mean [dict values [clock_arrivals $name slow [register_clock_pins $clock]]]]
@@ -105,11 +249,23 @@ foreach clock [all_clocks] {
       error [format "cts: %s is reached %.1f ps ahead of the registers, not %s" $pin [expr {$mean - $time}] $macro_clock_lead]
     }
   }
+  dict for {pin time} [clock_arrivals $name slow [block_clock_pins]] {
+    set target [view_insertion [get_pins $pin] slow]
+    if {abs($mean - $time - $target) > $block_lead_window} {
+      error [format "cts: %s is reached %.1f ps ahead of the registers, not %.1f" $pin [expr {$mean - $time}] $target]
+    }
+  }
 }
 detailed_placement
 estimate_parasitics -placement
 
 # port budgets against the tree
+# The old port delays go first, or the first line that times a port against
+# one clock would oust its delay against the other.
+foreach clock [all_clocks] {
+  unset_input_delay -clock $clock [all_inputs]
+  unset_output_delay -clock $clock [all_outputs]
+}
 set ::clock_tree_built 1
 source $::env(COMMON_DIR)/constraints.tcl
 set_wire_rc -clock -layer $clock_wire_layer

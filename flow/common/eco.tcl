@@ -22,6 +22,54 @@ foreach inst [$block getInsts] {
 # their nets are routed again.
 remove_fillers
 global_route -start_incremental
+
+# trees aligned again on the routed wires
+# Routing moves the blocks' branch and the registers' tree apart by up to
+# some 20 ps, and clk_axi from clk_core alike. Delay buffers ahead of the
+# branch or of a tree's root bring them back within half a buffer's step.
+# Each stands beside the cell that it drives, so its own nets are taken
+# without parasitics until they are routed.
+if {[info exists clock_tree_blocks]} {
+  foreach clock [all_clocks] {
+    set pins [dict keys [clock_arrivals [get_name $clock] slow [block_clock_pins]]]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set branch_root [tree_root $clock [sta::sta_to_db_pin [get_pins [lindex $pins 0]]]]
+    set register_root [tree_root $clock [sta::sta_to_db_pin [lindex [register_clock_pins $clock] 0]]]
+    for {set count 0} {$count < $clock_delay_buffers} {incr count} {
+      set lead [expr {[register_mean $clock] - [mean [dict values [clock_arrivals [get_name $clock] slow [get_pins $pins]]]]}]
+      set target [mean [lmap pin $pins {view_insertion [get_pins $pin] slow}]]
+      if {abs($lead - $target) <= $clock_delay_step / 2.0} {
+        break
+      }
+      if {$lead > $target} {
+        set branch_root [delay_ahead $branch_root [get_name $clock]_block_delay]
+      } else {
+        set register_root [delay_ahead $register_root [get_name $clock]_tree_delay]
+      }
+    }
+    puts [format "eco: blocks of %s %.1f ps ahead of its registers for %.1f, %d delay buffers" [get_name $clock] $lead $target $count]
+  }
+}
+if {[info exists clock_alignments]} {
+  dict for {name reference} $clock_alignments {
+    set clock [get_clocks $name]
+    set root [tree_root $clock [sta::sta_to_db_pin [lindex [register_clock_pins $clock] 0]]]
+    for {set count 0} {$count < $clock_delay_buffers} {incr count} {
+      set gap [expr {[register_mean [get_clocks $reference]] - [register_mean $clock]}]
+      if {$gap <= $clock_delay_step / 2.0} {
+        break
+      }
+      set root [delay_ahead $root ${name}_delay]
+    }
+    puts [format "eco: %s %.1f ps ahead of %s, %d delay buffers" $name $gap $reference $count]
+  }
+}
+if {[llength $delay_buffers] > 0} {
+  set_dont_touch $delay_buffers
+}
+
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 foreach inst [$block getInsts] {
   if {[dict exists $places [$inst getName]] && ![$inst isBlock]} {

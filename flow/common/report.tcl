@@ -22,26 +22,139 @@ proc register_clock_pins {clock} {
   return $pins
 }
 
+# Blocks named in clock_tree_blocks are clocked ahead of the registers by
+# the insertion delay of their own trees.
+proc tree_block {inst} {
+  expr {[$inst isBlock] && [info exists ::clock_tree_blocks]
+    && [[$inst getMaster] getName] in $::clock_tree_blocks}
+}
+
+# insertion delay behind a block's clock pin, as the block's view of the scene
+# gives it (max_clock_tree_path of the rising edge), at the pin's slew
+proc view_insertion {pin scene} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set key [list [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName] $scene]
+  if {![dict exists $::view_tables $key]} {
+    lassign $key master name
+    set files [dict get {slow LIBERTY_FILES fast FAST_LIBERTY_FILES} $scene]
+    foreach liberty $::env($files) {
+      if {[string match *.gz $liberty]} {
+        continue
+      }
+      set stream [open $liberty]
+      set text [read $stream]
+      close $stream
+      set at [string first "cell (\"$master\")" $text]
+      if {$at < 0} {
+        continue
+      }
+      set at [string first "max_clock_tree_path" $text [string first "pin(\"$name\")" $text $at]]
+      regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text - template values
+      regexp [format {lu_table_template\(%s\) \{[^\}]*index_1\("([^"]*)"\)} $template] $text - index
+      dict set ::view_tables $key [list [split $index ,] [split $values ,]]
+      break
+    }
+  }
+  lassign [dict get $::view_tables $key] index values
+  set slew [get_property $pin slew_max_rise]
+  set last [expr {[llength $index] - 1}]
+  for {set point 1} {$point < $last && [lindex $index $point] < $slew} {incr point} {}
+  set low [lindex $index [expr {$point - 1}]]
+  set high [lindex $index $point]
+  set share [expr {max(0.0, min(1.0, ($slew - $low) / ($high - $low)))}]
+  expr {[lindex $values [expr {$point - 1}]] + $share * ([lindex $values $point] - [lindex $values [expr {$point - 1}]])}
+}
+set view_tables {}
+
 proc macro_clock_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![$inst isBlock]} {
-      continue
+    if {[$inst isBlock] && ![tree_block $inst]} {
+      lappend pins {*}[instance_clock_pins $inst]
     }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        if {[sta::is_clock $pin]} {
-          lappend pins $pin
-        }
+  }
+  return $pins
+}
+
+proc block_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[tree_block $inst]} {
+      lappend pins {*}[instance_clock_pins $inst]
+    }
+  }
+  return $pins
+}
+
+proc instance_clock_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[sta::is_clock $pin]} {
+        lappend pins $pin
       }
     }
   }
   return $pins
 }
 
+proc register_mean {clock} {
+  mean [dict values [clock_arrivals [get_name $clock] slow [register_clock_pins $clock]]]
+}
+
+proc first_load {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+proc place_of {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc sta_pin {iterm} {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# one buffer more ahead of a clock pin, placed beside its cell; returns the
+# new buffer's input
+set delay_buffers {}
+proc delay_ahead {iterm name} {
+  set buffer [insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [sta_pin $iterm] \
+    -location [place_of $iterm] -buffer_name $name -net_name $name]
+  lappend ::delay_buffers $buffer
+  [[ord::get_db_block] findInst [get_full_name $buffer]] findITerm A
+}
+
+# input of the first buffer behind a clock's source that is no delay buffer,
+# on the way to a pin
+proc tree_root {clock iterm} {
+  set port_net [[ord::get_db_block] findBTerm [get_full_name [get_property $clock sources]]]
+  set port_net [$port_net getNet]
+  while {[$iterm getNet] ne $port_net} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} {
+      break
+    }
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal] && [sta::is_clock [sta_pin $input]]} {
+        set iterm $input
+      }
+    }
+  }
+  return $iterm
+}
+
 proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc worst_slack {paths} {
+  tcl::mathfunc::min inf {*}[lmap path $paths {get_property $path slack}]
 }
 
 proc negative_sum {paths} {
@@ -71,7 +184,7 @@ proc report_stage {stage} {
     if {[string match hold* [$inst getName]]} {
       incr hold_buffers
     }
-    if {[string match clkbuf* [$inst getName]] || [string match macro_clkbuf* [$inst getName]]} {
+    if {[regexp {^(macro_|block_)?clkbuf|^clk_.*_delay} [$inst getName]]} {
       incr clock_buffers
     }
   }
@@ -83,8 +196,8 @@ proc report_stage {stage} {
   foreach scene $::scenes {
     set setup [find_timing_paths -path_delay max -scenes $scene -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
     set hold [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
-    set worst_setup [get_property [find_timing_paths -path_delay max -scenes $scene] slack]
-    set worst_hold [get_property [find_timing_paths -path_delay min -scenes $scene] slack]
+    set worst_setup [worst_slack [find_timing_paths -path_delay max -scenes $scene]]
+    set worst_hold [worst_slack [find_timing_paths -path_delay min -scenes $scene]]
     lappend lines [format "%-22s WNS %7.1f ps  TNS %9.1f ps  %d endpoints fail" "setup $scene" $worst_setup [negative_sum $setup] [llength $setup]]
     lappend lines [format "%-22s WNS %7.1f ps  TNS %9.1f ps  %d endpoints fail" "hold $scene" $worst_hold [negative_sum $hold] [llength $hold]]
   }
@@ -96,8 +209,9 @@ proc report_stage {stage} {
     set name [get_name $clock]
     set registers [register_clock_pins $clock]
     set macros [macro_clock_pins]
+    set blocks [block_clock_pins]
     set slew 0.0
-    foreach pin [concat $registers $macros] {
+    foreach pin [concat $registers $macros $blocks] {
       set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
     }
     foreach scene $::scenes {
@@ -107,10 +221,14 @@ proc report_stage {stage} {
         $average [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
         [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
       lappend lines $line
-      if {[llength $macros] > 0} {
-        set leads [lmap time [dict values [clock_arrivals $name $scene $macros]] {expr {$average - $time}}]
+      set leads [lmap time [dict values [clock_arrivals $name $scene $macros]] {expr {$average - $time}}]
+      if {[llength $leads] > 0} {
         lappend lines [format "%-22s %d pins  %5.1f to %5.1f ps ahead of the registers' mean" "macros $name $scene" \
           [llength $leads] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+      }
+      dict for {pin time} [clock_arrivals $name $scene $blocks] {
+        lappend lines [format "%-22s at %6.1f ps, %5.1f ps ahead of the registers' mean, view %5.1f ps" "block $pin $scene" \
+          $time [expr {$average - $time}] [view_insertion [get_pins $pin] $scene]]
       }
     }
     lappend lines [format "%-22s %5.1f ps at the slow corner" "clock pin slew $name" $slew]

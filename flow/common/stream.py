@@ -22,12 +22,17 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
 
-# cells take their layouts from the kit's GDS in place of their LEF views
+# cells take their layouts from the kit's GDS in place of their LEF views,
+# and hardened blocks from their own GDS, which holds kit cells again: those
+# replace the copies read before, so that no shape is doubled
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
         cell.clear()
-for gds in gds_files:
-    layout.read(gds)
+for index, gds in enumerate(gds_files):
+    gds_options = pya.LoadLayoutOptions()
+    if index > 0:
+        gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+    layout.read(gds, gds_options)
 
 called = [layout.cell(index) for index in top.called_cells()]
 empty = [cell.name for cell in called if cell.is_empty()]
