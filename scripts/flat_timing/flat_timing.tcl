@@ -14,14 +14,16 @@ read_verilog $::env(PART_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design -hier cmp_top
 
-set ::SIGNOFF_MODE $mode
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+# Parasitics come first, since the budgets count from the mean clock
+# arrival that the constraints measure as they are read.
 read_spef $::env(TOP_SPEF)
 foreach inst $instances {
   read_spef -path $inst $::env(PART_SPEF)
 }
+set ::SIGNOFF_MODE $mode
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 # worst slack of the paths that cross one side of a partition's boundary
 proc boundary_slack {inst direction kind} {
@@ -68,8 +70,9 @@ foreach inst $instances {
   }
 }
 close $out
-report_checks -path_delay max -group_path_count 5 > [file rootname $report]_setup.txt
-report_checks -path_delay min -group_path_count 5 > [file rootname $report]_hold.txt
+set stem [string map {.txt.new {} .txt {}} $report]
+report_checks -path_delay max -group_path_count 5 > ${stem}_setup.txt
+report_checks -path_delay min -group_path_count 5 > ${stem}_hold.txt
 if {$failed > 0} {
   error "flat timing: $failed figures negative or missing in $mode at $corner"
 }
