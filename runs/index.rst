@@ -130,3 +130,13 @@ reported by the flow (um2), macros excluded.
      - 0
      - 2,919 cells
      - ``09-partition-signoff-pass.rst``
+   * - 10
+     - ``cmp_top``
+     - final, flat timing
+     - +59.3 (flat +59.3)
+     - 0
+     - +7.0 FF (flat +3.1)
+     - 2 edges over reduced capacity
+     - 0
+     - 138,440 with partitions and macros
+     - ``10-top-back-end.rst``
