@@ -83,3 +83,8 @@ name = "cmp_part"
 lef = "build/cmp_part/views/cmp_part.lef"
 gds = "build/cmp_part/final.gds"
 lib = { slow = "build/cmp_part/views/cmp_part_slow.lib", typical = "build/cmp_part/views/cmp_part_typical.lib", fast = "build/cmp_part/views/cmp_part_fast.lib" }
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, never EXOKAY or DECERR, so bit 0 of each response is always 0"
