@@ -41,7 +41,7 @@ run record in ``runs/``, or says that the run has not been made yet.
      - Every partition has the same register stages on every path. The
        top has one stage per partition on both sides.
      - bench ``test=unloads`` (one word failing in all four partitions);
-       flat timing not run yet
+       flat timing, run 10, with each instance's boundary slack
    * - R3
      - A one-cycle pulse between ``clk_axi`` and ``clk_core`` is lost or
        seen twice, depending on the phase left by the reset.
@@ -77,31 +77,36 @@ run record in ``runs/``, or says that the run has not been made yet.
      - serious
      - Vertical M7 straps over the partitions, clear of the crossing bus
        columns, join M6 to M8.
-     - top grid and global route, not run yet
+     - top grid and global route, run 10 (global route within capacity
+       but two cell edges; the top's grid check is in its whole sign-off
+       run, not finished)
    * - R8
      - Top IR drop with one feed point per bump exceeds its 2% share.
      - serious
      - Bumps at 50 um or less per rail, each given as its pad footprint.
        Partition M6 straps at 25 um or less.
-     - sign-off IR at both levels, not run yet
+     - sign-off IR of the partition, run 08 (0.51%); the top's is in its
+       whole sign-off run, not finished
    * - R9
      - A square partition fits two counter pairs per row only with
        channels too dense to route.
      - serious
      - Partition width set by the macro rows, height by utilization. The
        west column stands on the keep-out.
-     - first partition placement
+     - partition placement and floorplan check, runs 02 and 04
    * - R10
      - Hold at the macros' inputs at FF needs thousands of buffers.
      - serious
      - The macros' clock pins are on an early branch of the tree.
-     - partition clock tree, not run yet
+     - partition clock tree, run 05: 1,872 hold buffers, 2,372 after the
+       grid and ECO changes of runs 08 and 09
    * - R11
      - Boundary budgets summed to the whole period with nothing for OCV.
      - serious
      - First budgets keep 50 ps of margin, and every port group has a
        maximum and a minimum.
-     - partition timing against the budgets, then flat timing, not run yet
+     - partition signed off against the first budgets (run 09), flat
+       timing at SS and FF (run 10); the rebudget is not made yet
    * - R12
      - A word with only one of the two valids is compared against stale
        data, silently.
@@ -130,17 +135,18 @@ run record in ``runs/``, or says that the run has not been made yet.
        scan arcs.
      - moderate
      - Views are written with ``scan_en`` free.
-     - top timing in shift mode, not run yet
+     - flat timing in shift mode at SS and FF, run 10, times the paths
+       into every partition chain
    * - R17
      - Sign-off fails driver and load on ports outside the locked entries.
      - moderate
      - A catch-all port entry gives every port a driver and a load.
-     - sign-off early run at the top in both modes
+     - sign-off early run at the top in both modes, in CI
    * - R18
      - An AXI port on a ``clk_core`` register has 70 ps.
      - moderate
      - Every AXI port is launched or captured by a ``clk_axi`` register.
-     - top port paths in func mode
+     - top port paths in func mode, sign-off slack at the top, run 10
    * - R19
      - The tag line's depth, the first failing flop, the full log and the
        6-bit packing were undefined.
