@@ -32,7 +32,7 @@ run record in ``runs/``, or says that the run has not been made yet.
      - A read of a pending word counts as a read of its bank. The pending
        value moves into the bank's write-back register, the increment
        reads it there, and it is written later.
-     - bench ``test=unloads``
+     - bench ``test=counters``
    * - R2
      - A register stage on the paths of one column only: a word that
        fails in two columns is seen by the top in two cycles, giving
@@ -40,14 +40,14 @@ run record in ``runs/``, or says that the run has not been made yet.
      - serious
      - Every partition has the same register stages on every path. The
        top has one stage per partition on both sides.
-     - bench ``test=unloads`` (one word failing in all four partitions);
+     - bench ``test=counters`` (one word failing in all four partitions);
        flat timing, run 10, with each instance's boundary slack
    * - R3
      - A one-cycle pulse between ``clk_axi`` and ``clk_core`` is lost or
        seen twice, depending on the phase left by the reset.
      - serious
      - Four-phase request and acknowledge levels, each seen once.
-     - bench ``test=axi`` (both reset phases, back-to-back reads, one
+     - bench ``test=reset_phase`` (both reset phases, back-to-back reads, one
        response per accepted request)
    * - R4
      - Stop followed at once by a bin or counter read meets the updates
@@ -62,7 +62,7 @@ run record in ``runs/``, or says that the run has not been made yet.
      - serious
      - The configuration is kept in the core, written only in idle and
        reset only by the core reset.
-     - bench ``test=resets``
+     - bench ``test=axi_reset``
    * - R6
      - A handshake completes at the edge at which the slave enters reset.
        A counter read accepted before a core reset hangs the bus.
@@ -70,7 +70,7 @@ run record in ``runs/``, or says that the run has not been made yet.
      - READY is a register gated by the synchronized reset states. A core
        reset ends every accepted core transfer not yet answered with SLVERR, and sets
        a sticky bit in the ``clk_axi`` domain.
-     - bench ``test=resets``
+     - bench ``test=reset_sweep``, ``test=reset_edge``
    * - R7
      - Partition M6 straps joined to parallel top M8 straps give an M7
        bar across every track.
@@ -113,12 +113,12 @@ run record in ``runs/``, or says that the run has not been made yet.
      - moderate
      - Compare only with both valids. One valid alone, while armed, sets
        the alignment error and writes a record.
-     - bench ``test=align``
+     - bench ``test=log``
    * - R13
      - A round trip of 0 or 1 is accepted, and is the reset value.
      - moderate
      - Writes outside 4 to 120 get SLVERR. The reset value is 16.
-     - bench ``test=align``
+     - bench ``test=round_trip``
    * - R14
      - Short unloads and Stop overflow the bin queue.
      - moderate
@@ -129,7 +129,7 @@ run record in ``runs/``, or says that the run has not been made yet.
      - Gapless odd unloads overload the even bank.
      - moderate
      - Even length or one idle slot. Otherwise detected and flagged.
-     - bench ``test=unloads``
+     - bench ``test=counters``, ``test=control``
    * - R16
      - A partition timing view written with ``scan_en`` held at 0 has no
        scan arcs.
@@ -152,7 +152,7 @@ run record in ``runs/``, or says that the run has not been made yet.
        6-bit packing were undefined.
      - moderate
      - The interface specification gives each.
-     - bench ``test=align``, ``test=log``
+     - bench ``test=round_trip``, ``test=counters``, ``test=log``
    * - R20
      - The locked cell figure is twice the estimate, so the size check
        passes three times the estimate.
@@ -168,14 +168,14 @@ run record in ``runs/``, or says that the run has not been made yet.
      - The core reset is synchronized in the ``clk_axi`` domain first.
        READY is a register output gated only by registers, and the core
        is reset only after the slave has lowered READY.
-     - bench ``test=resets``
+     - bench ``test=reset_edge``, ``test=reset_sweep``
    * - R22
      - An AXI reset alone while a log read waits in the core. The first
        read after the reset receives the abandoned read's data.
      - serious
      - Levels, not toggles. The core abandons a request whose level falls.
        The slave leaves reset waiting for the acknowledge to be low.
-     - bench ``test=resets``
+     - bench ``test=axi_reset``
    * - R23
      - Stop lowers ``cmp_valid`` while responses continue, so every later
        word is counted as misaligned and fills the log.
@@ -199,31 +199,31 @@ run record in ``runs/``, or says that the run has not been made yet.
        cycles between unloads, which give the idle slot. Streams without
        it are detected and flagged (R15). Forwarding covers the two-word
        unload.
-     - bench ``test=unloads``
+     - bench ``test=control``
    * - R26
      - OVERRUN was defined on consecutive compared slots, which also
        flags a legal stream with one idle slot.
      - minor
      - Defined on compared slots in consecutive cycles.
-     - bench ``test=unloads``
+     - bench ``test=control``
    * - R27
      - Requests that meet the end of draining or clearing, an acknowledge
        that meets a core reset, an abandoned write and a sticky bit set
        and cleared at once had no stated outcome.
      - minor
      - The interface specification states each.
-     - bench ``test=resets``
+     - bench ``test=reset_sweep``
    * - R28
      - The reset edge counts left out the metastable case.
      - minor
      - Corrected, and the minimum lengths derived from what must overlap.
-     - bench ``test=resets`` at the minimum length
+     - bench ``test=reset_sweep`` at the minimum length
    * - R29
      - A round-trip write of ``0x84`` is 4 in bits 6:0 but 132 as a
        value.
      - minor
      - The whole 32-bit value is checked.
-     - bench ``test=align``
+     - bench ``test=round_trip``
    * - R30
      - A log record beyond ``LOG_COUNT`` read back an earlier run's data.
      - minor
