@@ -73,8 +73,8 @@ set_output_delay {*}$axi -min 0 $axi_outputs
 
 # scan, east edge
 # Chains 0 to 18 hold clk_core flops and chain 19 the clk_axi flops, so each pin is timed on its chain's clock. scan_en reaches both.
-# Outside shift the scan data pins carry nothing, so they get the whole cycle.
-set scan_delay [dict get {layout 0 func 0 shift 2000} $timing_mode]
+# Outside shift the scan data pins carry nothing, so they get all but 100 ps of the cycle.
+set scan_delay [dict get {layout 100 func 100 shift 2000} $timing_mode]
 set scan_enable_delay [dict get {layout 0 func 0 shift 2000} $timing_mode]
 set core_chains {}
 for {set chain 0} {$chain < 19} {incr chain} {
