@@ -140,3 +140,13 @@ reported by the flow (um2), macros excluded.
      - 0
      - 138,440 with partitions and macros
      - ``10-top-back-end.rst``
+   * - 11
+     - ``cmp_top``
+     - whole sign-off
+     - +34 (sign-off)
+     - 0
+     - +1.5 (sign-off)
+     - 
+     - 15,126 (M4.W.3, merged GDS)
+     - 138,440 with partitions and macros
+     - ``11-top-signoff-1.rst``

@@ -14,3 +14,19 @@ cmp_part,setup_slack_ns,0.075272
 cmp_part,synth_cells,15730
 cmp_part,timed_endpoints,20474
 cmp_part,wire_length_um,268220
+cmp_top,bench_compared_bits_per_cycle,512
+cmp_top,bench_counter_updates_per_cycle,512
+cmp_top,bench_fail_flag_cycles,6
+cmp_top,cell_area_um2,4487.62
+cmp_top,core_area_um2,204425
+cmp_top,die_area_um2,208367
+cmp_top,excepted_endpoints,8
+cmp_top,exceptions,3
+cmp_top,hold_slack_ns,0.001524
+cmp_top,max_delays_ns,1
+cmp_top,period_ns,1
+cmp_top,power_mw,386.883
+cmp_top,setup_slack_ns,0.034239
+cmp_top,synth_cells,17822
+cmp_top,timed_endpoints,26190
+cmp_top,wire_length_um,502270
