@@ -309,15 +309,15 @@ and leaves ``scan_en`` free so that hold repair covers the shift paths too.
      - 0
      - 1
    * - Top ``scan_en``, maximum (ps)
-     - 0
+     - 0, setup over three cycles
      - 0
      - 2,000
    * - Top ``scan_in``, ``scan_out``, maximum (ps)
-     - 500
-     - 500
+     - 100
+     - 100
      - 2,000
    * - Partition ``scan_en``, maximum (ps)
-     - 0
+     - 500, setup over three cycles
      - 0
      - 2,500
    * - Partition ``scan_in``, ``scan_out``, maximum (ps)
@@ -330,3 +330,22 @@ which leaves out the input drivers, because a view would otherwise count
 the clock driver's delay into every arc. The port delays take a reference
 pin only once the clock tree is built, so the flow reads the file again
 after the tree with ``clock_tree_built`` set to 1.
+
+In the layout flow ``scan_en`` is free at the functional clock, so its
+setup is given three core cycles, the time that it has inside a 5 ns shift
+cycle, and its hold is counted on the capturing clock. Sign-off never reads
+that multicycle path, since it holds ``scan_en`` in func and times it at
+5 ns in shift. A zero delay on the top's scan data pins outside shift reads
+to sign-off as no budget, so they have 100 ps.
+
+Flat timing against the first budgets
+-------------------------------------
+
+The partition was signed off against the first budgets (run 09) and the
+two levels were timed flat with their own parasitics (run 10). Every
+figure is met at SS and FF in both modes. The worst boundary slack is 71.7
+ps of setup on ``u_part2``'s inputs at SS and 6.4 ps of hold on
+``u_part3``'s inputs at FF, and the outputs keep over 330 ps of setup. The
+rebudget from this run, which moves the unused output margin to the inputs
+and sets the minimum budgets from the measured shortest routes, has not
+been made yet, so this document holds the first table only.
