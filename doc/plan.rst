@@ -359,3 +359,13 @@ of 92 flops, so no chain mixes clocks and no lockup latch is needed. No
 chain ends on a synchronizer's first stage. The 16 partition chains pass
 through the top to ``scan_in[15:0]`` and ``scan_out[15:0]``, and the top's
 own chains use bits 16 to 19.
+
+RTL freeze
+----------
+
+The RTL and the macro models are frozen as of commit ``03dc064``. The whole
+sign-off runs of both levels (runs 09 and 11) called for no change to them,
+and coverage and mutants run in CI from here on. A later RTL change needs a
+reason from a report, a review or a failing test, recorded with it. The
+outlines at the freeze are 205.362 x 157.680 um for the partition and
+499.824 x 416.880 um for the top.
