@@ -150,3 +150,13 @@ reported by the flow (um2), macros excluded.
      - 15,126 (M4.W.3, merged GDS)
      - 138,440 with partitions and macros
      - ``11-top-signoff-1.rst``
+   * - 12
+     - ``cmp_top``
+     - final, flat timing
+     - +53.0 (flat +62.5)
+     - 0
+     - +6.3 FF (flat +1.3)
+     - 
+     - not run
+     - 138,559 with partitions and macros
+     - ``12-top-scan-budget.rst``
