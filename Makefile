@@ -10,7 +10,7 @@ SDC_HELPER_DIR ?= /opt/signoff
 
 include tools/tools.mk
 
-.PHONY: all ci-flow eqcheck FORCE
+.PHONY: all ci-flow equivalence FORCE
 all: ci-flow
 
 # kit
@@ -194,7 +194,7 @@ $(PART_DIR)/final.png: $(PART_DIR)/final.def flow/common/picture.tcl
 # to the RTL.
 ci-flow: $(PART_DIR)/stitch.odb
 
-eqcheck: $(PART_DIR)/stitch.odb
+equivalence: $(PART_DIR)/stitch.odb
 	$(call run_equivalence,$(PART_ENV),$(PART_DIR),$(PART_DIR)/stitch.v,clk_core)
 
 .PHONY: clean-$(PART)
@@ -273,7 +273,7 @@ SIGNOFF := signoff
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-bench ci-early
-ci: ci-bench ci-flow eqcheck ci-early scan-sim xcheck xcheck-faults check-floorplan check-floorplan-faults
+ci: ci-bench ci-flow equivalence ci-early scan-sim xcheck xcheck-faults check-floorplan check-floorplan-faults
 
 ci-bench:
 	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_CHECKS)
