@@ -26,3 +26,8 @@ uncertainty_ns = [0.008, 0.030]
 [power.macro_mw]
 fakeram7_64x256 = 4.0
 fakeregfile_128x64 = 3.0
+
+# outline at RTL freeze: 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 32500

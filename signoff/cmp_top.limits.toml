@@ -90,3 +90,8 @@ min = 512
 [[goal]]
 figure = "bench_fail_flag_cycles"
 max = 8
+
+# outline at RTL freeze: four partitions at 52% starting utilization, their channels, the PLL keep-out and the east strip
+[[goal]]
+figure = "die_area_um2"
+max = 208500
