@@ -253,7 +253,7 @@ check-floorplan: $(CHECK_INPUTS)
 	  DEF_FILE=$(PART_DIR)/stitch.def FLOORPLAN_DEF=$(PART_DIR)/floorplan.def \
 	  scripts/floorplan_check/run.sh $(FLOORPLAN_CHECK_DIR)/$(PART).log $(CHECK_COMMAND) || status=1; \
 	LEF_FILES="$(TOP_LEFS)" LIBERTY_FILES="$(SLOW_CELL_LIBS)" SETTINGS_FILE=$(TOP_SETTINGS) \
-	  DEF_FILE=$(TOP_DIR)/stitch.def \
+	  DEF_FILE=$(TOP_DIR)/stitch.def PART_CHAIN_REPORT=$(PART_CHAIN_REPORT) \
 	  scripts/floorplan_check/run.sh $(FLOORPLAN_CHECK_DIR)/$(TOP).log $(CHECK_COMMAND) || status=1; \
 	exit $$status
 
@@ -262,7 +262,7 @@ check-floorplan-faults: $(CHECK_INPUTS) $(wildcard tests/cases/floorplan/*)
 	  $(TOP_DIR)/stitch.def $(FLOORPLAN_CHECK_DIR)/faults
 	PART_DEF=$(PART_DIR)/stitch.def PART_FLOORPLAN_DEF=$(PART_DIR)/floorplan.def TOP_DEF=$(TOP_DIR)/stitch.def \
 	  PART_LEF_FILES="$(PART_LEFS)" TOP_LEF_FILES="$(TOP_LEFS)" LIBERTY_FILES="$(SLOW_CELL_LIBS)" \
-	  PART_SETTINGS=$(PART_SETTINGS) TOP_SETTINGS=$(TOP_SETTINGS) \
+	  PART_SETTINGS=$(PART_SETTINGS) TOP_SETTINGS=$(TOP_SETTINGS) PART_CHAIN_REPORT=$(PART_CHAIN_REPORT) \
 	  tests/cases/floorplan/run_faults.sh $(FLOORPLAN_CHECK_DIR)/faults $(CHECK_COMMAND)
 
 # continuous integration

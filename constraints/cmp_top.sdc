@@ -72,18 +72,18 @@ set_output_delay {*}$axi -min 0 $axi_outputs
 # both clocks
 
 # scan, east edge
-# Chains 0 to 18 hold clk_core flops and chain 19 the clk_axi flops, so each pin is timed on its chain's clock. scan_en reaches both.
+# Chains 0 to 21 hold clk_core flops and chain 22 the clk_axi flops, so each pin is timed on its chain's clock. scan_en reaches both.
 # Outside shift the scan data pins carry nothing, so they get all but 100 ps of the cycle.
 set scan_delay [dict get {layout 100 func 100 shift 2000} $timing_mode]
 set scan_enable_delay [dict get {layout 0 func 0 shift 2000} $timing_mode]
 set core_chains {}
-for {set chain 0} {$chain < 19} {incr chain} {
+for {set chain 0} {$chain < 22} {incr chain} {
     lappend core_chains $chain
 }
 set core_scan_inputs [get_ports [lmap chain $core_chains {string cat "scan_in\[" $chain "\]"}]]
 set core_scan_outputs [get_ports [lmap chain $core_chains {string cat "scan_out\[" $chain "\]"}]]
-set axi_scan_inputs [get_ports {scan_in[19]}]
-set axi_scan_outputs [get_ports {scan_out[19]}]
+set axi_scan_inputs [get_ports {scan_in[22]}]
+set axi_scan_outputs [get_ports {scan_out[22]}]
 set_input_delay {*}$core -max $scan_enable_delay [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$axi -max $scan_enable_delay -add_delay [get_ports scan_en]

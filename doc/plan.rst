@@ -354,11 +354,17 @@ Full scan uses the kit's mux-D scan flops, swapped in after the floorplan,
 and the kit's ICG clock gates, instantiated in the RTL behind a wrapper
 with ``scan_en`` on their test enable. Chains are stitched by location after
 global placement. The partition has four chains of 957 flops. The top has
-three ``clk_core`` chains of 1,816 and 1,817 flops and one ``clk_axi`` chain
-of 92 flops, so no chain mixes clocks and no lockup latch is needed. No
-chain ends on a synchronizer's first stage. The 16 partition chains pass
-through the top to ``scan_in[15:0]`` and ``scan_out[15:0]``, and the top's
-own chains use bits 16 to 19.
+six ``clk_core`` chains of 908 and 909 flops and one ``clk_axi`` chain of 92
+flops, so no chain mixes clocks and no lockup latch is needed, and no chain
+is longer than the partition's by more than 10%. No chain ends on a
+synchronizer's first stage. The 16 partition chains pass through the top to
+``scan_in[15:0]`` and ``scan_out[15:0]``. The top's own ``clk_core`` chains
+use bits 16 to 21 and its ``clk_axi`` chain bit 22.
+
+The top first had three ``clk_core`` chains of 1,816 and 1,817 flops, so the
+shift time was set by chains nearly twice the partition's. They were split
+in six after the RTL freeze, which widened ``scan_in`` and ``scan_out`` from
+20 to 23 bits.
 
 RTL freeze
 ----------
@@ -367,5 +373,7 @@ The RTL and the macro models are frozen as of commit ``03dc064``. The whole
 sign-off runs of both levels (runs 09 and 11) called for no change to them,
 and coverage and mutants run in CI from here on. A later RTL change needs a
 reason from a report, a review or a failing test, recorded with it. The
+one such change so far widened the top's scan ports for the shorter chains
+(see Scan), and left the logic as it was. The
 outlines at the freeze are 205.362 x 157.680 um for the partition and
 499.824 x 416.880 um for the top.

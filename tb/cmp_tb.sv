@@ -92,7 +92,7 @@ module cmp_tb;
     .axi_rresp   (pins.axi_rresp),
     .fail_flag   (pins.fail_flag),
     .scan_en     (1'b0),
-    .scan_in     (20'd0),
+    .scan_in     (23'd0),
     .scan_out    ()
   );
 

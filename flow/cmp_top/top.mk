@@ -21,7 +21,7 @@ TOP_LIBS := $(TOP_SYNTH_LIBS) $(PART_LIB)
 TOP_LEFS := $(CELL_LEFS) $(TOP_MACROS:%=$(LEF_DIR)/%.lef) $(PART_LEF)
 
 # the top's own chains, each within one clock
-TOP_CHAINS := clk_core:16 clk_core:17 clk_core:18 clk_axi:19
+TOP_CHAINS := clk_core:16 clk_core:17 clk_core:18 clk_core:19 clk_core:20 clk_core:21 clk_axi:22
 
 # $(1) libraries
 top_env = DESIGN=$(TOP) DESIGN_DIR=flow/$(TOP) COMMON_DIR=flow/common \
@@ -48,7 +48,8 @@ $(eval $(call stamp,$(TOP_DIR)/grt.sum,$(TOP_DIR)/cts.odb $(TOP_BACK_INPUTS),$(L
 $(eval $(call stamp,$(TOP_DIR)/route.sum,$(TOP_DIR)/grt.odb $(TOP_BACK_INPUTS),$(LAYOUT)))
 $(eval $(call stamp,$(TOP_DIR)/eco.sum,$(TOP_DIR)/route.odb $(TOP_BACK_INPUTS),$(LAYOUT)))
 $(eval $(call stamp,$(TOP_DIR)/final.sum,$(TOP_DIR)/eco.odb $(TOP_BACK_INPUTS),$(LAYOUT)))
-$(eval $(call stamp,$(TOP_DIR)/gds.sum,$(TOP_DIR)/final.def flow/common/stream.py $(TOP_LEFS) $(TOP_GDS_FILES) $(KLAYOUT_TECH),klayout $(GDS_ALLOW_EMPTY)))
+PART_MACRO_LEFS := $(foreach macro,$(PART_MACROS),$(call macro_lef,$(macro)))
+$(eval $(call stamp,$(TOP_DIR)/gds.sum,$(TOP_DIR)/final.def flow/common/stream.py $(TOP_LEFS) $(TOP_GDS_FILES) $(PART_MACRO_LEFS) $(KLAYOUT_TECH),klayout $(GDS_ALLOW_EMPTY)))
 
 # synthesis
 .PHONY: $(TOP)-synth
@@ -117,7 +118,8 @@ $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb ;
 $(TOP)-gds: $(TOP_DIR)/final.gds
 $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.sum
 	klayout -zz -rd design=$(TOP) -rd def_file=$(TOP_DIR)/final.def -rd lef_files="$(abspath $(TOP_LEFS))" \
-	  -rd gds_files="$(abspath $(TOP_GDS_FILES))" -rd tech_file=$(KLAYOUT_TECH) -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out_file=$@ \
+	  -rd gds_files="$(abspath $(TOP_GDS_FILES))" -rd tech_file=$(KLAYOUT_TECH) -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -rd pin_lefs="$(abspath $(PART_MACRO_LEFS))" -rd out_file=$@ \
 	  -r flow/common/stream.py 2>&1 | tee $(TOP_DIR)/logs/gds.log
 
 # picture of the placed top

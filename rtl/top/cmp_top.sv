@@ -31,9 +31,9 @@ module cmp_top (
   input  logic         scan_en,
   // the top's own chains are stitched in the layout
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [19:0]  scan_in,
+  input  logic [22:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [19:0]  scan_out
+  output logic [22:0]  scan_out
 );
 
   localparam logic [1:0] ARMED = 2'd2;
@@ -360,7 +360,7 @@ module cmp_top (
     .scan_out       (scan_out[15:12])
   );
 
-  assign scan_out[19:16] = '0;
+  assign scan_out[22:16] = '0;
 
   // summaries
   logic         slot_compared;

@@ -260,7 +260,7 @@ check partition_layers {
 # Chains 0 to 15 are the partitions' own, four to each, and pass the top
 # without flops. The top's own chains each keep to one clock.
 set partition_chains 16
-set own_clocks {16 clk_core 17 clk_core 18 clk_core 19 clk_axi}
+set own_clocks {16 clk_core 17 clk_core 18 clk_core 19 clk_core 20 clk_core 21 clk_core 22 clk_axi}
 set chain_count [expr {$partition_chains + [dict size $own_clocks]}]
 set chains {}
 
@@ -322,6 +322,29 @@ check scan_balance {
     }
   }
   check_balance scan_balance $chains $indices
+}
+
+# Shift time is set by the longest chain, so the top's own chains may be at
+# most 10% longer than the partition's.
+check scan_length {
+  set report [open $::env(PART_CHAIN_REPORT)]
+  set part_lengths {}
+  foreach line [lrange [split [read $report] "\n"] 1 end] {
+    if {[llength $line] >= 3} {
+      lappend part_lengths [lindex $line 2]
+    }
+  }
+  close $report
+  if {[llength $part_lengths] == 0} {
+    error "no chains in $::env(PART_CHAIN_REPORT)"
+  }
+  set limit [expr {int(1.1 * [tcl::mathfunc::max {*}$part_lengths])}]
+  set longest 0
+  dict for {index clock} $own_clocks {
+    set longest [expr {max($longest, [llength [dict get $chains $index]])}]
+  }
+  verdict scan_length [expr {$longest <= $limit}] \
+    "longest chain of the top $longest flops, limit $limit (the partition's longest plus 10%)"
 }
 
 check scan_chain_ends {

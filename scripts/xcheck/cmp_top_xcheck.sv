@@ -32,8 +32,8 @@ module cmp_top_xcheck;
   logic [1:0]   axi_rresp;
   logic         fail_flag;
   logic         scan_en = 1'b0;
-  logic [19:0]  scan_in = '0;
-  logic [19:0]  scan_out;
+  logic [22:0]  scan_in = '0;
+  logic [22:0]  scan_out;
 
   logic         checking = 1'b0;
   int           errors = 0;

@@ -28,22 +28,26 @@ part_status=$?
 run_check top "$TOP_DEF" "" "$folder/good_top.log" "$@"
 top_status=$?
 
-# fault, level, DEF, floorplan DEF, the check that must fail
+# a partition whose chains are half as long, against which the top's are too long
+awk 'NR == 1 { print; next } { $3 = int($3 / 2); print }' "$PART_CHAIN_REPORT" > "$folder/part_chains_half.txt"
+
+# fault, level, DEF, floorplan DEF, the check that must fail, partition chains
 cases=(
   "part_macro_mx part $folder/part_macro_mx.def $PART_FLOORPLAN_DEF counter_macros"
   "part_pin_east part $folder/part_pin_east.def $PART_FLOORPLAN_DEF pattern_pins"
   "part_chain_broken part $folder/part_chain_broken.def $PART_FLOORPLAN_DEF scan_chain_[0-9]+"
   "part_floorplan_dense part $PART_DEF $folder/part_floorplan_dense.def floorplan_utilization"
   "top_keepout_cell top $folder/top_keepout_cell.def - keepout_cells"
-  "top_chain_clock top $folder/top_chain_clock.def - scan_chain_1[678]"
+  "top_chain_clock top $folder/top_chain_clock.def - scan_chain_(1[6-9]|2[01])"
+  "top_chain_long top $TOP_DEF - scan_length $folder/part_chains_half.txt"
 )
 
 status=0
 for entry in "${cases[@]}"; do
-  read -r name level def floorplan expected <<< "$entry"
+  read -r name level def floorplan expected chains <<< "$entry"
   log=$folder/$name.log
   good=$folder/good_$level.log
-  run_check "$level" "$def" "$floorplan" "$log" "$@"
+  PART_CHAIN_REPORT=${chains:-$PART_CHAIN_REPORT} run_check "$level" "$def" "$floorplan" "$log" "$@"
   fault_status=$?
   line=$(grep -m1 -E "^FAIL $expected: " "$log")
   if [ "$fault_status" -ne 0 ] && [ -n "$line" ] && ! grep -qE "^FAIL $expected: " "$good"; then
