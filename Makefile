@@ -327,6 +327,14 @@ $(FLAT_DIR)/%.txt: $(PART_DIR)/final.odb $(TOP_DIR)/final.odb scripts/flat_timin
 	  $(LAYOUT) -threads $(THREADS) -exit scripts/flat_timing/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1
 	mv -f $@.new $@
 
+# hold buffers of the routed top, counted by the kind of path that each
+# one delays
+.PHONY: hold-classes
+hold-classes: $(TOP_DIR)/final.odb scripts/hold_classes/hold_classes.tcl
+	DB_FILE=$(TOP_DIR)/final.odb PARTITION_MASTER=$(PART) \
+	  $(LAYOUT) -threads $(THREADS) -exit scripts/hold_classes/hold_classes.tcl > $(TOP_DIR)/reports/hold_classes.log 2>&1
+	grep -E '^ *[0-9]+  ' $(TOP_DIR)/reports/hold_classes.log | tee $(TOP_DIR)/reports/hold_classes.txt
+
 # targets that sign-off does not measure
 # The SLVT share of both levels' final netlists, and no M7 wire of the
 # routed top in the PLL keep-out. Both must fail on planted faults.
@@ -381,3 +389,5 @@ signoff: handoff
 	$(MAKE) -k scan-sim xcheck xcheck-faults check-floorplan check-floorplan-faults check-targets \
 	  check-targets-faults flat-timing || status=1; \
 	exit $$status
+
+include scripts/view_check/view_check.mk
