@@ -482,9 +482,16 @@ the first edge after it arrives, and every output comes from a register.
    * - ``cnt_busy``
      - out
      - east
-     - A clear, a counter update or a slot is still in the partition. It
-       lags by one cycle: it rises at edge 2 for a clear or a slot at the
-       pins in cycle 0, and falls one edge after the last write.
+     - A clear, an armed slot with either valid or a counter update is
+       still in the partition, one cycle late. A clear or such a slot at
+       the pins in cycle 0 raises it at edge 2. It falls one edge after
+       the last counter write, so at edge 5 after a lone compared slot and
+       at edge 66 after a clear, whose 64 writes end at edge 65. After a
+       lone misaligned slot, which writes nothing, it also falls at edge
+       5. A counter read or a clear is requested only while it is low,
+       with ``cmp_armed`` low from the cycle before the request until the
+       read data or the end of the clear. A read then returns every
+       earlier update.
    * - ``sum_valid``
      - out
      - east

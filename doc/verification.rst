@@ -29,7 +29,8 @@ Runs
        gaps, mixed with 4, 64 and 128-word unloads. One word failing in
        all four partitions. Saturation of every counter field through the
        write-back registers, distinct counts in every word, Stop at the
-       last slot with counter reads right behind it, a full log.
+       last slot with counter reads right behind it, a full log. The
+       partition's own ports, on the bench's copy (below).
      - R1, R2, R15, R19
    * - ``test=bins``
      - One, two and four failing domains on two and four-word unloads,
@@ -49,7 +50,11 @@ Runs
    * - ``test=control``
      - Every access rule, write before read, Stop then reads in the same
        and the next cycle, reads during the clear, Start refused while
-       armed, Stop during the clear, overrun of a gapless odd stream.
+       clearing, armed and draining, Stop during the clear, overrun of a
+       gapless odd stream. The Start during the drain is raised as soon
+       as Stop is answered. It must get SLVERR, the drain must run on to
+       idle, every figure of the run must still match the model, and a
+       later Start from idle must clear and arm.
      - R4, R15, R23, R26
    * - ``test=reset_phase``
      - Every access type with the core reset released on both phases of
@@ -75,14 +80,27 @@ Runs
 An assertion in the bench checks one response for each accepted request,
 in acceptance order, and that READY is constant between edges.
 
+The bench also holds a second copy of ``cmp_part``, outside the design,
+and drives it at its own ports, because the top's ports show neither
+``cnt_busy`` nor the summary outputs edge by edge. In ``test=counters`` it
+checks ``cnt_busy``, ``sum_valid``, ``sum_error``, ``sum_overrun``, the
+summaries and ``cnt_rvalid`` at every edge against the partition port
+table, for a clear alone, a lone compared slot in each bank, misaligned
+slots of both kinds, a slot that is not armed, a one-word unload followed
+by gapless two-word unloads, and an overrun followed by a clear. After
+each step every counter of words 0 to 3 is read back, and after the
+two-word unloads a read is also made in the first cycle in which
+``cnt_busy`` is low. In the other runs the copy is only reset.
+
 Mutants
 -------
 
-Sign-off's mutant check catches 27 of 30 drawn mutants at the top and 28 of
-30 at the partition, and 20 of 20 and 14 of 20 in control logic. The
+Sign-off's mutant check catches 27 of 30 drawn mutants at the top and 29 of
+30 at the partition, and 20 of 20 and 16 of 20 in control logic. The
 surviving mutants below were each traced through the RTL. No sequence that
-the specification allows at the ports shows them, so they are listed here
-and no test can be added for them.
+the specification allows at the top's ports or at the partition's own
+ports shows them, so they are listed here and no test can be added for
+them.
 
 .. list-table::
    :header-rows: 1
@@ -113,21 +131,16 @@ and no test can be added for them.
    * - partition
      - ``port_busy`` stuck at 0, and ``writeback_valid & port_busy`` stuck
        at 0
-     - Both matter only when a write-back is valid while its bank is read
-       again at once, which only an overrunning stream does, after which
-       the specification promises no exact count.
-   * - partition
-     - ``writeback_valid[1]`` inverted in the load of the write-back
-       register
-     - A directly written update is also loaded into the write-back
-       register and written again with the same value a cycle later. The
-       top's drain outlasts the longer ``cnt_busy``.
-   * - partition
-     - ``counter_pending | slot_valid`` stuck at 0 in ``cnt_busy``
-     - The top never waits on ``cnt_busy`` alone: its bin clear takes
-       2,048 cycles against the counters' 64, and its drain timer covers
-       the last writes. A bench at the partition's own ports would see
-       it.
+     - Both act only in a cycle in which a bank's write-back register
+       holds an update and the bank's port is taken by a slot read, a
+       counter read or a clear. While an update is held, ``cnt_busy`` is
+       high, and the partition port table allows counter reads and clears
+       only while it is low. The register is loaded only when a slot reads
+       the bank, so a second slot read of the bank in the next cycle means
+       two compared slots of the same bank in consecutive cycles, which is
+       an overrun. ``sum_overrun`` and ``STATUS.OVERRUN`` are then set
+       alike, and only the counts differ, which are not exact from that
+       slot on.
    * - partition
      - ``writeback_valid`` kept out of reset
      - It clears itself within two cycles of reset, and the only effect is
@@ -137,6 +150,25 @@ and no test can be added for them.
      - The read pointer follows the write pointer, and every compared
        entry is written after the reset, since Start's clear outlasts the
        longest round trip.
+
+Two mutants that survived earlier runs are now caught by the partition
+copy in ``test=counters``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - What catches it
+   * - partition
+     - ``counter_pending | slot_valid`` stuck at 0 in ``cnt_busy``
+     - ``cnt_busy`` stays low through a clear, and rises at edge 3 for a
+       slot instead of edge 2.
+   * - partition
+     - ``writeback_valid[1]`` inverted in the load of the write-back
+       register
+     - After a lone compared slot in the odd bank, ``cnt_busy`` is still
+       high at edge 5.
 
 Coverage at both levels reaches the 90% bar of lines and branches.
 
@@ -170,5 +202,4 @@ Not covered
   package. A trial synthesis at 6 and 7 bits was made (run 01).
 * Wrap of the stamps (2^27 cycles) and of ``WORDS`` (2^32 slots), and
   saturation of ``BIN_DROPS``.
-* Start while draining.
 * Scan capture (only shift is simulated).

@@ -25,6 +25,7 @@ package cmp_bench_pkg;
   localparam int IDLE = 0;
   localparam int CLEARING = 1;
   localparam int ARMED = 2;
+  localparam int DRAINING = 3;
 
   localparam int RESET_CORE = 0;
   localparam int RESET_AXI = 1;
@@ -1464,6 +1465,64 @@ package cmp_bench_pkg;
       end
     endtask
 
+    // Start raised as soon as Stop is answered reaches the core while it drains
+    task automatic start_while_draining();
+      cmp_stream stream;
+      bit [31:0] status_word;
+      bit [1:0]  response;
+      int        status;
+      int        polls;
+      bit        seen_draining;
+
+      // recurring patterns in two-word unloads keep the bin queue full at Stop
+      stream = new();
+      for (int p = 0; p < 200; p++) begin
+        stream.add_word(9'(1 + p % 3), 7'd0, cmp_stream::sparse_bits(200, 3));
+        stream.add_word(9'(1 + p % 3), 7'd1, cmp_stream::sparse_bits(200, 3));
+      end
+      focus_flop.delete();
+
+      start_test();
+      player.start(stream, round_trip);
+      segment_first_cycle = player.first_cycle;
+      while (pins.cycle < segment_first_cycle + 300)
+        @(posedge pins.clk_core);
+
+      expect_write(CONTROL, 32'h2);
+      segment_stop_cycle = axi.write_accept_cycle;
+      segment_stop_in_traffic = 1'b1;
+      axi.write(CONTROL, 32'h1, 4'hf, response, status, 1'b1);
+      if (status != ANSWERED)
+        fail("Start behind Stop was not answered");
+      else if (response != SLVERR)
+        fail($sformatf("Start while draining: response %0d, expected SLVERR", response));
+
+      // the drain runs on to idle, and nothing is cleared
+      seen_draining = 1'b0;
+      polls = 0;
+      do begin
+        read_word(STATUS, status_word);
+        polls++;
+        if (status_word[1:0] == DRAINING)
+          seen_draining = 1'b1;
+        else if (status_word[1:0] != IDLE)
+          fail($sformatf("Start while draining: STATUS %08h, expected draining or idle", status_word));
+      end while (status_word[1:0] != IDLE && polls < 400);
+      if (status_word[1:0] != IDLE)
+        fail("Start while draining: the checker never returned to idle");
+      $display("start while draining: Stop accepted at cycle %0d, Start at %0d, STATUS draining after it: %0d",
+               segment_stop_cycle, axi.write_accept_cycle, seen_draining);
+      player.finish();
+      check_segment(stream, 32, 16, 16, 1'b1, "Start while draining");
+
+      // a Start from idle still works
+      stream = new();
+      for (int p = 0; p < 6; p++)
+        stream.add_unload(9'(p + 300), 4, 200, 20);
+      run_segment(stream);
+      check_segment(stream, 16, 8, 8, 1'b1, "Start after a refused one");
+    endtask
+
     task automatic test_control();
       cmp_stream stream;
       bit [31:0] status_word;
@@ -1547,6 +1606,8 @@ package cmp_bench_pkg;
       // Stop raced by reads
       stop_then_read(1'b1, 1'b0);
       stop_then_read(1'b0, 1'b1);
+
+      start_while_draining();
 
       // a gapless stream of odd unloads breaks the bank rule
       stream = new();

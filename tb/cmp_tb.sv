@@ -1,5 +1,7 @@
 `timescale 1ns/1ps
 
+`include "cmp_part_check.sv"
+
 module cmp_tb;
 
   import cmp_bench_pkg::*;
@@ -96,6 +98,10 @@ module cmp_tb;
     .scan_out    ()
   );
 
+  cmp_part_check u_part_check (
+    .clk_core (pins.clk_core)
+  );
+
   cmp_axi_monitor u_monitor (
     .clk_axi     (pins.clk_axi),
     .rst_axi_n   (rst_axi_n),
@@ -149,7 +155,7 @@ module cmp_tb;
 
   task automatic finish_run();
     int errors;
-    errors = bench.errors + bench.axi.hangs + u_monitor.errors;
+    errors = bench.errors + bench.axi.hangs + u_monitor.errors + u_part_check.errors;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -186,7 +192,11 @@ module cmp_tb;
       end
     join_none
     $display("seed %0d", seed);
+    fork
+      u_part_check.run(period_ns, test == "counters");
+    join_none
     bench.run(test);
+    wait (u_part_check.finished);
     finish_run();
   end
 
