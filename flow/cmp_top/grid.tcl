@@ -7,22 +7,26 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core grid: rails on M1 and M2, straps on M5 and M6, and the M8 and M9 mesh
-# at the bump pitch, whose M9 straps are the supply pins
+# core grid: rails on M1 and M2, straps on M5 and M6, and the M8 and M9 mesh,
+# whose M9 straps at the bump pitch are the supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -pitch $strap_m5_pitch -offset [expr {$strap_m5_pitch / 4}]
 add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -pitch $strap_m6_pitch -offset [expr {$strap_m6_pitch / 4}]
 
-# M7 straps only outside the bus columns, which the crossing slices need
-# whole, from the south edge to the north edge
+# M7 straps outside the bus columns
 set core_left [microns [[$block getCoreArea] xMin]]
+set columns {}
+foreach column_x [list $west_x $east_x] {
+  lappend columns [list [expr {$column_x + $bus_left - $strap_m7_clearance}] \
+    [expr {$column_x + $bus_right + $response_cross_offset + $strap_m7_clearance}]]
+}
 set zones {}
 set zone_left $core_left
-foreach column_x [list $west_x $east_x] {
-  lappend zones [list $zone_left [expr {$column_x + $bus_left - $strap_m7_clearance}]]
-  set zone_left [expr {$column_x + $bus_right + $response_cross_offset + $strap_m7_clearance}]
+foreach column $columns {
+  lappend zones [list $zone_left [lindex $column 0]]
+  set zone_left [lindex $column 1]
 }
 lappend zones [list $zone_left $core_right]
 foreach zone $zones {
@@ -36,7 +40,37 @@ foreach zone $zones {
     -offset $offset -number_of_straps $count
 }
 
-add_pdn_stripe -grid core -layer M8 -width $strap_top_width -pitch $bump_pitch -offset [expr {$bump_pitch / 4}]
+# narrow M7 straps inside the bus columns
+# The crossing slices' pins, and so their tracks at the edges, lie every
+# 0.576 um on one phase. The straps sit between them, VDD and VSS in turn,
+# so that every partition's M6 pins are joined from M7 across its width.
+set cross_pins {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq $cross_pin_layer} {
+        lappend cross_pins [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
+      }
+    }
+  }
+}
+set cross_pins [lsort -real -unique $cross_pins]
+foreach column $columns {
+  lassign $column left right
+  set tracks [lmap x $cross_pins {expr {$x > $left && $x < $right ? $x : [continue]}}]
+  if {[llength $tracks] == 0} {
+    error "grid: no crossing pins between x $left and $right"
+  }
+  set first [expr {[lindex $tracks 0] + $column_strap_shift}]
+  set last [expr {[lindex $tracks end] - $column_strap_shift}]
+  set count [expr {int(($last - $first) / $column_strap_pitch) + 1}]
+  puts [format "grid: column from %.3f to %.3f, straps from x %.3f, %d of each net" $left $right $first $count]
+  add_pdn_stripe -grid core -layer M7 -width $column_strap_width -pitch $column_strap_pitch \
+    -spacing [expr {$column_strap_pitch / 2 - $column_strap_width}] \
+    -offset [expr {$first - $core_left}] -number_of_straps $count
+}
+
+add_pdn_stripe -grid core -layer M8 -width $strap_top_width -pitch $strap_m8_pitch -offset [expr {$strap_m8_pitch / 4}]
 add_pdn_stripe -grid core -layer M9 -width $strap_top_width -pitch $bump_pitch -offset [expr {$bump_pitch / 4}]
 
 # The kit's default cuts between M6 and M7 and between M8 and M9 stand too
@@ -60,3 +94,26 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
+
+# no column strap may come within the wide-metal spacing of a crossing track
+set spacing_limit [expr {$column_strap_width / 2 + $column_track_clearance}]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $cross_pin_layer} {
+        continue
+      }
+      set width [microns [expr {[$box xMax] - [$box xMin]}]]
+      if {abs($width - $column_strap_width) > 0.001} {
+        continue
+      }
+      set middle [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
+      foreach x $cross_pins {
+        if {abs($x - $middle) < $spacing_limit} {
+          error [format "grid: %s strap at x %.3f lies %.3f um from the crossing track at x %.3f" $net_name $middle [expr {abs($x - $middle)}] $x]
+        }
+      }
+    }
+  }
+}
+

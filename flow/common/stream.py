@@ -11,6 +11,37 @@ gds_files = globals()["gds_files"].split()
 tech_file = globals()["tech_file"]
 allow_empty = globals()["allow_empty"]
 out_file = globals()["out_file"]
+pin_lefs = globals().get("pin_lefs", "").split()
+
+# the kit's metal layers in its GDS
+METAL_LAYERS = {f"M{index}": (number, 0) for index, number in
+                zip(range(1, 10), (19, 20, 30, 40, 50, 60, 70, 80, 90))}
+
+
+def read_pins(path):
+    """Pin rectangles of each macro in a LEF file, by layer name."""
+    pins = {}
+    macro = layer = None
+    in_pin = False
+    with open(path) as lef:
+        for line in lef:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                pins[macro] = []
+            elif words[0] == "PIN":
+                in_pin = True
+            elif words[0] == "OBS":
+                in_pin = False
+            elif words[0] == "END" and macro and len(words) > 1 and words[1] == macro:
+                macro = None
+            elif in_pin and words[0] == "LAYER":
+                layer = words[1]
+            elif in_pin and words[0] == "RECT":
+                pins[macro].append((layer, [float(value) for value in words[1:5]]))
+    return pins
 
 # the platform's layer map, with the LEF files named in full
 technology = pya.Technology()
@@ -33,6 +64,21 @@ for index, gds in enumerate(gds_files):
     if index > 0:
         gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
     layout.read(gds, gds_options)
+
+# A memory inside a hardened block has no layout, and the block's own
+# sign-off draws its LEF pins in its place. The top's sign-off draws only its
+# own black boxes, so the block's memories get their pins here, and the vias
+# that the block's grid drops onto them are joined as in the block.
+direct = {inst.cell_index for inst in top.each_inst()}
+for path in pin_lefs:
+    for name, rects in read_pins(path).items():
+        cell = layout.cell(name)
+        if cell is None or not cell.is_empty() or cell.cell_index() in direct:
+            continue
+        for layer_name, (left, bottom, right, top_edge) in rects:
+            layer = layout.layer(*METAL_LAYERS[layer_name])
+            cell.shapes(layer).insert(pya.DBox(left, bottom, right, top_edge))
+        print(f"stream: {name} inside a block drawn as its {len(rects)} LEF pin shapes")
 
 called = [layout.cell(index) for index in top.called_cells()]
 empty = [cell.name for cell in called if cell.is_empty()]
