@@ -15,6 +15,12 @@ if {$timing_mode ni {layout func shift}} {
 # Both are edge-aligned and timed together. Shift runs them at one period.
 set core_period [dict get {layout 1000 func 1000 shift 5000} $timing_mode]
 set axi_period [dict get {layout 2000 func 2000 shift 5000} $timing_mode]
+
+# The layout asks 15 ps more hold of every output than sign-off does. In
+# flat timing the register nearest the mean clock arrival, from which an
+# output counts, lies inside a partition and shares no clock path with the
+# top's registers, so the derates take some 20 ps more from hold there.
+set output_minimum [dict get {layout -15 func 0 shift 0} $timing_mode]
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_axi -period $axi_period [get_ports clk_axi]
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -57,7 +63,7 @@ set_input_delay {*}$core -min 0 $responses
 
 # fail flag, east edge
 set_output_delay {*}$core -max 500 [get_ports fail_flag]
-set_output_delay {*}$core -min 0 [get_ports fail_flag]
+set_output_delay {*}$core -min $output_minimum [get_ports fail_flag]
 
 # clk_axi
 
@@ -67,7 +73,7 @@ set axi_outputs [get_ports -filter "direction == output" axi_*]
 set_input_delay {*}$axi -max 900 $axi_inputs
 set_input_delay {*}$axi -min 0 $axi_inputs
 set_output_delay {*}$axi -max 900 $axi_outputs
-set_output_delay {*}$axi -min 0 $axi_outputs
+set_output_delay {*}$axi -min $output_minimum $axi_outputs
 
 # both clocks
 
@@ -91,11 +97,11 @@ set_input_delay {*}$axi -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$core -max $scan_delay $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max $scan_delay $core_scan_outputs
-set_output_delay {*}$core -min 0 $core_scan_outputs
+set_output_delay {*}$core -min $output_minimum $core_scan_outputs
 set_input_delay {*}$axi -max $scan_delay $axi_scan_inputs
 set_input_delay {*}$axi -min 0 $axi_scan_inputs
 set_output_delay {*}$axi -max $scan_delay $axi_scan_outputs
-set_output_delay {*}$axi -min 0 $axi_scan_outputs
+set_output_delay {*}$axi -min $output_minimum $axi_scan_outputs
 
 # resets
 # The zero delay on clk_axi, the synchronizers' clock, only gives the reset paths a launch clock, so that check_setup finds no unconstrained endpoint.

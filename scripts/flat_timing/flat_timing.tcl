@@ -21,13 +21,15 @@ foreach inst $instances {
   read_spef -path $inst $::env(PART_SPEF)
 }
 set ::SIGNOFF_MODE $mode
+# Clocks are propagated from their creation, so that the constraints'
+# reference to the mean arrival is measured on the trees.
 set ::clock_tree_built 1
+set sta_propagate_all_clocks 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# worst slack of the paths that cross one side of a partition's boundary
-proc boundary_slack {inst direction kind} {
-  set pins [get_pins -of_objects [get_cells $inst] -filter "direction == $direction"]
+# worst slack of the paths through some of the partitions' pins
+proc worst_slack {pins kind} {
   set paths [find_timing_paths -through $pins -path_delay $kind -group_path_count 1 -sort_by_slack]
   if {[llength $paths] == 0} {
     return ""
@@ -55,7 +57,7 @@ foreach kind {max min} {
 foreach inst $instances {
   foreach direction {input output} {
     foreach kind {max min} {
-      set slack [boundary_slack $inst $direction $kind]
+      set slack [worst_slack [get_pins -of_objects [get_cells $inst] -filter "direction == $direction"] $kind]
       set check [dict get {max setup min hold} $kind]
       if {$slack eq ""} {
         puts $out "boundary $inst $direction $check none"
@@ -71,6 +73,135 @@ foreach inst $instances {
 }
 close $out
 set stem [string map {.txt.new {} .txt {}} $report]
+
+# mean clock arrival at the top's own registers
+# The top is flat but for the partitions, so a divider in the name marks a
+# partition's register. Memories are no sinks of the tree and are left out.
+set latencies {}
+foreach pin [all_registers -rise_clock [get_clocks clk_core] -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[string first / [get_full_name $cell]] >= 0 || [get_property $cell is_memory] || [get_property $cell is_macro]} {
+    continue
+  }
+  sta::with_output_to_variable text {report_arrival -digits 3 $pin}
+  if {[regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    lappend latencies [expr {($early + $late) / 2}]
+  }
+}
+if {[llength $latencies] == 0} {
+  error "flat timing: no clock arrival at the top's clk_core registers in $mode at $corner"
+}
+set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+set period [get_property [get_clocks clk_core] period]
+
+# early and late times of clk_core data at a pin, from report_arrival or report_required
+proc pin_times {command pin} {
+  sta::with_output_to_variable text {$command -digits 3 $pin}
+  set early {}
+  set late {}
+  foreach {line rise_early rise_late fall_early fall_late} [regexp -all -inline {\(clk_core [\^v]\) r (\S+):(\S+) f (\S+):(\S+)} $text] {
+    foreach time [list $rise_early $fall_early] {
+      if {[string is double -strict $time]} {
+        lappend early $time
+      }
+    }
+    foreach time [list $rise_late $fall_late] {
+      if {[string is double -strict $time]} {
+        lappend late $time
+      }
+    }
+  }
+  list $early $late
+}
+
+# port groups of the partition
+# Functional groups must have paths in func and the scan group in shift.
+# Elsewhere a group without paths is written as none.
+set port_groups {
+  pattern {pat_expect pat_mask}
+  response {rsp_valid rsp_data}
+  east {rst_n cmp_valid cmp_armed cmp_word cfg_round_trip cnt_req cnt_addr cnt_clear
+    sum_valid sum_count sum_first sum_error sum_overrun cnt_rdata cnt_rvalid cnt_busy}
+  scan {scan_en scan_in scan_out}
+}
+set expected [dict get {func {pattern response east} shift {scan}} $mode]
+
+# Times at a pin are those of its net's driver, as the timer gives them for a
+# hierarchical pin, so the wire of the boundary net counts to the receiving side.
+set table [open ${stem}_groups.txt w]
+puts $table "mode $mode corner $corner"
+puts $table [format "clk_core period %.1f ps, mean arrival %.1f ps at %d registers of the top" $period $mean [llength $latencies]]
+puts $table "times in ps from the mean arrival, delay_max = period - latest, delay_min = -earliest"
+puts $table [format "%-8s %-9s %-9s %8s %8s %8s %8s %9s %9s" instance group direction setup hold latest earliest delay_max delay_min]
+foreach inst $instances {
+  set members {}
+  foreach pin [get_pins -of_objects [get_cells $inst]] {
+    set name [regsub {\[[0-9]+\]$} [get_property $pin name] {}]
+    if {$name eq "clk_core"} {
+      continue
+    }
+    set found ""
+    dict for {group names} $port_groups {
+      if {$name in $names} {
+        set found $group
+      }
+    }
+    if {$found eq ""} {
+      error "flat timing: $inst/$name is in no port group"
+    }
+    dict lappend members "$found [get_property $pin direction]" $pin
+  }
+  foreach row {{pattern input} {response input} {east input} {east output} {scan input} {scan output}} {
+    lassign $row group direction
+    set pins [dict get $members $row]
+    set figures {}
+    foreach kind {max min} {
+      lappend figures [worst_slack $pins $kind]
+    }
+
+    # An input gets its latest and earliest arrival. An output gets the latest
+    # time that meets setup and the earliest that meets hold, over all its pins.
+    set early {}
+    set late {}
+    foreach pin $pins {
+      lassign [pin_times [dict get {input report_arrival output report_required} $direction] $pin] pin_early pin_late
+      lappend early {*}$pin_early
+      lappend late {*}$pin_late
+    }
+    if {$direction eq "input"} {
+      set latest [expr {[llength $late] ? [tcl::mathfunc::max {*}$late] - $mean : ""}]
+      set earliest [expr {[llength $early] ? [tcl::mathfunc::min {*}$early] - $mean : ""}]
+      lappend figures $latest $earliest - -
+    } else {
+      set latest [expr {[llength $late] ? [tcl::mathfunc::min {*}$late] - $mean : ""}]
+      set earliest [expr {[llength $early] ? [tcl::mathfunc::max {*}$early] - $mean : ""}]
+      lappend figures $latest $earliest \
+        [expr {$latest eq "" ? "" : $period - $latest}] [expr {$earliest eq "" ? "" : -$earliest}]
+    }
+
+    set line [format "%-8s %-9s %-9s" $inst $group $direction]
+    foreach figure $figures width {8 8 8 8 9 9} {
+      if {$figure eq ""} {
+        set figure none
+        if {$group in $expected} {
+          incr failed
+        }
+      }
+      if {[string is double -strict $figure]} {
+        append line [format " %${width}.1f" $figure]
+      } else {
+        append line [format " %${width}s" $figure]
+      }
+    }
+    puts $table $line
+    foreach slack [lrange $figures 0 1] {
+      if {$slack ne "" && $slack < 0} {
+        incr failed
+      }
+    }
+  }
+}
+close $table
 report_checks -path_delay max -group_path_count 5 > ${stem}_setup.txt
 report_checks -path_delay min -group_path_count 5 > ${stem}_hold.txt
 if {$failed > 0} {
