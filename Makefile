@@ -65,7 +65,8 @@ PART_RTL ?= rtl/common/cmp_pkg.sv $(filter-out rtl/common/cmp_pkg.sv,$(sort $(wi
   $(sort $(wildcard rtl/part/*.sv))
 PART_SDC ?= constraints/$(PART).sdc
 PART_LIBS := $(SLOW_CELL_LIBS) $(PART_MACROS:%=$(LIB_DIR)/%.lib)
-PART_LEFS := $(CELL_LEFS) $(foreach macro,$(PART_MACROS),$(call macro_lef,$(macro)))
+PART_MACRO_LEFS := $(foreach macro,$(PART_MACROS),$(call macro_lef,$(macro)))
+PART_LEFS := $(CELL_LEFS) $(PART_MACRO_LEFS)
 PART_SCRIPTS := $(addprefix flow/common/,setup.tcl kit.tcl checks.tcl constraints.tcl) $(wildcard flow/$(PART)/*.tcl) $(LAYOUT_HOOK)
 PART_CHAINS := clk_core:0 clk_core:1 clk_core:2 clk_core:3
 PART_ENV := DESIGN=$(PART) DESIGN_DIR=flow/$(PART) COMMON_DIR=flow/common \
@@ -164,7 +165,8 @@ $(PART_DIR)/final.def $(PART_DIR)/final.v: $(PART_DIR)/final.odb ;
 $(PART)-gds: $(PART_DIR)/final.gds
 $(PART_DIR)/final.gds: $(PART_DIR)/gds.sum
 	klayout -zz -rd design=$(PART) -rd def_file=$(PART_DIR)/final.def -rd lef_files="$(abspath $(PART_LEFS))" \
-	  -rd gds_files="$(CELL_GDS)" -rd tech_file=$(KLAYOUT_TECH) -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out_file=$@ \
+	  -rd gds_files="$(CELL_GDS)" -rd tech_file=$(KLAYOUT_TECH) -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -rd pin_lefs="$(abspath $(PART_MACRO_LEFS))" -rd out_file=$@ \
 	  -r flow/common/stream.py 2>&1 | tee $(PART_DIR)/logs/gds.log
 
 # views for the top: abstract, and timing at each corner in a session of its own
@@ -357,12 +359,14 @@ check-targets-faults: $(PART_DIR)/final.odb $(TOP_DIR)/final.odb scripts/targets
 	@grep -h '^FAIL' $(TARGETS_DIR)/all_slvt.log $(TARGETS_DIR)/keepout_wire.log
 
 # hand-off views for chip integration
+# Both levels' views, the partition's views checked against its layout, both
+# budget tables and the flat timing reports. Nothing here is committed.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 
 .PHONY: handoff
-handoff: $(PART)-gds $(PART)-views $(TOP)-gds
-	@mkdir -p $(HANDOFF_DIR)/$(PART) $(HANDOFF_DIR)/$(TOP)
+handoff: $(PART)-gds $(PART)-views $(TOP)-gds flat-timing view-check
+	@mkdir -p $(HANDOFF_DIR)/$(PART) $(HANDOFF_DIR)/$(TOP) $(HANDOFF_DIR)/reports
 	cp $(PART_DIR)/final.gds $(HANDOFF_DIR)/$(PART)/$(PART).gds
 	cp $(PART_DIR)/views/$(PART).lef $(HANDOFF_DIR)/$(PART)/$(PART).lef
 	cp $(PART_DIR)/final.v $(HANDOFF_DIR)/$(PART)/$(PART).v
@@ -375,19 +379,24 @@ handoff: $(PART)-gds $(PART)-views $(TOP)-gds
 	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/$(TOP)/$(TOP).gds
 	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/$(TOP)/$(TOP).v
 	cp $(TOP_SDC) $(HANDOFF_DIR)/$(TOP)/$(TOP).sdc
-	ls -l $(HANDOFF_DIR)/$(PART) $(HANDOFF_DIR)/$(TOP)
+	cp signoff/$(PART).budget.toml doc/budgets.rst $(HANDOFF_DIR)/reports/
+	cp $(FLAT_DIR)/*.txt $(HANDOFF_DIR)/reports/
+	cp -r $(VIEW_CHECK_DIR)/views $(HANDOFF_DIR)/reports/view_check
+	ls -l $(HANDOFF_DIR)/$(PART) $(HANDOFF_DIR)/$(TOP) $(HANDOFF_DIR)/reports
 
 # sign-off
-# Every level from the checkout to GDS, the sign-off command at each level,
-# the partition first, and the project's own checks. The own checks run even
-# when a level fails, and the target fails if anything failed.
+# Every level from the checkout to GDS with the hand-off views, the sign-off
+# command at each level, the partition first, and the project's own checks.
+# Each step runs even when one before it failed, and the target fails if
+# anything failed. The sign-off runs record their figures in runs/signoff.csv.
 .PHONY: signoff
-signoff: handoff
+signoff:
 	status=0; \
-	$(SIGNOFF) run signoff/$(PART).toml || status=1; \
-	$(SIGNOFF) run signoff/$(TOP).toml || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(SIGNOFF) run signoff/$(PART).toml --record || status=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml --record || status=1; \
 	$(MAKE) -k scan-sim xcheck xcheck-faults check-floorplan check-floorplan-faults check-targets \
-	  check-targets-faults flat-timing || status=1; \
+	  check-targets-faults flat-timing view-check view-check-faults hold-classes || status=1; \
 	exit $$status
 
 include scripts/view_check/view_check.mk

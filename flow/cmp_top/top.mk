@@ -48,7 +48,6 @@ $(eval $(call stamp,$(TOP_DIR)/grt.sum,$(TOP_DIR)/cts.odb $(TOP_BACK_INPUTS),$(L
 $(eval $(call stamp,$(TOP_DIR)/route.sum,$(TOP_DIR)/grt.odb $(TOP_BACK_INPUTS),$(LAYOUT)))
 $(eval $(call stamp,$(TOP_DIR)/eco.sum,$(TOP_DIR)/route.odb $(TOP_BACK_INPUTS),$(LAYOUT)))
 $(eval $(call stamp,$(TOP_DIR)/final.sum,$(TOP_DIR)/eco.odb $(TOP_BACK_INPUTS),$(LAYOUT)))
-PART_MACRO_LEFS := $(foreach macro,$(PART_MACROS),$(call macro_lef,$(macro)))
 $(eval $(call stamp,$(TOP_DIR)/gds.sum,$(TOP_DIR)/final.def flow/common/stream.py $(TOP_LEFS) $(TOP_GDS_FILES) $(PART_MACRO_LEFS) $(KLAYOUT_TECH),klayout $(GDS_ALLOW_EMPTY)))
 
 # synthesis

@@ -14,7 +14,9 @@ estimate_parasitics -global_routing
 # repairs on the routes
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $routed_hold_margin
+# Only the ends that miss are padded. Without it one repair padded 1,283
+# ends for eight that missed by up to 1.6 ps.
+repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

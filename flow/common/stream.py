@@ -65,20 +65,19 @@ for index, gds in enumerate(gds_files):
         gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
     layout.read(gds, gds_options)
 
-# A memory inside a hardened block has no layout, and the block's own
-# sign-off draws its LEF pins in its place. The top's sign-off draws only its
-# own black boxes, so the block's memories get their pins here, and the vias
-# that the block's grid drops onto them are joined as in the block.
-direct = {inst.cell_index for inst in top.each_inst()}
+# The partition's memories have no layout. Their LEF pins are drawn in their
+# place, so that the vias of the partition's grid onto their M4 supply pins
+# stand on metal in the partition's GDS and in the top's alike. The top's own
+# memories stay empty.
 for path in pin_lefs:
     for name, rects in read_pins(path).items():
         cell = layout.cell(name)
-        if cell is None or not cell.is_empty() or cell.cell_index() in direct:
+        if cell is None or not cell.is_empty():
             continue
         for layer_name, (left, bottom, right, top_edge) in rects:
             layer = layout.layer(*METAL_LAYERS[layer_name])
             cell.shapes(layer).insert(pya.DBox(left, bottom, right, top_edge))
-        print(f"stream: {name} inside a block drawn as its {len(rects)} LEF pin shapes")
+        print(f"stream: {name} drawn as its {len(rects)} LEF pin shapes")
 
 called = [layout.cell(index) for index in top.called_cells()]
 empty = [cell.name for cell in called if cell.is_empty()]
