@@ -52,41 +52,41 @@ set core [at_mean_arrival clk_core]
 # pattern slice, north edge
 set pattern_slice [get_ports {pat_expect[*] pat_mask[*]}]
 set_input_delay {*}$core -max 700 $pattern_slice
-set_input_delay {*}$core -min 0 $pattern_slice
+set_input_delay {*}$core -min -20 $pattern_slice
 
 # response slice, south edge
 set response_slice [get_ports {rsp_valid rsp_data[*]}]
-set_input_delay {*}$core -max 500 $response_slice
-set_input_delay {*}$core -min 0 $response_slice
+set_input_delay {*}$core -max 650 $response_slice
+set_input_delay {*}$core -min -10 $response_slice
 
 # tag, reset, configuration and counter requests, east edge
 set east_inputs [get_ports {rst_n cmp_valid cmp_armed cmp_word[*] cfg_round_trip[*] cnt_req cnt_addr[*] cnt_clear}]
-set_input_delay {*}$core -max 600 $east_inputs
+set_input_delay {*}$core -max 300 $east_inputs
 set_input_delay {*}$core -min 5 $east_inputs
 
 # summary and counter read data, east edge
 set east_outputs [get_ports {sum_valid sum_count[*] sum_first[*] sum_error sum_overrun cnt_rdata[*] cnt_rvalid cnt_busy}]
-set_output_delay {*}$core -max 550 $east_outputs
-set_output_delay {*}$core -min -20 $east_outputs
+set_output_delay {*}$core -max 300 $east_outputs
+set_output_delay {*}$core -min -35 $east_outputs
 
 # scan, east edge
 # scan_en changes only with the shift clock, and shift times it at 5 ns. In func it is held by case analysis.
 if {$timing_mode eq "shift"} {
     set scan_enable_delay 2500
     set scan_input_delay 2500
-    set scan_input_minimum 0
+    set scan_input_minimum -10
     set scan_output_delay 2500
 } elseif {$timing_mode eq "layout"} {
     # The layout flow repairs hold on the shift paths, so scan_in takes the shift mode's minimum.
     set scan_enable_delay 500
     set scan_input_delay 600
-    set scan_input_minimum 0
-    set scan_output_delay 550
+    set scan_input_minimum -10
+    set scan_output_delay 650
 } else {
     set scan_enable_delay 0
     set scan_input_delay 600
-    set scan_input_minimum 5
-    set scan_output_delay 550
+    set scan_input_minimum -10
+    set scan_output_delay 650
 }
 set_input_delay {*}$core -max $scan_enable_delay [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]

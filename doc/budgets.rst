@@ -260,15 +260,137 @@ Scan ports
 
 The partition's other ports keep their ``func`` delays in ``shift``.
 
+Flat run of record
+------------------
+
+Both levels were timed flat with their extracted parasitics on the top
+that passed sign-off with the first budgets (run 13, commit ``9f640a5``).
+The figures below are counted from the mean clock arrival at the top's own
+registers (558.1 ps at SS, 358.6 ps at FF). For inputs they are the latest
+data arrival at the partition pins at SS and the earliest at FF. For
+outputs they are the external delays that the top's capture needs, taken
+from the required times at the pins, with the top's clock uncertainty
+(30 ps setup, 8 ps hold) removed. Slacks are those of the paths through
+each group's pins, in ``func``.
+
+.. list-table:: Boundary of each instance before the rebudget (ps)
+   :header-rows: 1
+
+   * - Instance
+     - Pattern latest / earliest
+     - Response latest / earliest
+     - East in latest / earliest
+     - East out max / min needed
+     - Worst setup / hold slack
+   * - ``u_part0``
+     - 681.6 / 24.3
+     - 509.0 / -2.9
+     - 211.1 / 21.3
+     - 219.8 / -23.2
+     - 78.0 / 14.5
+   * - ``u_part1``
+     - 664.1 / -3.6
+     - 611.4 / 27.0
+     - 216.0 / 23.1
+     - 225.4 / -28.9
+     - 107.5 / 16.7
+   * - ``u_part2``
+     - 699.4 / 33.2
+     - 572.1 / 2.2
+     - 216.1 / 16.2
+     - 205.5 / -20.6
+     - 67.0 / 21.1
+   * - ``u_part3``
+     - 645.3 / -15.6
+     - 632.3 / 19.4
+     - 178.6 / 12.9
+     - 211.7 / -15.5
+     - 135.6 / 9.7
+
+The scan pins in ``func`` reached 570.8 ps at the latest and -0.3 ps at the
+earliest (``u_part3``), and ``scan_out`` of ``u_part0`` needed 594.5 ps
+outside. In ``shift`` the latest scan input was 2,470.8 ps and the largest
+external need of ``scan_out`` 2,494.5 ps, both within 2,500 ps, and the
+earliest scan input -0.3 ps. Every slack was positive, but four figures lay
+outside the first budgets: the response slice arrived up to 132 ps later
+than its 500 ps, the pattern and response slices and the scan inputs up to
+15.6 ps earlier than their minimum, and the top needed the east outputs held
+up to 28.9 ps against the 20 ps asked. The flat slacks held only because
+the partition's own paths had margin beyond its budgets.
+
+Second budgets
+--------------
+
+The second table is derived once from that run. A maximum input budget is
+the latest measured arrival over the four instances, rounded up. A minimum
+input budget is the earliest measured arrival, rounded down to 5 ps, less
+5 ps for the spread between layouts. An output's maximum is the largest external need plus at
+least 50 ps, and its minimum the largest hold need plus 6 ps. What the
+east-edge groups gained, since their stage registers stand within 60 um, is
+given to the partition's own paths. No budget is looser than the flat run
+supports, and the top's port limits from the specification are unchanged.
+
+.. list-table:: Port budgets of ``cmp_part`` (ps), first and second
+   :header-rows: 1
+
+   * - Group
+     - First max / min
+     - Measured
+     - Second max / min
+   * - Pattern slice
+     - 700 / 0
+     - 699.4 / -15.6
+     - 700 / -20
+   * - Response slice
+     - 500 / 0
+     - 632.3 / -2.9
+     - 650 / -10
+   * - East inputs
+     - 600 / 5
+     - 216.1 / 12.9
+     - 300 / 5
+   * - East outputs
+     - 550 / -20
+     - 225.4 / -28.9
+     - 300 / -35
+   * - Scan inputs, ``func``
+     - 600 / 5
+     - 570.8 / -0.3
+     - 600 / -10
+   * - Scan outputs, ``func``
+     - 550 / -20
+     - 594.5 / above 0
+     - 650 / -20
+   * - Scan inputs, ``shift``
+     - 2,500 / 0
+     - 2,470.8 / -0.3
+     - 2,500 / -10
+   * - Scan outputs, ``shift``
+     - 2,500 / -20
+     - 2,494.5 / above 0
+     - 2,500 / -20
+
+The pattern slice keeps its maximum, which the longest route (``u_part2``)
+now uses to within 1 ps. The response slice takes the 150 ps more that its
+crossing routes need, and the east inputs and outputs give back 300 and
+250 ps that the stage registers never used. The minimum budgets grow more
+negative, so the partition pads its inputs and holds its outputs for what
+the top's shortest routes and its clock alignment really give. A first
+draft took 10 ps off the earliest arrivals. Its pattern minimum of -25 ps
+padded the pattern inputs so far that the top missed setup into
+``u_part2`` by 0.5 ps in the flow, and the 5 ps of the table left the top
+16.1 ps (run 14).
+
 Top-level ports
 ---------------
 
 The top's budgets are the specification's external delays, counted from
 the mean arrival at the top's registers. Two additions are needed to time
-every port in both modes. In ``func`` the scan data pins take the fail
-flag's 500 ps in both directions, against ``clk_core`` and ``clk_axi``, so
-that they fit the core period, and ``scan_en`` takes 0 for the reason given
-for the partition. In ``shift`` the functional ports keep their ``func``
+every port in both modes. In ``func`` the scan data pins carry nothing and
+take 100 ps in both directions, against ``clk_core`` and ``clk_axi``, and
+``scan_en`` takes 0 for the reason given for the partition. In the layout
+mode every output of the top asks 15 ps more hold than sign-off does, for
+the reason given in the constraints. In ``shift`` the functional ports keep their ``func``
 delays. The top's sign-off configuration therefore carries port limits
 for these two cases beside the specification's.
 
@@ -321,8 +443,8 @@ and leaves ``scan_en`` free so that hold repair covers the shift paths too.
      - 0
      - 2,500
    * - Partition ``scan_in``, ``scan_out``, maximum (ps)
-     - 600, 550
-     - 600, 550
+     - 600, 650
+     - 600, 650
      - 2,500
 
 The partition's timing views are written with ``TIMING_VIEWS`` set to 1,

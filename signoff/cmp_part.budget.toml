@@ -1,4 +1,4 @@
-# first port budgets, derived in doc/budgets.rst
+# second port budgets, derived in doc/budgets.rst from the flat timing of run 13
 
 kind = "block"
 kit = "asap7"
@@ -6,42 +6,42 @@ kit = "asap7"
 # pattern slice
 [[timing.port]]
 name = "pat_*"
-input_ns = [0.0, 0.7]
+input_ns = [-0.02, 0.7]
 
 # response slice
 [[timing.port]]
 name = "rsp_*"
-input_ns = [0.0, 0.5]
+input_ns = [-0.01, 0.65]
 
 # east edge, from the top's stage registers
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.005, 0.6]
+input_ns = [0.005, 0.3]
 
 [[timing.port]]
 name = "cmp_*"
-input_ns = [0.005, 0.6]
+input_ns = [0.005, 0.3]
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [0.005, 0.6]
+input_ns = [0.005, 0.3]
 
 # east edge, both ways
 [[timing.port]]
 name = "cnt_*"
-input_ns = [0.005, 0.6]
-output_ns = [-0.02, 0.55]
+input_ns = [0.005, 0.3]
+output_ns = [-0.035, 0.3]
 
 # east edge, to the top's stage registers
 [[timing.port]]
 name = "sum_*"
-output_ns = [-0.02, 0.55]
+output_ns = [-0.035, 0.3]
 
 # scan
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.0, 2.5]
+input_ns = [-0.01, 2.5]
 output_ns = [-0.02, 2.5]
 
 [[timing.port]]
@@ -52,8 +52,8 @@ input_ns = [0.0, 0.0]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.005, 0.6]
-output_ns = [-0.02, 0.55]
+input_ns = [-0.01, 0.6]
+output_ns = [-0.02, 0.65]
 
 # drive and load of every port, clock included
 [[timing.port]]
