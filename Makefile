@@ -337,6 +337,13 @@ hold-classes: $(TOP_DIR)/final.odb scripts/hold_classes/hold_classes.tcl
 	  $(LAYOUT) -threads $(THREADS) -exit scripts/hold_classes/hold_classes.tcl > $(TOP_DIR)/reports/hold_classes.log 2>&1
 	grep -E '^ *[0-9]+  ' $(TOP_DIR)/reports/hold_classes.log | tee $(TOP_DIR)/reports/hold_classes.txt
 
+# placed cells of both levels by class, and of the whole design with its
+# four partitions
+.PHONY: cell-classes
+cell-classes: $(PART_DIR)/final.def $(TOP_DIR)/final.def scripts/cell_classes/cell_classes.py
+	python3 scripts/cell_classes/cell_classes.py --part $(PART_DIR)/final.def --top $(TOP_DIR)/final.def \
+	  | tee $(TOP_DIR)/reports/cell_classes.txt
+
 # targets that sign-off does not measure
 # The SLVT share of both levels' final netlists, and no M7 wire of the
 # routed top in the PLL keep-out. Both must fail on planted faults.
@@ -396,7 +403,7 @@ signoff:
 	$(SIGNOFF) run signoff/$(PART).toml --record || status=1; \
 	$(SIGNOFF) run signoff/$(TOP).toml --record || status=1; \
 	$(MAKE) -k scan-sim xcheck xcheck-faults check-floorplan check-floorplan-faults check-targets \
-	  check-targets-faults flat-timing view-check view-check-faults hold-classes || status=1; \
+	  check-targets-faults flat-timing view-check view-check-faults hold-classes cell-classes || status=1; \
 	exit $$status
 
 include scripts/view_check/view_check.mk

@@ -19,7 +19,11 @@ proc flop_clock {inst} {
   return ""
 }
 
-# driver of a net, through hold buffers
+proc is_buffer {inst} {
+  string match BUF* [[$inst getMaster] getName]
+}
+
+# driver of a net, through hold, port and repair buffers
 proc source_of {net} {
   for {set step 0} {$step < 200} {incr step} {
     foreach bterm [$net getBTerms] {
@@ -37,7 +41,7 @@ proc source_of {net} {
       return [list none [$net getName]]
     }
     set inst [$driver getInst]
-    if {![is_hold $inst]} {
+    if {![is_buffer $inst]} {
       return [list pin $driver]
     }
     foreach iterm [$inst getITerms] {

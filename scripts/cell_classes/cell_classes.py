@@ -1,0 +1,68 @@
+"""Counts the placed cells of a level's DEF by class."""
+import argparse
+import collections
+import re
+import sys
+
+# by master, then by instance name; the first that matches wins
+MASTER_CLASSES = [
+    ("taps and end caps", r"TAPCELL"),
+    ("fillers and decaps", r"(FILLER|DECAP)"),
+    ("memories and partitions", r"(fakeram|fakeregfile|cmp_part)"),
+    ("scan flops", r"SDF"),
+    ("clock gates", r"ICG"),
+    ("ties", r"TIE(HI|LO)"),
+]
+NAME_CLASSES = [
+    ("hold buffers", r"hold\d"),
+    ("clock buffers and delays", r"(clkbuf|clkload|\w*_delay\d|\w*_clkbuf|\w*clk_?buf)"),
+    ("repeaters and port buffers", r"(input\d|output\d|rebuffer|load_slew|split\d|wire\d|\w+_port\d|\w+_channel\d|max_length|max_cap)"),
+]
+ORDER = ["logic", "scan flops", "clock gates", "clock buffers and delays", "hold buffers",
+         "repeaters and port buffers", "ties", "memories and partitions", "taps and end caps",
+         "fillers and decaps"]
+
+
+def classes(def_file):
+    text = open(def_file).read()
+    start = text.find("\nCOMPONENTS")
+    end = text.find("END COMPONENTS")
+    if start < 0 or end < 0:
+        sys.exit(f"{def_file}: no COMPONENTS section")
+    counts = collections.Counter()
+    for match in re.finditer(r"^\s*- (\S+) (\S+)", text[start:end], re.M):
+        name, master = match.groups()
+        leaf = name.split("/")[-1].split(".")[-1].lstrip("\\")
+        kind = next((label for label, pattern in MASTER_CLASSES if re.match(pattern, master)), None)
+        if kind is None:
+            kind = next((label for label, pattern in NAME_CLASSES if re.match(pattern, leaf)), "logic")
+        counts[kind] += 1
+    if not counts:
+        sys.exit(f"{def_file}: no components")
+    return counts
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--part", required=True, help="the partition's final DEF")
+    parser.add_argument("--top", required=True, help="the top's final DEF")
+    parser.add_argument("--copies", type=int, default=4)
+    args = parser.parse_args()
+    part = classes(args.part)
+    top = classes(args.top)
+    print(f"{'class':28s} {'partition':>10s} {'top':>10s} {'design':>10s}")
+    cells = {"partition": 0, "top": 0, "design": 0}
+    for kind in ORDER:
+        design = args.copies * part[kind] + top[kind]
+        print(f"{kind:28s} {part[kind]:10d} {top[kind]:10d} {design:10d}")
+        if kind not in ("memories and partitions", "taps and end caps", "fillers and decaps"):
+            cells["partition"] += part[kind]
+            cells["top"] += top[kind]
+            cells["design"] += design
+    top_macros = top["memories and partitions"] - args.copies
+    print(f"{'cells, no macros or physical':28s} {cells['partition']:10d} {cells['top']:10d} {cells['design']:10d}")
+    print(f"memories: {part['memories and partitions']} a partition, {top_macros} at the top, "
+          f"{args.copies * part['memories and partitions'] + top_macros} in all")
+
+
+main()
