@@ -339,13 +339,52 @@ partition. The partition has M1 and M2 rails, M5 straps 0.216 um wide every
 5.4 um and M6 straps 0.576 um wide every 10.8 um. The M6 straps are its
 supply pins. A first grid of half that density dropped 2.5% inside the
 partition at its 92 mW (run record ``runs/08-partition-grid.rst``), and this
-one drops 0.51%. The top joins
-them with vertical M7 straps every 5.4 um, kept out of the columns that the
-crossing buses use, and carries power on an M8 and M9 mesh at the 50 um
-bump pitch. M6 and M8 are never joined directly, because that via stack
-would bar M7 across every track. The connections between M6 and M7 and
-between M8 and M9 use a wider cut pitch than the kit's default, which the
-rule deck needs.
+one drops 0.51%.
+
+.. list-table:: Top grid (width and pitch of each net's straps, um)
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Where
+   * - M1, M2
+     - rails
+     - standard-cell rows
+   * - M5
+     - 0.12 every 5.4
+     - core, and 0.12 every 2.7 over the two memories
+   * - M6
+     - 0.288 every 10.8
+     - core
+   * - M7
+     - 0.544 every 5.4
+     - outside the bus columns
+   * - M7
+     - 0.288 every 2.304, VDD and VSS 1.152 apart
+     - inside the bus columns, over the partitions
+   * - M8
+     - 1.6 every 12.5
+     - whole die
+   * - M9
+     - 1.6 every 50
+     - whole die, the supply pins at the bump pitch
+
+Each partition draws 92 mW, 131 mA at 0.7 V, over 205 x 158 um, or
+4.0 uA/um2. Its M6 pins must be joined from M7 across its whole width, since
+M6 carried sideways over 150 um dropped 31.8% (run 11). Inside the bus
+columns the crossing slices' M7 tracks lie every 0.576 um on one phase, so a
+0.288 um strap fits between two of them with the 0.072 um spacing of wide
+M7, and the straps stand every second gap. A strap then collects
+2.304 x 12.5 um of partition between two M8 straps of its net. At M7's
+0.4 ohm a square that drops 0.25 mV along the strap, and M6 inside the
+partition carries current no more than 1.2 um sideways, so the partitions'
+share of the drop is set by the mesh above. The worst node is the event log
+in the east strip, whose current enters through its M4 pins alone. The M8
+pitch was halved twice for it: from 3.4% to 1.8% and then to 1.4% on VSS
+(run 13). M6 and M8 are never joined directly, because that via stack would
+bar M7 across every track. The connections between M6 and M7 and between M8
+and M9 use a wider cut pitch than the kit's default, which the rule deck
+needs.
 
 Scan
 ----
