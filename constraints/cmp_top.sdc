@@ -16,11 +16,12 @@ if {$timing_mode ni {layout func shift}} {
 set core_period [dict get {layout 1000 func 1000 shift 5000} $timing_mode]
 set axi_period [dict get {layout 2000 func 2000 shift 5000} $timing_mode]
 
-# The layout asks 15 ps more hold of every output than sign-off does. In
+# The layout asks 36 ps more hold of every output than sign-off does. In
 # flat timing the register nearest the mean clock arrival, from which an
-# output counts, lies inside a partition and shares no clock path with the
-# top's registers, so the derates take some 20 ps more from hold there.
-set output_minimum [dict get {layout -15 func 0 shift 0} $timing_mode]
+# output counts, lies inside a partition, which is clocked 18 ps after the
+# top's registers and shares no clock path with them, so the derates and
+# the offset take some 36 ps more from hold there.
+set output_minimum [dict get {layout -36 func 0 shift 0} $timing_mode]
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_axi -period $axi_period [get_ports clk_axi]
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -52,9 +53,14 @@ set axi [at_mean_arrival clk_axi]
 # clk_core
 
 # pattern stream, north edge
+# The layout asks 10 ps more hold of the pattern tag than sign-off does, for
+# the derates on the clock paths of its reference register.
+set input_minimum [dict get {layout -10 func 0 shift 0} $timing_mode]
 set pattern_stream [get_ports pat_*]
+set pattern_tag [get_ports {pat_valid pat_pattern[*] pat_word[*]}]
 set_input_delay {*}$core -max 550 $pattern_stream
 set_input_delay {*}$core -min 0 $pattern_stream
+set_input_delay {*}$core -min $input_minimum $pattern_tag
 
 # responses, south edge
 set responses [get_ports rsp_*]

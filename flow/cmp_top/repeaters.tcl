@@ -72,3 +72,12 @@ set_dont_touch $crossing_nets
 # The stretch over the other row can only be on M7, and the estimates before
 # global routing take it so.
 set_net_routing -layers $cross_pin_layer $crossing_nets
+
+# Two crossing bits on neighbouring tracks over 200 um couple so strongly
+# that sign-off's crosstalk took up to 60 ps from their setup, so the
+# crossing stretches keep a wider spacing on M7.
+create_ndr -name slice_cross -width [list M1:Pad *1] \
+  -spacing [list M1:M6 *1 $cross_pin_layer $slice_cross_spacing M8:Pad *1]
+foreach net $crossing_nets {
+  assign_ndr -ndr slice_cross -net [get_full_name $net]
+}

@@ -66,6 +66,7 @@ set slice_port_buffer BUFx4f_ASAP7_75t_L
 set slice_cross_buffer BUFx12f_ASAP7_75t_L
 set slice_channel_buffer BUFx4f_ASAP7_75t_L
 set repeater_offset 1.0
+set slice_cross_spacing 0.096
 
 # clock tree
 set clock_layers M5-M6
@@ -88,6 +89,12 @@ set clock_delay_buffers 16
 set clock_tree_blocks {cmp_part}
 set block_lead_window 15
 set block_max_skew 10
+
+# The partitions are clocked this much after the registers. Sign-off's
+# derates on the unshared clock paths take some 25 ps more from the far
+# row's pattern slices than the flow sees, and the partitions' inputs have
+# the hold to give.
+set block_lead_offset 18
 
 # clk_axi is matched to the clk_core registers, since both clocks are timed
 # as edge-aligned.

@@ -75,7 +75,7 @@ dict for {net pins} $block_pins {
   while 1 {
     set arrivals [dict values [clock_arrivals $name slow [lmap iterm $pins {sta_pin $iterm}]]]
     set lead [expr {[register_mean $clock] - [mean $arrivals]}]
-    set target [mean [lmap iterm $pins {view_insertion [sta_pin $iterm] slow}]]
+    set target [expr {[mean [lmap iterm $pins {view_insertion [sta_pin $iterm] slow}]] - $block_lead_offset}]
     if {$count > 0} {
       set step [expr {abs($lead - $last_lead)}]
     }
@@ -250,7 +250,7 @@ foreach clock [all_clocks] {
     }
   }
   dict for {pin time} [clock_arrivals $name slow [block_clock_pins]] {
-    set target [view_insertion [get_pins $pin] slow]
+    set target [expr {[view_insertion [get_pins $pin] slow] - $block_lead_offset}]
     if {abs($mean - $time - $target) > $block_lead_window} {
       error [format "cts: %s is reached %.1f ps ahead of the registers, not %.1f" $pin [expr {$mean - $time}] $target]
     }

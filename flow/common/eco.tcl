@@ -39,7 +39,7 @@ if {[info exists clock_tree_blocks]} {
     set register_root [tree_root $clock [sta::sta_to_db_pin [lindex [register_clock_pins $clock] 0]]]
     for {set count 0} {$count < $clock_delay_buffers} {incr count} {
       set lead [expr {[register_mean $clock] - [mean [dict values [clock_arrivals [get_name $clock] slow [get_pins $pins]]]]}]
-      set target [mean [lmap pin $pins {view_insertion [get_pins $pin] slow}]]
+      set target [expr {[mean [lmap pin $pins {view_insertion [get_pins $pin] slow}]] - $block_lead_offset}]
       if {abs($lead - $target) <= $clock_delay_step / 2.0} {
         break
       }
