@@ -41,7 +41,7 @@ run record in ``runs/``, or says that the run has not been made yet.
      - Every partition has the same register stages on every path. The
        top has one stage per partition on both sides.
      - bench ``test=counters`` (one word failing in all four partitions);
-       flat timing, run 10, with each instance's boundary slack
+       flat timing, runs 10 and 16, with each instance's boundary slack
    * - R3
      - A one-cycle pulse between ``clk_axi`` and ``clk_core`` is lost or
        seen twice, depending on the phase left by the reset.
@@ -75,18 +75,20 @@ run record in ``runs/``, or says that the run has not been made yet.
      - Partition M6 straps joined to parallel top M8 straps give an M7
        bar across every track.
      - serious
-     - Vertical M7 straps over the partitions, clear of the crossing bus
-       columns, join M6 to M8.
-     - top grid and global route, run 10 (global route within capacity
-       but two cell edges; the top's grid check is in its whole sign-off
-       run, not finished)
+     - Vertical M7 straps over the partitions join M6 to M8: wide straps
+       outside the crossing bus columns, narrow ones between the slices'
+       tracks inside them.
+     - top grid and routing checks of the whole sign-off, run 16; the grid
+       script's own check of strap clearance, seen to fail in run 13
    * - R8
      - Top IR drop with one feed point per bump exceeds its 2% share.
      - serious
      - Bumps at 50 um or less per rail, each given as its pad footprint.
        Partition M6 straps at 25 um or less.
-     - sign-off IR of the partition, run 08 (0.51%); the top's is in its
-       whole sign-off run, not finished
+     - sign-off IR of the partition, runs 08 and 16 (0.51%); the top's
+       share is not met (2.6% and 2.95% with the partitions' current, run
+       16), and is open in ``signoff/pending``. The sign-off takes the M9
+       supply pins whole as sources, not each bump's footprint
    * - R9
      - A square partition fits two counter pairs per row only with
        channels too dense to route.
@@ -106,7 +108,9 @@ run record in ``runs/``, or says that the run has not been made yet.
      - First budgets keep 50 ps of margin, and every port group has a
        maximum and a minimum.
      - partition signed off against the first budgets (run 09), flat
-       timing at SS and FF (run 10); the rebudget is not made yet
+       timing by instance and port group (run 13), second budgets derived
+       from it once, the partition signed off with them and flat timing
+       closed again (runs 14 and 16)
    * - R12
      - A word with only one of the two valids is compared against stale
        data, silently.
@@ -135,8 +139,9 @@ run record in ``runs/``, or says that the run has not been made yet.
        scan arcs.
      - moderate
      - Views are written with ``scan_en`` free.
-     - flat timing in shift mode at SS and FF, run 10, times the paths
-       into every partition chain
+     - flat timing in shift mode at SS and FF, runs 10 and 16, times the
+       paths into every partition chain; ``make view-check`` holds the
+       views to the routed partition
    * - R17
      - Sign-off fails driver and load on ports outside the locked entries.
      - moderate
@@ -146,7 +151,8 @@ run record in ``runs/``, or says that the run has not been made yet.
      - An AXI port on a ``clk_core`` register has 70 ps.
      - moderate
      - Every AXI port is launched or captured by a ``clk_axi`` register.
-     - top port paths in func mode, sign-off slack at the top, run 10
+     - top port paths in func mode, sign-off slack at the top, runs 10
+       and 16
    * - R19
      - The tag line's depth, the first failing flop, the full log and the
        6-bit packing were undefined.

@@ -211,6 +211,16 @@ is an estimate. Every macro input has 50 ps of hold at every corner. The
 macros' clock pins are therefore fed from an early branch of the tree,
 about 60 ps ahead of the registers that drive them.
 
+One abstract is not the kit's. The kit's ``fakeregfile_128x64`` starts its
+M4 supply stripes 0.048 um from the cell's edge, inside M4's end-of-line
+spacing from its signal pins, so that no wire reaches those pins clean. The
+layout and sign-off read a copy, written by ``make``, with the stripes
+starting at 0.096 um, as the ``fakeram7`` abstracts have them. With the
+kit's own abstract the routed partition keeps 491 router markers (run 13).
+An integrator who reads the kit's abstract must take this copy or a real
+memory's view instead. The memories have no layout, so the GDS of both
+levels draws them as their LEF pins, from the same abstracts.
+
 Counter update
 --------------
 
@@ -285,7 +295,61 @@ of about 93,000 cells. The design stays about 13% under the estimate at
 synthesis, with nothing added to fill it. The partition is smaller than its
 estimate of 20,000 cells and the top larger than its 13,000, mainly through
 the domain split's adders (about 5,000 cells). Scan, clock buffers and hold
-repair add to both counts after placement, and the runs record them.
+repair add to both counts after placement.
+
+.. list-table:: Placed cells with the second budgets (run 15)
+   :header-rows: 1
+
+   * - Class
+     - ``cmp_part``
+     - ``cmp_top``
+     - Whole design
+   * - Logic
+     - 12,566
+     - 12,152
+     - 62,416
+   * - Scan flops
+     - 3,828
+     - 5,541
+     - 20,853
+   * - Clock gates
+     - 4
+     - 147
+     - 163
+   * - Clock buffers and delays
+     - 171
+     - 355
+     - 1,039
+   * - Hold buffers
+     - 2,913
+     - 3,908
+     - 15,560
+   * - Repeaters and port buffers
+     - 1,557
+     - 5,624
+     - 11,852
+   * - Ties
+     - 264
+     - 1
+     - 1,057
+   * - All of these
+     - 21,303
+     - 27,728
+     - 112,940
+   * - Taps and end caps
+     - 4,208
+     - 11,558
+     - 28,390
+   * - Fillers and decaps
+     - 59,810
+     - 218,693
+     - 457,933
+
+The planned size is therefore about 113,000 placed cells and 50 memories,
+against the estimate of about 93,000. The difference lies in the cells that
+layout adds, hold buffers above all, a sixth of the design. The logic and
+flops that synthesis gives stay at 80,796, the width stays at 8, and no
+cell is added to reach a count. ``make cell-classes`` writes the table.
 
 Floorplan
 ---------
@@ -375,16 +439,18 @@ M6 carried sideways over 150 um dropped 31.8% (run 11). Inside the bus
 columns the crossing slices' M7 tracks lie every 0.576 um on one phase, so a
 0.288 um strap fits between two of them with the 0.072 um spacing of wide
 M7, and the straps stand every second gap. A strap then collects
-2.304 x 12.5 um of partition between two M8 straps of its net. At M7's
-0.4 ohm a square that drops 0.25 mV along the strap, and M6 inside the
-partition carries current no more than 1.2 um sideways, so the partitions'
-share of the drop is set by the mesh above. The worst node is the event log
-in the east strip, whose current enters through its M4 pins alone. The M8
-pitch was halved twice for it: from 3.4% to 1.8% and then to 1.4% on VSS
-(run 13). M6 and M8 are never joined directly, because that via stack would
-bar M7 across every track. The connections between M6 and M7 and between M8
-and M9 use a wider cut pitch than the kit's default, which the rule deck
-needs.
+2.304 x 12.5 um of partition between two M8 straps of its net, which
+drops under 1 mV along the strap at M7's 0.4 ohm a square, and M6 inside
+the partition carries current no more than 1.2 um sideways. The top's
+share of the drop is therefore set by the M8 mesh, which carries the
+current up to 25 um sideways to the M9 pins. That share is not met: the
+partitions drop 2.6% on VDD and 2.95% on VSS (run 16). A mesh of 2.0 um
+M8 straps every 6.25 um met it (1.66% and 1.80%), but it lay over the
+crossing slices' M7 and loaded them until the far row's pattern bits
+missed setup by 33 ps (run 15), so the drop is listed as open. M6 and M8
+are never joined directly, because that via stack would bar M7 across
+every track. The connections between M6 and M7 and between M8 and M9 use
+a wider cut pitch than the kit's default, which the rule deck needs.
 
 Scan
 ----

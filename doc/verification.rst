@@ -190,10 +190,15 @@ Own checks
      - ``make xcheck-faults``: a read valid register never reset
    * - Floorplan and scan targets of both placed levels
      - ``make check-floorplan``
-     - ``make check-floorplan-faults``: six planted faults
+     - ``make check-floorplan-faults``: seven planted faults
    * - Flat timing across both levels and all four instances
      - ``make flat-timing``
-     - a hold miss in the first top layout (run 09)
+     - a hold miss in the first top layout (run 09), and hold misses at the
+       top's scan outputs (run 13)
+   * - The partition's timing views and abstract against its routed layout
+     - ``make view-check``
+     - ``make view-check-faults``: a scaled output arc, a scaled hold check,
+       a moved pin and a missing obstruction
 
 Not covered
 -----------

@@ -51,6 +51,11 @@ middle.
      - 1.36%
      - event log
 
+These runs, and the whole run below, left the partitions' current out:
+without a partition run of their own on the same GDS, sign-off takes the
+partitions at what their Liberty states, which is nothing. The figures
+hold for the top's own cells only, and run 15 found the partitions' share.
+
 Once the partitions were joined, the worst node moved to the event log
 memory in the east strip, whose current enters through its M4 pins alone,
 some 20 um from the nearest VSS strap on M8. The denser grid over the two
@@ -197,3 +202,32 @@ timing, where no output met hold by less than 43 ps. The layout mode now asks
 both modes, the worst hold being +0.4 ps at ``scan_out[17]``. A larger
 margin for all ends (10 ps in the routed repair) added 1,383 hold buffers
 and was not kept.
+
+Whole sign-off run of the top
+-----------------------------
+
+``signoff run signoff/cmp_top.toml`` on the top at ``9f640a5``, with the
+partition of run 09, took 22 minutes. It passed 26 checks and failed four::
+
+  PASS  slack        36 of 36 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  sdc          23 of 23 items passed
+  PASS  goals        4 of 4 items passed
+  FAIL  lvs          1 of 3 items passed
+        fail gds/cells: 1 cells differ between the GDS and the database: cmp_part is not drawn as in its library
+  FAIL  drc          2 of 3 items passed
+        fail gds/cells: 1 cells differ between the GDS and the database: cmp_part is not drawn as in its library
+        note: the deck ran on 420 of the die's 2100 windows
+  FAIL  levels       0 of 1 items passed
+        fail cmp_part: no run of its own has judged this GDS
+  FAIL  record       17 of 18 items passed
+        fail power_mw: 18.898, recorded as 386.88 (within 7.74)
+
+Setup was +22.1 ps and hold +6.3 ps. The rule deck itself raised no marker
+outside the classes that stock blocks break, so the M4.W.3 markers were
+gone. The three other failures have one cause, the partition's memory pins
+drawn in the top's copy alone, mended at ``73854c7``. The power figure
+leaves out the partitions when no run of their own matches, as here. The
+run's folder was emptied later by a stray start of the command, so its
+lines above come from the run's log.
