@@ -297,7 +297,7 @@ estimate of 20,000 cells and the top larger than its 13,000, mainly through
 the domain split's adders (about 5,000 cells). Scan, clock buffers and hold
 repair add to both counts after placement.
 
-.. list-table:: Placed cells with the second budgets (run 15)
+.. list-table:: Placed cells of the released layout (run 16)
    :header-rows: 1
 
    * - Class
@@ -306,8 +306,8 @@ repair add to both counts after placement.
      - Whole design
    * - Logic
      - 12,566
-     - 12,152
-     - 62,416
+     - 12,154
+     - 62,418
    * - Scan flops
      - 3,828
      - 5,541
@@ -318,34 +318,34 @@ repair add to both counts after placement.
      - 163
    * - Clock buffers and delays
      - 171
-     - 355
-     - 1,039
+     - 352
+     - 1,036
    * - Hold buffers
      - 2,913
-     - 3,908
-     - 15,560
+     - 3,376
+     - 15,028
    * - Repeaters and port buffers
      - 1,557
-     - 5,624
-     - 11,852
+     - 5,729
+     - 11,957
    * - Ties
      - 264
      - 1
      - 1,057
    * - All of these
      - 21,303
-     - 27,728
-     - 112,940
+     - 27,300
+     - 112,512
    * - Taps and end caps
      - 4,208
      - 11,558
      - 28,390
    * - Fillers and decaps
      - 59,810
-     - 218,693
-     - 457,933
+     - 219,099
+     - 458,339
 
-The planned size is therefore about 113,000 placed cells and 50 memories,
+The planned size is therefore about 112,500 placed cells and 50 memories,
 against the estimate of about 93,000. The difference lies in the cells that
 layout adds, hold buffers above all, a sixth of the design. The logic and
 flops that synthesis gives stay at 80,796, the width stays at 8, and no

@@ -160,3 +160,43 @@ reported by the flow (um2), macros excluded.
      - not run
      - 138,559 with partitions and macros
      - ``12-top-scan-budget.rst``
+   * - 13
+     - ``cmp_top``
+     - whole sign-off
+     - +22.1 (sign-off), flat +67.0
+     - 0
+     - +6.3 (sign-off), flat +0.4 FF
+     - 0 router markers
+     - 0 deck markers; gds/cells failed
+     - 138,434 with partitions and macros
+     - ``13-top-closure.rst``
+   * - 14
+     - both
+     - final, flat timing, second budgets
+     - +38.1 part, +16.1 top (flat +24.6)
+     - 0
+     - +3.1 part, +7.0 top (flat +3.1 FF)
+     - 0 router markers
+     - not run
+     - 16,676 part, 138,371 top with partitions and macros
+     - ``14-rebudget.rst``
+   * - 15
+     - both
+     - ``make signoff`` from a clean checkout
+     - +33.6 part, -6.7 top (sign-off)
+     - -22.5 top
+     - +2.0 part, -0.08 top (sign-off)
+     - 0 router markers
+     - 0 deck markers
+     - 16,676 part, 138,371 top with partitions and macros
+     - ``15-signoff-clean-1.rst``
+   * - 16
+     - both
+     - ``make signoff`` from a clean checkout: PASS part, OPEN top (ir)
+     - +33.6 part, +2.4 top (sign-off), flat +1.0
+     - 0
+     - +2.0 part, +5.5 top (sign-off), flat +3.1 FF
+     - 0 router markers
+     - 0 deck markers
+     - 16,676 part, 138,334 top with partitions and macros
+     - ``16-release.rst``

@@ -1,0 +1,869 @@
+Brackley-CMP integration notes
+==============================
+
+Brackley-CMP is the transition-delay scan capture checker of the ATE test
+processor. It is delivered as one hard block, ``cmp_top``, built in ASAP7
+for a 1.0 GHz core clock. The block holds four instances (``u_part0`` to
+``u_part3``) of one hardened compare partition ``cmp_part``, the bin table
+and the event log. Partition ``k`` serves chains ``16k`` to ``16k+15`` and
+takes bits ``128k+127:128k`` of ``pat_expect``, ``pat_mask`` and
+``rsp_data``. The behaviour at the ports is given in the interface document
+(Brackley-CMP interface).
+
+Figures measured on a layout name the run record that they come from, as
+"run NN". The runs cited are listed at the end. The released layout and
+views are those built by run 16, with the second port budgets of run 14.
+The partition is signed off. The top is not: its static drop exceeds its
+share (below).
+
+The block
+---------
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Die (um)
+     - Signal routing
+     - Supply pins
+   * - ``cmp_top``
+     - the block
+     - 499.824 x 416.880
+     - M2 to M7
+     - M9
+   * - ``cmp_part``
+     - ``u_part0`` to ``u_part3``
+     - 205.362 x 157.680
+     - M2 to M6
+     - M6
+
+The outlines are those frozen with the RTL (Brackley-CMP plan, section RTL
+freeze). The router leaves M1 to the cells' own pins, because its wires
+there broke the V0 rule of the deck (run 06). The clock trees of both
+levels are wired on M5 and M6.
+
+The partitions stand in two columns of two rows, all in R0: ``u_part0``
+south-west, ``u_part1`` north-west, ``u_part2`` south-east and ``u_part3``
+north-east. The channels are 10.6 um between the columns and 11.9 um
+between the rows (run 04). The west column stands 50.1 um above the south
+edge, clear of the PLL keep-out, and the east column one channel above the
+south margin. A strip along the east edge holds the bin table
+(``fakeram7_2048x39``) and, above it, the event log (``fakeram_256x64``),
+both in R0 with the top's logic beside them.
+
+Pins
+~~~~
+
+.. list-table:: Top-level ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Edge
+     - Layer
+     - Clock
+   * - ``clk_core``, ``clk_axi``
+     - in
+     - south, just east of the keep-out
+     - M5
+     - 
+   * - ``pat_expect[511:0]``, ``pat_mask[511:0]``
+     - in
+     - north, over the partition that uses the bit
+     - M5 for ``u_part1`` and ``u_part3``, M7 for ``u_part0`` and
+       ``u_part2``
+     - ``clk_core``
+   * - ``pat_valid``, ``pat_pattern[8:0]``, ``pat_word[6:0]``
+     - in
+     - north, east of the east column's pattern pins
+     - M5
+     - ``clk_core``
+   * - ``rsp_data[511:0]``
+     - in
+     - south, under the partition that uses the bit
+     - M5 for ``u_part0`` and ``u_part2``, M7 for ``u_part1`` and
+       ``u_part3``
+     - ``clk_core``
+   * - ``rsp_valid``
+     - in
+     - south, in the channel between the columns
+     - M5
+     - ``clk_core``
+   * - ``axi_*`` (AXI4-Lite slave, 17-bit address, 32-bit data)
+     - in, out
+     - east
+     - M4
+     - ``clk_axi``
+   * - ``fail_flag``
+     - out
+     - east
+     - M4
+     - ``clk_core``
+   * - ``rst_core_n``, ``rst_axi_n``
+     - in
+     - east
+     - M4
+     - asynchronous
+   * - ``scan_en``
+     - in
+     - east
+     - M4
+     - both
+   * - ``scan_in[22:0]``, ``scan_out[22:0]``
+     - in, out
+     - east
+     - M4
+     - chain's own clock
+   * - ``VDD``, ``VSS``
+     - 
+     - over the core
+     - M9
+     - 
+
+Each pattern and response pin stands at the partition pin that it feeds, or
+just beside it for a bit on M7. The row nearer the pin's edge is reached
+straight on M5. The bits of the far row are on M7, cross the near row
+beside its pins and reach the far row by one jog in the channel. The
+pattern tag pins stand 0.576 um apart. ``clk_core`` is placed 1.0 um east
+of the keep-out's edge on an M5 track, and ``clk_axi`` 1.152 um east of it.
+The east-edge pins lie above the bin table and the event log, at least
+0.192 um apart.
+
+PLL keep-out
+~~~~~~~~~~~~
+
+The south-west 45 x 45 um of the die is kept for the PLL (40 um and a 5 um
+halo). It has no placement rows, a placement blockage and an M7
+obstruction, and no signal pin stands in it. The routed top has no cell,
+pin or M7 wire in the square (runs 04 and 10). The layers below M7 are not
+blocked there, and the supply straps of M8 and M9 may pass over it.
+
+Routing over the block
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top routes its own signals on every layer up to M7 and carries its
+supply mesh on M8 and M9 across the core. No layer over the block is kept
+free for chip-level signals. Inside the block, the partition's abstract
+closes every layer that the partition uses (M1 to M6) over its whole area
+except at the pins, and the top routes over the partitions on M7 alone.
+
+Power
+-----
+
+The block has one voltage domain with the supply nets ``VDD`` and ``VSS``.
+The chip connects to the M9 straps, which stand at the 50 um bump pitch,
+one ``VDD`` and one ``VSS`` strap in every pitch.
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - ``cmp_top``
+     - M9
+     - 1.6
+     - 50
+     - supply pins, vertical
+   * - ``cmp_top``
+     - M8
+     - 1.6
+     - 12.5
+     - mesh, horizontal
+   * - ``cmp_top``
+     - M7
+     - 0.544
+     - 5.4
+     - vertical straps outside the bus columns, 2.0 um clear of them
+   * - ``cmp_top``
+     - M7
+     - 0.288
+     - 2.304
+     - vertical straps inside the bus columns, between the crossing
+       slices' tracks, ``VDD`` and ``VSS`` 1.152 apart
+   * - ``cmp_top``
+     - M6
+     - 0.288
+     - 10.8
+     - straps
+   * - ``cmp_top``
+     - M5
+     - 0.12
+     - 5.4
+     - straps, every 2.7 over the bin table and the event log
+   * - ``cmp_part``
+     - M6
+     - 0.576
+     - 10.8
+     - supply pins, joined to the top's M7 straps
+   * - ``cmp_part``
+     - M5
+     - 0.216
+     - 5.4
+     - straps
+   * - both
+     - M1, M2
+     - 0.018
+     - row
+     - rails
+
+Over the partitions the crossing slices' M7 tracks lie every 0.576 um on
+one phase. The narrow straps stand between them, so that every partition's
+M6 pins are joined from M7 across its whole width. M6 and M8 are never
+joined directly, because that via stack would bar M7 across every track.
+The M6 to M7 and M8 to M9 connections use a wider cut pitch than the kit's
+default (0.078 and 0.114 um), which the rule deck needs.
+
+The static drop limit of 3% is shared as 2% at the top and 1% inside a
+partition.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - Measured
+     - Run
+   * - ``cmp_part``
+     - 1%
+     - 0.51% (3.6 mV), ideal supplies at its M6 pins
+     - 09
+   * - ``cmp_part``, released layout
+     - 1%
+     - 0.45% on ``VDD`` and 0.51% on ``VSS``
+     - 16
+   * - ``cmp_top``, released layout, the partitions' current included
+     - 2%
+     - 2.62% on ``VDD`` and 2.95% on ``VSS``, at the partitions; open
+     - 16
+
+The top's share is not met. A denser M8 mesh met it (1.66% and 1.80%) but
+loaded the crossing slices' M7 until the far row missed setup (run 15), so
+the drop is listed as open. The two shares add up to 3.46% on ``VSS``,
+against the block's 3%. The sign-off takes the M9 supply pins whole as
+sources, not each bump's footprint, so these figures are optimistic by the
+spread between bumps.
+
+.. list-table:: Power
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - ``cmp_part``, workload
+     - 91.9 mW, 88.8 mW of it in the macros
+     - 09
+   * - ``cmp_top``, workload, four partitions included
+     - 386.9 mW
+     - 11
+   * - ``cmp_top``, workload, four partitions included, released layout
+     - 386.6 mW
+     - 16
+   * - Supply current
+     - not yet measured
+     - 
+
+Clocks and resets
+-----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Reaches
+   * - ``clk_core``
+     - 1.0 ns (1.0 GHz)
+     - 5.0 ns
+     - the top's core logic and all four partitions
+   * - ``clk_axi``
+     - 2.0 ns
+     - 5.0 ns
+     - the AXI4-Lite slave and the reset synchronizers
+
+Both clocks come from the test processor's clock generator beside the PLL.
+``clk_axi`` is synchronous to ``clk_core`` and every rising edge of
+``clk_axi`` must coincide with a rising edge of ``clk_core``. The clocks
+are timed together with no clock groups, and every path between them is
+timed. The uncertainty is 30 ps for setup and 8 ps for hold, with 5% OCV on
+cells and wires. Setup is signed off at SS (0.63 V, 100 C) and hold at SS
+and FF.
+
+The top's tree reaches each partition's clock pin early by the
+partition's own insertion delay, so that the registers of both levels are
+clocked together. The port budgets below count from the mean clock arrival
+at the top's registers, not from the clock pins. The chip must therefore
+take the block's insertion delay into its own timing.
+
+.. list-table:: Clock tree
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Top, latency to the ``clk_core`` registers at SS
+     - 544 ps (555 ps at sign-off)
+     - 10
+   * - Top, skew and clock slew
+     - 18.8 ps, 32.6 ps
+     - 10
+   * - ``clk_axi`` registers against the ``clk_core`` registers
+     - 6.7 ps (window 30 ps)
+     - 10
+   * - Clock arrival at the partitions' clock pins at SS
+     - 304 to 306 ps
+     - 10
+   * - Partition insertion delay at SS
+     - 239 ps (240.6 ps in its timing view)
+     - 09, 10
+   * - Partition skew, clock pin slew at TT
+     - 14.8 ps, 28.9 ps
+     - 09
+
+These are the figures of runs 09 and 10, and both levels were rebuilt
+since. In the released layout (run 16) the top's latency at SS is 550.6 ps,
+its skew 22.8 ps and the partition's mean insertion delay at SS 240.8 ps.
+The partitions' clock pins are reached 18 ps later than that insertion
+delay asks (``block_lead_offset``), so their registers are clocked 18 ps
+after the top's (run 15).
+
+``rst_core_n`` and ``rst_axi_n`` are active low. They may be asserted and
+released asynchronously to either clock, because each is asserted
+asynchronously at the pin and passes a two-stage synchronizer on
+``clk_axi`` before it reaches a register. The core reset is then copied
+into ``clk_core``. Every register has a synchronous reset. A reset takes
+effect at the third or fourth edge of the synchronizing clock after the pin
+falls. The reset pins have no input budget.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Reaches the last register
+     - Resets
+   * - ``rst_core_n``
+     - 16 ns (8 ``clk_axi`` cycles)
+     - 13 ns after the pin at the latest
+     - the checker, its configuration and ``fail_flag``
+   * - ``rst_axi_n``
+     - 16 ns (8 ``clk_axi`` cycles)
+     - 8 ns after the pin at the latest
+     - the AXI4-Lite slave alone
+
+A core reset shorter than the minimum may be missed or may leave some
+registers unreset. No AXI transfer is accepted until both resets have
+ended, and the master may hold VALID from the first cycle after them. The
+memories are not cleared by either reset.
+
+Modes and scan
+--------------
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - low
+     - ``clk_core`` 1.0 ns, ``clk_axi`` 2.0 ns
+   * - ``shift``
+     - high
+     - every clock at 5.0 ns
+
+``scan_en`` must change only between shift and capture, and it reaches
+every scan flop and clock gate of both levels. Full scan uses the kit's
+mux-D scan flops, and the clock gates take ``scan_en`` on their test
+enable. No chain mixes clocks, so no lockup latch is needed, and no chain
+ends on a synchronizer's first stage.
+
+The block has 23 chains on ``scan_in[22:0]`` and ``scan_out[22:0]``. The
+partitions' 16 chains pass through the top without any flop of the top.
+Chain ``c`` below 16 is chain ``c mod 4`` of partition ``c / 4``.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Pins
+     - Clock
+     - Flops each
+   * - 0 to 15, four in each partition
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk_core``
+     - 957
+   * - 16 to 21, the top's own
+     - ``scan_in[21:16]``, ``scan_out[21:16]``
+     - ``clk_core``
+     - 908 or 909
+   * - 22, the top's own
+     - ``scan_in[22]``, ``scan_out[22]``
+     - ``clk_axi``
+     - 92
+
+The floorplan check holds the top's longest chain to the partition's
+longest plus 10%. Shift is simulated on all 23 chains, and scan capture is
+not simulated.
+
+Port budgets
+------------
+
+The top's budgets are the external delays of the specification, counted
+from the mean clock arrival at the top's registers. Every input is driven
+by a ``BUFx2_ASAP7_75t_L`` and every output drives 10 fF.
+
+.. list-table:: Top-level port budgets (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func`` maximum
+     - ``func`` minimum
+     - ``shift`` maximum
+     - ``shift`` minimum
+   * - ``pat_*`` in
+     - ``clk_core``
+     - 550
+     - 0
+     - 550
+     - 0
+   * - ``rsp_*`` in
+     - ``clk_core``
+     - 350
+     - 0
+     - 350
+     - 0
+   * - ``fail_flag`` out
+     - ``clk_core``
+     - 500
+     - 0
+     - 500
+     - 0
+   * - ``axi_*`` in and out
+     - ``clk_axi``
+     - 900
+     - 0
+     - 900
+     - 0
+   * - ``scan_en`` in
+     - both
+     - 0
+     - 0
+     - 2,000
+     - 0
+   * - ``scan_in[21:0]``, ``scan_out[21:0]``
+     - ``clk_core``
+     - 100
+     - 0
+     - 2,000
+     - 0
+   * - ``scan_in[22]``, ``scan_out[22]``
+     - ``clk_axi``
+     - 100
+     - 0
+     - 2,000
+     - 0
+
+In ``func`` the scan data pins carry no test data. They get 100 ps because
+sign-off reads a zero delay as no budget. ``scan_en`` is held in both modes
+and has 0 ps outside ``shift``, which gives the whole cycle to its buffer
+tree.
+
+The layout flow asks every output of the top for 15 ps more hold than
+sign-off does (a minimum of -15 ps). Flat timing counts an output from the
+register nearest the mean clock arrival, which lies inside a partition and
+shares no clock path with the top's registers, so the derates take some
+20 ps more from hold there. The sign-off budgets of the outputs are those of
+the table.
+
+Partition contract
+~~~~~~~~~~~~~~~~~~
+
+Every instance must meet the same port budgets, because one netlist and
+one abstract serve all four. Every partition input is registered next to
+its pin and every output comes from a register. The budget is the share of
+the path outside the partition, counted from the mean clock arrival at the
+partition's registers. The top must reach each partition's ``clk_core`` pin
+early by the partition's insertion delay and keep that alignment within
+15 ps, which the minimum budgets allow for.
+
+The budgets below are the second budgets, derived once from the flat
+timing of run 13 (Port budgets, section Second budgets). The partition was
+first signed off against the first budgets (run 09), which the same
+document gives in its section First budgets.
+
+.. list-table:: Partition port budgets (ps)
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Dir
+     - ``func`` maximum
+     - ``func`` minimum
+     - ``shift`` maximum
+     - ``shift`` minimum
+   * - Pattern slice
+     - ``pat_expect``, ``pat_mask``
+     - in
+     - 700
+     - -20
+     - 700
+     - -20
+   * - Response slice
+     - ``rsp_valid``, ``rsp_data``
+     - in
+     - 650
+     - -10
+     - 650
+     - -10
+   * - East inputs
+     - ``rst_n``, ``cmp_valid``, ``cmp_armed``, ``cmp_word``,
+       ``cfg_round_trip``, ``cnt_req``, ``cnt_addr``, ``cnt_clear``
+     - in
+     - 300
+     - 5
+     - 300
+     - 5
+   * - East outputs
+     - ``sum_valid``, ``sum_count``, ``sum_first``, ``sum_error``,
+       ``sum_overrun``, ``cnt_rdata``, ``cnt_rvalid``, ``cnt_busy``
+     - out
+     - 300
+     - -35
+     - 300
+     - -35
+   * - Scan enable
+     - ``scan_en``
+     - in
+     - 0
+     - 0
+     - 2,500
+     - 0
+   * - Scan inputs
+     - ``scan_in[3:0]``
+     - in
+     - 600
+     - -10
+     - 2,500
+     - -10
+   * - Scan outputs
+     - ``scan_out[3:0]``
+     - out
+     - 650
+     - -20
+     - 2,500
+     - -20
+
+The partition's clock is ``clk_core`` alone, at 1.0 ns in ``func`` and
+5.0 ns in ``shift``, with the same uncertainty and derates as the top.
+
+.. list-table:: Measured slack (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Setup
+     - Hold
+     - Run
+   * - ``cmp_part`` sign-off, first budgets
+     - +75.3
+     - +1.9
+     - 09
+   * - ``cmp_top`` sign-off, with the partition of run 09
+     - +22.1
+     - +6.3
+     - 13
+   * - Flat timing of both levels, first budgets
+     - +67.0
+     - +0.4
+     - 13
+   * - Flat timing of both levels, second budgets
+     - +24.6
+     - +3.1
+     - 14
+   * - Worst partition boundary in flat timing, second budgets
+     - +24.6 (``u_part0``)
+     - +16.1 (``u_part0``)
+     - 14
+   * - ``cmp_part`` sign-off, released layout
+     - +33.6
+     - +2.0
+     - 16
+   * - ``cmp_top`` sign-off, released layout
+     - +2.4
+     - +5.5
+     - 16
+   * - Flat timing of both levels, released layout
+     - +1.0
+     - +3.1
+     - 16
+
+Each figure is the worst over the modes and corners. Two boundary figures
+of the released layout lie outside the second budgets, counted against
+each partition's own registers. The pattern slice reaches ``u_part2`` at
+728 ps, against its 700 ps, and the response slice reaches ``u_part0``
+25.3 ps before the clock, against its -10 ps minimum. Flat timing still
+passes (+1.0 ps and +12.4 ps on those instances), because the partition
+keeps margin inside its share. The pattern slices to the far row cannot be
+shortened without repeaters over the near row's partitions, and the item
+is open (Port budgets, section After the rebudget).
+
+Hold buffers
+~~~~~~~~~~~~
+
+Each partition of the released layout holds 2,913 hold buffers and the top
+3,376 of its own (run 16). The top's are counted by the kind of path that
+each one delays.
+
+.. list-table:: Hold buffers of the top
+   :header-rows: 1
+
+   * - Class
+     - Buffers
+   * - Shift path (scan input of a flop)
+     - 1,367
+   * - Partition output to a top register
+     - 800
+   * - Top register to top register
+     - 483
+   * - Top input port to a partition input (the slices)
+     - 360
+   * - Top input port to a top register
+     - 308
+   * - Other
+     - 58
+   * - All
+     - 3,376
+
+Each partition pads its own inputs and holds its outputs 35 ps, and its
+registers are clocked 18 ps after the top's, so the partition output class
+is smaller than with the first budgets (1,980 in run 13).
+
+Views
+-----
+
+``make handoff`` writes the views of both levels under ``build/handoff``,
+one folder for each level and one for the reports. The released views are
+those written by run 16.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``cmp_part/cmp_part.gds``
+     - layout, the memories drawn as their abstracts' pins
+   * - ``cmp_part/cmp_part.lef``
+     - abstract, every layer in use closed but for the pins
+   * - ``cmp_part/cmp_part_{slow,typical,fast}.lib``
+     - timing views at SS, TT and FF
+   * - ``cmp_part/cmp_part.v``
+     - final netlist with the scan chains
+   * - ``cmp_part/cmp_part_{slow,typical,fast}.spef``
+     - parasitics
+   * - ``cmp_part/cmp_part.sdc``
+     - constraints of every mode
+   * - ``cmp_top/cmp_top.gds``
+     - layout with the four partitions merged from the partition's GDS
+   * - ``cmp_top/cmp_top.v``
+     - final netlist with the scan chains
+   * - ``cmp_top/cmp_top_{slow,typical,fast}.spef``
+     - parasitics
+   * - ``cmp_top/cmp_top.sdc``
+     - constraints of every mode
+   * - ``reports/cmp_part.budget.toml``
+     - the partition's port budgets as sign-off limits
+   * - ``reports/budgets.rst``
+     - the port budgets document, with the first and second tables
+   * - ``reports/{func,shift}_{slow,fast}.txt``
+     - flat timing of both levels, with each group's figures per instance
+       in ``*_groups.txt``
+   * - ``reports/view_check/``
+     - reports of the view check
+
+Each level has one constraint file for every mode. The mode is read from
+``SIGNOFF_MODE``, as a Tcl variable or from the environment, and must be
+``func`` or ``shift``. Without it, the file gives the layout flow's
+setting, which leaves ``scan_en`` free. The partition's timing views are
+written in that setting with ``TIMING_VIEWS`` set to 1, which leaves out
+the input drivers. The kit has one set of extraction rules, so one
+extraction serves every corner and the three SPEF files of a level are
+identical. No abstract or timing view of the top itself is written.
+
+``make view-check`` holds the partition's views to the routed partition,
+in the layout setting in which they are written. In run 13 all 574 ports
+agreed within 0.81 ps at SS, TT and FF, the abstract's 577 pins and 609
+pin shapes lay inside the routed pins, and M1 to M6 were closed over the
+whole die.
+
+Exceptions
+----------
+
+.. list-table:: Timing exceptions
+   :header-rows: 1
+
+   * - Level
+     - Constraint
+     - Modes
+     - Reason
+   * - top
+     - maximum delay of 1,000 ps from ``rst_core_n`` and ``rst_axi_n``,
+       clock latency ignored
+     - all
+     - Both resets are asserted asynchronously and released through
+       two-stage synchronizers, so they get a bound in place of a budget.
+       The bound also covers any path from them to the AXI outputs.
+   * - top
+     - no hold check from ``rst_core_n`` and ``rst_axi_n``
+     - all
+     - Assertion is asynchronous and release is sampled again by the
+       synchronizers.
+   * - top
+     - input delay of 0 on ``clk_axi`` at both reset pins
+     - all
+     - It only gives the reset paths a launch clock, so that no endpoint
+       is left unconstrained.
+   * - both
+     - ``scan_en`` held by case analysis
+     - ``func`` 0, ``shift`` 1
+     - ``scan_en`` is static within each mode.
+   * - both
+     - setup over three ``clk_core`` cycles and hold over two from
+       ``scan_en``, counted on the capturing clock at the top
+     - layout only
+     - ``scan_en`` changes only with the shift clock, and the layout flow
+       leaves it free so that hold repair covers the shift paths. Sign-off
+       never reads this multicycle path.
+   * - both
+     - 10% early and late derate on every ``fake*`` memory cell
+     - all
+     - The memories have a typical view only.
+
+Sign-off counts 3 exceptions at the top, with 8 endpoints excepted
+(run 11), and 1 in the partition, with none excepted (run 09).
+
+.. list-table:: Sign-off entries
+   :header-rows: 1
+
+   * - Level
+     - Entry
+     - Reason
+   * - both
+     - scan ports inserted by the layout, checked with ``scan_en`` at 0
+     - The chains are stitched after global placement, and the RTL ties
+       ``scan_out`` low. Chip-level scan must use the final netlists.
+   * - top
+     - ``rst_core_n`` and ``rst_axi_n`` crossing through synchronizers
+     - Both resets are asserted asynchronously and pass two-stage
+       synchronizers on ``clk_axi``.
+   * - top
+     - ``axi_bresp[0]`` and ``axi_rresp[0]`` constant
+     - The slave answers OKAY or SLVERR only, so bit 0 of each response
+       is always 0.
+
+Register file abstract
+~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's abstract of ``fakeregfile_128x64`` starts its M4 supply stripes
+0.048 um from the pin edge, 24 nm past the ends of the signal pins and
+inside M4's end-of-line spacing, so no wire reaches those pins clean. The
+layout and both sign-off configurations read a copy with the stripes set
+back to 0.096 um, as the ``fakeram7`` abstracts have them. ``make`` writes
+the copy to ``build/macros/fakeregfile_128x64.lef`` from the kit's
+abstract, and the hand-off does not include it.
+
+With the kit's own abstract the routed partition keeps 491 markers of the
+detailed router, against none with the copy (run 13). They are 227 metal
+spacing, 107 shorts, 95 end-of-line keep-out, 48 end-of-line spacing,
+13 cut spacing and 1 corner marker. The partition's first detailed route
+left 778 (run 05). The rule deck's count with the kit's abstract was not
+measured, because that layout does not route clean and no GDS was made of
+it.
+
+Memories without layout
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - Macro
+     - Use
+     - Count
+   * - ``fakeregfile_128x64``
+     - alignment buffer
+     - 4 in each partition, 16 in all
+   * - ``fakeram7_64x256``
+     - fail counters
+     - 8 in each partition, 32 in all
+   * - ``fakeram7_2048x39``
+     - bin table
+     - 1 in the top
+   * - ``fakeram_256x64``
+     - event log
+     - 1 in the top
+
+The kit has no layout for these macros, so no GDS contains memory layout.
+The partition's GDS draws its 12 memories as the pin shapes of their
+abstracts, and the top's GDS merges that partition four times. The top's
+own two memories stay empty cells in its GDS, and sign-off draws their
+abstracts' pins in their place. The partition's supply vias land on the
+memories' M4 pins, so a GDS without those pins gives M4 width markers
+(15,126 at the top in run 11).
+
+Estimates
+---------
+
+The kit's Liberty of every memory is typical only. Sign-off uses it at SS
+and FF with a 10% derate, so every timing figure through a memory at SS or
+FF is an estimate. This includes the partition's counter update loop,
+about 240 ps of derated memory access, and the 50 ps of hold that the
+views give every memory input at every corner. The memories' power rests
+on the same views, so the power of both levels and the IR drop computed
+from it are estimates.
+
+Other figures rest on an abstract or a sample:
+
+* The top's layout and its sign-off time the partitions through the
+  partition's timing views and route around its abstract. Flat timing
+  reads the partition's netlist and parasitics into all four instances
+  (runs 10, 13 and 14).
+* The routes and rule checks at the register files rest on the mended copy
+  of their abstract.
+* The static IR drop of the partition assumes ideal supplies at its M6
+  pins. The top's share comes on top of it.
+* The rule deck checks a sample of the die's windows (420 of 2,100 at the
+  top in runs 11 and 13), so a clean result rests on that sample. The M4
+  width markers of run 11 were gone in run 13.
+
+Runs cited
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Title
+   * - 04
+     - floorplan and scan targets
+   * - 05
+     - partition clock tree and routing
+   * - 06
+     - first whole sign-off of the partition
+   * - 09
+     - partition signed off
+   * - 10
+     - top clock trees, routing and flat timing
+   * - 11
+     - first whole sign-off of the top
+   * - 13
+     - the top's grid, GDS merge, scan chains and hold buffers
+   * - 14
+     - second port budgets
+   * - 15
+     - ``make signoff`` from a clean checkout, first attempt
+   * - 16
+     - ``make signoff`` from a clean checkout, release 1.0
