@@ -267,7 +267,7 @@ Sizes
 -----
 
 The counter width sets the partition's size more than anything else. The
-first synthesis of both levels (run record ``runs/01-first-synthesis.rst``)
+first synthesis of both levels (run 01)
 was made with each allowed width. The cell counts include the macros.
 
 .. list-table:: First synthesis
@@ -402,7 +402,7 @@ The static drop limit of 3% is shared as 2% at the top and 1% inside a
 partition. The partition has M1 and M2 rails, M5 straps 0.216 um wide every
 5.4 um and M6 straps 0.576 um wide every 10.8 um. The M6 straps are its
 supply pins. A first grid of half that density dropped 2.5% inside the
-partition at its 92 mW (run record ``runs/08-partition-grid.rst``), and this
+partition at its 92 mW (run 08), and this
 one drops 0.51%.
 
 .. list-table:: Top grid (width and pitch of each net's straps, um)

@@ -13,7 +13,7 @@ Static IR drop
 Run 11 dropped 31.8% on VDD and 42.5% on VSS inside ``u_part0``, because
 the top's M7 straps stood only outside the bus columns. Straps of 0.288 um
 now stand inside the columns, between the crossing slices' tracks, which
-all lie on one phase of 0.576 um (``doc/plan.rst``, section Power grid).
+all lie on one phase of 0.576 um (Brackley-CMP plan, section Power grid).
 The grid script stops the floorplan if a column strap comes within the
 wide-metal spacing of a crossing track. It did so once, on a first offset
 that counted from the strap's edge where the grid tool counts from its
@@ -188,7 +188,7 @@ supply stripes start at 0.096 um instead of 0.048 um. With the kit's own
 abstract the current partition routes with 491 markers (227 metal spacing,
 107 shorts, 95 end-of-line keep-out, 48 end-of-line spacing, 13 cut
 spacing, 1 corner), against none with the copy; run 05 gave 778. The copy
-is kept, as an exception in ``doc/plan.rst`` and ``doc/integration.rst``.
+is kept, as an exception in the plan (section Memories) and the integration notes.
 
 Flat timing and the top's outputs
 ---------------------------------

@@ -1,7 +1,7 @@
 Run 14: second port budgets
 ===========================
 
-The second budgets of ``doc/budgets.rst`` (section Second budgets) were
+The second budgets (Port budgets, section Second budgets) were
 derived once from the flat timing of run 13 and built at commit
 ``53969b6``: the partition from synthesis with its new constraints, its
 views, the top on them, and flat timing of both levels. The figures here

@@ -62,5 +62,5 @@ registers and 58 others, 3,376 in all.
 The top is not signed off. Its static drop at the partitions stays in
 ``signoff/pending`` (run 15 gives the attempts). Its setup into the far
 row, +2.4 ps at sign-off and +1.0 ps flat, has little margin, and two
-boundary figures lie outside the second budgets (``doc/budgets.rst``,
+boundary figures lie outside the second budgets (Port budgets,
 section After the rebudget).
