@@ -65,6 +65,11 @@ partitions' run beside it, and by its slack check:
      - not run
      - not run
      - global routing detoured 112 slices, slews up to 830 ps
+   * - M8 2.0 um every 6.25 um, slices spaced as in run 16, partitions
+       clocked 35 ps late, BUFx24 crossing drivers
+     - not run
+     - not run
+     - global routing left 6 far-row slices over the 320 ps slew limit
 
 Every mesh that met the limit lay over the crossing slices' M7 and raised
 their load from about 28 fF to 45 fF, and the far row's pattern bits then
