@@ -64,3 +64,11 @@ The top is not signed off. Its static drop at the partitions stays in
 row, +2.4 ps at sign-off and +1.0 ps flat, has little margin, and two
 boundary figures lie outside the second budgets (Port budgets,
 section After the rebudget).
+
+The crossing slices' spacing rule leaves global routing near its limit
+over the north row. A trial partition with its M6 supply straps twice as
+dense, built with the same top flow, ended global routing with four
+far-row slices over the 320 ps slew limit (up to 573 ps), so the top's
+layout is sensitive to changes beneath those routes. The trial went no
+further.
+
