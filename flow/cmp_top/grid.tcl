@@ -7,9 +7,9 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core grid: rails on M1 and M2, straps on M5 and M6, and the M8 and M9 mesh,
-# whose M9 straps at the bump pitch are the supply pins
-define_pdn_grid -name core -voltage_domains CORE -pins M9
+# core grid: rails on M1 and M2, straps on M5 and M6, and the M8 and M9 mesh
+# with one M9 strap of each net in every bump pitch
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -pitch $strap_m5_pitch -offset [expr {$strap_m5_pitch / 4}]
@@ -117,3 +117,84 @@ foreach net_name {VDD VSS} {
   }
 }
 
+
+# pieces of the partitions' supply pins
+# The partition writes each of its M6 supply straps in pieces that end on its
+# response tracks. An M7 strap across the end of a piece would have its vias
+# onto the partition cut in two.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} {
+    continue
+  }
+  if {[$inst getOrient] ne "R0"} {
+    error "grid: [$inst getName] is not placed R0"
+  }
+  lassign [$inst getLocation] origin_x origin_y
+  foreach net_name {VDD VSS} {
+    set starts {}
+    set ends {}
+    foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "M6"} {
+          continue
+        }
+        lappend starts [list [expr {$origin_x + [$box xMin]}] [expr {$origin_y + [$box yMin]}]]
+        lappend ends [list [expr {$origin_x + [$box xMax]}] [expr {$origin_y + [$box yMin]}] [expr {$origin_y + [$box yMax]}]]
+      }
+    }
+    set cuts [lmap end $ends {expr {[lsearch -exact $starts [lrange $end 0 1]] >= 0 ? $end : [continue]}}]
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
+          continue
+        }
+        foreach cut $cuts {
+          lassign $cut x bottom top
+          if {$x > [$box xMin] && $x < [$box xMax] && [$box yMin] < $top && [$box yMax] > $bottom} {
+            error [format "grid: %s strap on M7 at x %.3f lies across a piece end of %s at x %.3f" \
+              $net_name [microns [$box xMin]] [$inst getName] [microns $x]]
+          }
+        }
+      }
+    }
+  }
+}
+
+# supply pins at the bumps
+# Each rail's bumps stand every bump pitch in both directions on its own M9
+# straps, the two rails staggered by half a pitch. A pin is the part of a
+# strap under a bump's pad, so that the chip feeds each rail there alone.
+set core_bottom [microns [[$block getCoreArea] yMin]]
+set core_top [microns [[$block getCoreArea] yMax]]
+set row_pitch [expr {$bump_pitch / 2}]
+set rows [expr {int(($core_top - $core_bottom - $bump_pad) / $row_pitch) + 1}]
+set first_row [expr {$core_bottom + ($core_top - $core_bottom - ($rows - 1) * $row_pitch) / 2}]
+foreach net_name {VDD VSS} phase {0 1} {
+  set net [$block findNet $net_name]
+  set bterm [odb::dbBTerm_create $net $net_name]
+  $bterm setIoType INOUT
+  $bterm setSigType [$net getSigType]
+  set bpin [odb::dbBPin_create $bterm]
+  set count 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      for {set row $phase} {$row < $rows} {incr row 2} {
+        set bottom [ord::microns_to_dbu [expr {$first_row + $row * $row_pitch - $bump_pad / 2}]]
+        set top [ord::microns_to_dbu [expr {$first_row + $row * $row_pitch + $bump_pad / 2}]]
+        if {$bottom < [$box yMin] || $top > [$box yMax]} {
+          continue
+        }
+        odb::dbBox_create $bpin [$box getTechLayer] [$box xMin] $bottom [$box xMax] $top
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    error "grid: no M9 strap of $net_name for its bumps"
+  }
+  $bpin setPlacementStatus FIRM
+  puts [format "grid: %s has %d bumps of %.1f um on M9, rows from y %.3f" $net_name $count $bump_pad [expr {$first_row + $phase * $row_pitch}]]
+}

@@ -48,6 +48,7 @@ set column_strap_shift 0.256
 set column_track_clearance 0.088
 set strap_top_width 1.6
 set bump_pitch 50.0
+set bump_pad 16.0
 set strap_m8_pitch 12.5
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114

@@ -9,6 +9,97 @@ read_spef $results/final_$corner.spef
 file mkdir $results/views
 write_timing_model -library_name ${design}_$corner $results/views/${design}_$corner.lib
 
+# supply pins by piece
+# The top's drop analysis feeds a block's current in at the middle of each of
+# its supply pin shapes, so a strap across the whole partition would take all
+# of its current through the few top vias there. Each M6 strap is written in
+# pieces, one for each via from the M5 straps below, which is where the
+# partition's own current enters it. A piece ends on the track of a response
+# pin, which the top keeps clear of its supply straps, so that no top strap
+# lies across two pieces. The metal is the same.
+if {$corner eq "slow"} {
+  set block [ord::get_db_block]
+  set tracks {}
+  foreach bterm [$block getBTerms] {
+    if {![string match rsp_* [$bterm getName]]} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend tracks [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  set tracks [lsort -integer -unique $tracks]
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set entries {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "M5" && [[$via getTopLayer] getName] eq "M6"} {
+          lappend entries [$box getViaXY]
+        }
+      }
+    }
+    set count 0
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set pieces {}
+        foreach box [$bpin getBoxes] {
+          set layer [$box getTechLayer]
+          lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] left bottom right top
+          if {[$layer getName] ne "M6"} {
+            lappend pieces [list $layer $left $bottom $right $top]
+            continue
+          }
+          set xs {}
+          foreach entry $entries {
+            lassign $entry x y
+            if {$x > $left && $x < $right && $y >= $bottom && $y <= $top} {
+              lappend xs $x
+            }
+          }
+          set xs [lsort -integer -unique $xs]
+          set cuts {}
+          foreach x [lrange $xs 0 end-1] next [lrange $xs 1 end] {
+            set middle [expr {($x + $next) / 2}]
+            set nearest {}
+            foreach track $tracks {
+              if {$track > $x && $track < $next && ($nearest eq "" || abs($track - $middle) < abs($nearest - $middle))} {
+                set nearest $track
+              }
+            }
+            if {$nearest ne ""} {
+              lappend cuts $nearest
+            }
+          }
+          set start $left
+          foreach cut [lsort -integer -unique $cuts] {
+            lappend pieces [list $layer $start $bottom $cut $top]
+            set start $cut
+          }
+          lappend pieces [list $layer $start $bottom $right $top]
+        }
+        odb::dbBPin_destroy $bpin
+        set bpin [odb::dbBPin_create $bterm]
+        foreach piece $pieces {
+          odb::dbBox_create $bpin {*}$piece
+        }
+        $bpin setPlacementStatus FIRM
+        incr count [llength $pieces]
+      }
+    }
+    puts "views: $net_name supply pins in $count pieces, from [llength $entries] vias from M5"
+  }
+}
+
 # Every layer in use is closed over the whole partition but for the pins,
 # so that the top reaches the partition at its pins alone.
 if {$corner eq "slow"} {
