@@ -117,7 +117,6 @@ foreach net_name {VDD VSS} {
   }
 }
 
-
 # pieces of the partitions' supply pins
 # The partition writes each of its M6 supply straps in pieces that end on its
 # response tracks. An M7 strap across the end of a piece would have its vias
