@@ -85,10 +85,9 @@ run record in ``runs/``, or says that the run has not been made yet.
      - serious
      - Bumps at 50 um or less per rail, each given as its pad footprint.
        Partition M6 straps at 25 um or less.
-     - sign-off IR of the partition, runs 08 and 16 (0.51%); the top's
-       share is not met (2.6% and 2.95% with the partitions' current, run
-       16), and is open in ``signoff/pending``. The sign-off takes the M9
-       supply pins whole as sources, not each bump's footprint
+     - sign-off IR of the partition, runs 08 and 16 (0.51%); sign-off IR
+       of the top with each bump's 16 um footprint as its supply pin, 80
+       a rail, and the partitions' current (run 17: 1.35% VDD, 1.55% VSS)
    * - R9
      - A square partition fits two counter pairs per row only with
        channels too dense to route.

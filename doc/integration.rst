@@ -152,8 +152,12 @@ Power
 -----
 
 The block has one voltage domain with the supply nets ``VDD`` and ``VSS``.
-The chip connects to the M9 straps, which stand at the 50 um bump pitch,
-one ``VDD`` and one ``VSS`` strap in every pitch.
+The chip feeds each rail through bumps every 50 um in both directions on
+the M9 straps of that rail, the two rails staggered by half a pitch. The
+top's supply pins are the bumps' footprints, 1.6 x 16 um of strap under
+each 16 um pad, 80 for ``VDD`` with the first row at y = 20.94 um and 80 for
+``VSS`` with the first row at y = 45.94 um. The M9 straps run between them
+and may take other bumps of their rail at the same pitch.
 
 .. list-table:: Power grid
    :header-rows: 1
@@ -167,7 +171,8 @@ one ``VDD`` and one ``VSS`` strap in every pitch.
      - M9
      - 1.6
      - 50
-     - supply pins, vertical
+     - vertical straps, ``VDD`` and ``VSS`` 25 apart, the supply pins
+       under the bumps
    * - ``cmp_top``
      - M8
      - 1.6
@@ -198,7 +203,8 @@ one ``VDD`` and one ``VSS`` strap in every pitch.
      - M6
      - 0.576
      - 10.8
-     - supply pins, joined to the top's M7 straps
+     - supply pins, joined to the top's M7 straps, each written in the
+       abstract in pieces that end on response-pin tracks
    * - ``cmp_part``
      - M5
      - 0.216
@@ -216,6 +222,14 @@ M6 pins are joined from M7 across its whole width. M6 and M8 are never
 joined directly, because that via stack would bar M7 across every track.
 The M6 to M7 and M8 to M9 connections use a wider cut pitch than the kit's
 default (0.078 and 0.114 um), which the rule deck needs.
+
+The partition's abstract writes each M6 supply strap as abutting pieces,
+one for each via from the partition's M5 straps below, because the top's
+drop analysis feeds a block's current in at the middle of each pin shape.
+Each piece ends on the track of a response pin. A chip that places the
+partition itself must keep its M7 straps off those tracks, or the vias
+onto the partition are cut in two at the end of a piece, and the top's
+grid script stops on such a strap.
 
 The static drop limit of 3% is shared as 2% at the top and 1% inside a
 partition.

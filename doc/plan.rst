@@ -431,7 +431,13 @@ one drops 0.51%.
      - whole die
    * - M9
      - 1.6 every 50
-     - whole die, the supply pins at the bump pitch
+     - whole die, one strap of each net in every bump pitch
+
+The chip feeds each rail through bumps every 50 um in both directions,
+the two rails staggered by half a pitch, so that a bump of the other rail
+stands 35 um away. Each bump lands on an M9 strap of its rail, and its pad
+of 16 um covers 16 um of the strap. The top's supply pins are these
+footprints, 80 of each rail, and sign-off feeds each rail there alone.
 
 Each partition draws 92 mW, 131 mA at 0.7 V, over 205 x 158 um, or
 4.0 uA/um2. Its M6 pins must be joined from M7 across its whole width, since
@@ -441,16 +447,29 @@ columns the crossing slices' M7 tracks lie every 0.576 um on one phase, so a
 M7, and the straps stand every second gap. A strap then collects
 2.304 x 12.5 um of partition between two M8 straps of its net, which
 drops under 1 mV along the strap at M7's 0.4 ohm a square, and M6 inside
-the partition carries current no more than 1.2 um sideways. The top's
-share of the drop is therefore set by the M8 mesh, which carries the
-current up to 25 um sideways to the M9 pins. That share is not met: the
-partitions drop 2.6% on VDD and 2.95% on VSS (run 16). A mesh of 2.0 um
-M8 straps every 6.25 um met it (1.66% and 1.80%), but it lay over the
-crossing slices' M7 and loaded them until the far row's pattern bits
-missed setup by 33 ps (run 15), so the drop is listed as open. M6 and M8
-are never joined directly, because that via stack would bar M7 across
-every track. The connections between M6 and M7 and between M8 and M9 use
-a wider cut pitch than the kit's default, which the rule deck needs.
+the partition carries current no more than 1.2 um sideways.
+
+The top's drop analysis feeds a hardened block's current in at the middle
+of each of its supply pin shapes. With each M6 strap written as one shape
+across the partition, the whole strap's current, about 9 mA, came in at one
+point and rose through the two or three M7 straps there, and one stack of
+cuts carried 8.6 mA (run 17). That alone gave the 2.62% and 2.95% of
+run 16, and no denser M8 or M9 mesh could remove it. The partition's
+abstract therefore writes each M6 strap in pieces, one for each via from
+the partition's M5 straps below, where its own current enters the strap.
+A piece ends on the track of a response pin, which the top keeps clear of
+its supply straps, so that no top strap lies across two pieces and the
+vias onto the partition stay whole. The top's grid script stops on a strap
+across the end of a piece. The metal is the same as before. With the
+pieces and the bumps' footprints, the top drops 1.35% on VDD and 1.55% on
+VSS (run 17), within its 2% share, and the two levels add to 2.06% against
+the block's 3%. The worst VDD node is then in the bottom row under the
+clock root, south of the first bump row, and the worst VSS node is the
+event log's memory.
+
+M6 and M8 are never joined directly, because that via stack would bar M7
+across every track. The connections between M6 and M7 and between M8 and
+M9 use a wider cut pitch than the kit's default, which the rule deck needs.
 
 Scan
 ----

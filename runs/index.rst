@@ -200,3 +200,14 @@ reported by the flow (um2), macros excluded.
      - 0 deck markers
      - 16,676 part, 138,334 top with partitions and macros
      - ``16-release.rst``
+   * - 17
+     - top
+     - sign-off of the top rebuilt with the partition's pin pieces and the
+       bump pins: PASS, drop 1.35% VDD, 1.55% VSS
+     - +2.4 top (sign-off)
+     - 0
+     - +5.5 top (sign-off)
+     - 0 router markers
+     - 0 deck markers
+     - 138,334 top with partitions and macros
+     - ``17-top-drop.rst``
