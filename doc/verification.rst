@@ -200,6 +200,12 @@ Own checks
      - ``make view-check-faults``: a scaled output arc, a scaled hold check,
        a moved pin and a missing obstruction
 
+   * - The top's supply straps clear of the crossing slices' tracks and of
+       the ends of the partition's supply pin pieces
+     - the top's grid script, in ``make cmp_top-floorplan``
+     - the column straps moved onto the crossing tracks, and the trial
+       abstract whose pieces end between the vias (run 17)
+
 Not covered
 -----------
 

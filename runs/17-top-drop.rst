@@ -109,6 +109,9 @@ Setup is +2.4 ps and hold +5.5 ps, as in run 16. The grid script's new
 stop was seen to fail once: the top's floorplan with the trial abstract,
 whose pieces end halfway between the vias, stopped with ``grid: VDD strap
 on M7 at x 195.584 lies across a piece end of u_part0 at x 195.750``.
+The script's older stop on straps near the crossing tracks was seen to
+fail too, with the column straps moved onto the tracks: ``grid: VDD strap
+at x 411.472 lies 0.000 um from the crossing track at x 411.472``.
 
 What was not run
 ----------------
