@@ -384,7 +384,7 @@ padded the pattern inputs so far that the top missed setup into
 After the rebudget
 ------------------
 
-The released layout (run 16) was timed flat again, counted as before from
+The released layout (run 18) was timed flat again, counted as before from
 the mean clock of the top's own registers. Its partitions are clocked 18 ps
 after those registers (run 15), so against each partition's own registers
 an input arrives 18 ps earlier than the table gives.
@@ -399,26 +399,26 @@ an input arrives 18 ps earlier than the table gives.
      - East out max / min needed
      - Worst setup / hold slack
    * - ``u_part0``
-     - 692.3 / 30.7
-     - 455.5 / -7.3
+     - 692.4 / 30.8
+     - 455.5 / -7.2
      - 206.8 / 16.9
      - 165.5 / -27.0
      - 40.8 / 12.4
    * - ``u_part1``
-     - 645.6 / -7.5
-     - 535.5 / 35.1
+     - 645.7 / -7.4
+     - 535.4 / 35.1
      - 226.8 / 21.7
      - 179.0 / -27.7
-     - 100.6 / 9.8
+     - 100.6 / 9.9
    * - ``u_part2``
-     - 746.0 / 39.9
-     - 513.7 / 5.2
+     - 746.1 / 40.0
+     - 513.6 / 5.2
      - 205.9 / 12.3
      - 186.0 / -26.8
-     - 1.0 / 13.6
+     - 1.0 / 13.5
    * - ``u_part3``
-     - 625.1 / -7.1
-     - 596.9 / 27.0
+     - 625.1 / -7.0
+     - 596.9 / 27.1
      - 183.4 / 14.2
      - 179.9 / -29.8
      - 104.6 / 17.0
@@ -426,9 +426,9 @@ an input arrives 18 ps earlier than the table gives.
 Flat timing closes at SS and FF in both modes with the one partition
 netlist and constraint set: +1.0 ps of setup at SS and +3.1 ps of hold at
 FF. Two figures lie outside the second budgets. The far row's pattern slice
-reaches ``u_part2`` at 746.0 ps, 728 ps against that partition's own
+reaches ``u_part2`` at 746.1 ps, 728 ps against that partition's own
 registers, above its 700 ps, and the response slice reaches ``u_part0``
-25.3 ps before that partition's registers, below its -10 ps minimum. The
+25.2 ps before that partition's registers, below its -10 ps minimum. The
 pattern budget had no room left after the first layout (699.4 ps), and the
 top's crossing routes cannot be shortened over the other row. Both are
 open (README).

@@ -12,9 +12,8 @@ takes bits ``128k+127:128k`` of ``pat_expect``, ``pat_mask`` and
 
 Figures measured on a layout name the run record that they come from, as
 "run NN". The runs cited are listed at the end. The released layout and
-views are those built by run 16, with the second port budgets of run 14.
-The partition is signed off. The top is not: its static drop exceeds its
-share (below).
+views are those built by run 18, with the second port budgets of run 14.
+Both levels are signed off.
 
 The block
 ---------
@@ -248,18 +247,19 @@ partition.
    * - ``cmp_part``, released layout
      - 1%
      - 0.45% on ``VDD`` and 0.51% on ``VSS``
-     - 16
-   * - ``cmp_top``, released layout, the partitions' current included
+     - 18
+   * - ``cmp_top``, the partitions' current included, fed at the bumps'
+       footprints
      - 2%
-     - 2.62% on ``VDD`` and 2.95% on ``VSS``, at the partitions; open
-     - 16
+     - 1.35% on ``VDD`` and 1.55% on ``VSS``
+     - 18
 
-The top's share is not met. A denser M8 mesh met it (1.66% and 1.80%) but
-loaded the crossing slices' M7 until the far row missed setup (run 15), so
-the drop is listed as open. The two shares add up to 3.46% on ``VSS``,
-against the block's 3%. The sign-off takes the M9 supply pins whole as
-sources, not each bump's footprint, so these figures are optimistic by the
-spread between bumps.
+The two shares add up to 2.06% on ``VSS``, against the block's 3%. The
+worst ``VDD`` node lies in the bottom row under the clock root, south of
+the first bump row, and the worst ``VSS`` node is the event log's memory.
+The top's figure rests on the partition's abstract in pieces: with each
+strap written whole, the analysis fed its current in at the middle and
+read 2.62% and 2.95% on the same metal (runs 16 and 17).
 
 .. list-table:: Power
    :header-rows: 1
@@ -339,7 +339,7 @@ take the block's insertion delay into its own timing.
      - 09
 
 These are the figures of runs 09 and 10, and both levels were rebuilt
-since. In the released layout (run 16) the top's latency at SS is 550.6 ps,
+since. In the released layout (run 18) the top's latency at SS is 550.6 ps,
 its skew 22.8 ps and the partition's mean insertion delay at SS 240.8 ps.
 The partitions' clock pins are reached 18 ps later than that insertion
 delay asks (``block_lead_offset``), so their registers are clocked 18 ps
@@ -606,21 +606,21 @@ The partition's clock is ``clk_core`` alone, at 1.0 ns in ``func`` and
    * - ``cmp_part`` sign-off, released layout
      - +33.6
      - +2.0
-     - 16
+     - 18
    * - ``cmp_top`` sign-off, released layout
      - +2.4
      - +5.5
-     - 16
+     - 18
    * - Flat timing of both levels, released layout
      - +1.0
      - +3.1
-     - 16
+     - 18
 
 Each figure is the worst over the modes and corners. Two boundary figures
 of the released layout lie outside the second budgets, counted against
 each partition's own registers. The pattern slice reaches ``u_part2`` at
 728 ps, against its 700 ps, and the response slice reaches ``u_part0``
-25.3 ps before the clock, against its -10 ps minimum. Flat timing still
+25.2 ps before the clock, against its -10 ps minimum. Flat timing still
 passes (+1.0 ps and +12.4 ps on those instances), because the partition
 keeps margin inside its share. The pattern slices to the far row cannot be
 shortened without repeaters over the near row's partitions, and the item
@@ -630,7 +630,7 @@ Hold buffers
 ~~~~~~~~~~~~
 
 Each partition of the released layout holds 2,913 hold buffers and the top
-3,376 of its own (run 16). The top's are counted by the kind of path that
+3,376 of its own (run 18). The top's are counted by the kind of path that
 each one delays.
 
 .. list-table:: Hold buffers of the top
@@ -662,7 +662,7 @@ Views
 
 ``make handoff`` writes the views of both levels under ``build/handoff``,
 one folder for each level and one for the reports. The released views are
-those written by run 16.
+those written by run 18.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -848,7 +848,9 @@ Other figures rest on an abstract or a sample:
 * The routes and rule checks at the register files rest on the mended copy
   of their abstract.
 * The static IR drop of the partition assumes ideal supplies at its M6
-  pins. The top's share comes on top of it.
+  pins. The top's share comes on top of it, and the top's analysis feeds
+  each partition's current in at the middle of each piece of its supply
+  pins (run 17).
 * The rule deck checks a sample of the die's windows (420 of 2,100 at the
   top in runs 11 and 13), so a clean result rests on that sample. The M4
   width markers of run 11 were gone in run 13.
@@ -881,3 +883,7 @@ Runs cited
      - ``make signoff`` from a clean checkout, first attempt
    * - 16
      - ``make signoff`` from a clean checkout, release 1.0
+   * - 17
+     - the top's static drop, found at the partitions' pin shapes
+   * - 18
+     - ``make signoff`` from a clean checkout, release 1.1

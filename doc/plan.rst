@@ -297,7 +297,7 @@ estimate of 20,000 cells and the top larger than its 13,000, mainly through
 the domain split's adders (about 5,000 cells). Scan, clock buffers and hold
 repair add to both counts after placement.
 
-.. list-table:: Placed cells of the released layout (run 16)
+.. list-table:: Placed cells of the released layout (run 18)
    :header-rows: 1
 
    * - Class

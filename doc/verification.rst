@@ -95,9 +95,13 @@ two-word unloads a read is also made in the first cycle in which
 Mutants
 -------
 
-Sign-off's mutant check catches 27 of 30 drawn mutants at the top and 29 of
-30 at the partition, and 20 of 20 and 16 of 20 in control logic. The
-surviving mutants below were each traced through the RTL. No sequence that
+Sign-off's mutant check catches 27 of 30 drawn mutants at the top and 28 of
+30 at the partition, and 20 of 20 and 16 of 20 in control logic (run 18).
+In run 16 the partition caught 29 of 30, since the check's proof then
+showed that the clock gate's enable stuck at 1 changes no output and drew
+another mutant in its place. In run 18 that proof did not end within its
+time, and the mutant stayed a survivor. The surviving mutants below were
+each traced through the RTL. No sequence that
 the specification allows at the top's ports or at the partition's own
 ports shows them, so they are listed here and no test can be added for
 them.
@@ -124,6 +128,13 @@ them.
      - The stamp then counts armed cycles only. Every record is written in
        an armed cycle, and the armed cycles between two Starts form one
        unbroken stretch.
+   * - partition
+     - ``fail_valid`` (``compare_q`` as synthesis reads it) stuck at 1 at
+       the enable of the update registers' clock gate
+     - The update registers then load in every cycle. Their word and
+       counts are read only while ``update_valid`` is set, which is
+       ``fail_valid`` of the cycle before, when the gate opens anyway.
+       Otherwise the word only steers the idle bank's address pins.
    * - partition
      - Address bit 0 of the odd bank's port inverted
      - Every read and write of the bank outside the clear is inverted

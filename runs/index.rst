@@ -211,3 +211,13 @@ reported by the flow (um2), macros excluded.
      - 0 deck markers
      - 138,334 top with partitions and macros
      - ``17-top-drop.rst``
+   * - 18
+     - both
+     - ``make signoff`` from a clean checkout: PASS part, PASS top
+     - +33.6 part, +2.4 top (sign-off), flat +1.0
+     - 0
+     - +2.0 part, +5.5 top (sign-off), flat +3.1 FF
+     - 0 router markers
+     - 0 deck markers
+     - 16,676 part, 138,334 top with partitions and macros
+     - ``18-release-1.1.rst``

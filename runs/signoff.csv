@@ -22,11 +22,11 @@ cmp_top,core_area_um2,204425
 cmp_top,die_area_um2,208367
 cmp_top,excepted_endpoints,8
 cmp_top,exceptions,3
-cmp_top,hold_slack_ns,0.005522
+cmp_top,hold_slack_ns,0.005478
 cmp_top,max_delays_ns,1
 cmp_top,period_ns,1
 cmp_top,power_mw,386.575
-cmp_top,setup_slack_ns,0.002421
+cmp_top,setup_slack_ns,0.002364
 cmp_top,synth_cells,17819
 cmp_top,timed_endpoints,26196
 cmp_top,wire_length_um,506668
