@@ -453,8 +453,9 @@ The top's drop analysis feeds a hardened block's current in at the middle
 of each of its supply pin shapes. With each M6 strap written as one shape
 across the partition, the whole strap's current, about 9 mA, came in at one
 point and rose through the two or three M7 straps there, and one stack of
-cuts carried 8.6 mA (run 17). That alone gave the 2.62% and 2.95% of
-run 16, and no denser M8 or M9 mesh could remove it. The partition's
+cuts carried 8.6 mA (run 17). Most of the 2.62% and 2.95% of run 16
+came from there, which the denser meshes of run 15 could only offset by
+lowering the rest of the path. The partition's
 abstract therefore writes each M6 strap in pieces, one for each via from
 the partition's M5 straps below, where its own current enters the strap.
 A piece ends on the track of a response pin, which the top keeps clear of

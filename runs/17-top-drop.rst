@@ -31,7 +31,8 @@ carried 8.6 mA. The analysis feeds a hardened block's current in at the
 middle of each of its supply pin shapes, and the partition's abstract
 wrote each M6 strap as one shape 201 um long. So each strap's 9 mA came in
 at one point, and the drop sat in the few cuts and the short piece of M6
-there, which no M8 or M9 mesh could reach. In the partition the current
+there, which a denser M8 or M9 mesh could only offset by lowering the
+rest of the path (run 15). In the partition the current
 enters each strap at its vias from the M5 straps below, every 5.4 um.
 
 Fix
