@@ -329,13 +329,26 @@ $(FLAT_DIR)/%.txt: $(PART_DIR)/final.odb $(TOP_DIR)/final.odb scripts/flat_timin
 	  $(LAYOUT) -threads $(THREADS) -exit scripts/flat_timing/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1
 	mv -f $@.new $@
 
-# hold buffers of the routed top, counted by the kind of path that each
+# hold buffers of both routed levels, counted by the kind of path that each
 # one delays
-.PHONY: hold-classes
-hold-classes: $(TOP_DIR)/final.odb scripts/hold_classes/hold_classes.tcl
+# Every buffer must fall into one class and the classes must add up to the
+# database's count, and planted faults must fail.
+HOLD_CLASSES_DIR := $(BUILD)/hold_classes
+
+.PHONY: hold-classes hold-classes-faults
+hold-classes: $(PART_DIR)/final.odb $(TOP_DIR)/final.odb scripts/hold_classes/hold_classes.tcl
+	rm -f $(PART_DIR)/reports/hold_classes.txt $(TOP_DIR)/reports/hold_classes.txt
+	DB_FILE=$(PART_DIR)/final.odb PARTITION_MASTER=$(PART) \
+	  $(LAYOUT) -threads $(THREADS) -exit scripts/hold_classes/hold_classes.tcl > $(PART_DIR)/reports/hold_classes.log 2>&1
 	DB_FILE=$(TOP_DIR)/final.odb PARTITION_MASTER=$(PART) \
 	  $(LAYOUT) -threads $(THREADS) -exit scripts/hold_classes/hold_classes.tcl > $(TOP_DIR)/reports/hold_classes.log 2>&1
+	grep -E '^ *[0-9]+  ' $(PART_DIR)/reports/hold_classes.log | tee $(PART_DIR)/reports/hold_classes.txt
 	grep -E '^ *[0-9]+  ' $(TOP_DIR)/reports/hold_classes.log | tee $(TOP_DIR)/reports/hold_classes.txt
+
+hold-classes-faults: $(PART_DIR)/final.odb $(TOP_DIR)/final.odb scripts/hold_classes/hold_classes.tcl \
+  $(wildcard tests/cases/hold_classes/*)
+	PART=$(PART) PART_DB=$(PART_DIR)/final.odb TOP_DB=$(TOP_DIR)/final.odb \
+	  tests/cases/hold_classes/run_faults.sh $(HOLD_CLASSES_DIR)/faults $(LAYOUT) -threads $(THREADS) -exit
 
 # placed cells of both levels by class, and of the whole design with its
 # four partitions

@@ -630,8 +630,13 @@ Hold buffers
 ~~~~~~~~~~~~
 
 Each partition of the released layout holds 2,913 hold buffers and the top
-3,376 of its own (run 18). The top's are counted by the kind of path that
-each one delays.
+3,376 of its own (run 18). ``make hold-classes`` counts the buffers of both
+levels by the kind of path that each one delays, and writes each level's
+table to ``reports/hold_classes.txt`` in its build folder. It fails when a
+buffer falls into no class, or at the partition into two, and when the
+classes do not add up to the database's count. ``make hold-classes-faults``
+plants such buffers in copies of both databases, and each must make it
+fail.
 
 .. list-table:: Hold buffers of the top
    :header-rows: 1
@@ -656,6 +661,44 @@ each one delays.
 Each partition pads its own inputs and holds its outputs 35 ps, and its
 registers are clocked 18 ps after the top's, so the partition output class
 is smaller than with the first budgets (1,980 in run 13).
+
+The partition's buffers were counted on the routed partition of run 18
+(release 1.1, commit ``ba19098``). Each buffer's cone is followed to the
+ports, registers and memory pins at its ends, through the inverters behind
+the QN flops and the reset's AND gates at the inputs. A cone that starts at
+an input port and at the reset register is counted with the port, whose
+path is the one near the hold limit. The top's classes are made as before,
+from the driver ahead of each buffer through buffers and the loads behind
+it through hold buffers.
+
+.. list-table:: Hold buffers of the partition
+   :header-rows: 1
+
+   * - Class
+     - Buffers
+   * - Pattern slice input (``pat_expect``, ``pat_mask``)
+     - 1,513
+   * - Response slice input (``rsp_valid``, ``rsp_data``)
+     - 583
+   * - East input (``rst_n``, ``cmp_*``, ``cfg_round_trip``, ``cnt_*``)
+     - 83
+   * - Scan enable (``scan_en``)
+     - 3
+   * - Output (``sum_*``, ``cnt_*``)
+     - 35
+   * - Shift path (``scan_in`` or a flop to the scan input of the next)
+     - 696
+   * - Register to register
+     - 0
+   * - Memory input (``fakeram7_64x256``, ``fakeregfile_128x64``)
+     - 0
+   * - All
+     - 2,913
+
+Nearly three quarters of the partition's buffers (2,096) pad its two input
+slices, whose minimum input delays are -20 ps at the north pins and -10 ps
+at the south pins, and 696 of the other 817 lie on the shift paths. No
+buffer lies between two of its registers or ahead of a memory pin.
 
 Views
 -----

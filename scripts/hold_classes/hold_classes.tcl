@@ -1,7 +1,6 @@
-# Counts the hold buffers of a routed level by the kind of path that each
-# one delays, from the driver ahead of its chain and the loads behind it.
 read_db $::env(DB_FILE)
 set block [ord::get_db_block]
+set partition [expr {[$block getName] eq $::env(PARTITION_MASTER)}]
 
 proc is_hold {inst} {
   string match hold* [$inst getName]
@@ -123,35 +122,235 @@ proc kind {source load} {
   return "other"
 }
 
+# partition classes, in the order of its table
+# The partition is classed by the whole cones ahead of and behind each
+# buffer, since its flops drive through an inverter from QN and its gated
+# inputs pass an AND gate. The top keeps its rule of drivers and loads
+# through buffers alone, so that its table stays that of run 18.
+set partition_classes [dict create \
+  pattern "pattern slice input (pat_*)" \
+  response "response slice input (rsp_*)" \
+  east "east input (rst_n, cmp_*, cfg_*, cnt_*)" \
+  scan_enable "scan enable input (scan_en)" \
+  output "output (sum_*, cnt_*)" \
+  shift "shift path (scan chain)" \
+  register "register to register" \
+  memory "memory input (fakeram, fakeregfile)"]
+
+proc port_class {name} {
+  switch -glob -- $name {
+    pat_* { return pattern }
+    rsp_* { return response }
+    rst_n - cmp_* - cfg_* - cnt_req - cnt_addr* - cnt_clear { return east }
+    scan_en { return scan_enable }
+    sum_* - cnt_rdata* - cnt_rvalid - cnt_busy { return output }
+    scan_in* - scan_out* { return shift }
+  }
+  error "port $name is in no class"
+}
+
+proc is_register {inst} {
+  expr {[flop_clock $inst] ne "" || [[$inst getMaster] getType] eq "BLOCK"}
+}
+
+# input ports and register outputs that reach a net
+proc starts_of {net} {
+  set starts {}
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    if {[dict exists $seen $current]} {
+      continue
+    }
+    dict set seen $current 1
+    set drivers 0
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        lappend starts [list port [$bterm getName]]
+        incr drivers
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      incr drivers
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        lappend starts [list pin $iterm]
+        continue
+      }
+      # tie cells start no path
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+    if {$drivers == 0} {
+      lappend starts [list none [$current getName]]
+    }
+  }
+  return $starts
+}
+
+# register inputs, memory inputs and output ports that a net reaches
+proc ends_of {net} {
+  set ends {}
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    if {[dict exists $seen $current]} {
+      continue
+    }
+    dict set seen $current 1
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend ends [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        lappend ends [list pin $iterm]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $ends
+}
+
+proc partition_class {inst input output} {
+  set name [$inst getName]
+
+  # by the end of its paths
+  set ends {}
+  foreach end [ends_of $output] {
+    lassign $end type object
+    if {$type eq "port"} {
+      lappend ends [port_class $object]
+    } elseif {[[[$object getInst] getMaster] getType] eq "BLOCK"} {
+      lappend ends memory
+    } elseif {[[$object getMTerm] getName] eq "SI"} {
+      lappend ends shift
+    } else {
+      lappend ends register
+    }
+  }
+  set ends [lsort -unique $ends]
+  if {[llength $ends] == 0} {
+    error "hold buffer $name reaches no register, memory or output, so it falls into no class"
+  }
+  if {[llength $ends] > 1} {
+    error "hold buffer $name ends in more than one class: [join $ends {, }]"
+  }
+  if {$ends ne "register"} {
+    return $ends
+  }
+
+  # by the start of its paths
+  # An input port names the class even where a register shares the cone.
+  # At the gated inputs that register is the reset's, whose paths through
+  # the buffer keep 94 ps of hold slack or more at FF, against 8 to 20 ps
+  # for the port's.
+  set ports {}
+  set registers 0
+  foreach start [starts_of $input] {
+    lassign $start type object
+    switch $type {
+      port {
+        lappend ports [port_class $object]
+      }
+      pin {
+        incr registers
+      }
+      default {
+        error "hold buffer $name is reached from the undriven net $object"
+      }
+    }
+  }
+  set ports [lsort -unique $ports]
+  if {[llength $ports] > 1} {
+    error "hold buffer $name starts in more than one class: [join $ports {, }]"
+  }
+  if {[llength $ports] == 1} {
+    return $ports
+  }
+  if {$registers == 0} {
+    error "hold buffer $name is reached from no port or register, so it falls into no class"
+  }
+  return register
+}
+
+proc buffer_nets {inst} {
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  if {$input eq "" || $output eq ""} {
+    error "hold buffer [$inst getName] has no connected input or output"
+  }
+  return [list $input $output]
+}
+
 set counts [dict create]
-set chains 0
+if {$partition} {
+  foreach key [dict keys $partition_classes] {
+    dict set counts $key 0
+  }
+}
+set database 0
 foreach inst [$block getInsts] {
   if {![is_hold $inst]} {
     continue
   }
-  # each chain once, from its first buffer
-  set input ""
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      set input [$iterm getNet]
-    }
-  }
-  set output ""
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      set output [$iterm getNet]
-    }
+  incr database
+  lassign [buffer_nets $inst] input output
+  if {$partition} {
+    dict incr counts [partition_class $inst $input $output]
+    continue
   }
   set source [source_of $input]
   set loads [loads_of $output]
   set kinds [lsort -unique [lmap load $loads {kind $source $load}]]
-  set key [join $kinds " + "]
-  dict incr counts $key
+  if {[llength $kinds] == 0 || "other" in $kinds} {
+    error "hold buffer [$inst getName] falls into no class"
+  }
+  dict incr counts [join $kinds " + "]
 }
 
 set total 0
-foreach key [lsort [dict keys $counts]] {
-  puts [format "%6d  %s" [dict get $counts $key] $key]
-  incr total [dict get $counts $key]
+if {$partition} {
+  foreach key [dict keys $partition_classes] {
+    puts [format "%6d  %s" [dict get $counts $key] [dict get $partition_classes $key]]
+    incr total [dict get $counts $key]
+  }
+} else {
+  foreach key [lsort [dict keys $counts]] {
+    puts [format "%6d  %s" [dict get $counts $key] $key]
+    incr total [dict get $counts $key]
+  }
 }
 puts [format "%6d  hold buffers in all" $total]
+if {$total != $database} {
+  error "$total hold buffers classed, against $database in [file tail $::env(DB_FILE)]"
+}
+puts "hold buffers in the database: $database, each in one class"
