@@ -308,8 +308,9 @@ xcheck-faults: $(SIM_CELLS) $(PART_DIR)/stitch.odb $(TOP_DIR)/stitch.odb scripts
 # flat timing
 # Both levels are timed flat, each with its own final netlist and parasitics
 # and the partition's read into all four instances, in both modes at the slow
-# and fast corners. Every figure must be met, and the worst boundary slack of
-# each instance is recorded.
+# and fast corners. Every figure must be met, the worst boundary slack of
+# each instance is recorded, and every instance's pins are held to the
+# partition's budgets, counted from the instance's own registers.
 FLAT_DIR := $(BUILD)/flat_timing
 FLAT_LEFS := $(CELL_LEFS) $(foreach macro,$(PART_MACROS) $(TOP_MACROS),$(call macro_lef,$(macro)))
 FLAT_MACRO_LIBS := $(foreach macro,$(PART_MACROS) $(TOP_MACROS),$(LIB_DIR)/$(macro).lib)
@@ -319,6 +320,23 @@ flat_libs = $(if $(filter slow,$(1)),$(SLOW_CELL_LIBS),$(FAST_CELL_LIBS)) $(FLAT
 .PHONY: flat-timing
 flat-timing: $(FLAT_RUNS:%=$(FLAT_DIR)/%.txt)
 	cat $^
+	python3 scripts/flat_timing/boundary.py --budget signoff/$(PART).budget.toml --pending signoff/pending \
+	  --report $(FLAT_DIR)/boundary.txt $(FLAT_RUNS:%=$(FLAT_DIR)/%_pins.txt)
+
+# The boundary check must fail on a late pin, an unparsed line and a pending
+# row under which nothing fails.
+.PHONY: flat-timing-faults
+flat-timing-faults: $(FLAT_RUNS:%=$(FLAT_DIR)/%.txt) scripts/flat_timing/boundary.py tests/cases/flat_timing/make_faults.py
+	python3 tests/cases/flat_timing/make_faults.py $(FLAT_DIR) $(FLAT_DIR)/faults signoff/pending
+	! python3 scripts/flat_timing/boundary.py --budget signoff/$(PART).budget.toml --pending signoff/pending \
+	  --report $(FLAT_DIR)/faults/late_pattern.txt $(FLAT_RUNS:%=$(FLAT_DIR)/faults/late_pattern/%_pins.txt) > /dev/null
+	grep '^FAIL boundary/u_part1/pat_\*/input/max' $(FLAT_DIR)/faults/late_pattern.txt
+	! python3 scripts/flat_timing/boundary.py --budget signoff/$(PART).budget.toml --pending signoff/pending \
+	  --report $(FLAT_DIR)/faults/unparsed.txt $(FLAT_RUNS:%=$(FLAT_DIR)/faults/unparsed/%_pins.txt) 2> $(FLAT_DIR)/faults/unparsed.log
+	grep 'unparsed line' $(FLAT_DIR)/faults/unparsed.log
+	! python3 scripts/flat_timing/boundary.py --budget signoff/$(PART).budget.toml --pending $(FLAT_DIR)/faults/stale_pending \
+	  --report $(FLAT_DIR)/faults/stale_pending.txt $(FLAT_RUNS:%=$(FLAT_DIR)/%_pins.txt) > /dev/null
+	grep '^FAIL pending row with nothing failing' $(FLAT_DIR)/faults/stale_pending.txt
 
 $(FLAT_DIR)/%.txt: $(PART_DIR)/final.odb $(TOP_DIR)/final.odb scripts/flat_timing/flat_timing.tcl $(TOP_SDC)
 	@mkdir -p $(@D)
@@ -416,7 +434,7 @@ signoff:
 	$(SIGNOFF) run signoff/$(PART).toml --record || status=1; \
 	$(SIGNOFF) run signoff/$(TOP).toml --record || status=1; \
 	$(MAKE) -k scan-sim xcheck xcheck-faults check-floorplan check-floorplan-faults check-targets \
-	  check-targets-faults flat-timing view-check view-check-faults hold-classes cell-classes || status=1; \
+	  check-targets-faults flat-timing flat-timing-faults view-check view-check-faults hold-classes cell-classes || status=1; \
 	exit $$status
 
 include scripts/view_check/view_check.mk

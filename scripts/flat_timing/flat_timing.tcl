@@ -74,24 +74,35 @@ foreach inst $instances {
 close $out
 set stem [string map {.txt.new {} .txt {}} $report]
 
-# mean clock arrival at the top's own registers
+# mean clock arrival at the registers of each level
 # The top is flat but for the partitions, so a divider in the name marks a
-# partition's register. Memories are no sinks of the tree and are left out.
+# partition's register. Memories and clock gates are no sinks of the tree and
+# are left out.
 set latencies {}
 foreach pin [all_registers -rise_clock [get_clocks clk_core] -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
-  if {[string first / [get_full_name $cell]] >= 0 || [get_property $cell is_memory] || [get_property $cell is_macro]} {
+  set name [get_full_name $cell]
+  if {[get_property $cell is_memory] || [get_property $cell is_macro] || [string match ICG* [get_property [get_property $cell liberty_cell] name]]} {
     continue
+  }
+  set level top
+  if {[string first / $name] >= 0} {
+    set level [lindex [split $name /] 0]
   }
   sta::with_output_to_variable text {report_arrival -digits 3 $pin}
   if {[regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    lappend latencies [expr {($early + $late) / 2}]
+    dict lappend latencies $level [expr {($early + $late) / 2}]
   }
 }
-if {[llength $latencies] == 0} {
-  error "flat timing: no clock arrival at the top's clk_core registers in $mode at $corner"
+set means {}
+foreach level [list top {*}$instances] {
+  if {![dict exists $latencies $level]} {
+    error "flat timing: no clock arrival at the clk_core registers of $level in $mode at $corner"
+  }
+  set times [dict get $latencies $level]
+  dict set means $level [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
-set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+set mean [dict get $means top]
 set period [get_property [get_clocks clk_core] period]
 
 # early and late times of clk_core data at a pin, from report_arrival or report_required
@@ -130,7 +141,7 @@ set expected [dict get {func {pattern response east} shift {scan}} $mode]
 # hierarchical pin, so the wire of the boundary net counts to the receiving side.
 set table [open ${stem}_groups.txt w]
 puts $table "mode $mode corner $corner"
-puts $table [format "clk_core period %.1f ps, mean arrival %.1f ps at %d registers of the top" $period $mean [llength $latencies]]
+puts $table [format "clk_core period %.1f ps, mean arrival %.1f ps at %d registers of the top" $period $mean [llength [dict get $latencies top]]]
 puts $table "times in ps from the mean arrival, delay_max = period - latest, delay_min = -earliest"
 puts $table [format "%-8s %-9s %-9s %8s %8s %8s %8s %9s %9s" instance group direction setup hold latest earliest delay_max delay_min]
 foreach inst $instances {
@@ -202,6 +213,53 @@ foreach inst $instances {
   }
 }
 close $table
+
+# times at every partition pin, for the check against the partition's budgets
+# The budgets count from the mean clock arrival at the partition's own
+# registers, and an output's figure leaves out the uncertainty, which the
+# partition's constraints add again. The uncertainty is read back from the
+# worst path from the partitions' sum outputs, which end at the top's registers.
+proc uncertainty {path} {
+  set clock_edge [expr {[$path target_clk_time] + [$path target_clk_delay]}]
+  if {[$path min_max] eq "max"} {
+    return [expr {$clock_edge + [$path check_crpr] - [$path margin] - [$path required]}]
+  }
+  expr {[$path required] - $clock_edge + [$path check_crpr] - [$path margin]}
+}
+
+set pins [open ${stem}_pins.txt w]
+puts $pins "mode $mode corner $corner"
+puts $pins [format "period %.3f" $period]
+dict for {level time} $means {
+  puts $pins [format "mean %s %.3f %d" $level $time [llength [dict get $latencies $level]]]
+}
+foreach kind {max min} {
+  set outputs [get_pins [lmap inst $instances {string cat $inst /sum_*}]]
+  set paths [find_timing_paths -through $outputs -path_delay $kind -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    error "flat timing: no $kind path through the partitions' outputs in $mode at $corner"
+  }
+  puts $pins [format "uncertainty %s %.3f" $kind [sta::time_sta_ui [uncertainty [lindex $paths 0]]]]
+}
+foreach inst $instances {
+  foreach pin [get_pins -of_objects [get_cells $inst]] {
+    set name [get_property $pin name]
+    if {$name eq "clk_core"} {
+      continue
+    }
+    set direction [get_property $pin direction]
+    lassign [pin_times [dict get {input report_arrival output report_required} $direction] $pin] early late
+    if {[llength $early] == 0 || [llength $late] == 0} {
+      puts $pins "pin $inst $name $direction none"
+    } elseif {$direction eq "input"} {
+      puts $pins [format "pin %s %s %s %.3f %.3f" $inst $name $direction [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+    } else {
+      puts $pins [format "pin %s %s %s %.3f %.3f" $inst $name $direction [tcl::mathfunc::max {*}$early] [tcl::mathfunc::min {*}$late]]
+    }
+  }
+}
+close $pins
+
 report_checks -path_delay max -group_path_count 5 > ${stem}_setup.txt
 report_checks -path_delay min -group_path_count 5 > ${stem}_hold.txt
 if {$failed > 0} {
