@@ -18,9 +18,10 @@ define run_layout
 $(1) STAGE=$(3) LAYOUT_HOOK=$(LAYOUT_HOOK) $(LAYOUT) -threads $(THREADS) -exit $(4) 2>&1 | tee $(2)/logs/$(3).log
 endef
 
-# equivalence of a layout netlist with the RTL
+# equivalence of a layout netlist with the RTL, $(5) the synthesis stages
+# where they are not in the run's own folder
 define run_equivalence
-$(1) tools/equivalence.sh $(2) $(3) "$(4)"
+$(1) tools/equivalence.sh $(2) $(3) "$(4)" $(5)
 endef
 
 # gate-level simulation, with the cell models' timing off
