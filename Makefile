@@ -396,6 +396,45 @@ check-targets-faults: $(PART_DIR)/final.odb $(TOP_DIR)/final.odb scripts/targets
 	grep -q '^FAIL keepout_m7_wires' $(TARGETS_DIR)/keepout_wire.log
 	@grep -h '^FAIL' $(TARGETS_DIR)/all_slvt.log $(TARGETS_DIR)/keepout_wire.log
 
+# equivalence of the final netlists
+# Each level's final netlist is proved equal to its RTL with scan held off,
+# the top with the partition as a black box. Planted faults must fail.
+EQUIVALENCE_DIR := $(BUILD)/equivalence
+EQUIVALENCE_THREADS ?= 4
+EQUIVALENCE_FAULT := tests/cases/equivalence/and_to_or.py
+PHYSICAL_CELLS := TAPCELL_ASAP7_75t_L TAPCELL_WITH_FILLER_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx2b_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+PART_EQUIVALENCE_ENV := $(PART_ENV) THREADS=$(EQUIVALENCE_THREADS) PHYSICAL_CELLS="$(PHYSICAL_CELLS)"
+TOP_EQUIVALENCE_ENV := $(call top_env,$(TOP_SYNTH_LIBS)) THREADS=$(EQUIVALENCE_THREADS) PHYSICAL_CELLS="$(PHYSICAL_CELLS)"
+TOP_CLOCKS := clk_core clk_axi
+
+.PHONY: $(PART)-equivalence $(PART)-equivalence-faults $(TOP)-equivalence $(TOP)-equivalence-faults
+$(PART)-equivalence: $(PART_DIR)/final.odb
+	@mkdir -p $(EQUIVALENCE_DIR)/$(PART)
+	$(call run_equivalence,$(PART_EQUIVALENCE_ENV),$(EQUIVALENCE_DIR)/$(PART),$(PART_DIR)/final.v,clk_core,$(PART_DIR)/synth_stages)
+
+$(TOP)-equivalence: $(TOP_DIR)/final.odb
+	@mkdir -p $(EQUIVALENCE_DIR)/$(TOP)
+	$(call run_equivalence,$(TOP_EQUIVALENCE_ENV),$(EQUIVALENCE_DIR)/$(TOP),$(TOP_DIR)/final.v,$(TOP_CLOCKS),$(TOP_DIR)/synth_stages)
+
+# An AND gate made an OR on a compare path: the one behind the first bit of
+# the partition's fail register, and the one behind the top's fail flag.
+$(PART)-equivalence-faults: $(PART_DIR)/final.odb $(EQUIVALENCE_FAULT)
+	@mkdir -p $(EQUIVALENCE_DIR)/$(PART)-faults
+	python3 $(EQUIVALENCE_FAULT) $(PART_DIR)/final.v $(EQUIVALENCE_DIR)/$(PART)-faults/and_to_or.v --register 'fail_q['
+	! $(call run_equivalence,$(PART_EQUIVALENCE_ENV),$(EQUIVALENCE_DIR)/$(PART)-faults,$(EQUIVALENCE_DIR)/$(PART)-faults/and_to_or.v,clk_core,$(PART_DIR)/synth_stages) \
+	  > $(EQUIVALENCE_DIR)/$(PART)-faults/and_to_or.log
+	grep -q '^verdict NOT-EQUIVALENT' $(EQUIVALENCE_DIR)/$(PART)-faults/and_to_or.log
+	@grep -E '^(verdict|run time|  differs at)' $(EQUIVALENCE_DIR)/$(PART)-faults/and_to_or.log
+
+$(TOP)-equivalence-faults: $(TOP_DIR)/final.odb $(EQUIVALENCE_FAULT)
+	@mkdir -p $(EQUIVALENCE_DIR)/$(TOP)-faults
+	python3 $(EQUIVALENCE_FAULT) $(TOP_DIR)/final.v $(EQUIVALENCE_DIR)/$(TOP)-faults/and_to_or.v --register u_summary_input.fail_flag
+	! $(call run_equivalence,$(TOP_EQUIVALENCE_ENV),$(EQUIVALENCE_DIR)/$(TOP)-faults,$(EQUIVALENCE_DIR)/$(TOP)-faults/and_to_or.v,$(TOP_CLOCKS),$(TOP_DIR)/synth_stages) \
+	  > $(EQUIVALENCE_DIR)/$(TOP)-faults/and_to_or.log
+	grep -q '^verdict NOT-EQUIVALENT' $(EQUIVALENCE_DIR)/$(TOP)-faults/and_to_or.log
+	@grep -E '^(verdict|run time|  differs at)' $(EQUIVALENCE_DIR)/$(TOP)-faults/and_to_or.log
+
 # hand-off views for chip integration
 # Both levels' views, the partition's views checked against its layout, both
 # budget tables and the flat timing reports. Nothing here is committed.
@@ -434,7 +473,8 @@ signoff:
 	$(SIGNOFF) run signoff/$(PART).toml --record || status=1; \
 	$(SIGNOFF) run signoff/$(TOP).toml --record || status=1; \
 	$(MAKE) -k scan-sim xcheck xcheck-faults check-floorplan check-floorplan-faults check-targets \
-	  check-targets-faults flat-timing flat-timing-faults view-check view-check-faults hold-classes cell-classes || status=1; \
+	  check-targets-faults flat-timing flat-timing-faults view-check view-check-faults hold-classes cell-classes \
+	  $(PART)-equivalence $(PART)-equivalence-faults $(TOP)-equivalence $(TOP)-equivalence-faults || status=1; \
 	exit $$status
 
 include scripts/view_check/view_check.mk

@@ -183,6 +183,126 @@ copy in ``test=counters``.
 
 Coverage at both levels reaches the 90% bar of lines and branches.
 
+Equivalence
+-----------
+
+The netlists of the layout are proved equal to the RTL by the equivalence
+checker, against a reference that synthesis writes from the RTL, with the
+level's synthesis stages as hints. ``make equivalence`` runs in CI, and the
+proofs of the final netlists and their fault runs are part of
+``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Netlist
+     - Reference
+     - Clocks
+     - Compare points
+   * - ``make equivalence``
+     - The partition's stitched netlist
+     - The partition's RTL
+     - ``clk_core``
+     - 2,865, among them the 149 outputs and 2,704 pins of the twelve
+       memory macros
+   * - ``make cmp_part-equivalence``
+     - The partition's final netlist
+     - The partition's RTL
+     - ``clk_core``
+     - The same 2,865
+   * - ``make cmp_top-equivalence``
+     - The top's final netlist
+     - The top's RTL, with ``cmp_part`` as a black box
+     - ``clk_core`` and ``clk_axi``
+     - 2,299, among them the 42 outputs and 1,816 pins of the four
+       partitions and two macros
+
+Every proof holds ``scan_en`` at 0 and takes ``scan_out`` off both designs.
+The macros, and at the top the four partitions, are compared at their pins,
+and the partition's logic is proved by its own proof. Registers are not
+paired one to one. A proof shows that the netlist, from any state it powers
+up in, gives the same values at the compare points as the RTL from some state
+of its own, for every sequence of inputs. Taps, fillers and decaps are taken
+out of a copy of the final netlist before the proof, and any other cell that
+the checker would have to drop stops it. Hold and repair buffers are proved
+like every other cell.
+
+At the top the checker's guard against pulses on clocks and resets and
+against clock crossings (``control_rule``) is turned off, because with two
+clocks it leaves the proof undecided. Glitches on clocks and resets and the
+crossings between ``clk_core`` and ``clk_axi`` are therefore not checked by
+the proof.
+
+A proof passes only when the checker finds the designs equal. A difference,
+a point that the checker cannot decide and a run without an answer within
+900 s each fail the step, which then prints the points that the checker
+names.
+
+Each fault run writes a copy of the final netlist in which one AND gate is
+an OR of the same drive, the one nearest to the data pin of a named register,
+and passes only when the proof of that copy finds a difference. The figures
+below were taken on the final netlists of run 18, with four threads. Run time
+is that of the whole step, and memory the peak that the checker reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Planted fault
+     - Result
+     - Run time
+     - Memory
+   * - ``make cmp_part-equivalence``
+     - None
+     - Equal
+     - 5 s
+     - 461 MB
+   * - ``make cmp_top-equivalence``
+     - None
+     - Equal
+     - 12 s
+     - 595 MB
+   * - ``make cmp_part-equivalence-faults``
+     - ``AND3x1`` ahead of ``fail_q[0]`` made ``OR3x1``
+     - Differs at ``sum_count[0]`` in frame 4
+     - 14 s
+     - 542 MB
+   * - ``make cmp_top-equivalence-faults``
+     - ``AND2x4`` ahead of ``u_summary_input.fail_flag`` made ``OR2x4``
+     - Differs at ``fail_flag`` in frame 7
+     - 34 s
+     - 710 MB
+
+The sign-off command runs an equivalence check of its own at the top. In
+run 18 its report notes "not a full proof: 205 of 18481 compare points rest
+on 20000 random cycles (u_domain_split.result_count[13],
+u_domain_split.result_count[14], u_domain_split.result_count[15] and 202
+more)". Its 18,481 points are the 42 outputs, the next state, clock and
+reset of each of the 5,541 registers, and 1,816 macro inputs, and the 205
+are next states of registers. The project's proof of the top decides none of
+these 205 points as such, since it does not pair registers. It decides the 42
+outputs and the 1,816 pins of the partitions and macros, so a difference in
+the next state of one of those registers fails it once it reaches an output
+or such a pin with ``scan_en`` at 0. In a trial on the final netlist of run
+18, the proof failed in 555 s on a copy with an AND gate ahead of
+``u_domain_split.result_count[0]`` made an OR, with a difference at a data
+pin of the event log's memory in frame 1,354.
+
+The following rest on simulation rather than proof:
+
+* Scan shift, which the scan shift simulation checks on the stitched
+  netlists of both levels. The chains of the final netlists are simulated by
+  none of the project's own checks.
+* Unknown values after reset, which the four-state check looks for on the
+  stitched netlists.
+* Glitches on clocks and resets and the clock crossings at the top. The
+  sign-off command's crossing check looks at structure alone, and leaves
+  Gray coding, pulse widths and the stability of crossing data to the
+  testbench, which sign-off also runs on the final netlists.
+* The memories themselves, which the simulations run from behavioural
+  models.
+
 Own checks
 ----------
 
@@ -216,6 +336,15 @@ Own checks
      - the top's grid script, in ``make cmp_top-floorplan``
      - the column straps moved onto the crossing tracks, and the trial
        abstract whose pieces end between the vias (run 17)
+   * - The partition's final netlist equal to its RTL
+     - ``make cmp_part-equivalence``
+     - ``make cmp_part-equivalence-faults``: an AND gate ahead of
+       ``fail_q[0]`` made an OR
+   * - The top's final netlist equal to its RTL, with the partition as a
+       black box
+     - ``make cmp_top-equivalence``
+     - ``make cmp_top-equivalence-faults``: an AND gate ahead of the fail
+       flag made an OR
 
 Not covered
 -----------
