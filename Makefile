@@ -85,7 +85,8 @@ PART_FAST_LIBS := $(FAST_CELL_LIBS) $(PART_MACROS:%=$(LIB_DIR)/%.lib)
 PART_TYPICAL_LIBS := $(TYPICAL_CELL_LIBS) $(PART_MACROS:%=$(LIB_DIR)/%.lib)
 PART_BACK_SCRIPTS := $(PART_SCRIPTS) flow/common/corners.tcl flow/common/report.tcl
 PART_BACK_ENV := $(PART_ENV) FAST_LIBERTY_FILES="$(PART_FAST_LIBS)"
-PART_VIEWS := $(addprefix $(PART_DIR)/views/$(PART),.lef _slow.lib _typical.lib _fast.lib)
+PART_VIEWS := $(addprefix $(PART_DIR)/views/$(PART),.lef _slow.lib _typical.lib _fast.lib \
+  _slow.insertion _typical.insertion _fast.insertion)
 
 # The fake macros have no layout of their own and stay empty in the GDS.
 GDS_ALLOW_EMPTY := fake.*

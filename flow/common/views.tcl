@@ -9,6 +9,32 @@ read_spef $results/final_$corner.spef
 file mkdir $results/views
 write_timing_model -library_name ${design}_$corner $results/views/${design}_$corner.lib
 
+# mean clock insertion of the registers
+# The port budgets count from the mean clock arrival at the registers, which
+# the view's longest and shortest clock tree paths do not give. The top reads
+# this figure to hold its routes to the partition's minimum budgets.
+set_propagated_clock [all_clocks]
+set insertions {}
+foreach pin [all_registers -rise_clock [get_clocks clk_core] -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_macro] || [string match ICG* [get_property [get_property $cell liberty_cell] name]]} {
+    continue
+  }
+  sta::with_output_to_variable text {report_arrival -digits 3 $pin}
+  if {[regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    lappend insertions [expr {($early + $late) / 2}]
+  }
+}
+sta::with_output_to_variable text {report_arrival -digits 3 [get_ports clk_core]}
+if {[llength $insertions] == 0 || ![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+  error "views: no clock arrival at the registers or the clock port at $corner"
+}
+set insertion [expr {[tcl::mathop::+ {*}$insertions] / [llength $insertions] - ($early + $late) / 2}]
+set stream [open $results/views/${design}_$corner.insertion w]
+puts $stream [format "clk_core %.3f %d" $insertion [llength $insertions]]
+close $stream
+puts [format "views: mean clock insertion %.1f ps at %d registers at %s" $insertion [llength $insertions] $corner]
+
 # supply pins by piece
 # The top's drop analysis feeds a block's current in at the middle of each of
 # its supply pin shapes, so a strap across the whole partition would take all
