@@ -16,12 +16,12 @@ if {$timing_mode ni {layout func shift}} {
 set core_period [dict get {layout 1000 func 1000 shift 5000} $timing_mode]
 set axi_period [dict get {layout 2000 func 2000 shift 5000} $timing_mode]
 
-# The layout asks 36 ps more hold of every output than sign-off does. In
+# The layout asks 48 ps more hold of every output than sign-off does. In
 # flat timing the register nearest the mean clock arrival, from which an
-# output counts, lies inside a partition, which is clocked 18 ps after the
-# top's registers and shares no clock path with them, so the derates and
-# the offset take some 36 ps more from hold there.
-set output_minimum [dict get {layout -36 func 0 shift 0} $timing_mode]
+# output counts, lies inside a partition, which at FF is clocked some 26 ps
+# after the top's registers and shares no clock path with them, so the
+# offset and the derates take some 46 ps more from hold there.
+set output_minimum [dict get {layout -48 func 0 shift 0} $timing_mode]
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_axi -period $axi_period [get_ports clk_axi]
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -86,7 +86,10 @@ set_output_delay {*}$axi -min $output_minimum $axi_outputs
 # scan, east edge
 # Chains 0 to 21 hold clk_core flops and chain 22 the clk_axi flops, so each pin is timed on its chain's clock. scan_en reaches both.
 # Outside shift the scan data pins carry nothing, so they get all but 100 ps of the cycle.
+# In the layout flow the scan outputs take 400 ps. A partition's chain then reaches its port within the 2,500 ps that
+# the partition's shift budget leaves outside it, once the port's own 2,000 ps are spent.
 set scan_delay [dict get {layout 100 func 100 shift 2000} $timing_mode]
+set scan_output_delay [dict get {layout 400 func 100 shift 2000} $timing_mode]
 set scan_enable_delay [dict get {layout 0 func 0 shift 2000} $timing_mode]
 set core_chains {}
 for {set chain 0} {$chain < 22} {incr chain} {
@@ -102,11 +105,11 @@ set_input_delay {*}$axi -max $scan_enable_delay -add_delay [get_ports scan_en]
 set_input_delay {*}$axi -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$core -max $scan_delay $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
-set_output_delay {*}$core -max $scan_delay $core_scan_outputs
+set_output_delay {*}$core -max $scan_output_delay $core_scan_outputs
 set_output_delay {*}$core -min $output_minimum $core_scan_outputs
 set_input_delay {*}$axi -max $scan_delay $axi_scan_inputs
 set_input_delay {*}$axi -min 0 $axi_scan_inputs
-set_output_delay {*}$axi -max $scan_delay $axi_scan_outputs
+set_output_delay {*}$axi -max $scan_output_delay $axi_scan_outputs
 set_output_delay {*}$axi -min $output_minimum $axi_scan_outputs
 
 # resets
@@ -126,3 +129,4 @@ if {$timing_mode eq "layout"} {
     set_multicycle_path -setup 3 -from [get_ports scan_en]
     set_multicycle_path -hold 2 -end -from [get_ports scan_en]
 }
+

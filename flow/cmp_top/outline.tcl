@@ -22,9 +22,8 @@ set bus_start [expr {$clock_pin_x + 2 * $clock_pin_pitch}]
 set west_x [snap_up [expr {max($core_margin + $channel, $bus_start - $bus_left)}] $partition_grid_x]
 set east_x [snap_down [expr {$west_x + $partition_width + $channel}] $partition_grid_x]
 
-# The west column stands on the keep-out, the east column on the south margin.
+# The west column stands on the keep-out.
 set west_y [snap_up [expr {$keepout_edge + $keepout_clearance}] $partition_grid_y]
-set east_y [snap_up [expr {$core_margin + $channel}] $partition_grid_y]
 set row_step [snap_down [expr {$partition_height + $channel}] $partition_grid_y]
 
 # east strip: bin table and event log against the east edge, logic beside them
@@ -41,6 +40,12 @@ set die_width [expr {$core_right + $core_margin}]
 set west_top [expr {$west_y + $row_step + $partition_height}]
 set die_height [expr {max($die_width / $aspect_ratio, $west_top + $channel + $core_margin)}]
 set die_height [snap_up $die_height $macro_grid_y]
+
+# The east column stands against the north margin, with the corridor below
+# it. The far row's pattern slices then cross only the north row and one
+# channel, and the response slices take the corridor, since they arrive
+# 200 ps earlier.
+set east_y [snap_down [expr {$die_height - $core_margin - $channel - $row_step - $partition_height}] $partition_grid_y]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

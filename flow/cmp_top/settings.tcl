@@ -91,11 +91,12 @@ set clock_tree_blocks {cmp_part}
 set block_lead_window 15
 set block_max_skew 10
 
-# The partitions are clocked this much after the registers. Sign-off's
-# derates on the unshared clock paths take some 25 ps more from the far
-# row's pattern slices than the flow sees, and the partitions' inputs have
-# the hold to give.
-set block_lead_offset 18
+# The blocks' clock pins lead the registers by the view's longest insertion
+# less this much. The partition's mean register insertion is some 15 ps
+# shorter than its longest at SS, so its registers are clocked with the
+# top's at SS, and about 20 ps after them at FF, where the top's tree is
+# relatively faster.
+set block_lead_offset 8
 
 # clk_axi is matched to the clk_core registers, since both clocks are timed
 # as edge-aligned.

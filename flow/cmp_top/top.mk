@@ -16,6 +16,10 @@ PART_LEF := $(PART_DIR)/views/$(PART).lef
 PART_LIB := $(PART_DIR)/views/$(PART)_slow.lib
 PART_FAST_LIB := $(PART_DIR)/views/$(PART)_fast.lib
 
+# the partition's input budgets and its mean clock insertion at SS and FF,
+# which the layout flow holds the top's routes to
+PART_BUDGETS := $(TOP_DIR)/partition_budgets.tcl
+
 TOP_SYNTH_LIBS := $(SLOW_CELL_LIBS) $(TOP_MACROS:%=$(LIB_DIR)/%.lib)
 TOP_LIBS := $(TOP_SYNTH_LIBS) $(PART_LIB)
 TOP_LEFS := $(CELL_LEFS) $(TOP_MACROS:%=$(LEF_DIR)/%.lef) $(PART_LEF)
@@ -26,7 +30,7 @@ TOP_CHAINS := clk_core:16 clk_core:17 clk_core:18 clk_core:19 clk_core:20 clk_co
 # $(1) libraries
 top_env = DESIGN=$(TOP) DESIGN_DIR=flow/$(TOP) COMMON_DIR=flow/common \
   RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports PLATFORM_DIR=$(PLATFORM_DIR) \
-  RTL_FILES="$(TOP_RTL)" BLACK_BOXES=$(PART) SDC_FILE=$(TOP_SDC) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+  RTL_FILES="$(TOP_RTL)" BLACK_BOXES=$(PART) SDC_FILE=$(TOP_SDC) SDC_HELPER_DIR=$(SDC_HELPER_DIR) PART_BUDGETS=$(PART_BUDGETS) \
   LIBERTY_FILES="$(1)" LEF_FILES="$(TOP_LEFS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" THREADS=$(TOP_THREADS)
 
 $(eval $(call stamp,$(TOP_DIR)/synth.sum,$(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_SCRIPT) $(TOP_SYNTH_LIBS),$(SYNTHESIZE) $(DONT_USE_CELLS)))
@@ -38,7 +42,7 @@ $(eval $(call stamp,$(TOP_DIR)/stitch.sum,$(TOP_DIR)/place.odb $(PART_LIB) $(TOP
 # back end, timed at the slow and fast corners
 TOP_FAST_LIBS := $(FAST_CELL_LIBS) $(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(PART_FAST_LIB)
 TOP_BACK_ENV = $(call top_env,$(TOP_LIBS)) FAST_LIBERTY_FILES="$(TOP_FAST_LIBS)"
-TOP_BACK_INPUTS := $(PART_LIB) $(PART_FAST_LIB) $(TOP_SDC) $(TOP_SCRIPTS)
+TOP_BACK_INPUTS := $(PART_LIB) $(PART_FAST_LIB) $(PART_BUDGETS) $(TOP_SDC) $(TOP_SCRIPTS)
 
 # the partition's cells come from its own GDS
 TOP_GDS_FILES := $(CELL_GDS) $(PART_DIR)/final.gds
@@ -49,6 +53,12 @@ $(eval $(call stamp,$(TOP_DIR)/route.sum,$(TOP_DIR)/grt.odb $(TOP_BACK_INPUTS),$
 $(eval $(call stamp,$(TOP_DIR)/eco.sum,$(TOP_DIR)/route.odb $(TOP_BACK_INPUTS),$(LAYOUT)))
 $(eval $(call stamp,$(TOP_DIR)/final.sum,$(TOP_DIR)/eco.odb $(TOP_BACK_INPUTS),$(LAYOUT)))
 $(eval $(call stamp,$(TOP_DIR)/gds.sum,$(TOP_DIR)/final.def flow/common/stream.py $(TOP_LEFS) $(TOP_GDS_FILES) $(PART_MACRO_LEFS) $(KLAYOUT_TECH),klayout $(GDS_ALLOW_EMPTY)))
+
+$(PART_BUDGETS): signoff/$(PART).budget.toml $(PART_DIR)/views/$(PART)_slow.insertion $(PART_DIR)/views/$(PART)_fast.insertion \
+  flow/$(TOP)/budgets.py
+	@mkdir -p $(@D)
+	python3 flow/$(TOP)/budgets.py signoff/$(PART).budget.toml $@ \
+	  slow=$(PART_DIR)/views/$(PART)_slow.insertion fast=$(PART_DIR)/views/$(PART)_fast.insertion
 
 # synthesis
 .PHONY: $(TOP)-synth

@@ -271,6 +271,11 @@ source $::env(COMMON_DIR)/constraints.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
+# the partitions' budgets at their pins, where the level has partitions
+if {[file exists $::env(DESIGN_DIR)/budgets.tcl]} {
+  source $::env(DESIGN_DIR)/budgets.tcl
+  partition_input_budgets max
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -70,6 +70,11 @@ if {[llength $delay_buffers] > 0} {
   set_dont_touch $delay_buffers
 }
 
+# the partitions' budgets at their pins, where the level has partitions
+if {[file exists $::env(DESIGN_DIR)/budgets.tcl]} {
+  source $::env(DESIGN_DIR)/budgets.tcl
+  partition_input_budgets min
+}
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 foreach inst [$block getInsts] {
   if {[dict exists $places [$inst getName]] && ![$inst isBlock]} {

@@ -13,6 +13,11 @@ estimate_parasitics -global_routing
 
 # repairs on the routes
 repair_design
+# the partitions' budgets at their pins, where the level has partitions
+if {[file exists $::env(DESIGN_DIR)/budgets.tcl]} {
+  source $::env(DESIGN_DIR)/budgets.tcl
+  partition_input_budgets max
+}
 repair_timing -setup -setup_margin $setup_margin
 # Only the ends that miss are padded. Without it one repair padded 1,283
 # ends for eight that missed by up to 1.6 ps.
