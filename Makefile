@@ -474,7 +474,7 @@ signoff:
 	$(SIGNOFF) run signoff/$(PART).toml --record || status=1; \
 	$(SIGNOFF) run signoff/$(TOP).toml --record || status=1; \
 	$(MAKE) -k scan-sim xcheck xcheck-faults check-floorplan check-floorplan-faults check-targets \
-	  check-targets-faults flat-timing flat-timing-faults view-check view-check-faults hold-classes cell-classes \
+	  check-targets-faults flat-timing flat-timing-faults view-check view-check-faults hold-classes hold-classes-faults cell-classes \
 	  $(PART)-equivalence $(PART)-equivalence-faults $(TOP)-equivalence $(TOP)-equivalence-faults || status=1; \
 	exit $$status
 

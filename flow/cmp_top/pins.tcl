@@ -59,8 +59,7 @@ foreach port {clk_core clk_axi} {
   set x [on_track [expr {$x + $clock_pin_pitch}] $m5_offset $m5_pitch]
 }
 
-# pattern tag at the north edge over the corridor, east of the east column's
-# pattern pins
+# pattern tag at the north edge, east of the east column's pattern pins
 set tag [list pat_valid]
 foreach bus {pat_pattern pat_word} {
   for {set bit 0} {$bit < [llength [get_ports $bus*]]} {incr bit} {
