@@ -384,12 +384,31 @@ padded the pattern inputs so far that the top missed setup into
 After the rebudget
 ------------------
 
-The released layout (run 18) was timed flat again, counted as before from
-the mean clock of the top's own registers. Its partitions are clocked 18 ps
-after those registers (run 15), so against each partition's own registers
-an input arrives 18 ps earlier than the table gives.
+Every instance of the released layout is held to the second budgets by
+``make flat-timing``, which compares the time at each partition pin with
+the budget table. A figure counts from the mean clock arrival at the
+instance's own registers, midway between early and late, as the budgets
+count. An input gives its latest arrival at SS and its earliest at FF. An
+output gives the external delay that the top needs, without the clock
+uncertainty, which the partition's constraints add again. A figure outside
+its budget fails the check unless ``signoff/pending`` lists it.
 
-.. list-table:: Boundary of each instance after the rebudget (ps)
+The partitions' clock pins lead the top's registers by the view's longest
+clock insertion less 8 ps. The mean insertion of the partition's registers
+is about 16 ps shorter than the longest (228.2 ps at SS, 149.3 ps at FF), so
+the partitions' registers are clocked within 1 ps of the top's at SS and
+19 to 22 ps after them at FF (run 20). Release 1.1 had aimed at 18 ps with
+the longest insertion and counted its figures with that offset. Measured
+from each instance's registers, its pattern slice into ``u_part2`` arrived
+at 740.4 ps and nine figures lay outside the second budgets (run 19).
+
+The top now meets every budget by its layout. The east column stands
+against the north margin, so the far row's pattern bits cross only the
+north row, and the layout flow holds each partition input to the latest
+and earliest arrival that its budget allows (Integration notes, section
+Partition budgets in the flow).
+
+.. list-table:: Boundary of each instance after the rebudget, from its own registers (ps, run 20)
    :header-rows: 1
 
    * - Instance
@@ -399,39 +418,36 @@ an input arrives 18 ps earlier than the table gives.
      - East out max / min needed
      - Worst setup / hold slack
    * - ``u_part0``
-     - 692.4 / 30.8
-     - 455.5 / -7.2
-     - 206.8 / 16.9
-     - 165.5 / -27.0
-     - 40.8 / 12.4
+     - 693.3 / 21.4
+     - 559.1 / 8.3
+     - 200.7 / 10.0
+     - 197.6 / -9.3
+     - 44.3 / 22.0
    * - ``u_part1``
-     - 645.7 / -7.4
-     - 535.4 / 35.1
-     - 226.8 / 21.7
-     - 179.0 / -27.7
-     - 100.6 / 9.9
+     - 676.0 / -2.2
+     - 564.1 / 24.0
+     - 249.2 / 10.2
+     - 236.9 / -14.5
+     - 61.6 / 22.0
    * - ``u_part2``
-     - 746.1 / 40.0
-     - 513.6 / 5.2
-     - 205.9 / 12.3
-     - 186.0 / -26.8
-     - 1.0 / 13.5
+     - 684.6 / 13.1
+     - 536.7 / 10.1
+     - 222.9 / 10.2
+     - 192.0 / -10.6
+     - 52.2 / 15.9
    * - ``u_part3``
-     - 625.1 / -7.0
-     - 596.9 / 27.1
-     - 183.4 / 14.2
-     - 179.9 / -29.8
-     - 104.6 / 17.0
+     - 691.9 / -1.0
+     - 595.2 / 27.6
+     - 213.3 / 11.0
+     - 205.5 / -5.2
+     - 45.5 / 21.8
 
 Flat timing closes at SS and FF in both modes with the one partition
-netlist and constraint set: +1.0 ps of setup at SS and +3.1 ps of hold at
-FF. Two figures lie outside the second budgets. The far row's pattern slice
-reaches ``u_part2`` at 746.1 ps, 728 ps against that partition's own
-registers, above its 700 ps, and the response slice reaches ``u_part0``
-25.2 ps before that partition's registers, below its -10 ps minimum. The
-pattern budget had no room left after the first layout (699.4 ps), and the
-top's crossing routes cannot be shortened over the other row. Both are
-open (README).
+netlist and constraint set: +44.3 ps of setup at SS and +3.1 ps of hold at
+FF, the latter inside the partitions. The pattern slices keep 6.7 ps or more
+to their 700 ps and the response slices 54.8 ps to their 650 ps. The scan
+pins are inside their budgets in both modes (the output of ``u_part0``
+needs 2,344.2 ps in ``shift``, against 2,500).
 
 Top-level ports
 ---------------
@@ -440,11 +456,18 @@ The top's budgets are the specification's external delays, counted from
 the mean arrival at the top's registers. Two additions are needed to time
 every port in both modes. In ``func`` the scan data pins carry nothing and
 take 100 ps in both directions, against ``clk_core`` and ``clk_axi``, and
-``scan_en`` takes 0 for the reason given for the partition. In the layout
-mode every output of the top asks 15 ps more hold than sign-off does, for
-the reason given in the constraints. In ``shift`` the functional ports keep their ``func``
-delays. The top's sign-off configuration therefore carries port limits
-for these two cases beside the specification's.
+``scan_en`` takes 0 for the reason given for the partition. In ``shift``
+the functional ports keep their ``func`` delays. The top's sign-off
+configuration therefore carries port limits for these two cases beside
+the specification's.
+
+The layout flow's own mode differs in two ways, which sign-off never
+reads. Every output asks 48 ps more hold, because in flat timing an output
+counts from a register inside a partition, which at FF is clocked about
+20 ps after the top's registers and shares no clock path with them. The
+scan outputs take 400 ps, so that a partition's chain reaches its port
+within the 2,500 ps that the partition's shift budget leaves outside it,
+once the port's own 2,000 ps are spent.
 
 The resets ``rst_core_n`` and ``rst_axi_n`` have no budget. Every path
 from them is bounded by a maximum delay of 1,000 ps and has no hold check.

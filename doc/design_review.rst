@@ -109,7 +109,9 @@ run record in ``runs/``, or says that the run has not been made yet.
      - partition signed off against the first budgets (run 09), flat
        timing by instance and port group (run 13), second budgets derived
        from it once, the partition signed off with them and flat timing
-       closed again (runs 14 and 16)
+       closed again (runs 14 and 16); every pin of the four instances held
+       to the second budgets in flat timing, and the top's layout held to
+       them at the partition pins (runs 19 and 20)
    * - R12
      - A word with only one of the two valids is compared against stale
        data, silently.

@@ -12,7 +12,7 @@ takes bits ``128k+127:128k`` of ``pat_expect``, ``pat_mask`` and
 
 Figures measured on a layout name the run record that they come from, as
 "run NN". The runs cited are listed at the end. The released layout and
-views are those built by run 18, with the second port budgets of run 14.
+views are those built by run 20, with the second port budgets of run 14.
 Both levels are signed off.
 
 The block
@@ -46,8 +46,8 @@ The partitions stand in two columns of two rows, all in R0: ``u_part0``
 south-west, ``u_part1`` north-west, ``u_part2`` south-east and ``u_part3``
 north-east. The channels are 10.6 um between the columns and 11.9 um
 between the rows (run 04). The west column stands 50.1 um above the south
-edge, clear of the PLL keep-out, and the east column one channel above the
-south margin. A strip along the east edge holds the bin table
+edge, clear of the PLL keep-out, and the east column one channel below the
+north margin, with the top's corridor below it (run 19). A strip along the east edge holds the bin table
 (``fakeram7_2048x39``) and, above it, the event log (``fakeram_256x64``),
 both in R0 with the top's logic beside them.
 
@@ -247,16 +247,16 @@ partition.
    * - ``cmp_part``, released layout
      - 1%
      - 0.45% on ``VDD`` and 0.51% on ``VSS``
-     - 18
+     - 20
    * - ``cmp_top``, the partitions' current included, fed at the bumps'
        footprints
      - 2%
-     - 1.35% on ``VDD`` and 1.55% on ``VSS``
-     - 18
+     - 1.06% on ``VDD`` and 1.54% on ``VSS``
+     - 20
 
-The two shares add up to 2.06% on ``VSS``, against the block's 3%. The
-worst ``VDD`` node lies in the bottom row under the clock root, south of
-the first bump row, and the worst ``VSS`` node is the event log's memory.
+The two shares add up to 2.05% on ``VSS``, against the block's 3%. The
+worst ``VDD`` node lies at a clock buffer in the east strip, and the worst
+``VSS`` node is the event log's memory.
 The top's figure rests on the partition's abstract in pieces: with each
 strap written whole, the analysis fed its current in at the middle and
 read 2.62% and 2.95% on the same metal (runs 16 and 17).
@@ -275,7 +275,7 @@ read 2.62% and 2.95% on the same metal (runs 16 and 17).
      - 11
    * - ``cmp_top``, workload, four partitions included, released layout
      - 386.6 mW
-     - 16
+     - 20
    * - Supply current
      - not yet measured
      - 
@@ -339,11 +339,12 @@ take the block's insertion delay into its own timing.
      - 09
 
 These are the figures of runs 09 and 10, and both levels were rebuilt
-since. In the released layout (run 18) the top's latency at SS is 550.6 ps,
-its skew 22.8 ps and the partition's mean insertion delay at SS 240.8 ps.
-The partitions' clock pins are reached 18 ps later than that insertion
-delay asks (``block_lead_offset``), so their registers are clocked 18 ps
-after the top's (run 15).
+since. In the released layout (run 20) the top's latency at SS is 578.4 ps
+and its skew 21.4 ps. The partitions' clock pins lead the top's registers
+by the view's longest insertion less 8 ps (``block_lead_offset``). The
+partition's mean register insertion is about 16 ps shorter than the
+longest, so in flat timing the partitions' registers are clocked within
+1 ps of the top's at SS and 19 to 22 ps after them at FF (run 20).
 
 ``rst_core_n`` and ``rst_axi_n`` are active low. They may be asserted and
 released asynchronously to either clock, because each is asserted
@@ -488,12 +489,14 @@ sign-off reads a zero delay as no budget. ``scan_en`` is held in both modes
 and has 0 ps outside ``shift``, which gives the whole cycle to its buffer
 tree.
 
-The layout flow asks every output of the top for 15 ps more hold than
-sign-off does (a minimum of -15 ps). Flat timing counts an output from the
-register nearest the mean clock arrival, which lies inside a partition and
-shares no clock path with the top's registers, so the derates take some
-20 ps more from hold there. The sign-off budgets of the outputs are those of
-the table.
+The layout flow asks every output of the top for 48 ps more hold than
+sign-off does (a minimum of -48 ps). Flat timing counts an output from the
+register nearest the mean clock arrival, which lies inside a partition,
+is clocked about 20 ps after the top's registers at FF and shares no clock
+path with them, so the offset and the derates take some 46 ps more from
+hold there. The layout flow also gives the scan outputs 400 ps, for the
+partitions' shift budget (Partition budgets in the flow, below). The
+sign-off budgets of the outputs are those of the table.
 
 Partition contract
 ~~~~~~~~~~~~~~~~~~
@@ -603,34 +606,66 @@ The partition's clock is ``clk_core`` alone, at 1.0 ns in ``func`` and
      - +24.6 (``u_part0``)
      - +16.1 (``u_part0``)
      - 14
-   * - ``cmp_part`` sign-off, released layout
+   * - ``cmp_part`` sign-off, release 1.1
      - +33.6
      - +2.0
      - 18
-   * - ``cmp_top`` sign-off, released layout
+   * - ``cmp_top`` sign-off, release 1.1
      - +2.4
      - +5.5
      - 18
-   * - Flat timing of both levels, released layout
+   * - Flat timing of both levels, release 1.1
      - +1.0
      - +3.1
      - 18
+   * - ``cmp_part`` sign-off, released layout
+     - +33.6
+     - +2.0
+     - 20
+   * - ``cmp_top`` sign-off, released layout
+     - +27.9
+     - +5.9
+     - 20
+   * - Flat timing of both levels, released layout
+     - +44.3
+     - +3.1
+     - 20
 
-Each figure is the worst over the modes and corners. Two boundary figures
-of the released layout lie outside the second budgets, counted against
-each partition's own registers. The pattern slice reaches ``u_part2`` at
-728 ps, against its 700 ps, and the response slice reaches ``u_part0``
-25.2 ps before the clock, against its -10 ps minimum. Flat timing still
-passes (+1.0 ps and +12.4 ps on those instances), because the partition
-keeps margin inside its share. The pattern slices to the far row cannot be
-shortened without repeaters over the near row's partitions, and the item
-is open (Port budgets, section After the rebudget).
+Each figure is the worst over the modes and corners. In the released
+layout every pin of the four instances lies inside the second budgets,
+counted from each instance's own registers, and ``make flat-timing``
+fails on any that does not (Port budgets, section After the rebudget).
+The closest are the pattern slices, 6.7 ps inside their 700 ps at
+``u_part0`` and 8.1 ps at ``u_part3``. Release 1.1 had nine figures
+outside, among them the pattern slice into ``u_part2`` at 740.4 ps and the
+response slice into ``u_part0`` at -14.5 ps (run 19).
+
+Partition budgets in the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At most of its inputs the partition's timing view allows an earlier or
+later arrival than its budgets do, because the partition pads its own
+inputs. A top that is
+repaired against the view alone leans on that padding. The top's layout
+flow therefore reads the budget table and the partition's mean register
+insertion, which the views step writes beside each timing view
+(``cmp_part_<corner>.insertion``: 228.2 ps at SS, 177.6 ps at TT, 149.3 ps
+at FF). Every partition input gets a maximum delay at SS before the setup
+repairs of the clock tree and global route stages, and a minimum delay at
+FF before the hold repair of the ECO on the routed wires. Each moves the
+pin's check to the latest or earliest arrival that its budget allows,
+counted from the mean clock arrival at the partition's registers. Behind
+a top input port the minimum target is 5 ps lower than the budget, because
+flat timing counts the port delays from the mean over all registers, which
+at FF lies some 15 ps after the top's own registers. ``scan_en`` keeps its
+multicycle path. The budgets are checked at every instance in flat timing
+(Port budgets, section After the rebudget).
 
 Hold buffers
 ~~~~~~~~~~~~
 
 Each partition of the released layout holds 2,913 hold buffers and the top
-3,376 of its own (run 18). ``make hold-classes`` counts the buffers of both
+4,497 of its own (run 20). ``make hold-classes`` counts the buffers of both
 levels by the kind of path that each one delays, and writes each level's
 table to ``reports/hold_classes.txt`` in its build folder. It fails when a
 buffer falls into no class, or at the partition into two, and when the
@@ -642,28 +677,40 @@ fail.
    :header-rows: 1
 
    * - Class
-     - Buffers
-   * - Shift path (scan input of a flop)
-     - 1,367
-   * - Partition output to a top register
-     - 800
-   * - Top register to top register
-     - 483
+     - Run 18
+     - Run 20
    * - Top input port to a partition input (the slices)
      - 360
+     - 1,419
+   * - Partition output to a top register
+     - 800
+     - 933
+   * - Shift path (scan input of a flop)
+     - 1,367
+     - 855
    * - Top input port to a top register
      - 308
-   * - Other
-     - 58
+     - 583
+   * - Top register to top register
+     - 483
+     - 526
+   * - Top register to a partition input
+     - 27
+     - 114
+   * - Other (output ports, clock crossings)
+     - 31
+     - 67
    * - All
      - 3,376
+     - 4,497
 
-Each partition pads its own inputs and holds its outputs 35 ps, and its
-registers are clocked 18 ps after the top's, so the partition output class
-is smaller than with the first budgets (1,980 in run 13).
+Since run 19 the top pads its own routes into the partitions up to the
+partitions' minimum budgets, so the slice class has grown fourfold. Each
+partition holds its outputs 35 ps, so the partition output class stays
+smaller than with the first budgets (1,980 in run 13).
 
 The partition's buffers were counted on the routed partition of run 18
-(release 1.1, commit ``ba19098``). Each buffer's cone is followed to the
+(release 1.1, commit ``ba19098``), which release 1.2 keeps unchanged. Each buffer's cone is followed to the
 ports, registers and memory pins at its ends, through the inverters behind
 the QN flops and the reset's AND gates at the inputs. A cone that starts at
 an input port and at the reset register is counted with the port, whose
@@ -705,7 +752,7 @@ Views
 
 ``make handoff`` writes the views of both levels under ``build/handoff``,
 one folder for each level and one for the reports. The released views are
-those written by run 18.
+those written by run 20, whose partition layout is that of run 18.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -930,3 +977,7 @@ Runs cited
      - the top's static drop, found at the partitions' pin shapes
    * - 18
      - ``make signoff`` from a clean checkout, release 1.1
+   * - 19
+     - every instance held to the second budgets
+   * - 20
+     - ``make signoff`` from a clean checkout, release 1.2

@@ -385,9 +385,17 @@ of two rows, all in R0, with channels of 10.6 um between the columns and
 it, 50.1 um above the south edge. Its west edge is set so that the
 partition's first response pin, 20.9 um from its west edge, lies east of the
 keep-out and of the clock pins, which stand just east of the keep-out on
-the south edge. The strip above the east column is the east-west corridor of
-the top, and a strip along the east edge holds the bin table and the event
-log against the east pins, with the top's logic beside them.
+the south edge. The east column stands one channel below the north margin,
+and the strip below it, 73 um tall, is the east-west corridor of the top.
+A strip along the east edge holds the bin table and the event log against
+the east pins, with the top's logic beside them.
+
+The corridor first lay above the east column, as the architecture drew it.
+The far row's pattern bits then crossed the north row and the corridor on
+one M7 stretch of about 240 um and reached ``u_part2`` 40 ps after their
+700 ps budget. With the corridor below, they cross the north row and one
+channel, and the response bits, which arrive 200 ps earlier, take the
+corridor instead (run 19).
 
 The top's pattern pins stand on the north edge over the columns that use
 them, and its response pins on the south edge. Bits for the row that the

@@ -96,11 +96,13 @@ Mutants
 -------
 
 Sign-off's mutant check catches 27 of 30 drawn mutants at the top and 28 of
-30 at the partition, and 20 of 20 and 16 of 20 in control logic (run 18).
-In run 16 the partition caught 29 of 30, since the check's proof then
-showed that the clock gate's enable stuck at 1 changes no output and drew
-another mutant in its place. In run 18 that proof did not end within its
-time, and the mutant stayed a survivor. The surviving mutants below were
+30 at the partition, and 20 of 20 and 16 of 20 in control logic (run 20),
+with the same survivors as in run 18. In run 16 the partition caught 29 of
+30, since the check's proof then showed that the clock gate's enable stuck
+at 1 changes no output and drew another mutant in its place. In runs 18
+and 20 that proof did not end within its time, and the mutant stayed a
+survivor. In run 20 the proof showed another mutant equal (``reset_n``
+stuck at 1 in the logic of ``cmp_valid_q``) and drew one in its place. The surviving mutants below were
 each traced through the RTL. No sequence that
 the specification allows at the top's ports or at the partition's own
 ports shows them, so they are listed here and no test can be added for
@@ -242,7 +244,7 @@ names.
 Each fault run writes a copy of the final netlist in which one AND gate is
 an OR of the same drive, the one nearest to the data pin of a named register,
 and passes only when the proof of that copy finds a difference. The figures
-below were taken on the final netlists of run 18, with four threads. Run time
+below were taken on the final netlists of run 20, with four threads. Run time
 is that of the whole step, and memory the peak that the checker reports.
 
 .. list-table::
@@ -257,22 +259,22 @@ is that of the whole step, and memory the peak that the checker reports.
      - None
      - Equal
      - 5 s
-     - 461 MB
+     - 466 MB
    * - ``make cmp_top-equivalence``
      - None
      - Equal
      - 12 s
-     - 595 MB
+     - 614 MB
    * - ``make cmp_part-equivalence-faults``
      - ``AND3x1`` ahead of ``fail_q[0]`` made ``OR3x1``
      - Differs at ``sum_count[0]`` in frame 4
-     - 14 s
-     - 542 MB
+     - 15 s
+     - 569 MB
    * - ``make cmp_top-equivalence-faults``
-     - ``AND2x4`` ahead of ``u_summary_input.fail_flag`` made ``OR2x4``
-     - Differs at ``fail_flag`` in frame 7
-     - 34 s
-     - 710 MB
+     - ``AND5x1`` ahead of ``u_summary_input.fail_flag`` made ``OR5x1``
+     - Differs at ``fail_flag`` in frame 9
+     - 57 s
+     - 677 MB
 
 The sign-off command runs an equivalence check of its own at the top. In
 run 18 its report notes "not a full proof: 205 of 18481 compare points rest
@@ -284,8 +286,10 @@ are next states of registers. The project's proof of the top decides none of
 these 205 points as such, since it does not pair registers. It decides the 42
 outputs and the 1,816 pins of the partitions and macros, so a difference in
 the next state of one of those registers fails it once it reaches an output
-or such a pin with ``scan_en`` at 0. In a trial on the final netlist of run
-18, the proof failed in 555 s on a copy with an AND gate ahead of
+or such a pin with ``scan_en`` at 0. In run 20 the sign-off check proved
+all 18,481 points of the top's final netlist, with no note of random
+cycles. In a trial on the final netlist of run 18, the project's proof
+failed in 555 s on a copy with an AND gate ahead of
 ``u_domain_split.result_count[0]`` made an OR, with a difference at a data
 pin of the event log's memory in frame 1,354.
 
@@ -326,6 +330,16 @@ Own checks
      - ``make flat-timing``
      - a hold miss in the first top layout (run 09), and hold misses at the
        top's scan outputs (run 13)
+   * - Every partition pin of the four instances against the partition's
+       second budgets, in flat timing
+     - ``make flat-timing``
+     - ``make flat-timing-faults``: a late pattern pin, an unparsed line and
+       a pending row with nothing under it, and the nine misses of the
+       run 18 layout (run 19)
+   * - Hold buffers of both levels, each counted in exactly one class
+     - ``make hold-classes``
+     - ``make hold-classes-faults``: a buffer in no class at either level,
+       and one in two classes at the partition
    * - The partition's timing views and abstract against its routed layout
      - ``make view-check``
      - ``make view-check-faults``: a scaled output arc, a scaled hold check,

@@ -221,3 +221,25 @@ reported by the flow (um2), macros excluded.
      - 0 deck markers
      - 16,676 part, 138,334 top with partitions and macros
      - ``18-release-1.1.rst``
+   * - 19
+     - top
+     - every instance held to the second budgets: east column against the
+       north margin, the budgets given to the layout flow; boundary check
+       PASS at all four instances
+     - +47.6 top (flow), flat +44.3
+     - 0
+     - +7.0 top (flow, FF), flat +3.1 FF
+     - 0 router markers
+     - 0 deck markers (a trial sign-off of the top)
+     - 138,423 top with partitions and macros
+     - ``19-boundary-budgets.rst``
+   * - 20
+     - both
+     - ``make signoff`` from a clean checkout: PASS part, PASS top
+     - +33.6 part, +27.9 top (sign-off), flat +44.3
+     - 0
+     - +2.0 part, +5.9 top (sign-off), flat +3.1 FF
+     - 0 router markers
+     - 0 deck markers
+     - 16,676 part, 138,423 top with partitions and macros
+     - ``20-release-1.2.rst``

@@ -17,16 +17,16 @@ cmp_part,wire_length_um,268455
 cmp_top,bench_compared_bits_per_cycle,512
 cmp_top,bench_counter_updates_per_cycle,512
 cmp_top,bench_fail_flag_cycles,6
-cmp_top,cell_area_um2,4381.86
+cmp_top,cell_area_um2,4472.02
 cmp_top,core_area_um2,204425
 cmp_top,die_area_um2,208367
 cmp_top,excepted_endpoints,8
 cmp_top,exceptions,3
-cmp_top,hold_slack_ns,0.005478
+cmp_top,hold_slack_ns,0.00594
 cmp_top,max_delays_ns,1
 cmp_top,period_ns,1
-cmp_top,power_mw,386.575
-cmp_top,setup_slack_ns,0.002364
-cmp_top,synth_cells,17819
+cmp_top,power_mw,386.592
+cmp_top,setup_slack_ns,0.027905
+cmp_top,synth_cells,17742
 cmp_top,timed_endpoints,26196
-cmp_top,wire_length_um,506668
+cmp_top,wire_length_um,489967
