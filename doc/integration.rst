@@ -648,9 +648,9 @@ later arrival than its budgets do, because the partition pads its own
 inputs. A top that is
 repaired against the view alone leans on that padding. The top's layout
 flow therefore reads the budget table and the partition's mean register
-insertion, which the views step writes beside each timing view
-(``cmp_part_<corner>.insertion``: 228.2 ps at SS, 177.6 ps at TT, 149.3 ps
-at FF). Every partition input gets a maximum delay at SS before the setup
+insertion, which the views step writes beside each timing view in the
+partition's build folder (``views/cmp_part_<corner>.insertion``, not part
+of the hand-off: 228.2 ps at SS, 177.6 ps at TT, 149.3 ps at FF). Every partition input gets a maximum delay at SS before the setup
 repairs of the clock tree and global route stages, and a minimum delay at
 FF before the hold repair of the ECO on the routed wires. Each moves the
 pin's check to the latest or earliest arrival that its budget allows,
