@@ -208,8 +208,9 @@ clean-$(PART):
 -include flow/cmp_top/top.mk
 
 # scan shift simulation
-# Every chain of both levels is flushed on the stitched netlists. The kit's
-# cell models are of the RVT cells alone, so the LVT names are given to a copy.
+# Every chain of both levels is flushed on the stitched netlists, and again on
+# the final netlists. The kit's cell models are of the RVT cells alone, so the
+# LVT names are given to a copy.
 SIM_DIR := $(BUILD)/scan_flush
 SIM_THREADS ?= 4
 SIM_CELLS := $(SIM_DIR)/cells_lvt.v
@@ -232,6 +233,60 @@ scan-sim: $(SIM_CELLS) $(FLUSH) $(PART_DIR)/stitch.odb $(TOP_DIR)/stitch.odb
 	  --chains $(TOP_DIR)/reports/stitch_chains.txt $(foreach offset,0 4 8 12,--chains $(PART_CHAIN_REPORT):$(offset)) \
 	  -o $(SIM_DIR)/$(TOP)_flush.sv
 	$(call run_simulation,$(SIM_CELLS) $(PART_MACROS:%=models/%.v) $(TOP_MACROS:%=models/%.v) $(PART_NETLIST) $(TOP_NETLIST) $(SIM_DIR)/$(TOP)_flush.sv,scan_flush_tb,$(SIM_DIR)/$(TOP).log)
+
+# The final netlists' clocks pass clock tree buffers and clock gates, so their
+# flush runs on a copy of the models in which the registers have a clock-to-Q
+# delay. A level passes only when every chain of its reports passes at its
+# length.
+SIM_FINAL_DIR := $(SIM_DIR)/final
+SIM_TIMED_CELLS := $(SIM_FINAL_DIR)/cells_lvt_timed.v
+TIMED_CELLS := scripts/scan_flush/timed_cells.py
+FLUSH_VERDICT := scripts/scan_flush/verdict.py
+TOP_CHAIN_REPORTS := $(TOP_DIR)/reports/stitch_chains.txt $(foreach offset,0 4 8 12,$(PART_CHAIN_REPORT):$(offset))
+PART_FINAL_MODELS := $(SIM_TIMED_CELLS) $(PART_MACROS:%=models/%.v)
+TOP_FINAL_MODELS := $(PART_FINAL_MODELS) $(TOP_MACROS:%=models/%.v)
+
+$(SIM_TIMED_CELLS): $(SIM_CELLS) $(TIMED_CELLS)
+	@mkdir -p $(@D)
+	python3 $(TIMED_CELLS) $< $@
+
+# $(1) design, $(2) clocks, $(3) chain reports, $(4) models and netlists with
+# the design's own last, $(5) folder of the bench and log
+flush_final = mkdir -p $(5) \
+  && python3 $(FLUSH) --top $(1) --netlist $(lastword $(4)) $(2:%=--clock %) $(3:%=--chains %) -o $(5)/$(1)_flush.sv \
+  && { simulated=0; TIMEFORMAT='$(1): simulated in %1R s'; \
+       time $(call run_simulation,$(4) $(5)/$(1)_flush.sv,scan_flush_tb,$(5)/$(1).log) || simulated=$$?; \
+       python3 $(FLUSH_VERDICT) --design $(1) --log $(5)/$(1).log $(3:%=--chains %) && [ $$simulated -eq 0 ]; }
+
+.PHONY: scan-sim-final $(PART)-scan-sim-final $(TOP)-scan-sim-final scan-sim-final-faults
+scan-sim-final: $(PART)-scan-sim-final $(TOP)-scan-sim-final
+
+$(PART)-scan-sim-final: $(SIM_TIMED_CELLS) $(FLUSH) $(FLUSH_VERDICT) $(PART_DIR)/final.v
+	$(call flush_final,$(PART),clk_core,$(PART_CHAIN_REPORT),$(PART_FINAL_MODELS) $(PART_DIR)/final.v,$(SIM_FINAL_DIR))
+
+$(TOP)-scan-sim-final: $(SIM_TIMED_CELLS) $(FLUSH) $(FLUSH_VERDICT) $(PART_DIR)/final.v $(TOP_DIR)/final.v
+	$(call flush_final,$(TOP),clk_core clk_axi,$(TOP_CHAIN_REPORTS),$(TOP_FINAL_MODELS) $(PART_DIR)/final.v $(TOP_DIR)/final.v,$(SIM_FINAL_DIR))
+
+# Each planted break must fail its level's flush with a message that names
+# the broken chain.
+SCAN_FAULT_DIR := $(SIM_FINAL_DIR)/faults
+PART_SCAN_FAULTS := part_si_tied part_gate_closed
+TOP_SCAN_FAULTS := top_links_swapped top_axi_si_tied top_output_open
+
+scan-sim-final-faults: $(SIM_TIMED_CELLS) $(FLUSH) $(FLUSH_VERDICT) $(PART_DIR)/final.v $(TOP_DIR)/final.v \
+  $(wildcard tests/cases/scan_flush/*)
+	rm -rf $(SCAN_FAULT_DIR)
+	python3 tests/cases/scan_flush/make_faults.py --part $(PART_DIR)/final.v --part-chains $(PART_CHAIN_REPORT) \
+	  --top $(TOP_DIR)/final.v --top-chains $(TOP_DIR)/reports/stitch_chains.txt $(SCAN_FAULT_DIR)
+	for fault in $(PART_SCAN_FAULTS); do \
+	  if { $(call flush_final,$(PART),clk_core,$(PART_CHAIN_REPORT),$(PART_FINAL_MODELS) $(SCAN_FAULT_DIR)/$$fault/$(PART).v,$(SCAN_FAULT_DIR)/$$fault); } \
+	    > $(SCAN_FAULT_DIR)/$$fault/run.log 2>&1; then echo pass; else echo fail; fi > $(SCAN_FAULT_DIR)/$$fault/outcome; \
+	done
+	for fault in $(TOP_SCAN_FAULTS); do \
+	  if { $(call flush_final,$(TOP),clk_core clk_axi,$(TOP_CHAIN_REPORTS),$(TOP_FINAL_MODELS) $(PART_DIR)/final.v $(SCAN_FAULT_DIR)/$$fault/$(TOP).v,$(SCAN_FAULT_DIR)/$$fault); } \
+	    > $(SCAN_FAULT_DIR)/$$fault/run.log 2>&1; then echo pass; else echo fail; fi > $(SCAN_FAULT_DIR)/$$fault/outcome; \
+	done
+	tests/cases/scan_flush/run_faults.sh $(SCAN_FAULT_DIR) $(PART_SCAN_FAULTS) $(TOP_SCAN_FAULTS)
 
 # floorplan and scan targets
 # Each level's placed design and the flow's settings are held to the
@@ -473,7 +528,7 @@ signoff:
 	$(MAKE) handoff || status=1; \
 	$(SIGNOFF) run signoff/$(PART).toml --record || status=1; \
 	$(SIGNOFF) run signoff/$(TOP).toml --record || status=1; \
-	$(MAKE) -k scan-sim xcheck xcheck-faults check-floorplan check-floorplan-faults check-targets \
+	$(MAKE) -k scan-sim scan-sim-final scan-sim-final-faults xcheck xcheck-faults check-floorplan check-floorplan-faults check-targets \
 	  check-targets-faults flat-timing flat-timing-faults view-check view-check-faults hold-classes hold-classes-faults cell-classes \
 	  $(PART)-equivalence $(PART)-equivalence-faults $(TOP)-equivalence $(TOP)-equivalence-faults || status=1; \
 	exit $$status

@@ -295,9 +295,8 @@ pin of the event log's memory in frame 1,354.
 
 The following rest on simulation rather than proof:
 
-* Scan shift, which the scan shift simulation checks on the stitched
-  netlists of both levels. The chains of the final netlists are simulated by
-  none of the project's own checks.
+* Scan shift, which the scan shift simulation checks on the stitched and on
+  the final netlists of both levels.
 * Unknown values after reset, which the four-state check looks for on the
   stitched netlists.
 * Glitches on clocks and resets and the clock crossings at the top. The
@@ -320,6 +319,12 @@ Own checks
        stitched netlists
      - ``make scan-sim``
      - a skipped flop, a flop moved to another chain, a tied SI
+   * - Scan shift simulation of every chain, at both levels, on the final
+       netlists with their clock trees, clock gates and hold buffers
+     - ``make scan-sim-final``
+     - ``make scan-sim-final-faults``: a tied SI in the partition and in the
+       top's ``clk_axi`` chain, a clock gate held shut, two swapped links
+       and an undriven scan output
    * - Four-state check: no control output unknown after reset
      - ``make xcheck``
      - ``make xcheck-faults``: a read valid register never reset
@@ -360,6 +365,14 @@ Own checks
      - ``make cmp_top-equivalence-faults``: an AND gate ahead of the fail
        flag made an OR
 
+The flush of the final netlists runs on a copy of the cell models in which
+every register's output is delayed by 10 ps. With timing off, the clock
+reaches a flop behind buffers and a clock gate some delta cycles after the
+flops nearer the root, and such a flop could take its neighbour's new value.
+The clock gates keep the kit's model, whose latch holds the clock off when
+neither enable is set. A level passes only when every chain of its reports
+passes at its reported length.
+
 Not covered
 -----------
 
@@ -368,3 +381,5 @@ Not covered
 * Wrap of the stamps (2^27 cycles) and of ``WORDS`` (2^32 slots), and
   saturation of ``BIN_DROPS``.
 * Scan capture (only shift is simulated).
+* A flop of the other clock in a chain, since the flush drives ``clk_core``
+  and ``clk_axi`` from one shift clock.
