@@ -107,6 +107,25 @@ set period [get_property [get_clocks clk_core] period]
 
 # early and late times of clk_core data at a pin, from report_arrival or report_required
 proc pin_times {command pin} {
+  # The timer refuses a partition pin whose inside net has several loads, as
+  # naming more than one pin. Such a pin is taken only where none of its
+  # loads has a time, as scan_en held by case analysis.
+  set name [get_full_name $pin]
+  set loads {}
+  foreach load [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == input"] {
+    if {[get_full_name $load] ne $name} {
+      lappend loads $load
+    }
+  }
+  if {[llength $loads] > 1} {
+    foreach load $loads {
+      sta::with_output_to_variable text {$command -digits 3 $load}
+      if {[regexp {\(clk_core [\^v]\) r} $text]} {
+        error "flat timing: $name has [llength $loads] loads with times, which the timer gives no time at the pin for"
+      }
+    }
+    return {{} {}}
+  }
   sta::with_output_to_variable text {$command -digits 3 $pin}
   set early {}
   set late {}

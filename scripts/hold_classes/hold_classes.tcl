@@ -18,8 +18,15 @@ proc flop_clock {inst} {
   return ""
 }
 
+# buffers and the kit's delay cells
 proc is_buffer {inst} {
-  string match BUF* [[$inst getMaster] getName]
+  set master [[$inst getMaster] getName]
+  expr {[string match BUF* $master] || [string match HB* $master]}
+}
+
+proc cell_area {inst} {
+  set master [$inst getMaster]
+  expr {[$master getWidth] * [$master getHeight] / pow([[ord::get_db_block] getDbUnitsPerMicron], 2)}
 }
 
 # driver of a net, through hold, port and repair buffers
@@ -312,9 +319,11 @@ proc buffer_nets {inst} {
 }
 
 set counts [dict create]
+set areas [dict create]
 if {$partition} {
   foreach key [dict keys $partition_classes] {
     dict set counts $key 0
+    dict set areas $key 0.0
   }
 }
 set database 0
@@ -325,7 +334,9 @@ foreach inst [$block getInsts] {
   incr database
   lassign [buffer_nets $inst] input output
   if {$partition} {
-    dict incr counts [partition_class $inst $input $output]
+    set class [partition_class $inst $input $output]
+    dict incr counts $class
+    dict set areas $class [expr {[dict get $areas $class] + [cell_area $inst]}]
     continue
   }
   set source [source_of $input]
@@ -334,22 +345,28 @@ foreach inst [$block getInsts] {
   if {[llength $kinds] == 0 || "other" in $kinds} {
     error "hold buffer [$inst getName] falls into no class"
   }
-  dict incr counts [join $kinds " + "]
+  set class [join $kinds " + "]
+  dict incr counts $class
+  if {![dict exists $areas $class]} {
+    dict set areas $class 0.0
+  }
+  dict set areas $class [expr {[dict get $areas $class] + [cell_area $inst]}]
 }
 
 set total 0
+set total_area 0.0
 if {$partition} {
-  foreach key [dict keys $partition_classes] {
-    puts [format "%6d  %s" [dict get $counts $key] [dict get $partition_classes $key]]
-    incr total [dict get $counts $key]
-  }
+  set keys [dict keys $partition_classes]
 } else {
-  foreach key [lsort [dict keys $counts]] {
-    puts [format "%6d  %s" [dict get $counts $key] $key]
-    incr total [dict get $counts $key]
-  }
+  set keys [lsort [dict keys $counts]]
 }
-puts [format "%6d  hold buffers in all" $total]
+foreach key $keys {
+  set name [expr {$partition ? [dict get $partition_classes $key] : $key}]
+  puts [format "%6d  %8.2f um2  %s" [dict get $counts $key] [dict get $areas $key] $name]
+  incr total [dict get $counts $key]
+  set total_area [expr {$total_area + [dict get $areas $key]}]
+}
+puts [format "%6d  %8.2f um2  hold buffers in all" $total $total_area]
 if {$total != $database} {
   error "$total hold buffers classed, against $database in [file tail $::env(DB_FILE)]"
 }
