@@ -16,12 +16,13 @@ if {$timing_mode ni {layout func shift}} {
 set core_period [dict get {layout 1000 func 1000 shift 5000} $timing_mode]
 set axi_period [dict get {layout 2000 func 2000 shift 5000} $timing_mode]
 
-# The layout asks 48 ps more hold of every output than sign-off does. In
+# The layout asks 52 ps more hold of every output than sign-off does. In
 # flat timing the register nearest the mean clock arrival, from which an
 # output counts, lies inside a partition, which at FF is clocked some 26 ps
 # after the top's registers and shares no clock path with them, so the
-# offset and the derates take some 46 ps more from hold there.
-set output_minimum [dict get {layout -48 func 0 shift 0} $timing_mode]
+# offset and the derates take some 46 ps more from hold there. The rest is
+# margin that the ECO's own no longer gives.
+set output_minimum [dict get {layout -52 func 0 shift 0} $timing_mode]
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_axi -period $axi_period [get_ports clk_axi]
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -54,18 +55,21 @@ set axi [at_mean_arrival clk_axi]
 
 # pattern stream, north edge
 # The layout asks 10 ps more hold of the pattern tag than sign-off does, for
-# the derates on the clock paths of its reference register.
+# the derates on the clock paths of its reference register, and 4 ps more
+# of the other inputs, since sign-off reads paths from the ports up to 6.5 ps
+# below the flow, where its clock arrivals at the far registers come later.
 set input_minimum [dict get {layout -10 func 0 shift 0} $timing_mode]
+set port_minimum [dict get {layout -4 func 0 shift 0} $timing_mode]
 set pattern_stream [get_ports pat_*]
 set pattern_tag [get_ports {pat_valid pat_pattern[*] pat_word[*]}]
 set_input_delay {*}$core -max 550 $pattern_stream
-set_input_delay {*}$core -min 0 $pattern_stream
+set_input_delay {*}$core -min $port_minimum $pattern_stream
 set_input_delay {*}$core -min $input_minimum $pattern_tag
 
 # responses, south edge
 set responses [get_ports rsp_*]
 set_input_delay {*}$core -max 350 $responses
-set_input_delay {*}$core -min 0 $responses
+set_input_delay {*}$core -min $port_minimum $responses
 
 # fail flag, east edge
 set_output_delay {*}$core -max 500 [get_ports fail_flag]
@@ -77,7 +81,7 @@ set_output_delay {*}$core -min $output_minimum [get_ports fail_flag]
 set axi_inputs [get_ports -filter "direction == input" axi_*]
 set axi_outputs [get_ports -filter "direction == output" axi_*]
 set_input_delay {*}$axi -max 900 $axi_inputs
-set_input_delay {*}$axi -min 0 $axi_inputs
+set_input_delay {*}$axi -min $port_minimum $axi_inputs
 set_output_delay {*}$axi -max 900 $axi_outputs
 set_output_delay {*}$axi -min $output_minimum $axi_outputs
 
@@ -104,11 +108,11 @@ set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$axi -max $scan_enable_delay -add_delay [get_ports scan_en]
 set_input_delay {*}$axi -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$core -max $scan_delay $core_scan_inputs
-set_input_delay {*}$core -min 0 $core_scan_inputs
+set_input_delay {*}$core -min $port_minimum $core_scan_inputs
 set_output_delay {*}$core -max $scan_output_delay $core_scan_outputs
 set_output_delay {*}$core -min $output_minimum $core_scan_outputs
 set_input_delay {*}$axi -max $scan_delay $axi_scan_inputs
-set_input_delay {*}$axi -min 0 $axi_scan_inputs
+set_input_delay {*}$axi -min $port_minimum $axi_scan_inputs
 set_output_delay {*}$axi -max $scan_output_delay $axi_scan_outputs
 set_output_delay {*}$axi -min $output_minimum $axi_scan_outputs
 

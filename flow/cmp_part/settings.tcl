@@ -63,12 +63,19 @@ set macro_clock_buffer BUFx16f_ASAP7_75t_L
 set macro_max_skew 10
 
 # timing repair
-# The hold margin is kept at the clock tree alone. Later repairs aim just
-# under 0, so that they pad only the ends that the routes pushed below it.
-# At 0 or above, every end that meets hold narrowly is padded again.
+# Hold repair pads only the ends that miss its margin, with the kit's delay
+# cells. Behind the tree it pads those that miss by over 10 ps, because the
+# estimates there ask up to 20 ps more hold of the pattern registers than the
+# routed wires do, and each extra ps of delay cell costs some 2.7 ps of setup
+# at SS. On the global routes only misses over 20 ps are padded, since those
+# routes read the clock tree 15 ps slower than it is once routed, and the ECO
+# pads the rest. Hold repair keeps 40 ps of setup slack wherever it can.
 set setup_margin 5
-set hold_margin 2
-set routed_hold_margin -0.5
+set tree_hold_margin -10
+set routed_hold_margin -20
+set hold_setup_margin 40
+set eco_hold_setup_margin 40
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # The ECO on the routed database mends what detailed routing leaves under
 # its own margin, which covers the 1.2 ps by which sign-off's extraction read
 # a scan link's hold below the flow's.

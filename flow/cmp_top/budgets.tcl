@@ -7,7 +7,7 @@
 # scan_en keeps its multicycle path.
 proc partition_input_budgets {kind} {
   global partition_master partition_insertion partition_input_minimum partition_input_maximum
-  global hold_margin eco_hold_margin
+  global hold_margin eco_hold_margin partition_hold_margin
   source $::env(PART_BUDGETS)
   set scene [dict get {max slow min fast} $kind]
   set limits [dict get [list max $partition_input_maximum min $partition_input_minimum] $kind]
@@ -41,11 +41,14 @@ proc partition_input_budgets {kind} {
     }
   }
 
-  # The ECO pads what misses up to its own margin, which covers sign-off's
-  # hold through the view. A minimum budget behind a top input port needs
-  # only the ordinary margin, because flat timing counts the port delays
-  # from the mean clock arrival over all registers, which at FF lies some
-  # 15 ps after the top's own registers, from which the flow counts them.
+  # The ECO pads what misses up to its own margin. A minimum budget behind
+  # one of the top's registers is held with partition_hold_margin in hand,
+  # since flat timing reads such paths up to 3 ps below the flow. One behind
+  # a top input port needs only the ordinary margin on sign-off's arrival,
+  # because flat timing counts the port delays from the mean clock arrival
+  # over all registers, which at FF lies some 15 ps after the top's own
+  # registers, from which the flow counts them. The earlier port delay of
+  # the SDC's layout mode is taken back out of it.
   set count 0
   set short 0
   foreach path [find_timing_paths -to $pins -path_delay $kind -scenes $scene -endpoint_path_count 1 -group_path_count [llength $pins]] {
@@ -63,7 +66,9 @@ proc partition_input_budgets {kind} {
       }
     } else {
       if {[get_property [$path startpoint] is_port]} {
-        set target [expr {$target - $eco_hold_margin + $hold_margin}]
+        set target [expr {$target - $eco_hold_margin + $hold_margin + $::port_minimum}]
+      } else {
+        set target [expr {$target - $eco_hold_margin + $partition_hold_margin}]
       }
       set delay [expr {$target - $required}]
       if {$delay > 0} {

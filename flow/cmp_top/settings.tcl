@@ -83,6 +83,11 @@ set clock_delay_buffer BUFx6f_ASAP7_75t_L
 set clock_delay_step 16
 set clock_delay_buffers 16
 
+# On the routed wires the lead is trimmed by giving delay buffers these
+# slower sizes, each 0.3 to 10 ps slower at SS, until it is within the window.
+set clock_trim_buffers {BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_trim_window 1
+
 # The partitions get a branch of their own, which reaches their clock pins
 # earlier than the top's registers by the insertion delay that the
 # partition's view gives, so that the registers of both levels are clocked
@@ -92,11 +97,11 @@ set block_lead_window 15
 set block_max_skew 10
 
 # The blocks' clock pins lead the registers by the view's longest insertion
-# less this much. The partition's mean register insertion is some 15 ps
-# shorter than its longest at SS, so its registers are clocked with the
-# top's at SS, and about 20 ps after them at FF, where the top's tree is
-# relatively faster.
-set block_lead_offset 8
+# less this much. In flat timing the partitions' registers are then clocked
+# about 1 ps after the top's at SS, and some 15 ps after them at FF, where
+# the top's tree is relatively faster. Each ps that they lag at SS is a ps
+# more of room for the pattern slices against their budget.
+set block_lead_offset 13
 
 # clk_axi is matched to the clk_core registers, since both clocks are timed
 # as edge-aligned.
@@ -113,14 +118,25 @@ set macro_max_skew 10
 set macro_feed_lead 160
 
 # timing repair
+# As in the partition, hold repair pads only the ends that miss its margin,
+# with the kit's delay cells, and leaves all but the largest misses to the
+# ECO on the routed wires. On the global routes the top's register tree reads
+# some 60 ps longer than once routed and the partitions' branch some 40 ps,
+# so most misses there are false. The ECO also holds the partitions' inputs
+# to their maximum budgets, and keeps 12 ps of setup slack, so that its delay
+# cells leave the pattern slices their room.
 set setup_margin 5
 set hold_margin 2
-set routed_hold_margin -0.5
+set tree_hold_margin -10
+set routed_hold_margin -20
+set hold_setup_margin 35
+set eco_hold_setup_margin 12
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # The ECO on the routed database mends what detailed routing leaves under
-# this. Sign-off reads paths from ports at FF up to 6.5 ps below the flow,
-# since its clock arrivals at the far registers come later, so the top keeps
-# that much in hand.
-set eco_hold_margin 7
+# this. The layout mode of the SDC asks 4 ps more hold of the input ports,
+# where sign-off reads up to 6.5 ps below the flow.
+set eco_hold_margin 3
+set partition_hold_margin 7
 set final_from eco
 
 # routing

@@ -277,7 +277,7 @@ if {[file exists $::env(DESIGN_DIR)/budgets.tcl]} {
   partition_input_budgets max
 }
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $tree_hold_margin $hold_setup_margin
 detailed_placement
 check_placement
 

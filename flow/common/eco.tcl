@@ -23,6 +23,30 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# lead of a clock's blocks ahead of its registers at SS
+proc block_lead {clock pins} {
+  expr {[register_mean $clock] - [mean [dict values [clock_arrivals [get_name $clock] slow [get_pins $pins]]]]}
+}
+
+# delay buffers of one kind that still have the stock size
+proc stock_delay_buffers {prefix} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ${prefix}* [$inst getName]] && [[$inst getMaster] getName] eq $::clock_delay_buffer} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc resize_held {inst master} {
+  $inst setDoNotTouch 0
+  $inst swapMaster $master
+  $inst setDoNotTouch 1
+}
+
+set trimmed {}
+
 # trees aligned again on the routed wires
 # Routing moves the blocks' branch and the registers' tree apart by up to
 # some 20 ps, and clk_axi from clk_core alike. Delay buffers ahead of the
@@ -50,6 +74,45 @@ if {[info exists clock_tree_blocks]} {
       }
     }
     puts [format "eco: blocks of %s %.1f ps ahead of its registers for %.1f, %d delay buffers" [get_name $clock] $lead $target $count]
+
+    # trim by size
+    # A delay buffer moves the lead by some 16 ps, so the loop can leave it
+    # up to 8 ps off, and the pattern slices' room to their budget pays for
+    # that. Single delay buffers then take a slower size: on the branch where
+    # the blocks lead too much, adding one there if it has none, and on the
+    # registers' tree where they lead too little.
+    set error [expr {$lead - $target}]
+    if {$error > $clock_trim_window && [llength [stock_delay_buffers [get_name $clock]_block_delay]] == 0} {
+      set branch_root [delay_ahead $branch_root [get_name $clock]_block_delay]
+      set_dont_touch [lindex $delay_buffers end]
+      set error [expr {[block_lead $clock $pins] - $target}]
+    }
+    while {abs($error) > $clock_trim_window} {
+      set side [expr {$error > 0 ? "block" : "tree"}]
+      set free [stock_delay_buffers [get_name $clock]_${side}_delay]
+      if {[llength $free] == 0} {
+        break
+      }
+      set inst [lindex $free 0]
+      set stock [$inst getMaster]
+      set best $stock
+      set best_error $error
+      foreach cell $clock_trim_buffers {
+        resize_held $inst [[ord::get_db] findMaster $cell]
+        set trial [expr {[block_lead $clock $pins] - $target}]
+        if {abs($trial) < abs($best_error)} {
+          set best [$inst getMaster]
+          set best_error $trial
+        }
+      }
+      resize_held $inst $best
+      if {$best eq $stock} {
+        break
+      }
+      lappend trimmed [$inst getName]
+      set error $best_error
+    }
+    puts [format "eco: blocks of %s %.1f ps off their lead after %d delay buffers sized" [get_name $clock] $error [llength $trimmed]]
   }
 }
 if {[info exists clock_alignments]} {
@@ -73,11 +136,12 @@ if {[llength $delay_buffers] > 0} {
 # the partitions' budgets at their pins, where the level has partitions
 if {[file exists $::env(DESIGN_DIR)/budgets.tcl]} {
   source $::env(DESIGN_DIR)/budgets.tcl
+  partition_input_budgets max
   partition_input_budgets min
 }
-repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+repair_hold $eco_hold_margin $eco_hold_setup_margin
 foreach inst [$block getInsts] {
-  if {[dict exists $places [$inst getName]] && ![$inst isBlock]} {
+  if {[dict exists $places [$inst getName]] && ![$inst isBlock] && [$inst getName] ni $trimmed} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -91,7 +155,7 @@ foreach inst [$block getInsts] {
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $places $name] || [dict get $places $name] ne [$inst getLocation]} {
+  if {![dict exists $places $name] || [dict get $places $name] ne [$inst getLocation] || $name in $trimmed} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {

@@ -19,9 +19,7 @@ if {[file exists $::env(DESIGN_DIR)/budgets.tcl]} {
   partition_input_budgets max
 }
 repair_timing -setup -setup_margin $setup_margin
-# Only the ends that miss are padded. Without it one repair padded 1,283
-# ends for eight that missed by up to 1.6 ps.
-repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only
+repair_hold $routed_hold_margin $hold_setup_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

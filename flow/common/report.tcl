@@ -1,3 +1,14 @@
+# hold repair
+# Only the ends that miss the margin are padded, since without that one
+# repair padded 1,283 ends for eight that missed by up to 1.6 ps. The kit's
+# delay cells fall under the barred *xp* names, and hold repair alone takes
+# them, so that setup repair never slows a path with one.
+proc repair_hold {margin setup_margin} {
+  unset_dont_use [get_lib_cells $::hold_cells]
+  repair_timing -hold -hold_margin $margin -hold_missed_only -setup_margin $setup_margin
+  set_dont_use [get_lib_cells $::hold_cells]
+}
+
 # arrival at each clock pin of a clock, midway between early and late
 proc clock_arrivals {clock scene pins} {
   set found {}
