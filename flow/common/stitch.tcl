@@ -82,6 +82,19 @@ proc pin_center {name} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# clock gate that drives a flop's clock pin, or none
+proc clock_gate {inst} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  return ""
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
 proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
@@ -121,11 +134,28 @@ dict for {clock members} $flops {
   }
 
   set keyed {}
+  set gates {}
   foreach inst $members {
     lassign [center $inst] x y
-    lappend keyed [list [hilbert_index $size [expr {$y / $cell}] [expr {([$die xMax] - $x) / $cell}]] $inst]
+    set curve [hilbert_index $size [expr {$y / $cell}] [expr {([$die xMax] - $x) / $cell}]]
+    set gate [clock_gate $inst]
+    lappend keyed [list $curve $gate $inst]
+    dict lappend gates $gate $curve
   }
-  set ordered [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+
+  # flops gate by gate
+  # A link between flops behind different clock gates crosses branches of
+  # the tree, which may be reached up to 26 ps apart, and took a hold buffer
+  # each. The flops are therefore ordered gate by gate along the curve, each
+  # gate at the mean curve index of its flops, and the flops on the ungated
+  # clock come last, so that a link into them runs from a later clock.
+  set ranks {}
+  dict for {gate curves} $gates {
+    dict set ranks $gate [expr {$gate eq "" ? $size * $size : [mean $curves]}]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set keyed [lsort -real -index 0 [lmap entry $keyed {list [dict get $ranks [lindex $entry 1]] {*}$entry}]]
+  set ordered [lmap entry $keyed {lindex $entry 3}]
 
   # balanced pieces between the ends, each the way round that joins them best
   set count [llength $indices]
