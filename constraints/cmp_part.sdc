@@ -49,20 +49,24 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 
+# The layout asks 3 ps more hold of the inputs than sign-off does, since
+# sign-off reads the paths from them up to 3 ps below the flow.
+set input_offset [dict get {layout -3 func 0 shift 0} $timing_mode]
+
 # pattern slice, north edge
 set pattern_slice [get_ports {pat_expect[*] pat_mask[*]}]
 set_input_delay {*}$core -max 700 $pattern_slice
-set_input_delay {*}$core -min -20 $pattern_slice
+set_input_delay {*}$core -min [expr {-20 + $input_offset}] $pattern_slice
 
 # response slice, south edge
 set response_slice [get_ports {rsp_valid rsp_data[*]}]
 set_input_delay {*}$core -max 650 $response_slice
-set_input_delay {*}$core -min -10 $response_slice
+set_input_delay {*}$core -min [expr {-10 + $input_offset}] $response_slice
 
 # tag, reset, configuration and counter requests, east edge
 set east_inputs [get_ports {rst_n cmp_valid cmp_armed cmp_word[*] cfg_round_trip[*] cnt_req cnt_addr[*] cnt_clear}]
 set_input_delay {*}$core -max 300 $east_inputs
-set_input_delay {*}$core -min 5 $east_inputs
+set_input_delay {*}$core -min [expr {5 + $input_offset}] $east_inputs
 
 # summary and counter read data, east edge
 set east_outputs [get_ports {sum_valid sum_count[*] sum_first[*] sum_error sum_overrun cnt_rdata[*] cnt_rvalid cnt_busy}]

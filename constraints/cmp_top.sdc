@@ -28,6 +28,15 @@ create_clock -name clk_axi -period $axi_period [get_ports clk_axi]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The layout asks 12 ps more hold between the two clocks than sign-off does.
+# Sign-off read the clk_core registers behind the control map's gates up to
+# 11 ps later at FF than the flow, against clk_axi registers that lie early
+# in their own tree.
+if {$timing_mode eq "layout"} {
+    set_clock_uncertainty -hold 20 -from [get_clocks clk_axi] -to [get_clocks clk_core]
+    set_clock_uncertainty -hold 20 -from [get_clocks clk_core] -to [get_clocks clk_axi]
+}
+
 # derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

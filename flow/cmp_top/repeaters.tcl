@@ -66,6 +66,13 @@ puts "repeaters: [llength [get_ports {pat_expect* pat_mask* rsp_data*}]] slice p
 
 detailed_placement
 set crossing_nets [get_nets [lmap net $crossing_nets {$net getName}]]
+
+# Later legalizing moved a channel buffer up to 9 um off its pin where hold
+# buffers crowded the channel, which added a detour of 34 um to its M7
+# stretch. The repeaters are therefore held where they stand.
+foreach repeater $repeaters {
+  [$block findInst [get_full_name $repeater]] setPlacementStatus FIRM
+}
 set_dont_touch $repeaters
 set_dont_touch $crossing_nets
 
