@@ -27,3 +27,10 @@ switch $::env(STAGE) {
     check_run -allow [concat $back_end_messages $router_messages] {placement power_grid routed route_violations clocked timed limits}
   }
 }
+
+# layers of single nets
+# The layout scripts name the layers of a few nets through this procedure,
+# which the back end carries out with a command of its own.
+proc route_nets_on {layers nets} {
+  set_net_routing -layers $layers $nets
+}
