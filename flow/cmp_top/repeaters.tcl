@@ -77,8 +77,11 @@ set_dont_touch $repeaters
 set_dont_touch $crossing_nets
 
 # The stretch over the other row can only be on M7, and the estimates before
-# global routing take it so.
-set_net_routing -layers $cross_pin_layer $crossing_nets
+# global routing take it so where the back end's hook can name a net's
+# layers.
+if {[llength [info procs route_nets_on]] > 0} {
+  route_nets_on $cross_pin_layer $crossing_nets
+}
 
 # Two crossing bits on neighbouring tracks over 200 um couple so strongly
 # that sign-off's crosstalk took up to 60 ps from their setup, so the
