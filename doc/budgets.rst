@@ -394,13 +394,14 @@ uncertainty, which the partition's constraints add again. A figure outside
 its budget fails the check unless ``signoff/pending`` lists it.
 
 The partitions' clock pins lead the top's registers by the view's longest
-clock insertion less 8 ps. The mean insertion of the partition's registers
-is about 16 ps shorter than the longest (228.2 ps at SS, 149.3 ps at FF), so
-the partitions' registers are clocked within 1 ps of the top's at SS and
-19 to 22 ps after them at FF (run 20). Release 1.1 had aimed at 18 ps with
-the longest insertion and counted its figures with that offset. Measured
-from each instance's registers, its pattern slice into ``u_part2`` arrived
-at 740.4 ps and nine figures lay outside the second budgets (run 19).
+clock insertion less 13 ps, trimmed to within 1 ps on the routed wires. The
+mean insertion of the partition's registers is about 16 ps shorter than
+the longest (229.4 ps at SS, 148.3 ps at FF), so the partitions' registers
+are clocked within 3 ps of the top's at SS and 9 to 11 ps after them at FF
+(run 22). Release 1.1 had aimed at 18 ps with the longest insertion and
+counted its figures with that offset. Measured from each instance's
+registers, its pattern slice into ``u_part2`` arrived at 740.4 ps and nine
+figures lay outside the second budgets (run 19).
 
 The top now meets every budget by its layout. The east column stands
 against the north margin, so the far row's pattern bits cross only the
@@ -408,7 +409,7 @@ north row, and the layout flow holds each partition input to the latest
 and earliest arrival that its budget allows (Integration notes, section
 Partition budgets in the flow).
 
-.. list-table:: Boundary of each instance after the rebudget, from its own registers (ps, run 20)
+.. list-table:: Boundary of each instance after the rebudget, from its own registers (ps, run 22)
    :header-rows: 1
 
    * - Instance
@@ -418,36 +419,36 @@ Partition budgets in the flow).
      - East out max / min needed
      - Worst setup / hold slack
    * - ``u_part0``
-     - 693.3 / 21.4
-     - 559.1 / 8.3
-     - 200.7 / 10.0
-     - 197.6 / -9.3
-     - 44.3 / 22.0
+     - 693.5 / 22.4
+     - 491.4 / 3.3
+     - 209.7 / 10.1
+     - 239.9 / -21.2
+     - 47.2 / 7.8
    * - ``u_part1``
-     - 676.0 / -2.2
-     - 564.1 / 24.0
-     - 249.2 / 10.2
-     - 236.9 / -14.5
-     - 61.6 / 22.0
+     - 652.3 / -5.4
+     - 555.1 / 24.4
+     - 221.4 / 11.1
+     - 218.1 / -18.8
+     - 85.0 / 11.1
    * - ``u_part2``
-     - 684.6 / 13.1
-     - 536.7 / 10.1
-     - 222.9 / 10.2
-     - 192.0 / -10.6
-     - 52.2 / 15.9
+     - 689.5 / 17.9
+     - 543.6 / 7.3
+     - 187.5 / 9.4
+     - 216.2 / -24.1
+     - 49.7 / 9.6
    * - ``u_part3``
-     - 691.9 / -1.0
-     - 595.2 / 27.6
-     - 213.3 / 11.0
-     - 205.5 / -5.2
-     - 45.5 / 21.8
+     - 666.3 / -7.8
+     - 589.9 / 32.2
+     - 188.0 / 8.7
+     - 228.9 / -20.3
+     - 85.5 / 9.6
 
 Flat timing closes at SS and FF in both modes with the one partition
-netlist and constraint set: +44.3 ps of setup at SS and +3.1 ps of hold at
-FF, the latter inside the partitions. The pattern slices keep 6.7 ps or more
-to their 700 ps and the response slices 54.8 ps to their 650 ps. The scan
-pins are inside their budgets in both modes (the output of ``u_part0``
-needs 2,344.2 ps in ``shift``, against 2,500).
+netlist and constraint set: +47.2 ps of setup at SS and +3.2 ps of hold at
+FF, the latter inside the partitions (run 22). The pattern slices keep
+6.5 ps or more to their 700 ps and the response slices 60.1 ps to their
+650 ps. The scan pins are inside their budgets in both modes (the output of
+``u_part0`` needs 2,294.8 ps in ``shift``, against 2,500).
 
 Top-level ports
 ---------------
@@ -461,13 +462,18 @@ the functional ports keep their ``func`` delays. The top's sign-off
 configuration therefore carries port limits for these two cases beside
 the specification's.
 
-The layout flow's own mode differs in two ways, which sign-off never
-reads. Every output asks 48 ps more hold, because in flat timing an output
+The layout flow's own mode differs in four ways, which sign-off never
+reads. Every output asks 52 ps more hold, because in flat timing an output
 counts from a register inside a partition, which at FF is clocked about
-20 ps after the top's registers and shares no clock path with them. The
-scan outputs take 400 ps, so that a partition's chain reaches its port
-within the 2,500 ps that the partition's shift budget leaves outside it,
-once the port's own 2,000 ps are spent.
+10 ps after the top's registers and shares no clock path with them. The
+inputs whose minimum is 0 ask 4 ps more hold, and paths between
+``clk_axi`` and ``clk_core`` 12 ps more, because sign-off's extraction
+reads the top's far clock pins up to 10 ps later at FF than the flow's
+(run 21). The scan outputs take 400 ps, so that a partition's chain
+reaches its port within the 2,500 ps that the partition's shift budget
+leaves outside it, once the port's own 2,000 ps are spent. The
+partition's own layout mode asks its slice and east inputs for 3 ps more
+hold than its budgets, for the same reason.
 
 The resets ``rst_core_n`` and ``rst_axi_n`` have no budget. Every path
 from them is bounded by a maximum delay of 1,000 ps and has no hold check.

@@ -100,7 +100,9 @@ run record in ``runs/``, or says that the run has not been made yet.
      - serious
      - The macros' clock pins are on an early branch of the tree.
      - partition clock tree, run 05: 1,872 hold buffers, 2,372 after the
-       grid and ECO changes of runs 08 and 09
+       grid and ECO changes of runs 08 and 09; none ahead of a memory pin
+       in the released layout, whose partition holds 840 hold buffers in
+       all (``make hold-classes``, run 22)
    * - R11
      - Boundary budgets summed to the whole period with nothing for OCV.
      - serious

@@ -12,7 +12,7 @@ takes bits ``128k+127:128k`` of ``pat_expect``, ``pat_mask`` and
 
 Figures measured on a layout name the run record that they come from, as
 "run NN". The runs cited are listed at the end. The released layout and
-views are those built by run 20, with the second port budgets of run 14.
+views are those built by run 22, with the second port budgets of run 14.
 Both levels are signed off.
 
 The block
@@ -247,16 +247,16 @@ partition.
    * - ``cmp_part``, released layout
      - 1%
      - 0.45% on ``VDD`` and 0.51% on ``VSS``
-     - 20
+     - 22
    * - ``cmp_top``, the partitions' current included, fed at the bumps'
        footprints
      - 2%
-     - 1.06% on ``VDD`` and 1.54% on ``VSS``
-     - 20
+     - 1.37% on ``VDD`` and 1.54% on ``VSS``
+     - 22
 
 The two shares add up to 2.05% on ``VSS``, against the block's 3%. The
-worst ``VDD`` node lies at a clock buffer in the east strip, and the worst
-``VSS`` node is the event log's memory.
+worst ``VDD`` node lies at the root buffer of the ``clk_core`` tree near
+the clock pins, and the worst ``VSS`` node is the event log's memory.
 The top's figure rests on the partition's abstract in pieces: with each
 strap written whole, the analysis fed its current in at the middle and
 read 2.62% and 2.95% on the same metal (runs 16 and 17).
@@ -273,9 +273,15 @@ read 2.62% and 2.95% on the same metal (runs 16 and 17).
    * - ``cmp_top``, workload, four partitions included
      - 386.9 mW
      - 11
-   * - ``cmp_top``, workload, four partitions included, released layout
-     - 386.6 mW
+   * - ``cmp_top``, workload, four partitions included, release 1.2
+     - 386.59 mW
      - 20
+   * - ``cmp_part``, workload, released layout
+     - 91.89 mW, 88.74 mW of it in the macros
+     - 22
+   * - ``cmp_top``, workload, four partitions included, released layout
+     - 386.63 mW, of which 2.54 mW in the top's clock tree
+     - 22
    * - Supply current
      - not yet measured
      - 
@@ -339,12 +345,14 @@ take the block's insertion delay into its own timing.
      - 09
 
 These are the figures of runs 09 and 10, and both levels were rebuilt
-since. In the released layout (run 20) the top's latency at SS is 578.4 ps
-and its skew 21.4 ps. The partitions' clock pins lead the top's registers
-by the view's longest insertion less 8 ps (``block_lead_offset``). The
-partition's mean register insertion is about 16 ps shorter than the
-longest, so in flat timing the partitions' registers are clocked within
-1 ps of the top's at SS and 19 to 22 ps after them at FF (run 20).
+since. In the released layout (run 22) the top's latency at SS is 595.2 ps
+and its skew 16.3 ps. The partitions' clock pins lead the top's registers
+by the view's longest insertion less 13 ps (``block_lead_offset``), which
+the ECO trims to within 1 ps on the routed wires by the size of the delay
+buffers ahead of the branch or the registers' tree. The partition's mean
+register insertion is about 16 ps shorter than the longest, so in flat
+timing the partitions' registers are clocked within 3 ps of the top's at
+SS and 9 to 11 ps after them at FF (run 22).
 
 ``rst_core_n`` and ``rst_axi_n`` are active low. They may be asserted and
 released asynchronously to either clock, because each is asserted
@@ -489,14 +497,18 @@ sign-off reads a zero delay as no budget. ``scan_en`` is held in both modes
 and has 0 ps outside ``shift``, which gives the whole cycle to its buffer
 tree.
 
-The layout flow asks every output of the top for 48 ps more hold than
-sign-off does (a minimum of -48 ps). Flat timing counts an output from the
+The layout flow asks every output of the top for 52 ps more hold than
+sign-off does (a minimum of -52 ps). Flat timing counts an output from the
 register nearest the mean clock arrival, which lies inside a partition,
-is clocked about 20 ps after the top's registers at FF and shares no clock
+is clocked about 10 ps after the top's registers at FF and shares no clock
 path with them, so the offset and the derates take some 46 ps more from
-hold there. The layout flow also gives the scan outputs 400 ps, for the
-partitions' shift budget (Partition budgets in the flow, below). The
-sign-off budgets of the outputs are those of the table.
+hold there, and the rest is margin. It asks the inputs with a minimum of
+0 for 4 ps more hold (-4 ps), and 12 ps more hold between ``clk_axi`` and
+``clk_core`` (20 ps of uncertainty), because sign-off's extraction reads
+the top's far clock pins up to 10 ps later at FF than the flow's (run 21).
+The layout flow also gives the scan outputs 400 ps, for the partitions'
+shift budget (Partition budgets in the flow, below). The sign-off budgets
+of the outputs and inputs are those of the table.
 
 Partition contract
 ~~~~~~~~~~~~~~~~~~
@@ -618,25 +630,37 @@ The partition's clock is ``clk_core`` alone, at 1.0 ns in ``func`` and
      - +1.0
      - +3.1
      - 18
-   * - ``cmp_part`` sign-off, released layout
+   * - ``cmp_part`` sign-off, release 1.2
      - +33.6
      - +2.0
      - 20
-   * - ``cmp_top`` sign-off, released layout
+   * - ``cmp_top`` sign-off, release 1.2
      - +27.9
      - +5.9
      - 20
-   * - Flat timing of both levels, released layout
+   * - Flat timing of both levels, release 1.2
      - +44.3
      - +3.1
      - 20
+   * - ``cmp_part`` sign-off, released layout
+     - +36.6
+     - +2.6
+     - 22
+   * - ``cmp_top`` sign-off, released layout
+     - +37.4
+     - +1.6
+     - 22
+   * - Flat timing of both levels, released layout
+     - +47.2
+     - +3.2
+     - 22
 
 Each figure is the worst over the modes and corners. In the released
 layout every pin of the four instances lies inside the second budgets,
 counted from each instance's own registers, and ``make flat-timing``
 fails on any that does not (Port budgets, section After the rebudget).
-The closest are the pattern slices, 6.7 ps inside their 700 ps at
-``u_part0`` and 8.1 ps at ``u_part3``. Release 1.1 had nine figures
+The closest are the pattern slices, 6.5 ps inside their 700 ps at
+``u_part0`` and 10.5 ps at ``u_part2`` (run 22). Release 1.1 had nine figures
 outside, among them the pattern slice into ``u_part2`` at 740.4 ps and the
 response slice into ``u_part0`` at -14.5 ps (run 19).
 
@@ -650,109 +674,163 @@ repaired against the view alone leans on that padding. The top's layout
 flow therefore reads the budget table and the partition's mean register
 insertion, which the views step writes beside each timing view in the
 partition's build folder (``views/cmp_part_<corner>.insertion``, not part
-of the hand-off: 228.2 ps at SS, 177.6 ps at TT, 149.3 ps at FF). Every partition input gets a maximum delay at SS before the setup
-repairs of the clock tree and global route stages, and a minimum delay at
-FF before the hold repair of the ECO on the routed wires. Each moves the
-pin's check to the latest or earliest arrival that its budget allows,
-counted from the mean clock arrival at the partition's registers. Behind
-a top input port the minimum target is 5 ps lower than the budget, because
-flat timing counts the port delays from the mean over all registers, which
-at FF lies some 15 ps after the top's own registers. ``scan_en`` keeps its
-multicycle path. The budgets are checked at every instance in flat timing
-(Port budgets, section After the rebudget).
+of the hand-off: 229.4 ps at SS, 177.3 ps at TT, 148.3 ps at FF in run 22).
+Every partition input gets a maximum delay at SS before
+the setup repairs of the clock tree and global route stages, and both a
+maximum delay at SS and a minimum delay at FF before the hold repair of the
+ECO on the routed wires, which keeps 12 ps of setup slack, so that its
+delay cells leave the pattern slices their room. Each moves the pin's
+check to the latest or earliest arrival that its budget allows, counted
+from the mean clock arrival at the partition's registers. Behind one of the
+top's registers the minimum target is 7 ps above the budget, since flat
+timing reads such paths up to 3 ps below the flow. Behind a top input port
+it is 2 ps above the budget on sign-off's arrival, because flat timing
+counts the port delays from the mean over all registers, which at FF lies
+some 15 ps after the top's own registers. ``scan_en`` keeps its multicycle
+path. The budgets are checked at every instance in flat timing (Port
+budgets, section After the rebudget).
+
+The slice repeaters (a port buffer on every slice bit and a channel buffer
+beside the partition pin of every bit that crosses the other row) are FIRM
+once placed, so that legalizing cannot move a channel buffer off its pin
+and lengthen its M7 stretch (run 21).
 
 Hold buffers
 ~~~~~~~~~~~~
 
-Each partition of the released layout holds 2,913 hold buffers and the top
-4,497 of its own (run 20). ``make hold-classes`` counts the buffers of both
-levels by the kind of path that each one delays, and writes each level's
-table to ``reports/hold_classes.txt`` in its build folder. It fails when a
-buffer falls into no class, or at the partition into two, and when the
-classes do not add up to the database's count. ``make hold-classes-faults``
-plants such buffers in copies of both databases, and each must make it
-fail.
+Each partition of the released layout holds 840 hold buffers (72.7 um2)
+and the top 1,918 of its own (144.9 um2), against 2,913 and 4,497 in
+release 1.2 (run 22 against run 20). ``make hold-classes`` counts the
+buffers of both levels by the kind of path that each one delays, with
+their cell area, and writes each level's table to
+``reports/hold_classes.txt`` in its build folder. It fails when a buffer
+falls into no class, or at the partition into two, and when the classes do
+not add up to the database's count. ``make hold-classes-faults`` plants
+such buffers in copies of both databases, and each must make it fail.
 
-.. list-table:: Hold buffers of the top
-   :header-rows: 1
-
-   * - Class
-     - Run 18
-     - Run 20
-   * - Top input port to a partition input (the slices)
-     - 360
-     - 1,419
-   * - Partition output to a top register
-     - 800
-     - 933
-   * - Shift path (scan input of a flop)
-     - 1,367
-     - 855
-   * - Top input port to a top register
-     - 308
-     - 583
-   * - Top register to top register
-     - 483
-     - 526
-   * - Top register to a partition input
-     - 27
-     - 114
-   * - Other (output ports, clock crossings)
-     - 31
-     - 67
-   * - All
-     - 3,376
-     - 4,497
-
-Since run 19 the top pads its own routes into the partitions up to the
-partitions' minimum budgets, so the slice class has grown fourfold. Each
-partition holds its outputs 35 ps, so the partition output class stays
-smaller than with the first budgets (1,980 in run 13).
-
-The partition's buffers were counted on the routed partition of run 18
-(release 1.1, commit ``ba19098``), which release 1.2 keeps unchanged. Each buffer's cone is followed to the
-ports, registers and memory pins at its ends, through the inverters behind
-the QN flops and the reset's AND gates at the inputs. A cone that starts at
-an input port and at the reset register is counted with the port, whose
-path is the one near the hold limit. The top's classes are made as before,
-from the driver ahead of each buffer through buffers and the loads behind
-it through hold buffers.
+Hold repair pads with the kit's delay cells (``HB1xp67_ASAP7_75t_L`` to
+``HB4xp67_ASAP7_75t_L``, 14 to 30 ps at FF each), which the library plan
+bars from every other step, and with buffers, and it pads only the ends
+that miss its margin. The repair behind the clock tree pads misses over
+10 ps and the one on the global routes misses over 20 ps, because both
+estimates read the clock trees slower than the routed wires do. The ECO on
+the routed database pads the rest up to 3 ps at both levels (Partition
+budgets in the flow, above, for the partitions' inputs). A delay cell
+costs two to three times its FF delay at SS, so each repair keeps setup
+slack where it pads (40 ps in the partition, 35 ps at the top, 12 ps in the
+top's ECO). The scan flops are stitched clock gate by clock gate, which
+leaves few links between branches of the tree (run 21).
 
 .. list-table:: Hold buffers of the partition
    :header-rows: 1
 
    * - Class
-     - Buffers
+     - Run 20
+     - Run 22
+     - Run 22 area
    * - Pattern slice input (``pat_expect``, ``pat_mask``)
      - 1,513
+     - 512
+     - 46.95 um2
    * - Response slice input (``rsp_valid``, ``rsp_data``)
      - 583
+     - 256
+     - 20.60 um2
    * - East input (``rst_n``, ``cmp_*``, ``cfg_round_trip``, ``cnt_*``)
      - 83
+     - 25
+     - 2.20 um2
    * - Scan enable (``scan_en``)
      - 3
+     - 1
+     - 0.06 um2
    * - Output (``sum_*``, ``cnt_*``)
      - 35
+     - 40
+     - 2.33 um2
    * - Shift path (``scan_in`` or a flop to the scan input of the next)
      - 696
+     - 6
+     - 0.54 um2
    * - Register to register
+     - 0
+     - 0
      - 0
    * - Memory input (``fakeram7_64x256``, ``fakeregfile_128x64``)
      - 0
+     - 0
+     - 0
    * - All
-     - 2,913
+     - 2,913 (231.9 um2)
+     - 840
+     - 72.68 um2
 
-Nearly three quarters of the partition's buffers (2,096) pad its two input
-slices, whose minimum input delays are -20 ps at the north pins and -10 ps
-at the south pins, and 696 of the other 817 lie on the shift paths. No
-buffer lies between two of its registers or ahead of a memory pin.
+Nine in ten of the partition's buffers (768) pad its two input slices,
+whose minimum input delays are -20 ps at the north pins and -10 ps at the
+south pins, two delay cells or buffers a pin. No buffer lies between two of
+its registers or ahead of a memory pin. Each buffer's cone is followed to
+the ports, registers and memory pins at its ends, through the inverters
+behind the QN flops and the reset's AND gates at the inputs. A cone that
+starts at an input port and at the reset register is counted with the
+port, whose path is the one near the hold limit.
+
+.. list-table:: Hold buffers of the top
+   :header-rows: 1
+
+   * - Class
+     - Run 20
+     - Run 22
+     - Run 22 area
+   * - Top input port to a partition input (the slices)
+     - 1,419
+     - 800
+     - 51.26 um2
+   * - Partition output to a top register
+     - 933
+     - 484
+     - 42.52 um2
+   * - Shift path (scan input of a flop)
+     - 855
+     - 28
+     - 2.00 um2
+   * - Top input port to a top register
+     - 583
+     - 134
+     - 11.07 um2
+   * - Top register to top register
+     - 526
+     - 385
+     - 31.84 um2
+   * - Top register to a partition input
+     - 114
+     - 33
+     - 1.92 um2
+   * - Output ports
+     - 62
+     - 52
+     - 4.11 um2
+   * - Clock domain crossing
+     - 5
+     - 2
+     - 0.20 um2
+   * - All
+     - 4,497 (376.2 um2)
+     - 1,918
+     - 144.93 um2
+
+The top's classes are made from the driver ahead of each buffer through
+buffers and delay cells, and the loads behind it through hold buffers. A
+buffer whose loads fall into two classes is counted in a joined class.
+Most of the top's buffers still pad the slices from its input ports into
+the partitions, because the partitions are clocked some 10 ps after the
+top's registers at FF (Clocks and resets, above).
 
 Views
 -----
 
 ``make handoff`` writes the views of both levels under ``build/handoff``,
 one folder for each level and one for the reports. The released views are
-those written by run 20, whose partition layout is that of run 18.
+those written by run 22.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -981,3 +1059,7 @@ Runs cited
      - every instance held to the second budgets
    * - 20
      - ``make signoff`` from a clean checkout, release 1.2
+   * - 21
+     - hold padding found at its causes
+   * - 22
+     - ``make signoff`` from a clean checkout, release 1.3

@@ -297,7 +297,7 @@ estimate of 20,000 cells and the top larger than its 13,000, mainly through
 the domain split's adders (about 5,000 cells). Scan, clock buffers and hold
 repair add to both counts after placement.
 
-.. list-table:: Placed cells of the released layout (run 18)
+.. list-table:: Placed cells of the released layout (run 22)
    :header-rows: 1
 
    * - Class
@@ -305,9 +305,9 @@ repair add to both counts after placement.
      - ``cmp_top``
      - Whole design
    * - Logic
-     - 12,566
-     - 12,154
-     - 62,418
+     - 12,410
+     - 12,073
+     - 61,713
    * - Scan flops
      - 3,828
      - 5,541
@@ -317,39 +317,42 @@ repair add to both counts after placement.
      - 147
      - 163
    * - Clock buffers and delays
-     - 171
-     - 352
-     - 1,036
-   * - Hold buffers
-     - 2,913
-     - 3,376
-     - 15,028
+     - 181
+     - 373
+     - 1,097
+   * - Hold buffers and delay cells
+     - 840
+     - 1,918
+     - 5,278
    * - Repeaters and port buffers
-     - 1,557
-     - 5,729
-     - 11,957
+     - 1,532
+     - 5,839
+     - 11,967
    * - Ties
      - 264
      - 1
      - 1,057
    * - All of these
-     - 21,303
-     - 27,300
-     - 112,512
+     - 19,059
+     - 25,892
+     - 102,128
    * - Taps and end caps
      - 4,208
-     - 11,558
-     - 28,390
+     - 11,533
+     - 28,365
    * - Fillers and decaps
-     - 59,810
-     - 219,099
-     - 458,339
+     - 59,748
+     - 219,571
+     - 458,563
 
-The planned size is therefore about 112,500 placed cells and 50 memories,
-against the estimate of about 93,000. The difference lies in the cells that
-layout adds, hold buffers above all, a sixth of the design. The logic and
-flops that synthesis gives stay at 80,796, the width stays at 8, and no
-cell is added to reach a count. ``make cell-classes`` writes the table.
+The planned size is therefore about 102,100 placed cells and 50 memories,
+against the estimate of about 93,000, 10% over it. The difference lies in
+the cells that layout adds: hold padding, a twentieth of the design, the
+slice repeaters and port buffers, and the clock trees. Release 1.2 placed
+112,500 to 113,600, of them 15,000 to 16,100 hold buffers (runs 18 and 20).
+The logic and flops that synthesis gives stay at 80,796, the width stays at
+8, and no cell is added to reach a count. ``make cell-classes`` writes the
+table.
 
 Floorplan
 ---------

@@ -96,13 +96,15 @@ Mutants
 -------
 
 Sign-off's mutant check catches 27 of 30 drawn mutants at the top and 28 of
-30 at the partition, and 20 of 20 and 16 of 20 in control logic (run 20),
-with the same survivors as in run 18. In run 16 the partition caught 29 of
-30, since the check's proof then showed that the clock gate's enable stuck
-at 1 changes no output and drew another mutant in its place. In runs 18
-and 20 that proof did not end within its time, and the mutant stayed a
-survivor. In run 20 the proof showed another mutant equal (``reset_n``
-stuck at 1 in the logic of ``cmp_valid_q``) and drew one in its place. The surviving mutants below were
+30 at the partition, and 20 of 20 and 16 of 20 in control logic (run 22).
+In run 16 the partition caught 29 of 30, since the check's proof then
+showed that the clock gate's enable stuck at 1 changes no output and drew
+another mutant in its place. In runs 18, 20 and 22 that proof did not end
+within its time, and the mutant stayed a survivor. In runs 20 and 22 the
+proof showed another mutant equal and drew one in its place. Both runs
+have the same survivors. The one in the reset value of the alignment
+buffer's write pointer was a survivor in run 20 as well, and this list had
+left it out until release 1.3. The surviving mutants below were
 each traced through the RTL. No sequence that
 the specification allows at the top's ports or at the partition's own
 ports shows them, so they are listed here and no test can be added for
@@ -154,6 +156,14 @@ them.
        an overrun. ``sum_overrun`` and ``STATUS.OVERRUN`` are then set
        alike, and only the counts differ, which are not exact from that
        slot on.
+   * - partition
+     - Bit 5 of the alignment buffer's write pointer set in its reset value
+       (the pointer starts at 32)
+     - The read pointer is counted from the write pointer less the round
+       trip, so the buffer reads the same words at addresses moved by 32.
+       Every word that is compared was written after reset, a round trip
+       before it is read, and the memory is not cleared by reset either
+       way.
    * - partition
      - ``writeback_valid`` kept out of reset
      - It clears itself within two cycles of reset, and the only effect is
@@ -244,7 +254,7 @@ names.
 Each fault run writes a copy of the final netlist in which one AND gate is
 an OR of the same drive, the one nearest to the data pin of a named register,
 and passes only when the proof of that copy finds a difference. The figures
-below were taken on the final netlists of run 20, with four threads. Run time
+below were taken on the final netlists of run 22, with four threads. Run time
 is that of the whole step, and memory the peak that the checker reports.
 
 .. list-table::
@@ -258,8 +268,8 @@ is that of the whole step, and memory the peak that the checker reports.
    * - ``make cmp_part-equivalence``
      - None
      - Equal
-     - 5 s
-     - 466 MB
+     - 4 s
+     - 494 MB
    * - ``make cmp_top-equivalence``
      - None
      - Equal
@@ -268,13 +278,13 @@ is that of the whole step, and memory the peak that the checker reports.
    * - ``make cmp_part-equivalence-faults``
      - ``AND3x1`` ahead of ``fail_q[0]`` made ``OR3x1``
      - Differs at ``sum_count[0]`` in frame 4
-     - 15 s
-     - 569 MB
+     - 13 s
+     - 566 MB
    * - ``make cmp_top-equivalence-faults``
      - ``AND5x1`` ahead of ``u_summary_input.fail_flag`` made ``OR5x1``
      - Differs at ``fail_flag`` in frame 9
-     - 57 s
-     - 677 MB
+     - 53 s
+     - 691 MB
 
 The sign-off command runs an equivalence check of its own at the top. In
 run 18 its report notes "not a full proof: 205 of 18481 compare points rest
@@ -286,8 +296,8 @@ are next states of registers. The project's proof of the top decides none of
 these 205 points as such, since it does not pair registers. It decides the 42
 outputs and the 1,816 pins of the partitions and macros, so a difference in
 the next state of one of those registers fails it once it reaches an output
-or such a pin with ``scan_en`` at 0. In run 20 the sign-off check proved
-all 18,481 points of the top's final netlist, with no note of random
+or such a pin with ``scan_en`` at 0. In runs 20 and 22 the sign-off check
+proved all 18,481 points of the top's final netlist, with no note of random
 cycles. In a trial on the final netlist of run 18, the project's proof
 failed in 555 s on a copy with an AND gate ahead of
 ``u_domain_split.result_count[0]`` made an OR, with a difference at a data

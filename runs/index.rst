@@ -243,3 +243,23 @@ reported by the flow (um2), macros excluded.
      - 0 deck markers
      - 16,676 part, 138,423 top with partitions and macros
      - ``20-release-1.2.rst``
+   * - 21
+     - both
+     - trials to the routed layout, flat timing, trial sign-offs
+     - +32.6 part, +46.1 top (flow, last trial), flat +47.2
+     - 0
+     - +3.3 part, +3.0 top (flow, FF), flat +3.2 FF
+     - 0 router markers
+     - 0 deck markers (trial sign-off of the partition)
+     - 16,503 part, 138,206 top with partitions and macros
+     - ``21-hold-padding.rst``
+   * - 22
+     - both
+     - ``make signoff`` from a clean checkout: PASS part, PASS top
+     - +36.6 part, +37.4 top (sign-off), flat +47.2
+     - 0
+     - +2.6 part, +1.6 top (sign-off), flat +3.2 FF
+     - 0 router markers
+     - 0 deck markers
+     - 16,503 part, 138,206 top with partitions and macros
+     - ``22-release-1.3.rst``

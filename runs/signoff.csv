@@ -2,31 +2,31 @@ name,figure,value
 cmp_part,bench_compared_bits_per_cycle,512
 cmp_part,bench_counter_updates_per_cycle,512
 cmp_part,bench_fail_flag_cycles,6
-cmp_part,cell_area_um2,2981.41
+cmp_part,cell_area_um2,2807.7
 cmp_part,core_area_um2,30831.8
 cmp_part,die_area_um2,32381.5
 cmp_part,excepted_endpoints,0
 cmp_part,exceptions,1
-cmp_part,hold_slack_ns,0.002021
+cmp_part,hold_slack_ns,0.002617
 cmp_part,period_ns,1
-cmp_part,power_mw,91.8955
-cmp_part,setup_slack_ns,0.03362
+cmp_part,power_mw,91.887
+cmp_part,setup_slack_ns,0.036586
 cmp_part,synth_cells,16445
 cmp_part,timed_endpoints,20474
-cmp_part,wire_length_um,268455
+cmp_part,wire_length_um,271255
 cmp_top,bench_compared_bits_per_cycle,512
 cmp_top,bench_counter_updates_per_cycle,512
 cmp_top,bench_fail_flag_cycles,6
-cmp_top,cell_area_um2,4472.02
+cmp_top,cell_area_um2,4255.04
 cmp_top,core_area_um2,204425
 cmp_top,die_area_um2,208367
 cmp_top,excepted_endpoints,8
 cmp_top,exceptions,3
-cmp_top,hold_slack_ns,0.00594
+cmp_top,hold_slack_ns,0.001649
 cmp_top,max_delays_ns,1
 cmp_top,period_ns,1
-cmp_top,power_mw,386.592
-cmp_top,setup_slack_ns,0.027905
+cmp_top,power_mw,386.633
+cmp_top,setup_slack_ns,0.037435
 cmp_top,synth_cells,17742
 cmp_top,timed_endpoints,26196
-cmp_top,wire_length_um,489967
+cmp_top,wire_length_um,493570
