@@ -66,6 +66,11 @@ with a delay cell, its SS delay came on top (``pat_mask[387]`` into
 Changes kept
 ------------
 
+The delay cells routed clean wherever the repair put them: the ECO's
+detailed route left no marker at either level in any trial, and sign-off's
+routing, deck and layout-against-GDS checks passed on them (run 22).
+
+
 * Hold repair frees the four delay cells for itself alone and pads only the
   ends that miss its margin, keeping setup slack (40 ps in the partition,
   35 ps at the top, 12 ps in the top's ECO).
