@@ -28,8 +28,9 @@ levels are signed off::
 
 The lock was compared and passed at both levels. ``signoff/pending`` is
 empty. ``.ci/run`` passed from a fresh clone of the release's records
-(commit ``91564f5``) with an empty ``HOME`` in 9 minutes 2 seconds. The routed layouts of both levels are those of the last trial of
-run 21 (y1), file for file (the DEF of each level has the same checksum).
+(commit ``91564f5``) with an empty ``HOME`` in 9 minutes 2 seconds. The
+routed layouts of both levels are those of the last trial of run 21 (y1),
+file for file (the DEF of each level has the same checksum).
 The picture is ``build/cmp_top/final.png`` of ``make
 cmp_top-route-picture`` on this layout.
 
