@@ -316,6 +316,16 @@ repeaters are now FIRM once placed (trial y1).
      - the tree had no net 160 ps ahead of the registers to feed the
        macros' branch, and the clock tree stage stopped
      - no
+   * - b1, b2
+     - as y1 (after release 1.3), the top's tree also built of ``BUFx6f``
+       (b1) or of ``BUFx8`` and ``BUFx12f`` (b2), for less clock power,
+       with the macros' branch fed from the nearest net beyond its lead
+       where none lies in the window
+     - 419 and 408 clock buffers against 373; boundary misses (pattern
+       slices into ``u_part0`` at 708.1 ps and ``u_part2`` at 701.1 ps;
+       ``u_part2``'s responses at -16.2 ps and a scan input of ``u_part3``
+       at -10.6 ps against their minimum budgets)
+     - no
 
 Power
 -----
@@ -366,7 +376,7 @@ The hold buffers' power fell by four fifths at both levels, but the clock
 trees came out with more buffers (the partition's 181 against 171, the
 top's 373 against 352), which took more than that back at the top. The
 clock tree's size follows the placement from one layout to the next (352
-to 397 buffers at the top over these trials), and no trial brought it down
+to 419 buffers at the top over these trials), and no trial brought it down
 on purpose.
 
 What was not done
