@@ -115,15 +115,28 @@ reset lowers it.
 Unload rules
 ------------
 
-The counters of unload word ``w`` are kept in bank ``w mod 2``. An unload
-has an even number of words, or is followed by at least one slot that is
-not compared before the next pattern starts, so the same bank is never
-updated in two consecutive cycles. Unload words within a pattern arrive in
-order from 0, one per compared slot or with gaps. A stream that breaks the
-rule (compared slots in two consecutive cycles whose words have the same
-parity) sets ``STATUS.OVERRUN``, and counter values are not exact from that
-slot on.
-Streams that keep the rule count exactly, whatever their gaps.
+Unload words within a pattern arrive in order from 0, one per compared
+slot, with or without gaps. Every stream that keeps this order counts
+exactly: gapless or not, with unloads of any length in any mix, and with
+pattern numbers recurring or not.
+
+The counters of word 0 are kept in a register of their own. Those of word
+``w`` from 1 up are kept in bank ``w mod 2``, whose single port serves one
+read or one write in each cycle, and each update of such a word takes one
+read and one write. In a stream that keeps the order, a slot with a word
+in a bank is followed in the next cycle by a word of the other bank or by
+word 0, so no bank is read in two consecutive cycles. Word 0 takes no bank
+access at all. A gapless stream of odd unloads of ``n`` words therefore
+asks ``n - 1`` accesses of the even bank in ``n`` cycles, and a gapless
+stream of one-word unloads asks none.
+
+A stream that breaks the order can bring nonzero words of the same parity
+in compared slots of consecutive cycles. Sustained, this asks for a read
+and a write of one bank in every cycle, two accesses a cycle of one port,
+which the banks cannot serve. Each compared slot whose word is nonzero and
+has the same parity as the nonzero word of the slot compared in the cycle
+before sets ``STATUS.OVERRUN``, and counts may not be exact from that slot
+on. No other slot sets it.
 
 Checker states
 --------------
@@ -209,6 +222,15 @@ appearing once per run, a gapless stream of unloads of 4 words or more
 keeps up with four failing domains. With recurring pattern numbers, unloads
 of 8 words or more keep up. Shorter unloads lose results at a rate that the
 queue rules above define exactly.
+
+A gapless stream of one-word unloads ends a pattern in every cycle in which
+the pattern number changes, and offers up to four results in that cycle.
+The writer takes one result a cycle when they are fresh and one every two
+cycles when they are not. So fresh results with fails in one domain are all
+kept. Otherwise the queue fills within a few cycles, and from then on it
+takes results only as fast as the writer serves them, lowest domain first.
+In every case the bins hold exactly the accepted results, and
+``BIN_DROPS`` counts the others.
 
 Event log
 ---------
@@ -391,8 +413,8 @@ Writing both bits gives SLVERR. Writing neither is accepted with no effect.
      - A misaligned slot since Start.
    * - 5
      - ``OVERRUN``
-     - Compared slots in two consecutive cycles used the same counter
-       bank since Start.
+     - Since Start, a compared slot had a nonzero word of the same parity
+       as the nonzero word of the slot compared in the cycle before.
    * - 6
      - ``LOG_FULL``
      - ``LOG_COUNT`` is 256.
@@ -485,7 +507,8 @@ the first edge after it arrives, and every output comes from a register.
      - A clear, an armed slot with either valid or a counter update is
        still in the partition, one cycle late. A clear or such a slot at
        the pins in cycle 0 raises it at edge 2. It falls one edge after
-       the last counter write, so at edge 5 after a lone compared slot and
+       the last counter write, so at edge 5 after a lone compared slot of any
+       word and
        at edge 66 after a clear, whose 64 writes end at edge 65. After a
        lone misaligned slot, which writes nothing, it also falls at edge
        5. A counter read or a clear is requested only while it is low,
@@ -512,8 +535,8 @@ the first edge after it arrives, and every output comes from a register.
    * - ``sum_overrun``
      - out
      - east
-     - The slot used the same counter bank as a slot compared in the
-       cycle before.
+     - The slot's word is nonzero and has the same parity as the nonzero
+       word of a slot compared in the cycle before.
    * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, in, out
      - east
@@ -534,13 +557,15 @@ partition's south pins (edge ``m+1`` ends cycle ``m``).
      - Response, tag, pattern slice and control inputs registered. The
        alignment buffer is read at the slot's entry.
    * - ``m+2``
-     - Fail bits registered. The counter bank of the slot's word is read.
+     - Fail bits registered. The counter bank of the slot's word is read,
+       unless the word is 0 or its update is still pending.
    * - ``m+3``
-     - Incremented counters registered in the update register. Summary
-       outputs registered.
+     - Incremented counters registered in the update register, and for
+       word 0 also in the word-0 register. Summary outputs registered.
    * - ``m+4``
      - The update register writes its bank, or moves to the bank's
-       write-back register when the bank is read at this edge.
+       write-back register when the bank is read at this edge. An update
+       of word 0 writes no bank.
    * - ``m+5``
      - A write-back register writes its bank at the next edge at which the
        bank is not read.
@@ -550,10 +575,18 @@ at edge ``n+1`` and written to the alignment buffer at edge ``n+2``. The
 buffer is read at edge ``n+RT+1``, ``RT-1`` edges after the write, at
 address ``write pointer - (RT - 1)`` modulo 128.
 
-A read of a word whose update is still pending in the update register or in
-the write-back register of its bank counts as a read of that bank. The
-pending value moves into the write-back register at the read edge (if it
-was in the update register), and the increment takes its input from the
-write-back register instead of the memory. This covers two-word unloads,
-in which word 0 of the next pattern is read two cycles after word 0 of the
+The increment of word 0 takes its input from the word-0 register, which
+holds every update of word 0 from the edge at which it is registered. So in
+a stream of one-word unloads each increment starts from the one in the
+cycle before.
+
+A read of another word whose update is still pending in the update register
+or in the write-back register of its bank counts as a read of that bank.
+The pending value moves into the write-back register at the read edge (if
+it was in the update register), and the increment takes its input from the
+write-back register instead of the memory. This covers two-word unloads, in
+which word 1 of the next pattern is read two cycles after word 1 of the
 pattern before.
+
+A counter read of word 0 returns the word-0 register, and a clear request
+writes zeros to it at the edge at which the request is registered.
