@@ -534,3 +534,4 @@ signoff:
 	exit $$status
 
 include scripts/view_check/view_check.mk
+include eco/eco.mk
