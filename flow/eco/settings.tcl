@@ -1,0 +1,28 @@
+# nets of the ports that new cells read
+# A new cell that the new netlist ties to an input port takes the net of a
+# pin that is already tied to that port in the routed database, chosen by
+# the new cell's master, since the port's own net only feeds the first
+# buffer or root of a tree.
+set eco_port_pins {
+  clk_core {
+    ICG* u_counter.u_update_gate.u_icg/CLK
+    * {u_counter.select_memory[0]$_DFF_P_/CLK}
+  }
+  scan_en {
+    * u_counter.u_update_gate.u_icg/SE
+  }
+}
+
+# new cells start at the mean of their pins' places, found over this many
+# rounds, before the placer spreads them to this density
+set eco_place_rounds 8
+set eco_place_density 0.62
+
+# the new clock gates' trees
+set eco_clock_max_skew 20
+
+# a new gate's registers against the start registers' mean clock arrival
+set eco_clock_window 3
+set eco_clock_delays 6
+set clock_delay_buffer BUFx6f_ASAP7_75t_L
+set eco_clock_trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
