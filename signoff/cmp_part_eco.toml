@@ -8,7 +8,7 @@ gds = "build/cmp_part_eco/final.gds"
 
 # release 1.4: the counter change as an ECO on release 1.3's routed partition
 [frozen]
-start = "build/cmp_part/final.odb"
+start = "build/cmp_part/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the top and its budgets stay release 1.3's, so the partition keeps its ports, pins and outline; the counter's cones, the word-0 register and its clock tree are new"
 

@@ -75,6 +75,12 @@ proc unroute_changed {state} {
 set start_state [layout_state]
 global_route -start_incremental
 
+# The database keeps the brackets of a register's name escaped, as the
+# netlists' readers expect them.
+proc db_name {name} {
+  string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]
+}
+
 # net of a patch reference: new:NET, pin:INSTANCE/PIN or port:PORT
 set pin_nets 0
 proc patch_net {reference {master ""}} {
@@ -92,7 +98,7 @@ proc patch_net {reference {master ""}} {
     }
     pin {
       set slash [string last / $name]
-      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      set inst [$block findInst [db_name [string range $name 0 [expr {$slash - 1}]]]]
       if {$inst eq "NULL"} {
         error "eco: no instance for $reference"
       }
@@ -124,7 +130,7 @@ foreach entry $eco_registers {
   if {[dict exists $scan_twins $master]} {
     set master [dict get $scan_twins $master]
   }
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [db_name $name]]
   if {[string match ICG* $master]} {
     lappend new_gates $inst
   } else {
@@ -146,13 +152,13 @@ foreach entry $eco_cells inst $new_cells {
 }
 foreach entry $eco_register_outputs {
   lassign $entry name pin reference
-  [[$block findInst $name] findITerm $pin] connect [patch_net $reference]
+  [[$block findInst [db_name $name]] findITerm $pin] connect [patch_net $reference]
 }
 
 # end points onto the new cones
 foreach entry $eco_end_points {
   lassign $entry name pin reference
-  set inst [$block findInst $name]
+  set inst [$block findInst [db_name $name]]
   if {$inst eq "NULL"} {
     error "eco: no end point $name"
   }
@@ -359,8 +365,7 @@ puts [format "eco: start registers reached after %.1f ps on average before the n
   [mean [dict values [clock_arrivals clk_core slow $start_pins]]]]
 foreach gate $new_gates {
   set net [[$gate findITerm GCLK] getNet]
-  clock_tree_synthesis -clk_nets [$net getName] -buf_list $clock_buffers \
-    -max_skew $eco_clock_max_skew -max_slew $clock_max_slew
+  clock_tree_synthesis -clk_nets [$net getName] {*}$eco_cts_arguments
 }
 lock_start_cells
 detailed_placement
@@ -369,9 +374,9 @@ estimate_parasitics -placement
 
 # The reference pin hangs a new gate on a leaf of the tree, and the gate's
 # own tree then reaches its registers late. The gate's clock pin moves up
-# the tree to the last net on which its registers are reached no later than
-# the start registers on average, and delay buffers ahead of the pin, the
-# last one sized, make up the rest.
+# the tree to the last net on which its registers are reached in time, and
+# delay buffers ahead of the pin, the first beside that net's driver and the
+# last one sized, bring them to the start registers' mean plus the target.
 proc gate_of {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -404,8 +409,8 @@ foreach gate $new_gates {
   }
   set clock_pin [$gate findITerm CLK]
   set net [$clock_pin getNet]
-  set late [gate_lateness $gate_pins]
-  puts [format "eco: registers of %s reached %.1f ps after the start registers' mean on %s" [$gate getName] $late [$net getName]]
+  set late [expr {[gate_lateness $gate_pins] - $eco_clock_target}]
+  puts [format "eco: registers of %s reached %.1f ps after their aim on %s" [$gate getName] $late [$net getName]]
   while {$late > $eco_clock_window} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
@@ -415,22 +420,22 @@ foreach gate $new_gates {
     $clock_pin disconnect
     $clock_pin connect $net
     estimate_parasitics -placement
-    set late [gate_lateness $gate_pins]
-    puts [format "eco: registers of %s reached %.1f ps after the start registers' mean on %s" [$gate getName] $late [$net getName]]
+    set late [expr {[gate_lateness $gate_pins] - $eco_clock_target}]
+    puts [format "eco: registers of %s reached %.1f ps after their aim on %s" [$gate getName] $late [$net getName]]
   }
-  set delays {}
-  set pin $clock_pin
+  # the first buffer stands beside the net's driver, so that the long wire
+  # to the gate loads the buffer and not the start tree's net
+  set buffer [insert_buffer -buffer_cell $clock_delay_buffer -load_pins [sta_pin $clock_pin] \
+    -location [place_of [$net getFirstOutput]] -buffer_name eco_clock_delay -net_name eco_clock_delay]
+  set pin [[$block findInst [get_full_name $buffer]] findITerm A]
+  set delays [list [$pin getInst]]
+  estimate_parasitics -placement
+  set late [expr {[gate_lateness $gate_pins] - $eco_clock_target}]
   while {$late < -$eco_clock_window && [llength $delays] < $eco_clock_delays} {
-    if {[llength $delays] == 0} {
-      set buffer [insert_buffer -buffer_cell $clock_delay_buffer -load_pins [sta_pin $pin] \
-        -location [place_of [$net getFirstOutput]] -buffer_name eco_clock_delay -net_name eco_clock_delay]
-      set pin [[$block findInst [get_full_name $buffer]] findITerm A]
-    } else {
-      set pin [delay_ahead $pin eco_clock_delay]
-    }
+    set pin [delay_ahead $pin eco_clock_delay]
     lappend delays [$pin getInst]
     estimate_parasitics -placement
-    set late [gate_lateness $gate_pins]
+    set late [expr {[gate_lateness $gate_pins] - $eco_clock_target}]
   }
   if {[llength $delays] > 0} {
     set inst [lindex $delays end]
@@ -439,7 +444,8 @@ foreach gate $new_gates {
     foreach cell $eco_clock_trim_buffers {
       $inst swapMaster [[ord::get_db] findMaster $cell]
       estimate_parasitics -placement
-      set trial [gate_lateness $gate_pins]
+      set trial [expr {[gate_lateness $gate_pins] - $eco_clock_target}]
+      puts [format "eco:   %s %.1f ps" $cell $trial]
       if {abs($trial) < abs($best_late)} {
         set best [$inst getMaster]
         set best_late $trial
@@ -449,7 +455,7 @@ foreach gate $new_gates {
     estimate_parasitics -placement
     set late $best_late
   }
-  puts [format "eco: registers of %s reached %.1f ps after the start registers' mean, on %s behind %d delay buffers" \
+  puts [format "eco: registers of %s reached %.1f ps after their aim, on %s behind %d delay buffers" \
     [$gate getName] $late [$net getName] [llength $delays]]
 }
 puts [format "eco: start registers reached after %.1f ps on average with the new trees" \
@@ -597,20 +603,19 @@ puts $stream [join $table \n]
 close $stream
 puts [join $table \n]
 
-# The repairs leave the start cells' clock tree as it is.
-set held_tree {}
+# The repairs size and move new cells alone, so that every start cell, the
+# clock tree and the port buffers among them, keeps its size and place. The
+# hold on the cells stays on through the routing and ECO stages that follow.
+set held 0
 foreach inst [$block getInsts] {
-  if {[dict exists $places [$inst getName]] && ![$inst isBlock] && ![$inst isDoNotTouch]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-        lappend held_tree $inst
-        $inst setDoNotTouch 1
-        break
-      }
-    }
+  if {[dict exists $places [$inst getName]] && ![$inst isBlock]} {
+    $inst setDoNotTouch 1
+    incr held
   }
 }
-puts "eco: [llength $held_tree] cells of the start clock tree held"
+
+puts "eco: $held start cells held"
+
 
 # repair of the changed logic on the placement
 repair_design
@@ -630,6 +635,58 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $routed_hold_margin $hold_setup_margin
+
+# The setup repair pads hold where a move costs hold slack, on estimates
+# that read the clock tree slow, and puts buffers between ports and their
+# registers, on the paths that the partition's budgets time. Those buffers
+# come out again. The ECO stage on the routed database pads what then truly
+# misses hold.
+proc port_path_buffers {net direction} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {$direction eq "in" && [$iterm isInputSignal]} {
+      lappend found $inst {*}[port_path_buffers [[$inst findITerm Y] getNet] in]
+    } elseif {$direction eq "out" && [$iterm isOutputSignal]} {
+      lappend found $inst {*}[port_path_buffers [[$inst findITerm A] getNet] out]
+    }
+  }
+  return $found
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach inst [port_path_buffers $net [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]] {
+    if {[dict exists $places [$inst getName]]} {
+      continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set load [$iterm getInst]
+        set held_load [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $input_net
+        $load setDoNotTouch $held_load
+      }
+    }
+    foreach bpin [$output_net getBTerms] {
+      error "eco: a new buffer drives port [$bpin getName]"
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    incr port_buffers
+  }
+}
+puts "eco: $port_buffers new buffers taken off the paths between ports and registers"
 lock_start_cells
 detailed_placement
 release_start_cells
@@ -637,9 +694,6 @@ check_placement
 set rerouted [lsort -unique [concat $rerouted [unroute_changed $routed_state]]]
 global_route -end_incremental
 global_connect
-foreach inst $held_tree {
-  $inst setDoNotTouch 0
-}
 puts "eco: [llength $rerouted] nets routed again"
 
 # figures of the change

@@ -19,10 +19,12 @@ set eco_place_rounds 8
 set eco_place_density 0.62
 
 # the new clock gates' trees
-set eco_clock_max_skew 20
+set eco_cts_arguments [list -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+  -max_slew $clock_max_slew]
 
 # a new gate's registers against the start registers' mean clock arrival
 set eco_clock_window 3
-set eco_clock_delays 6
+set eco_clock_target 0
+set eco_clock_delays 8
 set clock_delay_buffer BUFx6f_ASAP7_75t_L
-set eco_clock_trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set eco_clock_trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
