@@ -423,14 +423,28 @@ foreach gate $new_gates {
     set late [expr {[gate_lateness $gate_pins] - $eco_clock_target}]
     puts [format "eco: registers of %s reached %.1f ps after their aim on %s" [$gate getName] $late [$net getName]]
   }
-  # the first buffer stands beside the net's driver, so that the long wire
-  # to the gate loads the buffer and not the start tree's net
-  set buffer [insert_buffer -buffer_cell $clock_delay_buffer -load_pins [sta_pin $clock_pin] \
-    -location [place_of [$net getFirstOutput]] -buffer_name eco_clock_delay -net_name eco_clock_delay]
-  set pin [[$block findInst [get_full_name $buffer]] findITerm A]
-  set delays [list [$pin getInst]]
+  # The gate moves beside the net's driver, so that the long wire to its
+  # registers loads the gate and not the start tree's net, and takes the
+  # size that brings its registers nearest their aim.
+  set driver [[$net getFirstOutput] getInst]
+  $gate setLocation {*}[$driver getLocation]
+  set best_gate [$gate getMaster]
+  set best_late {}
+  foreach cell $eco_clock_gate_cells {
+    $gate swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    set trial [expr {[gate_lateness $gate_pins] - $eco_clock_target}]
+    puts [format "eco:   %s %.1f ps" $cell $trial]
+    if {$best_late eq {} || abs($trial) < abs($best_late)} {
+      set best_gate [$gate getMaster]
+      set best_late $trial
+    }
+  }
+  $gate swapMaster $best_gate
   estimate_parasitics -placement
-  set late [expr {[gate_lateness $gate_pins] - $eco_clock_target}]
+  set late $best_late
+  set delays {}
+  set pin $clock_pin
   while {$late < -$eco_clock_window && [llength $delays] < $eco_clock_delays} {
     set pin [delay_ahead $pin eco_clock_delay]
     lappend delays [$pin getInst]

@@ -24,7 +24,8 @@ set eco_cts_arguments [list -root_buf $clock_root_buffer -buf_list $clock_buffer
 
 # a new gate's registers against the start registers' mean clock arrival
 set eco_clock_window 3
-set eco_clock_target 0
+set eco_clock_target -15
+set eco_clock_gate_cells {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set eco_clock_delays 8
 set clock_delay_buffer BUFx6f_ASAP7_75t_L
 set eco_clock_trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
