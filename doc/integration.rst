@@ -882,6 +882,79 @@ agreed within 0.81 ps at SS, TT and FF, the abstract's 577 pins and 609
 pin shapes lay inside the routed pins, and M1 to M6 were closed over the
 whole die.
 
+Counter ECO
+-----------
+
+Release 1.4 changes the partition's counters (Brackley-CMP interface,
+Unload rules): word 0 moves to a register of its own, and ``OVERRUN``
+flags only nonzero words of one parity in consecutive compared slots. It
+is built as an ECO on release 1.3's routed partition. The top is not
+implemented again.
+
+The RTL and the bench of release 1.3 stay in ``rtl/`` and ``tb/``, so that
+the release's own flow still builds its databases. ``make eco-src``
+applies ``eco/counter.patch`` and ``eco/bench.patch`` to a copy under
+``build/eco/src``, which ``designs/cmp_part_eco.json`` and
+``designs/cmp_top_eco.json`` name. ``signoff/cmp_part_eco.toml`` and
+``signoff/cmp_top_eco.toml`` sign off release 1.4 with the limits of
+release 1.3, and ``make signoff`` runs them.
+
+The ECO runs in these steps, each a make target with its own stamp:
+
+#. Release 1.3's flow builds both levels, unchanged, as the start.
+#. The patched RTL is synthesized by the same script
+   (``make cmp_part-eco-synth``).
+#. ``flow/eco/cones.py`` compares the two syntheses. Every register, clock
+   gate and macro input and every output port is an end point, and its
+   cone reaches back to registers, macros and ports. A cone is unchanged
+   when its cells and sources are the same, or when its sources are the
+   same, 18 at most, and so is its truth table. It writes the changed end
+   points, the new registers and the cells of the changed cones as a Tcl
+   patch.
+#. ``flow/eco/change.tcl`` works on release 1.3's final partition. It
+   takes out the fill, copies the new registers (as scan flops) and the
+   cells of the new cones in, moves each changed end point onto its new
+   cone, and removes the cells that then drive nothing. The new cells start
+   at the mean place of their neighbours and are spread by the placer
+   between the start cells, which are locked. The word-0 gate's tree is
+   built by the tree builder, and the gate stands beside the clock root,
+   sized so that its registers are reached about 15 ps ahead of the start
+   registers on the estimates. The new flops are stitched into the four
+   chains, one run of each along a Hilbert curve, into the link where they
+   add the least wire. The repairs of the placement and of the global
+   routes keep every start cell at its size and place, and the buffers that
+   the setup repair puts between ports and their registers are taken out
+   again. Only the nets whose pins changed lose their wires.
+#. The partition's own route, ECO, final, view and GDS stages finish the
+   changed partition in ``build/cmp_part_eco``.
+#. The top's GDS is merged again with the changed partition's GDS, and its
+   DEF is copied unchanged to ``build/cmp_top_eco``.
+
+The frozen check holds the changed partition's ports, pins, pin order and
+outline to release 1.3's. The top's frozen check holds its ports, netlist
+and clock tree to release 1.3's final netlist: sign-off refuses a start
+that equals the final layout, so ``make eco-top-unchanged`` holds the
+top's DEF to release 1.3's byte for byte, and fails on a copy with one cell
+moved.
+
+.. list-table:: Hand-off views of release 1.4 (``make eco-handoff``)
+   :header-rows: 1
+
+   * - View
+     - Against release 1.3
+   * - ``cmp_part.gds``, ``cmp_part.v``, ``cmp_part_*.spef``
+     - new: the counter's cones, the word-0 register and its tree
+   * - ``cmp_part_{slow,typical,fast}.lib``
+     - new timing, the same pins
+   * - ``cmp_part.lef``
+     - the same, byte for byte
+   * - ``cmp_part.sdc``, budget tables
+     - the same
+   * - ``cmp_top.gds``
+     - merged again with the new partition's GDS
+   * - ``cmp_top.v``, ``cmp_top_*.spef``, ``cmp_top.sdc``
+     - the same
+
 Exceptions
 ----------
 

@@ -226,25 +226,46 @@ Counter update
 
 A partition's counters are 128 words of 1,024 bits, one word for each
 unload word, with 8 bits for each of the 8 flops of each of its 16 chains.
-Even words are in the even bank and odd words in the odd bank, four macros
-each, and macro ``j`` holds chains ``4j`` to ``4j+3``.
+Word 0 is kept in the word-0 register, 1,024 flops of its own. The other
+odd words are in the odd bank and the other even words in the even bank,
+four macros each, and macro ``j`` holds chains ``4j`` to ``4j+3``. Row 0 of
+the even bank is not used.
 
 Word ``w`` is read at edge ``R``. During the next cycle each of its 128
 counters is incremented with saturation where its fail bit is set, and the
-result is registered in the update register at ``R+1``. This loop is one
-cycle and is not pipelined. It holds about 240 ps of derated memory access,
-a forwarding multiplexer and an 8-bit saturating increment. The update
-register writes its bank at ``R+2``. If the bank is read at ``R+2``, the
-value moves to the bank's write-back register instead, which writes the
-bank at the next edge at which the bank is not read.
+result is registered in the update register at ``R+1``, and for word 0 in
+the word-0 register as well. This loop is one cycle and is not pipelined.
+It holds about 240 ps of derated memory access, a forwarding multiplexer
+and an 8-bit saturating increment. The word-0 register shares the even
+bank's held input of that multiplexer, so the memory's read data passes no
+wider multiplexer than before. The update register writes its bank at
+``R+2``. If the bank is read at ``R+2``, the value moves to the bank's
+write-back register instead, which writes the bank at the next edge at
+which the bank is not read. An update of word 0 writes no bank.
 
-A read of a word whose update is still pending counts as a read of its
-bank. The pending value moves into the write-back register at the read
-edge, and the increment takes its input from there. This serves two-word
-unloads, in which word 0 of the next pattern is read two cycles after word
-0 of the pattern before. In a gapless stream the banks alternate, so a bank
-is read at most on every second edge and the write-back register is always
-free in time.
+Word 0 is read from the word-0 register, which holds each update from the
+edge at which it is registered, so a stream of one-word unloads increments
+from the cycle before. A read of another word whose update is still
+pending counts as a read of its bank. The pending value moves into the
+write-back register at the read edge, and the increment takes its input
+from there. This serves two-word unloads, in which word 1 of the next
+pattern is read two cycles after word 1 of the pattern before.
+
+In a stream whose words arrive in order, the word after a word of one bank
+is of the other bank or word 0. So a bank is read at most on every second
+edge, and its write-back register is always free in time, whatever the
+unload lengths and gaps. A gapless stream of odd unloads of ``n`` words
+asks ``n - 1`` accesses of the even bank in ``n`` cycles, against the
+``n + 1`` that it asked when word 0 was in the bank. Two banks alone cannot
+serve every mix of lengths: with word 0 in a bank, the lengths 2 and 3 put
+words 0, 1 and 2 in three different banks. Only a stream out of order can
+bring nonzero words of one bank in consecutive slots, which sets
+``OVERRUN``.
+
+The word-0 register has its own clock gate, enabled by a clear or an update
+of word 0, so in the workload its flops are clocked once a pattern. The
+change came after release 1.3 and was built as an ECO on its routed
+partition (Integration, Counter ECO).
 
 Top functions
 -------------

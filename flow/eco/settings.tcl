@@ -23,6 +23,11 @@ set eco_cts_arguments [list -root_buf $clock_root_buffer -buf_list $clock_buffer
   -max_slew $clock_max_slew]
 
 # a new gate's registers against the start registers' mean clock arrival
+# The partition's budgets count from the mean clock arrival at all of its
+# registers. Routing the change makes the start tree some 5 ps later at SS
+# and 3 ps at FF, so the 1,025 new registers aim 15 ps ahead of the start
+# registers on the estimates, which left them 9 to 11 ps ahead once routed
+# and the mean within 3 ps of release 1.3's at both corners.
 set eco_clock_window 3
 set eco_clock_target -15
 set eco_clock_gate_cells {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}

@@ -60,6 +60,8 @@ switch $::env(FAULT) {
     if {$moved eq "" || $moved eq "NULL"} {
       error "no hold buffer drives a scan input SI directly"
     }
+    # the changed partition keeps its start cells held against repair
+    [$moved getInst] setDoNotTouch 0
     $moved disconnect
     $moved connect [pin_net $buffer Output]
   }
