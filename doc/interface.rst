@@ -116,9 +116,10 @@ Unload rules
 ------------
 
 Unload words within a pattern arrive in order from 0, one per compared
-slot, with or without gaps. Every stream that keeps this order counts
-exactly: gapless or not, with unloads of any length in any mix, and with
-pattern numbers recurring or not.
+slot, with or without gaps. The fail counters of every stream that keeps
+this order count exactly: gapless or not, with unloads of any length in any
+mix, and with pattern numbers recurring or not. The bins follow the queue
+rules (Bin queue and bin table).
 
 The counters of word 0 are kept in a register of their own. Those of word
 ``w`` from 1 up are kept in bank ``w mod 2``, whose single port serves one
@@ -135,8 +136,9 @@ in compared slots of consecutive cycles. Sustained, this asks for a read
 and a write of one bank in every cycle, two accesses a cycle of one port,
 which the banks cannot serve. Each compared slot whose word is nonzero and
 has the same parity as the nonzero word of the slot compared in the cycle
-before sets ``STATUS.OVERRUN``, and counts may not be exact from that slot
-on. No other slot sets it.
+before sets ``STATUS.OVERRUN``, and from that slot on any counter of that
+bank may be wrong. No other slot sets it, and a stream in which no slot
+sets it counts exactly, in order or not.
 
 Checker states
 --------------
