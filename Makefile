@@ -542,7 +542,8 @@ signoff:
 	$(MAKE) -k scan-sim eco-scan-sim-final eco-scan-sim-final-faults eco-xcheck eco-xcheck-faults check-floorplan \
 	  check-floorplan-faults eco-check-targets eco-check-targets-faults eco-flat-timing eco-flat-timing-faults \
 	  eco-view-check eco-view-check-faults eco-hold-classes eco-hold-classes-faults eco-cell-classes \
-	  eco-top-unchanged eco-top-unchanged-faults $(PART)-eco-equivalence $(PART)-eco-equivalence-faults \
+	  eco-top-unchanged eco-top-unchanged-faults eco-bench-on-start eco-bench-on-start-faults \
+	  $(PART)-eco-equivalence $(PART)-eco-equivalence-faults \
 	  $(TOP)-equivalence $(TOP)-equivalence-faults || status=1; \
 	exit $$status
 

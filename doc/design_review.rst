@@ -8,7 +8,13 @@ they could show. The plan was then fixed. The changes that the plan made
 later (configuration kept in the core, the core reset synchronized in the
 ``clk_axi`` domain first, the armed bit, the bin clear at Start, the
 counter bank rules) were reviewed again in the same way, against the
-requirements, the plan and the interface specification.
+requirements, the plan and the interface specification. The word-0
+register of release 1.4 was reviewed against the requirements and the
+changed plan alone (rows R31 to R35). The streams worked through it (one-word,
+1-1-2-1-3, gapless 3 and 5-word, two-word, a 128-word unload followed by a
+1 and a 3-word one, one-slot gaps, saturation, a read of word 0 after its
+last update) count exactly, and ``OVERRUN`` is set exactly by the stated
+case.
 
 Each row gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Bench runs are named by their
@@ -135,8 +141,12 @@ run record in ``runs/``, or says that the run has not been made yet.
    * - R15
      - Gapless odd unloads overload the even bank.
      - moderate
-     - Even length or one idle slot. Otherwise detected and flagged.
-     - bench ``test=counters``, ``test=control``
+     - Release 1.3: even length or one idle slot, otherwise flagged.
+       Release 1.4: word 0 is kept in a register of its own, so an odd
+       unload of ``n`` words asks ``n - 1`` accesses of the even bank in
+       ``n`` cycles, and every in-order stream counts exactly.
+     - bench ``test=counters +then=unloads``, ``test=control +then=overrun``
+       (release 1.4; they fail on release 1.3's RTL, run 23)
    * - R16
      - A partition timing view written with ``scan_en`` held at 0 has no
        scan arcs.
@@ -204,17 +214,21 @@ run record in ``runs/``, or says that the run has not been made yet.
        counts, although the requirement asks forwarding to cover short
        unloads.
      - serious
-     - No change. Transition-delay patterns have launch and capture
-       cycles between unloads, which give the idle slot. Streams without
-       it are detected and flagged (R15). Forwarding covers the two-word
-       unload.
-     - bench ``test=control``
+     - Release 1.3 made no change and flagged such streams. Release 1.4
+       keeps word 0 in its own register, which the increment reads in the
+       cycle after its update, so one-word and odd gapless unloads count
+       exactly. ``OVERRUN`` now flags only nonzero words of one parity in
+       consecutive compared slots, which an in-order stream never has.
+     - bench ``test=counters +then=unloads`` (gapless one-word, 3, 5 and
+       125-word unloads, mixes of 1, 2, 3 and 128 words, saturation),
+       ``test=control +then=overrun``; run 23
    * - R26
      - OVERRUN was defined on consecutive compared slots, which also
        flags a legal stream with one idle slot.
      - minor
-     - Defined on compared slots in consecutive cycles.
-     - bench ``test=control``
+     - Defined on compared slots in consecutive cycles, and in release 1.4
+       on nonzero words of one parity only.
+     - bench ``test=control +then=overrun``
    * - R27
      - Requests that meet the end of draining or clearing, an acknowledge
        that meets a core reset, an abandoned write and a sticky bit set
@@ -238,3 +252,50 @@ run record in ``runs/``, or says that the run has not been made yet.
      - minor
      - Records at ``LOG_COUNT`` or above read as zero.
      - bench ``test=log``
+   * - R31
+     - A gapless one-word stream whose pattern number changes every cycle
+       offers a result in every cycle, twice the rate that an idle slot
+       between unloads allowed, so the bin queue drops results that it did
+       not drop before, while the unload rules say that every in-order
+       stream counts exactly.
+     - moderate
+     - The unload rules claim exact counts for the fail counters only.
+       The bins keep the queue rules, and the specification states what
+       they hold for one-word streams.
+     - bench ``test=unloads`` (one-word streams, fresh and recurring,
+       ``BIN_DROPS`` against the model)
+   * - R32
+     - The word-0 register adds 1,024 end points to the one-cycle counter
+       loop, with a clear gate ahead of it and a clock tree added as an
+       ECO, whose skew falls straight into the loop.
+     - moderate
+     - No change. The word-0 register shares the held input of the
+       multiplexer, so the memory's read data passes no wider
+       multiplexer, and sign-off times the loop. Its worst setup slack is
+       named in run 23.
+     - sign-off slack and flat timing, run 23
+   * - R33
+     - A clear followed at once by compared slots: the 64 row writes of
+       the clear meet the slots' reads and writes.
+     - moderate
+     - No change. The partition port table keeps ``cmp_armed`` low from
+       the cycle before a clear until its end, and the top arms only when
+       clearing has ended, so no slot is compared during a clear.
+     - bench ``test=control`` (Start during traffic), ``test=unloads``
+       (Start with its clear in a running stream)
+   * - R34
+     - An out-of-order stream (words 5, 1, 3, 1) can write one word's
+       counters into another word of the bank, not only lose counts.
+     - minor
+     - The specification says that after ``OVERRUN`` any counter of that
+       bank may be wrong.
+     - bench ``test=overrun`` (a flagged run, then a Start that clears it)
+   * - R35
+     - Out-of-order streams that set no ``OVERRUN`` (0, 2, 1) had no
+       stated outcome.
+     - minor
+     - The specification states that a stream in which no slot sets
+       ``OVERRUN`` counts exactly, in order or not. The review showed that
+       no update is then lost.
+     - bench ``test=overrun`` and the partition copy (out-of-order streams
+       without a flag, counters read back)

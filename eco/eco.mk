@@ -301,3 +301,16 @@ eco-top-unchanged-faults: $(ECO_TOP_DIR)/final.def $(TOP_DIR)/final.def tests/ca
 	python3 tests/cases/eco/move_cell.py $(ECO_TOP_DIR)/final.def $(ECO_CHECK_DIR)/top_unchanged/moved.def
 	! cmp $(TOP_DIR)/final.def $(ECO_CHECK_DIR)/top_unchanged/moved.def
 	@echo "caught moved_cell"
+
+# release 1.4's bench on release 1.3's RTL
+# The two runs that hold the new tests must fail and every other run must
+# pass. The same step on release 1.4's RTL, where nothing fails, must fail.
+ECO_START_BENCH_DIR := $(ECO_CHECK_DIR)/bench_on_start
+
+.PHONY: eco-bench-on-start eco-bench-on-start-faults
+eco-bench-on-start: $(ECO_SRC)/done scripts/eco/bench_on_start.sh
+	scripts/eco/bench_on_start.sh signoff/$(PART)_bench_start.toml $(ECO_START_BENCH_DIR)
+
+eco-bench-on-start-faults: $(ECO_SRC)/done scripts/eco/bench_on_start.sh
+	! scripts/eco/bench_on_start.sh signoff/$(PART)_eco.toml $(ECO_START_BENCH_DIR)/faults
+	@echo "caught patched_rtl: $$(grep -m1 '^PASS  bench' $(ECO_START_BENCH_DIR)/faults/signoff.log)"
