@@ -24,14 +24,22 @@ Runs
        the log records and the counters read back, and the fail flag's
        latency. Gives the activity for power.
      - 
-   * - ``test=counters``
+   * - ``test=counters +then=unloads``
      - Two-word unloads with the same flop failing, with and without
        gaps, mixed with 4, 64 and 128-word unloads. One word failing in
        all four partitions. Saturation of every counter field through the
        write-back registers, distinct counts in every word, Stop at the
        last slot with counter reads right behind it, a full log. The
-       partition's own ports, on the bench's copy (below).
-     - R1, R2, R15, R19
+       partition's own ports, on the bench's copy (below). Then, from a
+       fresh reset, ``test=unloads``: gapless one-word unloads with fresh
+       numbers in one domain and recurring numbers in every domain;
+       gapless odd unloads of 3, 5 and 125 words with the same flops
+       failing in every pattern up to 255; every field of words 0 to 4
+       saturated and read back; mixes of 1, 2, 3 and 128-word unloads with
+       fresh and recurring numbers and gaps of zero and one slot; a
+       14,000-slot in-order stream in which the checker arms, refuses a
+       second Start, stops, drains, clears and arms again.
+     - R1, R2, R15, R19, R25, R31, R33
    * - ``test=bins``
      - One, two and four failing domains on two and four-word unloads,
        the dropped count against the model, recurring pattern numbers in
@@ -47,15 +55,20 @@ Runs
        0x80000010 (legal in bits 6:0 alone), fails on
        the first and last word.
      - R13, R29
-   * - ``test=control``
+   * - ``test=control +then=overrun``
      - Every access rule, write before read, Stop then reads in the same
        and the next cycle, reads during the clear, Start refused while
-       clearing, armed and draining, Stop during the clear, overrun of a
-       gapless odd stream. The Start during the drain is raised as soon
-       as Stop is answered. It must get SLVERR, the drain must run on to
-       idle, every figure of the run must still match the model, and a
-       later Start from idle must clear and arm.
-     - R4, R15, R23, R26
+       clearing, armed and draining, Stop during the clear, a gapless odd
+       stream, which counts exactly. The Start during the drain is raised
+       as soon as Stop is answered. It must get SLVERR, the drain must run
+       on to idle, every figure of the run must still match the model, and
+       a later Start from idle must clear and arm. Then ``test=overrun``:
+       streams that must set ``OVERRUN`` (a word repeated, a word skipped,
+       4 then 2, 127 then 1), neighbours that must not (word 0 after an
+       even word, word 0 twice, 0 then 2, one-slot gaps, a misaligned slot
+       between 1 and 3) with their counters read back, and a Start that
+       clears the flag.
+     - R4, R15, R23, R26, R34, R35
    * - ``test=reset_phase``
      - Every access type with the core reset released on both phases of
        ``clk_axi``, back-to-back reads.
@@ -86,29 +99,74 @@ and drives it at its own ports, because the top's ports show neither
 checks ``cnt_busy``, ``sum_valid``, ``sum_error``, ``sum_overrun``, the
 summaries and ``cnt_rvalid`` at every edge against the partition port
 table, for a clear alone, a lone compared slot in each bank, misaligned
-slots of both kinds, a slot that is not armed, a one-word unload followed
-by gapless two-word unloads, and an overrun followed by a clear. After
-each step every counter of words 0 to 3 is read back, and after the
-two-word unloads a read is also made in the first cycle in which
-``cnt_busy`` is low. In the other runs the copy is only reset.
+slots of both kinds, a slot that is not armed, armed cycles with neither
+valid, a one-word unload followed by gapless two-word unloads, and an odd
+unload straight into a two-word one followed by a clear. It then works
+the unload rules: word 0 alone, with ``cnt_busy`` falling at edge 5 and a
+read in the first low cycle; gapless one-word unloads; gapless 3 and
+5-word unloads with one-word ones between; out-of-order streams that set
+no flag; pairs of nonzero words of one parity that must set
+``sum_overrun`` and neighbours that must not; three such words in a row
+and a clear after them. After each step the counters are read back. The
+port table does not state when the last write of three overrunning slots
+lands, so ``cnt_busy`` is not judged there. In the other runs the copy is
+only reset.
+
+The sign-off bench allows twelve runs, and release 1.3 had twelve, so the
+two new tests run after ``test=counters`` and ``test=control`` in the same
+runs (``+then=NAME``, from a fresh reset). Two expectations of the older
+tests changed with the unload rules, and their stimulus stayed. In the
+partition copy, the stream 0, 1, 2, 0, 1 expected ``sum_overrun`` at edge
+15 for word 0 after word 2, and now expects it low, because word 0 never
+sets it. In ``test=control``, 20 gapless 3-word unloads expected
+``STATUS`` 0xa0 with ``OVERRUN`` set and read no counters. They now
+expect 0x80, and every counter of words 0 to 2 and 32 random ones are
+read back against the model.
+
+``make eco-bench-on-start`` runs the bench of release 1.4 on release 1.3's
+RTL. It passes only when exactly the two runs that hold the new tests
+fail, and fails on release 1.4's RTL, where nothing fails. On release
+1.3's RTL both runs stop at 200 errors. The first are ``sum_overrun is 1
+at edge 15, expected 0`` and ``odd gapless: STATUS 000000a0, expected
+00000080``. In the one-word unloads the partition copy reads word 0's
+first slice as ``01010102`` for ``0304050b``, and at the top a flop that
+fails in every pattern reads 2 where the model has 255. In the gapless
+3-word stream 195 counter reads differ, such as ``00000000`` for
+``01010201`` at chain 0 (run 23).
 
 Mutants
 -------
 
-Sign-off's mutant check catches 27 of 30 drawn mutants at the top and 28 of
-30 at the partition, and 20 of 20 and 16 of 20 in control logic (run 22).
-In run 16 the partition caught 29 of 30, since the check's proof then
-showed that the clock gate's enable stuck at 1 changes no output and drew
-another mutant in its place. In runs 18, 20 and 22 that proof did not end
-within its time, and the mutant stayed a survivor. In runs 20 and 22 the
-proof showed another mutant equal and drew one in its place. Both runs
-have the same survivors. The one in the reset value of the alignment
-buffer's write pointer was a survivor in run 20 as well, and this list had
-left it out until release 1.3. The surviving mutants below were
-each traced through the RTL. No sequence that
-the specification allows at the top's ports or at the partition's own
-ports shows them, so they are listed here and no test can be added for
-them.
+For release 1.4 sign-off's mutant check catches 27 of 30 drawn mutants at
+the top and 29 of 30 at the partition, and 20 of 20 and 16 of 20 in
+control logic (run 24), with one more partition mutant proved equal and
+replaced. The survivors are those of release 1.3 that the draw still
+reaches: at the top the same three, at the partition the odd bank's
+address bit, the two write-back terms under ``port_busy``, the alignment
+buffer's write pointer and ``writeback_valid`` out of reset. Release 1.3
+caught 27 and 28 of 30, and 20 and 16 of 20 (run 22). The surviving
+mutants below were each traced through the RTL. No sequence that the
+specification allows at the top's ports or at the partition's own ports
+shows them, so they are listed here and no test can be added for them.
+The write-back terms are now reached only by streams that set
+``OVERRUN``, since in-order streams leave the even bank's write-back
+register unused.
+
+Every mutant that the draws put into the changed logic of release 1.4 is
+caught or proved equal. In the default draws these are the ``overrun_q``
+terms (stuck at 1 and at 0, the parity compare stuck at 1), bits 1 and 7
+of the held source (``held_count`` and its select), the word-0 gate's test
+pin, ``zero_update`` in the odd bank's update, and at the top
+``fail_word == 0`` in ``zero_load`` stuck and inverted. Two further
+draws of the partition (``--seed 2`` and ``--seed 3``) added mutants in
+``zero_count``, ``select_zero``, ``zero_read``, ``zero_update`` and the
+new ``OVERRUN`` terms, all caught or proved equal. These draws first
+showed two gaps, both closed since: the partition copy drove no armed
+cycle without a valid (``slot_valid`` stuck to ``cmp_armed_q``), and once
+word 0 had left the even bank no test saturated an even-bank word (a read
+bit forced to 0), which the saturation of words 0 to 4 now covers.
+Coverage of the partition's RTL is 142 of 142 lines and 40 of 40
+branches, the word-0 register's included.
 
 .. list-table::
    :header-rows: 1
@@ -194,6 +252,8 @@ copy in ``test=counters``.
        high at edge 5.
 
 Coverage at both levels reaches the 90% bar of lines and branches.
+In release 1.4 the survivor ``fail_valid`` stuck at 1 at the update
+gate's enable was not drawn.
 
 Equivalence
 -----------

@@ -314,3 +314,12 @@ eco-bench-on-start: $(ECO_SRC)/done scripts/eco/bench_on_start.sh
 eco-bench-on-start-faults: $(ECO_SRC)/done scripts/eco/bench_on_start.sh
 	! scripts/eco/bench_on_start.sh signoff/$(PART)_eco.toml $(ECO_START_BENCH_DIR)/faults
 	@echo "caught patched_rtl: $$(grep -m1 '^PASS  bench' $(ECO_START_BENCH_DIR)/faults/signoff.log)"
+
+# pictures of the changed partition: routed, and its new cells alone
+.PHONY: $(PART)-eco-pictures
+$(PART)-eco-pictures: $(ECO_PART_DIR)/final.def $(PART_DIR)/final.def flow/common/picture.tcl flow/eco/new_cells_def.py
+	$(PART_ENV) PICTURE_DEF=$(ECO_PART_DIR)/final.def PICTURE_PNG=$(ECO_PART_DIR)/final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/common/picture.tcl > $(ECO_PART_DIR)/logs/final_picture.log 2>&1
+	python3 flow/eco/new_cells_def.py $(PART_DIR)/final.def $(ECO_PART_DIR)/final.def $(ECO_PART_DIR)/new_cells.def
+	$(PART_ENV) PICTURE_DEF=$(ECO_PART_DIR)/new_cells.def PICTURE_PNG=$(ECO_PART_DIR)/new_cells.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/common/picture.tcl > $(ECO_PART_DIR)/logs/new_cells_picture.log 2>&1
