@@ -430,7 +430,7 @@ hold-classes-faults: $(PART_DIR)/final.odb $(TOP_DIR)/final.odb scripts/hold_cla
 .PHONY: cell-classes
 cell-classes: $(PART_DIR)/final.def $(TOP_DIR)/final.def scripts/cell_classes/cell_classes.py
 	python3 scripts/cell_classes/cell_classes.py --part $(PART_DIR)/final.def --top $(TOP_DIR)/final.def \
-	  | tee $(TOP_DIR)/reports/cell_classes.txt
+	  --lef $(CELL_LEFS) | tee $(TOP_DIR)/reports/cell_classes.txt
 
 # targets that sign-off does not measure
 # The SLVT share of both levels' final netlists, and no M7 wire of the

@@ -209,7 +209,7 @@ eco-hold-classes-faults: $(ECO_PART_DIR)/final.odb $(TOP_DIR)/final.odb scripts/
 eco-cell-classes: $(ECO_PART_DIR)/final.def $(TOP_DIR)/final.def scripts/cell_classes/cell_classes.py
 	@mkdir -p $(ECO_TOP_DIR)/reports
 	python3 scripts/cell_classes/cell_classes.py --part $(ECO_PART_DIR)/final.def --top $(TOP_DIR)/final.def \
-	  | tee $(ECO_TOP_DIR)/reports/cell_classes.txt
+	  --lef $(CELL_LEFS) | tee $(ECO_TOP_DIR)/reports/cell_classes.txt
 
 # targets that sign-off does not measure
 ECO_TARGETS_DIR := $(ECO_CHECK_DIR)/targets
