@@ -443,6 +443,46 @@ Partition budgets in the flow).
      - 228.9 / -20.3
      - 85.5 / 9.6
 
+Release 1.4 changed the partition's counters by an ECO on this layout
+(run 23). The top is release 1.3's, and the partition keeps its pins and
+budgets, but its registers' mean clock arrival, from which every figure
+counts, is 2.8 ps later at SS and 0.9 ps later at FF in flat timing. Every
+figure moved by 3 ps or less, and all stay inside the budgets:
+
+.. list-table:: Boundary of each instance in release 1.4, from its own registers (ps, run 24)
+   :header-rows: 1
+
+   * - Instance
+     - Pattern latest / earliest
+     - Response latest / earliest
+     - East in latest / earliest
+     - East out max / min needed
+     - Worst setup / hold slack
+   * - ``u_part0``
+     - 693.0 / 21.9
+     - 490.9 / 2.8
+     - 206.9 / 9.1
+     - 242.3 / -20.3
+     - 47.2 / 5.4
+   * - ``u_part1``
+     - 651.7 / -5.9
+     - 554.6 / 23.9
+     - 218.6 / 10.2
+     - 220.9 / -17.9
+     - 85.0 / 8.4
+   * - ``u_part2``
+     - 688.9 / 17.5
+     - 543.1 / 6.9
+     - 184.7 / 8.5
+     - 219.2 / -23.2
+     - 49.7 / 6.9
+   * - ``u_part3``
+     - 665.8 / -8.2
+     - 589.5 / 31.8
+     - 185.2 / 7.8
+     - 231.7 / -19.5
+     - 85.5 / 10.5
+
 Flat timing closes at SS and FF in both modes with the one partition
 netlist and constraint set: +47.2 ps of setup at SS and +3.2 ps of hold at
 FF, the latter inside the partitions (run 22). The pattern slices keep

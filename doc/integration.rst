@@ -11,9 +11,10 @@ takes bits ``128k+127:128k`` of ``pat_expect``, ``pat_mask`` and
 (Brackley-CMP interface).
 
 Figures measured on a layout name the run record that they come from, as
-"run NN". The runs cited are listed at the end. The released layout and
-views are those built by run 22, with the second port budgets of run 14.
-Both levels are signed off.
+"run NN". The runs cited are listed at the end. Release 1.4's partition is
+the counter ECO of run 24 on release 1.3's partition, and its top is
+release 1.3's layout (run 22), both with the second port budgets of run 14.
+Both levels are signed off (run 24).
 
 The block
 ---------
@@ -352,7 +353,9 @@ the ECO trims to within 1 ps on the routed wires by the size of the delay
 buffers ahead of the branch or the registers' tree. The partition's mean
 register insertion is about 16 ps shorter than the longest, so in flat
 timing the partitions' registers are clocked within 3 ps of the top's at
-SS and 9 to 11 ps after them at FF (run 22).
+SS and 9 to 11 ps after them at FF (run 22). Release 1.4's partition moves
+them to within 5.2 ps at SS and 10.1 to 11.4 ps after the top's at FF
+(run 24).
 
 ``rst_core_n`` and ``rst_axi_n`` are active low. They may be asserted and
 released asynchronously to either clock, because each is asserted
@@ -674,7 +677,9 @@ repaired against the view alone leans on that padding. The top's layout
 flow therefore reads the budget table and the partition's mean register
 insertion, which the views step writes beside each timing view in the
 partition's build folder (``views/cmp_part_<corner>.insertion``, not part
-of the hand-off: 229.4 ps at SS, 177.3 ps at TT, 148.3 ps at FF in run 22).
+of the hand-off: 229.4 ps at SS, 177.3 ps at TT, 148.3 ps at FF in run 22,
+and 236.3, 182.3 and 152.4 ps for release 1.4's partition in run 24, which
+the top, built once in release 1.3, does not read).
 Every partition input gets a maximum delay at SS before
 the setup repairs of the clock tree and global route stages, and both a
 maximum delay at SS and a minimum delay at FF before the hold repair of the
@@ -765,6 +770,12 @@ leaves few links between branches of the tree (run 21).
      - 840
      - 72.68 um2
 
+Release 1.4's partition holds 886 hold buffers (76.5 um2, run 24), 46
+more than release 1.3: 31 more at its outputs, 12 more on scan links and 3
+more at east inputs. The two slices keep their 768, since the ECO takes
+out again the buffers that its repairs put on the pattern inputs (83 on
+the estimates).
+
 Nine in ten of the partition's buffers (768) pad its two input slices,
 whose minimum input delays are -20 ps at the north pins and -10 ps at the
 south pins, two delay cells or buffers a pin. No buffer lies between two of
@@ -829,8 +840,9 @@ Views
 -----
 
 ``make handoff`` writes the views of both levels under ``build/handoff``,
-one folder for each level and one for the reports. The released views are
-those written by run 22.
+one folder for each level and one for the reports, and ``make
+eco-handoff`` those of release 1.4 under ``build/handoff_eco`` (section
+Counter ECO). The released views are those written by run 24.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -1136,3 +1148,7 @@ Runs cited
      - hold padding found at its causes
    * - 22
      - ``make signoff`` from a clean checkout, release 1.3
+   * - 23
+     - the counter change as an ECO on release 1.3's partition
+   * - 24
+     - ``make signoff`` from a clean checkout, release 1.4

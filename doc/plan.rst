@@ -318,62 +318,76 @@ estimate of 20,000 cells and the top larger than its 13,000, mainly through
 the domain split's adders (about 5,000 cells). Scan, clock buffers and hold
 repair add to both counts after placement.
 
-.. list-table:: Placed cells of the released layout (run 22)
+.. list-table:: Placed cells of the released layout (run 24, the partition of release 1.3 from run 22)
    :header-rows: 1
 
    * - Class
-     - ``cmp_part``
+     - ``cmp_part`` release 1.3
+     - ``cmp_part`` release 1.4
      - ``cmp_top``
      - Whole design
    * - Logic
      - 12,410
+     - 12,170
      - 12,073
-     - 61,713
+     - 60,753
    * - Scan flops
      - 3,828
+     - 4,853
      - 5,541
-     - 20,853
+     - 24,953
    * - Clock gates
      - 4
+     - 5
      - 147
-     - 163
+     - 167
    * - Clock buffers and delays
      - 181
+     - 215
      - 373
-     - 1,097
+     - 1,233
    * - Hold buffers and delay cells
      - 840
+     - 886
      - 1,918
-     - 5,278
+     - 5,462
    * - Repeaters and port buffers
      - 1,532
+     - 1,940
      - 5,839
-     - 11,967
+     - 13,599
    * - Ties
+     - 264
      - 264
      - 1
      - 1,057
    * - All of these
      - 19,059
+     - 20,333
      - 25,892
-     - 102,128
+     - 107,224
    * - Taps and end caps
+     - 4,208
      - 4,208
      - 11,533
      - 28,365
    * - Fillers and decaps
      - 59,748
+     - 56,131
      - 219,571
-     - 458,563
+     - 444,095
 
-The planned size is therefore about 102,100 placed cells and 50 memories,
-against the estimate of about 93,000, 10% over it. The difference lies in
-the cells that layout adds: hold padding, a twentieth of the design, the
-slice repeaters and port buffers, and the clock trees. Release 1.2 placed
-112,500 to 113,600, of them 15,000 to 16,100 hold buffers (runs 18 and 20).
-The logic and flops that synthesis gives stay at 80,796, the width stays at
-8, and no cell is added to reach a count. ``make cell-classes`` writes the
-table.
+The planned size is therefore about 107,200 placed cells and 50 memories,
+against the estimate of about 93,000, 15% over it. The difference lies in
+the cells that layout adds (hold padding, a twentieth of the design, the
+slice repeaters and port buffers, and the clock trees) and in release
+1.4's word-0 registers, 1,025 flops in each partition. Release 1.3 placed
+102,128 (run 22) and release 1.2 112,500 to 113,600, of them 15,000 to
+16,100 hold buffers (runs 18 and 20). Synthesis gives 87,550 cells in
+release 1.4 against 83,522 in release 1.3 (four partitions and the top, as
+sign-off counts them), the width stays at 8, and no cell is added to reach
+a count. ``make cell-classes`` writes the table,
+and with the cells' LEF also their area by class.
 
 Floorplan
 ---------

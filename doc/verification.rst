@@ -251,9 +251,9 @@ copy in ``test=counters``.
      - After a lone compared slot in the odd bank, ``cnt_busy`` is still
        high at edge 5.
 
-Coverage at both levels reaches the 90% bar of lines and branches.
-In release 1.4 the survivor ``fail_valid`` stuck at 1 at the update
-gate's enable was not drawn.
+Coverage at both levels reaches the 90% bar of lines and branches. The
+partition's survivor ``fail_valid`` stuck at 1 at the update gate's enable
+was not drawn in release 1.4.
 
 Equivalence
 -----------
@@ -346,6 +346,15 @@ is that of the whole step, and memory the peak that the checker reports.
      - 53 s
      - 691 MB
 
+Release 1.4's partition is proved by ``make cmp_part-eco-equivalence``:
+its final netlist, after the ECO on release 1.3's layout, against the
+patched RTL, with the new synthesis's stages as hints. It was equal in
+3.5 s (503 MB), and ``make cmp_part-eco-equivalence-faults``, with the same
+AND gate ahead of ``fail_q[0]`` made an OR, differed at ``sum_count[0]``
+after 4 frames in 9.3 s (run 24). The top's proof is release 1.3's, since
+its netlist is unchanged. Sign-off's own check proved all 4,853 registers,
+149 outputs and 2,704 macro inputs of the changed partition.
+
 The sign-off command runs an equivalence check of its own at the top. In
 run 18 its report notes "not a full proof: 205 of 18481 compare points rest
 on 20000 random cycles (u_domain_split.result_count[13],
@@ -368,7 +377,8 @@ The following rest on simulation rather than proof:
 * Scan shift, which the scan shift simulation checks on the stitched and on
   the final netlists of both levels.
 * Unknown values after reset, which the four-state check looks for on the
-  stitched netlists.
+  stitched netlists, and in release 1.4 on the changed partition's final
+  netlist.
 * Glitches on clocks and resets and the clock crossings at the top. The
   sign-off command's crossing check looks at structure alone, and leaves
   Gray coding, pulse widths and the stability of crossing data to the
@@ -434,6 +444,22 @@ Own checks
      - ``make cmp_top-equivalence``
      - ``make cmp_top-equivalence-faults``: an AND gate ahead of the fail
        flag made an OR
+   * - Release 1.4: every check above that reads the partition's layout, on
+       the changed partition with release 1.3's top
+     - ``make eco-scan-sim-final``, ``eco-xcheck``, ``eco-flat-timing``,
+       ``eco-hold-classes``, ``eco-view-check``, ``eco-check-targets``,
+       ``cmp_part-eco-equivalence``
+     - the same planted faults, in copies of the changed partition's
+       netlist, database and views (the ``-faults`` targets)
+   * - Release 1.4: the top's layout is release 1.3's, byte for byte
+     - ``make eco-top-unchanged``
+     - ``make eco-top-unchanged-faults``: a copy with one cell moved by one
+       site
+   * - Release 1.4's bench fails on release 1.3's RTL in exactly the two
+       runs that hold the new tests
+     - ``make eco-bench-on-start``
+     - ``make eco-bench-on-start-faults``: the same step on release 1.4's
+       RTL, where every run passes
 
 The flush of the final netlists runs on a copy of the cell models in which
 every register's output is delayed by 10 ps. With timing off, the clock

@@ -146,8 +146,8 @@ Figures
 -------
 
 The figures of the release are those of run 24. The ECO's frozen figures
-there are: 9,371 cells added, 8,222 removed, none resized, one start cell
-moved, 23,084 nets routed again.
+there are: 9,496 cells added, 8,222 removed, none resized or moved, 23,215
+nets routed again.
 
 Not done
 --------

@@ -263,3 +263,25 @@ reported by the flow (um2), macros excluded.
      - 0 deck markers
      - 16,503 part, 138,206 top with partitions and macros
      - ``22-release-1.3.rst``
+   * - 23
+     - part
+     - the counter ECO on release 1.3's routed partition, trials a1 to a7
+       with trial sign-offs
+     - +36.5 part (sign-off, a7), flat +47.2
+     - 0
+     - +3.1 part (sign-off, a7), flat +3.2 FF
+     - 119 global-route edges over (a2 on)
+     - 0 router markers (a2 on), 6,277 in a1
+     - 17,027 part
+     - ``23-counter-eco.rst``
+   * - 24
+     - both
+     - ``make signoff`` from a clean checkout: PASS part, PASS top
+       (release 1.4)
+     - +36.5 part, +39.7 top (sign-off), flat +47.2
+     - 0
+     - +3.1 part, +1.6 top (sign-off), flat +3.2 FF
+     - 0 router markers
+     - 0 deck markers
+     - 17,027 part, 138,206 top with partitions and macros
+     - ``24-release-1.4.rst``
