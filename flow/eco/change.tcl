@@ -71,7 +71,6 @@ proc unroute_changed {state} {
   return [dict keys $nets]
 }
 
-
 set start_state [layout_state]
 global_route -start_incremental
 
@@ -374,9 +373,12 @@ estimate_parasitics -placement
 
 # The reference pin hangs a new gate on a leaf of the tree, and the gate's
 # own tree then reaches its registers late. The gate's clock pin moves up
-# the tree to the last net on which its registers are reached in time, and
-# delay buffers ahead of the pin, the first beside that net's driver and the
-# last one sized, bring them to the start registers' mean plus the target.
+# the tree to the last net on which its registers are reached in time. The
+# gate then stands beside that net's driver, so that the long wire to its
+# registers loads the gate and not the start tree's net, and takes the size
+# that brings its registers nearest their aim, the start registers' mean
+# plus the target. Delay buffers ahead of it, the last one sized, make up
+# what is left.
 proc gate_of {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -423,9 +425,6 @@ foreach gate $new_gates {
     set late [expr {[gate_lateness $gate_pins] - $eco_clock_target}]
     puts [format "eco: registers of %s reached %.1f ps after their aim on %s" [$gate getName] $late [$net getName]]
   }
-  # The gate moves beside the net's driver, so that the long wire to its
-  # registers loads the gate and not the start tree's net, and takes the
-  # size that brings its registers nearest their aim.
   set driver [[$net getFirstOutput] getInst]
   $gate setLocation {*}[$driver getLocation]
   set best_gate [$gate getMaster]
