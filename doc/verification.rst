@@ -478,9 +478,8 @@ Not covered
   saturation of ``BIN_DROPS``.
 * Counters after a slot that sets ``OVERRUN``: the bench checks none of
   them until the next Start, since the specification leaves them open.
-* ``test=random +seed=3`` draws out-of-order streams too, but with its
-  seed no compared slot follows a nonzero word of the same parity, so it
-  sets no ``OVERRUN`` on either release; the flag is covered by
+* ``test=random +seed=3`` can draw streams that overrun, but with its seed
+  it sets no ``OVERRUN`` on either release. The flag is covered by
   ``test=overrun`` and the partition copy.
 * Scan capture (only shift is simulated).
 * A flop of the other clock in a chain, since the flush drives ``clk_core``
