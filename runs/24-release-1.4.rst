@@ -32,8 +32,11 @@ signed off::
   verdict EQUIVALENT (exit 0)   (the changed partition's final netlist against the patched RTL, 3.5 s)
 
 The lock was compared and passed at both levels. ``signoff/pending`` is
-empty. Release 1.3's partition and the changed partition are the same, DEF
-for DEF, as those of the checkout's own build in which run 23 ended. The
+empty. Release 1.3's RTL, bench, constraints and layout scripts are
+unchanged since its commit ``56517b4`` (``git diff`` shows none), and the
+partition and top that run 24 built from them are the same, DEF for DEF,
+as run 22's: the released design stays buildable. The changed partition is
+the same DEF as that of the checkout's own build in which run 23 ended. The
 top's layout is release 1.3's byte for byte. ``.ci/run`` passed from a fresh
 clone of commit ``c7e60ca`` with an empty ``HOME`` in 8 minutes 35 seconds;
 the commits after it add the check that the bench fails on release 1.3's
