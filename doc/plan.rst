@@ -265,7 +265,7 @@ bring nonzero words of one bank in consecutive slots, which sets
 The word-0 register has its own clock gate, enabled by a clear or an update
 of word 0, so in the workload its flops are clocked once a pattern. The
 change came after release 1.3 and was built as an ECO on its routed
-partition (Integration, Counter ECO).
+partition (Integration notes, section Counter ECO).
 
 Top functions
 -------------
