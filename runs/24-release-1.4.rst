@@ -38,9 +38,9 @@ partition and top that run 24 built from them are the same, DEF for DEF,
 as run 22's: the released design stays buildable. The changed partition is
 the same DEF as that of the checkout's own build in which run 23 ended. The
 top's layout is release 1.3's byte for byte. ``.ci/run`` passed from a fresh
-clone of commit ``c7e60ca`` with an empty ``HOME`` in 8 minutes 35 seconds;
-the commits after it add the check that the bench fails on release 1.3's
-RTL, the review rows and documents. The picture of run 23 shows the
+clone of commit ``c7e60ca`` with an empty ``HOME`` in 8 minutes 35 seconds,
+and again from commit ``800663e``, after the records, in 7 minutes 49
+seconds. The picture of run 23 shows the
 changed partition.
 
 .. list-table:: Release 1.3 against release 1.4
