@@ -39,7 +39,7 @@ as run 22's: the released design stays buildable. The changed partition is
 the same DEF as that of the checkout's own build in which run 23 ended. The
 top's layout is release 1.3's byte for byte. ``.ci/run`` passed from a fresh
 clone of commit ``c7e60ca`` with an empty ``HOME`` in 8 minutes 35 seconds,
-and again from commit ``800663e``, after the records, in 7 minutes 49
+and again from commit ``a425a04``, after the records, in 7 minutes 49
 seconds. The picture of run 23 shows the
 changed partition.
 
