@@ -273,7 +273,7 @@ run record in ``runs/``, or says that the run has not been made yet.
        multiplexer, so the memory's read data passes no wider
        multiplexer, and sign-off times the loop. Its worst setup slack is
        named in run 23.
-     - sign-off slack and flat timing, run 23
+     - sign-off slack and flat timing, runs 23 and 24
    * - R33
      - A clear followed at once by compared slots: the 64 row writes of
        the clear meet the slots' reads and writes.

@@ -129,9 +129,9 @@ With the last, the trial sign-off gave partition setup +36.5 ps and hold
 +47.2 ps and +3.2 ps, and every pattern slice more room than in release
 1.3. The routes of the change still move 46 of the start tree's 186 nets,
 two of which gain a pin and the rest of which the router rips up around
-the new cells, so the start tree stays some 5 ps
-later at SS. The word-0 registers aim 15 ps ahead of the start registers
-on the estimates to make up for it (``flow/eco/settings.tcl``).
+the new cells, so the start tree stays some 5 ps later at SS. The word-0
+registers aim 15 ps ahead of the start registers on the estimates to make
+up for it (``flow/eco/settings.tcl``).
 
 The counter loop
 ----------------
