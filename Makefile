@@ -324,19 +324,18 @@ check-floorplan-faults: $(CHECK_INPUTS) $(wildcard tests/cases/floorplan/*)
 	  tests/cases/floorplan/run_faults.sh $(FLOORPLAN_CHECK_DIR)/faults $(CHECK_COMMAND)
 
 # continuous integration
-# The bench of release 1.4 with its mutants, and the early sign-off, at both
-# levels; release 1.3's partition is placed and proved equal to its RTL,
-# both levels are held to the floorplan and scan targets, and every chain is
-# flushed.
+# The bench with its mutants, and the early sign-off, at both levels; the
+# partition is placed and proved equal to its RTL, both levels are held to
+# the floorplan and scan targets, and every chain is flushed.
 SIGNOFF := signoff
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-bench ci-early
 ci: ci-bench ci-flow equivalence ci-early scan-sim xcheck xcheck-faults check-floorplan check-floorplan-faults
 
-ci-bench: eco-src
-	$(SIGNOFF) run signoff/$(TOP)_eco.toml --only $(CI_CHECKS)
-	$(SIGNOFF) run signoff/$(PART)_eco.toml --only $(CI_CHECKS)
+ci-bench:
+	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_CHECKS)
+	$(SIGNOFF) run signoff/$(PART).toml --only $(CI_CHECKS)
 
 ci-early: $(PART_DIR)/stitch.odb $(TOP_DIR)/stitch.odb
 	$(SIGNOFF) run signoff/$(PART).toml --early $(PART_DIR)/stitch.def
@@ -518,34 +517,20 @@ handoff: $(PART)-gds $(PART)-views $(TOP)-gds flat-timing view-check
 	cp -r $(VIEW_CHECK_DIR)/views $(HANDOFF_DIR)/reports/view_check
 	ls -l $(HANDOFF_DIR)/$(PART) $(HANDOFF_DIR)/$(TOP) $(HANDOFF_DIR)/reports
 
-# sign-off of release 1.3's databases, which release 1.4 starts from
-.PHONY: signoff-start
-signoff-start:
-	status=0; \
-	$(MAKE) handoff || status=1; \
-	$(SIGNOFF) run signoff/$(PART).toml || status=1; \
-	$(SIGNOFF) run signoff/$(TOP).toml || status=1; \
-	exit $$status
-
 # sign-off
-# Every level from the checkout to GDS, release 1.3's flow and the counter
-# ECO on its partition, with the hand-off views, the sign-off command at
-# each level, the partition first, and the project's own checks. Each step
-# runs even when one before it failed, and the target fails if anything
-# failed. The sign-off runs record their figures in runs/signoff.csv.
+# Every level from the checkout to GDS, with the hand-off views, the sign-off
+# command at each level, the partition first, and the project's own checks.
+# Each step runs even when one before it failed, and the target fails if
+# anything failed. The sign-off runs record their figures in runs/signoff.csv.
 .PHONY: signoff
 signoff:
 	status=0; \
-	$(MAKE) eco-handoff || status=1; \
-	$(SIGNOFF) run signoff/$(PART)_eco.toml --record || status=1; \
-	$(SIGNOFF) run signoff/$(TOP)_eco.toml --record || status=1; \
-	$(MAKE) -k scan-sim eco-scan-sim-final eco-scan-sim-final-faults eco-xcheck eco-xcheck-faults check-floorplan \
-	  check-floorplan-faults eco-check-targets eco-check-targets-faults eco-flat-timing eco-flat-timing-faults \
-	  eco-view-check eco-view-check-faults eco-hold-classes eco-hold-classes-faults eco-cell-classes \
-	  eco-top-unchanged eco-top-unchanged-faults eco-bench-on-start eco-bench-on-start-faults \
-	  $(PART)-eco-equivalence $(PART)-eco-equivalence-faults \
-	  $(TOP)-equivalence $(TOP)-equivalence-faults || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(SIGNOFF) run signoff/$(PART).toml --record || status=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml --record || status=1; \
+	$(MAKE) -k scan-sim scan-sim-final scan-sim-final-faults xcheck xcheck-faults check-floorplan check-floorplan-faults check-targets \
+	  check-targets-faults flat-timing flat-timing-faults view-check view-check-faults hold-classes hold-classes-faults cell-classes \
+	  $(PART)-equivalence $(PART)-equivalence-faults $(TOP)-equivalence $(TOP)-equivalence-faults || status=1; \
 	exit $$status
 
 include scripts/view_check/view_check.mk
-include eco/eco.mk

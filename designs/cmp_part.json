@@ -55,11 +55,11 @@
   "instance": "dut.u_part0",
   "plusargs": [
    "+test=workload",
-   "+test=counters",
+   "+test=counters +then=unloads",
    "+test=bins",
    "+test=log",
    "+test=round_trip",
-   "+test=control",
+   "+test=control +then=overrun",
    "+test=reset_phase",
    "+test=axi_reset",
    "+test=reset_sweep +seed=1",

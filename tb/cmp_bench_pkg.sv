@@ -1609,14 +1609,382 @@ package cmp_bench_pkg;
 
       start_while_draining();
 
-      // a gapless stream of odd unloads breaks the bank rule
+      // a gapless stream of odd unloads keeps the word order, so it counts exactly
       stream = new();
       for (int p = 0; p < 20; p++)
         stream.add_unload(9'(p), 3, 100, 10);
       run_segment(stream);
-      check_segment(stream, 0, 16, 16, 1'b0, "odd gapless");
-      if (!model.overrun)
-        fail("the odd gapless stream did not break the bank rule in the model");
+      check_segment(stream, 32, 16, 16, 1'b1, "odd gapless");
+      check_counter_words(0, 2);
+      if (model.overrun)
+        fail("the odd gapless stream sets OVERRUN in the model");
+    endtask
+
+    // unloads of any length in word order
+
+    // every compared slot keeps the order, so OVERRUN must stay clear and counts be exact
+    task automatic check_in_order(cmp_stream stream, string what);
+      if (!cmp_model::keeps_order(stream, 0, stream.length() - 1))
+        fail($sformatf("%s: the stream breaks the word order", what));
+      if (model.overrun)
+        fail($sformatf("%s: the model flags OVERRUN in a stream that keeps the order", what));
+    endtask
+
+    // fails in the chains of one domain alone
+    function automatic bit [511:0] domain_bits(int domain, int chain_permille);
+      bit [511:0] value;
+      value = cmp_stream::sparse_bits(chain_permille, 2);
+      for (int c = 0; c < CHAINS; c++)
+        if (model.domain_of[c] != domain)
+          value[8*c +: 8] = 8'h00;
+      return value;
+    endfunction
+
+    task automatic one_word_unloads();
+      cmp_stream stream;
+      int        chain;
+      int        domain;
+
+      // fresh numbers with fails in one domain: every result is kept, and one flop saturates
+      chain = chain_in_domain($urandom_range(3));
+      domain = model.domain_of[chain];
+      stream = new();
+      for (int p = 0; p < 300; p++)
+        stream.add_word(9'(p), 7'd0, domain_bits(domain, 60) | cmp_stream::chain_bits(chain, 8'h04),
+                        cmp_stream::sparse_bits(20, 3) & ~cmp_stream::chain_bits(chain, 8'hff),
+                        cmp_stream::random_word());
+      focus_flop.delete();
+      add_focus(chain, 2);
+      run_segment(stream);
+      check_segment(stream, 32, 64, 32, 1'b1, "one-word unloads in one domain");
+      check_counter_words(0, 0);
+      check_in_order(stream, "one-word unloads in one domain");
+      if (model.counter[chain][2] != model.counter_max())
+        fail("the one-word stream did not saturate its focus flop");
+      if (model.bin_drops != 0)
+        fail("the model drops fresh one-domain results of one-word unloads");
+
+      // recurring numbers, runs of one number, gaps of zero and one slot, fails in every domain
+      stream = new();
+      for (int p = 0; p < 400; p++) begin
+        int pattern;
+        if (p % 40 < 6)
+          pattern = 450;
+        else if (p % 3 == 0)
+          pattern = 460 + p % 7;
+        else
+          pattern = p;
+        stream.add_word(9'(pattern), 7'd0, cmp_stream::sparse_bits(40, 3) | cmp_stream::chain_bits(chain, 8'h81),
+                        cmp_stream::sparse_bits(30, 4) & ~cmp_stream::chain_bits(chain, 8'hff),
+                        cmp_stream::random_word());
+        stream.add_idle(($urandom_range(3) == 0) ? 1 : 0);
+      end
+      focus_flop.delete();
+      add_focus(chain, 0);
+      add_focus(chain, 4);
+      run_segment(stream);
+      check_segment(stream, 32, 64, 32, 1'b1, "recurring one-word unloads");
+      check_counter_words(0, 0);
+      check_in_order(stream, "recurring one-word unloads");
+      if (model.bin_drops == 0)
+        fail("the recurring one-word stream dropped no result");
+    endtask
+
+    // gapless odd unloads of 3, 5 and 125 words, the focus flops failing in every pattern
+    task automatic odd_unloads();
+      cmp_stream stream;
+      int        pattern;
+
+      stream = new();
+      focus_flop.delete();
+      add_focus(5, 3);
+      add_focus(37, 12);
+      pattern = 0;
+      for (int i = 0; i < 200; i++)
+        add_focus_unload(stream, pattern++, 3, 0);
+      for (int i = 0; i < 60; i++)
+        add_focus_unload(stream, pattern++, 5, 0);
+      for (int i = 0; i < 3; i++)
+        add_focus_unload(stream, pattern++, 125, 0);
+      run_segment(stream);
+      check_segment(stream, 64, 32, 24, 1'b1, "odd gapless unloads");
+      check_counter_words(0, 4);
+      check_counter_words(124, 124);
+      check_in_order(stream, "odd gapless unloads");
+      if (model.counter[5][3] != model.counter_max() || model.counter[37][12] != model.counter_max())
+        fail("the odd gapless stream did not saturate its focus flops");
+    endtask
+
+    // every field of words 0 to 4 saturates: word 0 in its register, the others read from
+    // both banks' memories
+    task automatic saturated_unloads();
+      cmp_stream stream;
+      stream = new();
+      for (int p = 0; p < 260; p++)
+        for (int w = 0; w < 5; w++)
+          stream.add_word(9'(p), 7'(w), '1);
+      focus_flop.delete();
+      run_segment(stream);
+      check_segment(stream, 0, 8, 8, 1'b1, "every field of five words saturated");
+      check_counter_words(0, 4);
+      check_in_order(stream, "every field of five words saturated");
+      for (int c = 0; c < CHAINS; c++)
+        for (int f = 0; f < 40; f++)
+          if (model.counter[c][f] != model.counter_max())
+            fail($sformatf("the five-word stream left chain %0d flop %0d at %0d", c, f, model.counter[c][f]));
+    endtask
+
+    // 1, 2, 3 and 128-word unloads in any order, numbers fresh or recurring, gaps of 0 or 1
+    task automatic mixed_unloads();
+      cmp_stream stream;
+      int        lengths [4];
+      int        fresh;
+
+      lengths = '{1, 2, 3, 128};
+      stream = new();
+      focus_flop.delete();
+      add_focus(5, 3);
+      add_focus(37, 12);
+      fresh = 100;
+      while (stream.length() < 3000) begin
+        int pick;
+        int length;
+        int pattern;
+        pick = $urandom_range(99);
+        length = (pick < 4) ? 128 : lengths[pick % 3];
+        if ($urandom_range(1) == 0) begin
+          pattern = 20 + $urandom_range(7);
+        end else begin
+          pattern = fresh;
+          fresh++;
+        end
+        add_focus_unload(stream, pattern, length, $urandom_range(1));
+      end
+
+      // the same number straight again, once in each length
+      foreach (lengths[i])
+        add_focus_unload(stream, 30, lengths[i], 0);
+      run_segment(stream);
+      check_segment(stream, 96, 64, 32, 1'b1, "mixed unloads");
+      check_counter_words(0, 3);
+      check_counter_words(127, 127);
+      check_in_order(stream, "mixed unloads");
+      if (model.counter[5][3] != model.counter_max())
+        fail("the mixed stream did not saturate its focus flop");
+    endtask
+
+    // the compared slot whose pattern and word record 0 holds, next to where the STATUS polls
+    // place the first armed slot
+    function automatic int armed_slot(cmp_stream stream, bit [63:0] record, string what);
+      int estimate;
+      int best;
+      estimate = segment_armed_cycle - round_trip - segment_first_cycle;
+      best = -1;
+      for (int k = 0; k < stream.length(); k++)
+        if (stream.pat_valid[k] && stream.rsp_valid[k] && stream.pattern[k] == record[61:53] &&
+            stream.word[k] == record[52:46] && (best < 0 || (k - estimate) * (k - estimate) <
+                                                 (best - estimate) * (best - estimate)))
+          best = k;
+      if (best < 0) begin
+        fail($sformatf("%s: record 0 %016h names no slot of the stream", what, record));
+        best = 0;
+      end
+      if (record[26:0] != 27'd0)
+        fail($sformatf("%s: the first armed slot has stamp %0d", what, record[26:0]));
+      return best;
+    endfunction
+
+    // Stop, then Start with its clear, while in-order traffic keeps arriving; every slot
+    // fails, so that record 0 names the first armed slot
+    task automatic restart_in_traffic();
+      cmp_stream stream;
+      int        lengths [$];
+      int        unload;
+      int        stream_cycle;
+      int        first_armed;
+      bit [63:0] record;
+      string     what;
+
+      lengths = '{1, 1, 1, 2, 3, 3, 5, 5, 128};
+      stream = new();
+      unload = 0;
+      while (stream.length() < 14000) begin
+        int length;
+        length = lengths[$urandom_range(lengths.size() - 1)];
+        for (int w = 0; w < length; w++)
+          stream.add_word(9'(unload % 512), 7'(w), cmp_stream::sparse_bits(10, 2) |
+                          cmp_stream::chain_bits($urandom_range(63), 8'(1 << $urandom_range(7))),
+                          cmp_stream::sparse_bits(20, 3), cmp_stream::random_word());
+        stream.add_idle(($urandom_range(4) == 0) ? 1 : 0);
+        unload++;
+      end
+      focus_flop.delete();
+
+      player.start(stream, round_trip);
+      stream_cycle = player.first_cycle;
+      wait_cycles(150);
+
+      // first window, with a Start refused while armed
+      what = "first window in traffic";
+      start_test(1'b1);
+      segment_first_cycle = stream_cycle;
+      wait_cycles(300);
+      expect_write(CONTROL, 32'h1, SLVERR);
+      expect_read(STATUS, 32'(ARMED), OKAY, 32'h3);
+      wait_cycles(300);
+      expect_write(CONTROL, 32'h2);
+      segment_stop_cycle = axi.write_accept_cycle;
+      segment_stop_in_traffic = 1'b1;
+      wait_idle(what);
+      read_record(0, record);
+      first_armed = armed_slot(stream, record, what);
+      check_segment(stream, 48, 32, 24, 1'b1, what, first_armed);
+      check_in_order(stream, what);
+
+      // second window: the clear and the new arm point fall in the same stream
+      what = "second window in traffic";
+      if (pins.cycle > stream_cycle + stream.length() - 3000)
+        fail($sformatf("%s: the stream is nearly over before the second Start", what));
+      start_test(1'b1);
+      segment_first_cycle = stream_cycle;
+      wait_cycles(500);
+      expect_write(CONTROL, 32'h2);
+      segment_stop_cycle = axi.write_accept_cycle;
+      segment_stop_in_traffic = 1'b1;
+      wait_idle(what);
+      if (pins.cycle > stream_cycle + stream.length())
+        fail($sformatf("%s: the stream ended before the drain did", what));
+      read_record(0, record);
+      first_armed = armed_slot(stream, record, what);
+      check_segment(stream, 48, 32, 24, 1'b1, what, first_armed);
+      check_in_order(stream, what);
+      player.finish();
+    endtask
+
+    task automatic test_unloads();
+      random_domain_map();
+      configure($urandom_range(4, 120));
+      one_word_unloads();
+      odd_unloads();
+      saturated_unloads();
+      mixed_unloads();
+      configure($urandom_range(4, 120));
+      restart_in_traffic();
+    endtask
+
+    // word order broken
+
+    task automatic add_plain_unloads(cmp_stream stream, int first_pattern, int count, int length);
+      for (int p = 0; p < count; p++)
+        for (int w = 0; w < length; w++)
+          stream.add_word(9'(first_pattern + p), 7'(w), cmp_stream::sparse_bits(40, 2),
+                          cmp_stream::sparse_bits(20, 3), cmp_stream::random_word());
+    endtask
+
+    task automatic order_case(cmp_stream stream, bit expect_overrun, string what);
+      run_segment(stream);
+      check_segment(stream, 48, 16, 16, 1'b1, what);
+      if (model.overrun != expect_overrun)
+        fail($sformatf("%s: the model gives OVERRUN %b, the case is built for %b", what, model.overrun,
+                       expect_overrun));
+      if (!expect_overrun)
+        check_counter_words(0, max_word_played(stream));
+    endtask
+
+    task automatic test_overrun();
+      cmp_stream stream;
+      int        first;
+
+      random_domain_map();
+      configure($urandom_range(4, 120));
+      focus_flop.delete();
+
+      // a word repeated in the next slot
+      stream = new();
+      add_plain_unloads(stream, 0, 10, 3);
+      stream.add_word(9'd10, 7'd0, cmp_stream::sparse_bits(40, 2));
+      stream.add_word(9'd10, 7'd1, cmp_stream::sparse_bits(40, 2));
+      stream.add_word(9'd10, 7'd2, cmp_stream::sparse_bits(40, 2));
+      stream.add_word(9'd10, 7'd2, cmp_stream::sparse_bits(40, 2));
+      add_plain_unloads(stream, 11, 10, 2);
+      order_case(stream, 1'b1, "word 2 twice");
+
+      // a skipped word
+      stream = new();
+      add_plain_unloads(stream, 20, 6, 1);
+      stream.add_word(9'd26, 7'd0, cmp_stream::sparse_bits(40, 2));
+      stream.add_word(9'd26, 7'd1, cmp_stream::sparse_bits(40, 2));
+      stream.add_word(9'd26, 7'd3, cmp_stream::sparse_bits(40, 2));
+      add_plain_unloads(stream, 27, 10, 5);
+      order_case(stream, 1'b1, "word 1 then word 3");
+
+      // an unload that starts late, right after an even word
+      stream = new();
+      add_plain_unloads(stream, 40, 4, 5);
+      for (int w = 2; w < 6; w++)
+        stream.add_word(9'd44, 7'(w), cmp_stream::sparse_bits(40, 2));
+      order_case(stream, 1'b1, "word 4 then word 2");
+
+      // the last and the first odd word
+      stream = new();
+      add_plain_unloads(stream, 50, 2, 128);
+      stream.add_word(9'd52, 7'd1, cmp_stream::sparse_bits(40, 2));
+      order_case(stream, 1'b1, "word 127 then word 1");
+
+      // neighbours that must not flag: word 0 after an even word, and word 0 twice
+      stream = new();
+      add_plain_unloads(stream, 60, 3, 5);
+      stream.add_word(9'd62, 7'd0, cmp_stream::sparse_bits(40, 2));
+      stream.add_word(9'd62, 7'd0, cmp_stream::sparse_bits(40, 2));
+      stream.add_word(9'd62, 7'd1, cmp_stream::sparse_bits(40, 2));
+      stream.add_word(9'd62, 7'd2, cmp_stream::sparse_bits(40, 2));
+      stream.add_word(9'd62, 7'd0, cmp_stream::sparse_bits(40, 2));
+      add_plain_unloads(stream, 63, 4, 4);
+      order_case(stream, 1'b0, "word 0 after an even word, and twice");
+
+      // word 2 right after word 0, same-parity words one slot apart, and a word again two
+      // slots later
+      stream = new();
+      stream.add_word(9'd70, 7'd0, cmp_stream::sparse_bits(40, 2));
+      stream.add_word(9'd70, 7'd2, cmp_stream::sparse_bits(40, 2));
+      stream.add_idle(1);
+      stream.add_word(9'd70, 7'd4, cmp_stream::sparse_bits(40, 2));
+      stream.add_word(9'd70, 7'd5, cmp_stream::sparse_bits(40, 2));
+      stream.add_idle(1);
+      stream.add_word(9'd70, 7'd3, cmp_stream::sparse_bits(40, 2));
+      stream.add_idle(1);
+      stream.add_word(9'd70, 7'd3, cmp_stream::sparse_bits(40, 2));
+      stream.add_idle(1);
+      stream.add_word(9'd70, 7'd1, cmp_stream::sparse_bits(40, 2));
+      stream.add_word(9'd70, 7'd2, cmp_stream::sparse_bits(40, 2));
+      stream.add_word(9'd70, 7'd1, cmp_stream::sparse_bits(40, 2));
+      stream.add_word(9'd70, 7'd2, cmp_stream::sparse_bits(40, 2));
+      stream.add_idle(1);
+      stream.add_word(9'd70, 7'd4, cmp_stream::sparse_bits(40, 2));
+      stream.add_idle(1);
+      stream.add_word(9'd70, 7'd4, cmp_stream::sparse_bits(40, 2));
+      add_plain_unloads(stream, 71, 20, 3);
+      order_case(stream, 1'b0, "one-slot gaps between same-parity words");
+
+      // same-parity words with a misaligned slot between them
+      stream = new();
+      add_plain_unloads(stream, 80, 5, 2);
+      first = stream.length();
+      add_plain_unloads(stream, 85, 1, 4);
+      stream.drop_response(first + 2);
+      add_plain_unloads(stream, 86, 5, 3);
+      order_case(stream, 1'b0, "a misaligned slot between words 1 and 3");
+      if (!model.align_error)
+        fail("the misaligned case has no misaligned slot");
+
+      // after a flagged run, Start clears OVERRUN and counts are exact again
+      stream = new();
+      for (int p = 0; p < 50; p++)
+        add_focus_unload(stream, 90 + p, 1 + p % 3, p % 2);
+      add_focus(5, 3);
+      add_focus(37, 12);
+      order_case(stream, 1'b0, "in order after OVERRUN");
+      check_in_order(stream, "in order after OVERRUN");
     endtask
 
     // resets released on either clk_core edge
@@ -2185,6 +2553,8 @@ package cmp_bench_pkg;
         "reset_sweep": test_reset_sweep();
         "reset_edge": test_reset_edge();
         "random": test_random();
+        "unloads": test_unloads();
+        "overrun": test_overrun();
         default: fail($sformatf("unknown test %s", test));
       endcase
       wait_cycles(20);

@@ -172,7 +172,8 @@ package cmp_model_pkg;
           first_chain = -1;
           first_bit = 0;
           words++;
-          if (previous_compared && previous_word[0] == unload_word[0])
+          if (previous_compared && previous_word != 7'd0 && unload_word != 7'd0 &&
+              previous_word[0] == unload_word[0])
             overrun = 1'b1;
           if (!open_valid || open_pattern != stream.pattern[k]) begin
             end_pattern(k, 1'b0);
@@ -220,6 +221,28 @@ package cmp_model_pkg;
       end
       drain_edge = last_armed;
       end_pattern(last_armed, 1'b1);
+    endfunction
+
+    // every compared slot carries word 0, or the word after that of the compared slot before it
+    // in the same pattern; gaps and slots that are not compared do not break the order
+    static function bit keeps_order(cmp_stream stream, int first_armed, int last_armed);
+      bit       previous_valid;
+      bit [8:0] previous_pattern;
+      bit [6:0] previous_word;
+      previous_valid = 1'b0;
+      previous_pattern = 9'd0;
+      previous_word = 7'd0;
+      for (int k = (first_armed < 0 ? 0 : first_armed); k <= last_armed && k < stream.length(); k++) begin
+        if (stream.pat_valid[k] && stream.rsp_valid[k]) begin
+          if (stream.word[k] != 7'd0 && !(previous_valid && previous_pattern == stream.pattern[k] &&
+                                          previous_word + 7'd1 == stream.word[k]))
+            return 1'b0;
+          previous_valid = 1'b1;
+          previous_pattern = stream.pattern[k];
+          previous_word = stream.word[k];
+        end
+      end
+      return 1'b1;
     endfunction
 
     // the k-th compared slot from first_armed on, or -1

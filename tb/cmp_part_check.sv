@@ -94,11 +94,12 @@ module cmp_part_check (
   inputs_t  plan [$];
   outputs_t seen [$];
   bit       busy_expected [$];
+  bit       busy_open [$];
   bit       counted [$];
   bit       misaligned [$];
 
   // the counters that the partition must hold, by unload word and flop bit 8c+i
-  int counter [4][128];
+  int counter [128][128];
 
   function automatic logic [127:0] random_data();
     return {$urandom(), $urandom(), $urandom(), $urandom()};
@@ -122,6 +123,7 @@ module cmp_part_check (
   function automatic void new_plan();
     plan.delete();
     busy_expected.delete();
+    busy_open.delete();
     counted.delete();
     misaligned.delete();
   endfunction
@@ -130,6 +132,7 @@ module cmp_part_check (
     while (plan.size() < cycles) begin
       plan.push_back(idle_inputs());
       busy_expected.push_back(1'b0);
+      busy_open.push_back(1'b0);
       counted.push_back(1'b0);
       misaligned.push_back(1'b0);
     end
@@ -139,6 +142,21 @@ module cmp_part_check (
     extend(last_edge + 8);
     for (int e = first_edge; e <= last_edge; e++)
       busy_expected[e] = 1'b1;
+  endfunction
+
+  // edges at which the port table leaves cnt_busy open
+  function automatic void open_busy(int first_edge, int last_edge);
+    extend(last_edge + 8);
+    for (int e = first_edge; e <= last_edge; e++)
+      busy_open[e] = 1'b1;
+  endfunction
+
+  // armed cycles with neither valid, as the top gives in its gaps; they must not raise busy
+  function automatic void hold_armed(int first, int last);
+    extend(last + 8);
+    for (int c = first; c <= last; c++)
+      if (!plan[c].cmp_valid && !plan[c].rsp_valid)
+        plan[c].cmp_armed = 1'b1;
   endfunction
 
   // a slot whose response and tag are at the south pins in cycle m
@@ -235,9 +253,10 @@ module cmp_part_check (
       m = e - 3;
       summary = m >= 0 && counted[m];
       error = m >= 0 && misaligned[m];
-      overrun = summary && m >= 1 && counted[m - 1] && plan[m].cmp_word[0] == plan[m - 1].cmp_word[0];
+      overrun = summary && m >= 1 && counted[m - 1] && plan[m].cmp_word != 7'd0 &&
+                plan[m - 1].cmp_word != 7'd0 && plan[m].cmp_word[0] == plan[m - 1].cmp_word[0];
       read = m >= 0 && plan[m].cnt_req;
-      if (seen[e].cnt_busy !== busy_expected[e])
+      if (!busy_open[e] && seen[e].cnt_busy !== busy_expected[e])
         fail($sformatf("cnt_busy is %b at edge %0d, expected %b", seen[e].cnt_busy, e, busy_expected[e]));
       if (seen[e].sum_valid !== summary)
         fail($sformatf("sum_valid is %b at edge %0d, expected %b", seen[e].sum_valid, e, summary));
@@ -284,14 +303,126 @@ module cmp_part_check (
                      seen[e].cnt_rdata, expected));
   endfunction
 
-  // every counter of words 0 to 3, read one at a time
-  task automatic read_all();
+  // every counter of words 0 to 3, or more, read one at a time
+  task automatic read_all(int words = 4);
     new_plan();
-    for (int w = 0; w < 4; w++)
+    for (int w = 0; w < words; w++)
       for (int s = 0; s < 32; s++)
         add_read(4 * (32 * w + s), w, s);
     play();
     check_plan();
+  endtask
+
+  // word 0 keeps its own register, and busy still falls at edge m+5
+  task automatic unload_rules();
+    int m;
+    int lengths [$];
+    int words [$];
+
+    // word 0 alone, twice, and a read as soon as busy is low
+    phase = "word 0 alone";
+    new_plan();
+    m = ROUND_TRIP + 1;
+    add_slot(m, 1'b1, 1'b1, 1'b1, 0, random_fails(30));
+    add_slot(m + 9, 1'b1, 1'b1, 1'b1, 0, random_fails(30));
+    add_read(m + 14, 0, $urandom_range(31));
+    add_slot(m + 20, 1'b1, 1'b1, 1'b0, 0, '0);
+    hold_armed(m + 2, m + 12);
+    play();
+    check_plan();
+    read_all(1);
+
+    // gapless one-word unloads, each increment taken from the one before
+    phase = "one-word unloads";
+    new_plan();
+    m = ROUND_TRIP + 1;
+    for (int i = 0; i < 12; i++)
+      add_slot(m + i, 1'b1, 1'b1, 1'b1, 0, random_fails(60) | 128'h1);
+    m += 12;
+    add_read(m + 4, 0, 0);
+    add_read(m + 5, 0, 1);
+    play();
+    check_plan();
+    read_all(1);
+
+    // gapless odd unloads of 3 and 5 words, some one-word ones between
+    phase = "odd unloads";
+    new_plan();
+    m = ROUND_TRIP + 1;
+    lengths = '{3, 3, 3, 1, 5, 5, 1, 1, 3, 5, 2, 3};
+    foreach (lengths[i]) begin
+      for (int w = 0; w < lengths[i]; w++)
+        add_slot(m + w, 1'b1, 1'b1, 1'b1, w, random_fails(30));
+      m += lengths[i];
+    end
+    add_read(m + 4, 2, $urandom_range(31));
+    add_read(m + 5, 1, $urandom_range(31));
+    add_read(m + 6, 4, $urandom_range(31));
+    play();
+    check_plan();
+    read_all(5);
+
+    // out of order without a flag: same-parity words one slot apart, and a word again two
+    // slots later, so that the read takes the pending update
+    phase = "unflagged out of order";
+    new_plan();
+    m = ROUND_TRIP + 1;
+    words = '{2, 1, 2, -1, 4, -1, 4, 3, -1, 3, 0, 2, 3, -1, 5, 0, 0, 2, 1, -1};
+    foreach (words[i]) begin
+      if (words[i] >= 0)
+        add_slot(m, 1'b1, 1'b1, 1'b1, words[i], random_fails(40));
+      m++;
+    end
+    add_slot(m, 1'b1, 1'b1, 1'b1, 3, random_fails(40));
+    add_slot(m + 1, 1'b1, 1'b1, 1'b0, 5, '0);
+    add_slot(m + 2, 1'b1, 1'b1, 1'b1, 5, random_fails(40));
+    m += 3;
+    hold_armed(ROUND_TRIP - 1, m);
+    add_read(m + 5, 2, $urandom_range(31));
+    add_read(m + 6, 4, $urandom_range(31));
+    play();
+    check_plan();
+    read_all(6);
+
+    // broken order: pairs of nonzero words of one parity in consecutive compared slots, and
+    // neighbours that must not flag
+    phase = "broken order";
+    new_plan();
+    m = ROUND_TRIP + 1;
+    add_slot(m, 1'b1, 1'b1, 1'b1, 1, random_fails(20));
+    add_slot(m + 1, 1'b1, 1'b1, 1'b1, 3, random_fails(20));
+    add_slot(m + 10, 1'b1, 1'b1, 1'b1, 2, random_fails(20));
+    add_slot(m + 11, 1'b1, 1'b1, 1'b1, 2, random_fails(20));
+    add_slot(m + 20, 1'b1, 1'b1, 1'b1, 127, random_fails(20));
+    add_slot(m + 21, 1'b1, 1'b1, 1'b1, 1, random_fails(20));
+    add_slot(m + 30, 1'b1, 1'b1, 1'b1, 2, random_fails(20));
+    add_slot(m + 31, 1'b1, 1'b1, 1'b1, 0, random_fails(20));
+    add_slot(m + 40, 1'b1, 1'b1, 1'b1, 0, random_fails(20));
+    add_slot(m + 41, 1'b1, 1'b1, 1'b1, 0, random_fails(20));
+    add_slot(m + 50, 1'b1, 1'b1, 1'b1, 0, random_fails(20));
+    add_slot(m + 51, 1'b1, 1'b1, 1'b1, 2, random_fails(20));
+    add_slot(m + 60, 1'b1, 1'b1, 1'b1, 3, random_fails(20));
+    add_slot(m + 62, 1'b1, 1'b1, 1'b1, 5, random_fails(20));
+    add_slot(m + 70, 1'b1, 1'b1, 1'b1, 3, random_fails(20));
+    add_slot(m + 71, 1'b1, 1'b1, 1'b0, 5, '0);
+    add_slot(m + 72, 1'b1, 1'b1, 1'b1, 5, random_fails(20));
+    add_slot(m + 80, 1'b1, 1'b1, 1'b1, 1, random_fails(20));
+    add_slot(m + 81, 1'b0, 1'b1, 1'b1, 3, random_fails(20));
+    add_slot(m + 82, 1'b1, 1'b1, 1'b1, 5, random_fails(20));
+    add_slot(m + 90, 1'b0, 1'b1, 1'b1, 4, random_fails(20));
+    add_slot(m + 91, 1'b1, 1'b1, 1'b1, 6, random_fails(20));
+
+    // three in a row: the port table does not say when the last write lands, so busy is
+    // left open there
+    add_slot(m + 100, 1'b1, 1'b1, 1'b1, 4, random_fails(20));
+    add_slot(m + 101, 1'b1, 1'b1, 1'b1, 6, random_fails(20));
+    add_slot(m + 102, 1'b1, 1'b1, 1'b1, 8, random_fails(20));
+    open_busy(m + 104, m + 112);
+    hold_armed(m - 2, m + 110);
+    add_clear(m + 120);
+    play();
+    check_plan();
+    read_all(5);
   endtask
 
   task automatic reset_part();
@@ -350,9 +481,9 @@ module cmp_part_check (
     check_plan();
     read_all();
 
-    // an odd unload straight into the next breaks the bank rule, and a clear after it
-    // leaves every counter at zero
-    phase = "overrun";
+    // an odd unload straight into a two-word one, and a clear after it leaves every counter
+    // at zero
+    phase = "odd into two-word";
     new_plan();
     m = ROUND_TRIP + 1;
     for (int w = 0; w < 3; w++)
@@ -363,6 +494,8 @@ module cmp_part_check (
     play();
     check_plan();
     read_all();
+
+    unload_rules();
     $display("partition ports: %0d errors", errors);
     finished = 1'b1;
   endtask

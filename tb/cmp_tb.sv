@@ -167,12 +167,23 @@ module cmp_tb;
 
   initial begin
     string test;
+    string tests [$];
+    bit    part_full;
     int    seed;
     int    watchdog_cycles;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+    tests.push_back(test);
+
+    // +then=NAME runs a second test after the first, from a fresh reset
+    if ($value$plusargs("then=%s", test))
+      tests.push_back(test);
+    part_full = 1'b0;
+    foreach (tests[i])
+      if (tests[i] == "counters")
+        part_full = 1'b1;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
@@ -180,7 +191,7 @@ module cmp_tb;
     pins.rst_axi_n = 1'b0;
     pins.monitor_enable = 1'b0;
     bench = new(pins, period_ns);
-    watchdog_cycles = 200000;
+    watchdog_cycles = 200000 * tests.size();
     fork
       run_clocks();
       bench.player.drive();
@@ -193,9 +204,10 @@ module cmp_tb;
     join_none
     $display("seed %0d", seed);
     fork
-      u_part_check.run(period_ns, test == "counters");
+      u_part_check.run(period_ns, part_full);
     join_none
-    bench.run(test);
+    foreach (tests[i])
+      bench.run(tests[i]);
     wait (u_part_check.finished);
     finish_run();
   end

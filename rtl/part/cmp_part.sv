@@ -120,7 +120,7 @@ module cmp_part (
     end else begin
       compare_q <= compare;
       misaligned_q <= misaligned;
-      overrun_q <= compare & compare_q & (cmp_word_q[0] == word_q[0]);
+      overrun_q <= compare & compare_q & (cmp_word_q[0] == word_q[0]) & (cmp_word_q != 7'd0) & (word_q != 7'd0);
     end
   end
 

@@ -1,46 +1,0 @@
-include = ["signoff/cmp_part.limits.toml", "signoff/cmp_part.budget.toml"]
-design = "designs/cmp_part_eco.json"
-
-[files]
-synth = "build/cmp_part_eco/synth.v"
-def = "build/cmp_part_eco/final.def"
-gds = "build/cmp_part_eco/final.gds"
-
-# release 1.4: the counter change as an ECO on release 1.3's routed partition
-[frozen]
-start = "build/cmp_part/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the top and its budgets stay release 1.3's, so the partition keeps its ports, pins and outline; the counter's cones, the word-0 register and its clock tree are new"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/cmp_part.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cmp_part.sdc"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.v"]
-# the kit's abstract with its M4 supply stripes set back from the signal pins, written by make
-lef = "build/macros/fakeregfile_128x64.lef"
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["models/fakeram7_64x256.v"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan chains are stitched after global placement; the RTL ties scan_out low"
-
-# the top's memories, which the bench at the top needs
-[[macro]]
-name = "fakeram7_2048x39"
-model = ["models/fakeram7_2048x39.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["models/fakeram_256x64.v"]
