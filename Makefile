@@ -67,7 +67,7 @@ PART_SDC ?= constraints/$(PART).sdc
 PART_LIBS := $(SLOW_CELL_LIBS) $(PART_MACROS:%=$(LIB_DIR)/%.lib)
 PART_MACRO_LEFS := $(foreach macro,$(PART_MACROS),$(call macro_lef,$(macro)))
 PART_LEFS := $(CELL_LEFS) $(PART_MACRO_LEFS)
-PART_SCRIPTS := $(addprefix flow/common/,setup.tcl kit.tcl checks.tcl constraints.tcl) $(wildcard flow/$(PART)/*.tcl) $(LAYOUT_HOOK)
+PART_SCRIPTS := $(addprefix flow/common/,setup.tcl kit.tcl checks.tcl constraints.tcl spares.tcl) $(wildcard flow/$(PART)/*.tcl) $(LAYOUT_HOOK)
 PART_CHAINS := clk_core:0 clk_core:1 clk_core:2 clk_core:3
 PART_ENV := DESIGN=$(PART) DESIGN_DIR=flow/$(PART) COMMON_DIR=flow/common \
   RESULTS_DIR=$(PART_DIR) REPORTS_DIR=$(PART_DIR)/reports PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -431,6 +431,48 @@ cell-classes: $(PART_DIR)/final.def $(TOP_DIR)/final.def scripts/cell_classes/ce
 	python3 scripts/cell_classes/cell_classes.py --part $(PART_DIR)/final.def --top $(TOP_DIR)/final.def \
 	  --lef $(CELL_LEFS) | tee $(TOP_DIR)/reports/cell_classes.txt
 
+# spare cells of both levels
+# Each level's final DEF and netlist: the spares counted by kind and region,
+# every group whole, every input on its group's tie net (a flop's clock on the
+# tree), every output open, at least 1% of the placed standard cells, and the
+# largest distance from placed logic to a group. Planted faults must fail.
+SPARES_DIR := $(BUILD)/spares
+SPARE_CHECK := scripts/spares/spares.py
+SPARE_FLOPS := SDFHx1_ASAP7_75t_L
+SPARE_SHARE := 1.0
+# $(1) level, $(2) folder of its final DEF and netlist, $(3) LEF files, $(4) settings, $(5) report
+spare_check = python3 $(SPARE_CHECK) --level $(1) --def $(2)/final.def --netlist $(2)/final.v --lef $(3) \
+  --settings $(4) --optional $(SPARE_FLOPS) --min-share $(SPARE_SHARE) --report $(5)
+SPARE_FAULTS := removed floating
+
+.PHONY: spares spares-faults spares-pictures
+spares: $(PART_DIR)/final.odb $(TOP_DIR)/final.odb $(SPARE_CHECK)
+	@mkdir -p $(SPARES_DIR)
+	status=0; \
+	$(call spare_check,$(PART),$(PART_DIR),$(PART_LEFS),flow/$(PART)/settings.tcl,$(SPARES_DIR)/$(PART).txt) || status=1; \
+	$(call spare_check,$(TOP),$(TOP_DIR),$(TOP_LEFS),flow/$(TOP)/settings.tcl,$(SPARES_DIR)/$(TOP).txt) || status=1; \
+	exit $$status
+
+spares-faults: $(PART_DIR)/final.odb $(TOP_DIR)/final.odb $(SPARE_CHECK) tests/cases/spares/make_faults.py
+	rm -rf $(SPARES_DIR)/faults
+	python3 tests/cases/spares/make_faults.py --def $(PART_DIR)/final.def --netlist $(PART_DIR)/final.v $(SPARES_DIR)/faults/$(PART)
+	python3 tests/cases/spares/make_faults.py --def $(TOP_DIR)/final.def --netlist $(TOP_DIR)/final.v $(SPARES_DIR)/faults/$(TOP)
+	for fault in $(SPARE_FAULTS); do \
+	  ! $(call spare_check,$(PART),$(SPARES_DIR)/faults/$(PART)/$$fault,$(PART_LEFS),flow/$(PART)/settings.tcl,$(SPARES_DIR)/faults/$(PART)/$$fault.txt) > /dev/null || exit 1; \
+	  ! $(call spare_check,$(TOP),$(SPARES_DIR)/faults/$(TOP)/$$fault,$(TOP_LEFS),flow/$(TOP)/settings.tcl,$(SPARES_DIR)/faults/$(TOP)/$$fault.txt) > /dev/null || exit 1; \
+	done
+	grep -h '^FAIL spare_' $(SPARE_FAULTS:%=$(SPARES_DIR)/faults/$(PART)/%.txt) $(SPARE_FAULTS:%=$(SPARES_DIR)/faults/$(TOP)/%.txt)
+	test $$(grep -l '^FAIL spare_' $(SPARE_FAULTS:%=$(SPARES_DIR)/faults/$(PART)/%.txt) $(SPARE_FAULTS:%=$(SPARES_DIR)/faults/$(TOP)/%.txt) | wc -l) -eq 4
+
+# pictures of both levels' placed cells with the spare groups ringed, drawn
+# by KLayout's Python module
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+spares-pictures: $(PART_DIR)/final.odb $(TOP_DIR)/final.odb scripts/spares/picture.py
+	@mkdir -p $(SPARES_DIR)
+	$(KLAYOUT_PYTHON) scripts/spares/picture.py --def $(PART_DIR)/final.def --lef $(PART_LEFS) --ring 6 -o $(SPARES_DIR)/$(PART).png
+	$(KLAYOUT_PYTHON) scripts/spares/picture.py --def $(TOP_DIR)/final.def --lef $(TOP_LEFS) --ring 10 -o $(SPARES_DIR)/$(TOP).png
+
 # targets that sign-off does not measure
 # The SLVT share of both levels' final netlists, and no M7 wire of the
 # routed top in the PLL keep-out. Both must fail on planted faults.
@@ -530,6 +572,7 @@ signoff:
 	$(SIGNOFF) run signoff/$(TOP).toml --record || status=1; \
 	$(MAKE) -k scan-sim scan-sim-final scan-sim-final-faults xcheck xcheck-faults check-floorplan check-floorplan-faults check-targets \
 	  check-targets-faults flat-timing flat-timing-faults view-check view-check-faults hold-classes hold-classes-faults cell-classes \
+	  spares spares-faults spares-pictures \
 	  $(PART)-equivalence $(PART)-equivalence-faults $(TOP)-equivalence $(TOP)-equivalence-faults || status=1; \
 	exit $$status
 

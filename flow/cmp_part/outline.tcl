@@ -6,14 +6,18 @@ set counter_height [microns [$counter getHeight]]
 # width from the two columns of counter pairs and the east strip
 set core_width [snap_up [expr {4 * $counter_width + 2 * $pair_channel + $east_strip}] $site_width]
 
-# height from the starting utilization
+# height from the starting utilization, or the height fixed at RTL freeze
 # The height never falls below the two macro rows with the north and south strips.
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set core_height [expr {$area / $core_utilization / $core_width}]
+if {[info exists frozen_core_height]} {
+  set core_height $frozen_core_height
+} else {
+  set core_height [expr {$area / $core_utilization / $core_width}]
+}
 set least_height [expr {$south_strip + 2 * $counter_height + $north_strip}]
 if {$core_height < $least_height} {
   set core_height $least_height

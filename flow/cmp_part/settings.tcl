@@ -1,5 +1,9 @@
 # floorplan
 set core_utilization 0.52
+# The die area was fixed at RTL freeze: the core height is the one that 52%
+# gave release 1.3's netlist (die 205.362 x 157.680 um), which the later
+# counter change keeps.
+set frozen_core_height 153.36
 set core_margin 2.16
 set pair_channel 25.92
 set east_strip 16.2
@@ -61,6 +65,10 @@ set macro_clock_lead 60
 set macro_lead_window 15
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
 set macro_max_skew 10
+# Where the register tree has grown, delay buffers ahead of the macros'
+# branch bring its lead back (flow/common/cts.tcl).
+set clock_delay_buffer BUFx6f_ASAP7_75t_L
+set clock_delay_buffers 4
 
 # timing repair
 # Hold repair pads only the ends that miss its margin, with the kit's delay
@@ -90,3 +98,23 @@ set fill_cells {
   DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
   FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 }
+
+# spare cells (flow/common/spares.tcl)
+# Each group holds what a metal-only change needs for a counter bit, a gated
+# enable, a small state machine or a mux: inverters, a buffer, NAND2 and NOR2,
+# AOI21, OAI21, AOI22 and OAI22 (a mux with an inverter), an XOR2 and two scan
+# flops of the kind that the design uses. The counter's registers and the
+# compare registers behind the fail flags get the dense grid.
+set spare_mix {
+  INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2
+  AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1
+  XOR2x1_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 2
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_pitch 36.0
+set spare_dense_pitch 20.0
+set spare_dense {u_counter.* fail_q* sum_*}
+set spare_dense_count 20
+set spare_reach 30.0
+set spare_flop_reach 25.0
+set spare_clearance 3.0

@@ -147,3 +147,25 @@ set fill_cells {
   DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
   FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 }
+
+# spare cells (flow/common/spares.tcl)
+# The partition's mix. The bins, the event log, the AXI registers and the fail
+# flag's tree get the dense grid; each group's flops take the clock of the
+# register nearest to it.
+set spare_mix {
+  INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2
+  AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1
+  XOR2x1_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 2
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_pitch 60.0
+set spare_dense_pitch 30.0
+set spare_dense {u_bin_queue.* u_event_log.* u_axi.* u_summary_input.*}
+set spare_dense_count 20
+set spare_reach 50.0
+set spare_flop_reach 25.0
+# Groups keep 6 um from the partitions and macros, which keeps them out of the
+# 10.6 and 11.9 um channels between the partitions: those carry the slice
+# repeaters, the stage registers' fences and the hold padding of the
+# partitions' pins.
+set spare_clearance 6.0

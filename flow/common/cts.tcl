@@ -174,7 +174,11 @@ dict for {net clock} $source_nets {
   if {[info exists macro_feed_lead]} {
     set mean [register_mean [get_clocks $clock]]
     set latest [expr {$mean - $macro_feed_lead}]
+    # Tree buffers whose outputs lead by macro_feed_lead to twice the window
+    # more; where the tree's levels step past that band, as a tree changed by
+    # a few sinks may, the band widens in steps of the window.
     set best {}
+    set candidates {}
     foreach inst [$block getInsts] {
       set name [$inst getName]
       set output [$inst findITerm Y]
@@ -185,8 +189,12 @@ dict for {net clock} $source_nets {
       if {[dict size $times] == 0} {
         continue
       }
-      set time [lindex [dict values $times] 0]
-      if {$time > $latest || $time < $latest - 2 * $macro_lead_window} {
+      lappend candidates [list $output [lindex [dict values $times] 0]]
+    }
+    for {set band 2} {$best eq {} && $band <= 6} {incr band} {
+    foreach candidate $candidates {
+      lassign $candidate output time
+      if {$time > $latest || $time < $latest - $band * $macro_lead_window} {
         continue
       }
       lassign [place_of $output] buffer_x buffer_y
@@ -195,6 +203,7 @@ dict for {net clock} $source_nets {
         set best [$output getNet]
         set best_distance $distance
       }
+    }
     }
     if {$best eq {}} {
       error "cts: no net of the $clock tree leads its registers by $macro_feed_lead ps"
@@ -216,13 +225,17 @@ dict for {net clock} $source_nets {
     -max_skew $macro_max_skew -max_slew $clock_max_slew
   estimate_parasitics -placement
 
-  # a branch fed from deep in the tree is delayed down to its lead
-  if {[info exists macro_feed_lead]} {
+  # A branch fed from deep in the tree is delayed down to its lead; so is one
+  # fed from the root whose register tree has grown deeper, as it has with the
+  # spare flops, so that the earliest macro pin stays within half the window
+  # of its lead.
+  if {[info exists macro_feed_lead] || [info exists spare_mix]} {
     set branch_root [[$block findInst [get_full_name $buffer]] findITerm A]
     set loads [lmap iterm $pins {sta_pin $iterm}]
+    set bound [expr {$macro_clock_lead + $macro_lead_window / ([info exists macro_feed_lead] ? 1.0 : 2.0)}]
     for {set delays 0} {$delays < $clock_delay_buffers} {incr delays} {
       set lead [expr {[register_mean [get_clocks $clock]] - [tcl::mathfunc::min {*}[dict values [clock_arrivals $clock slow $loads]]]}]
-      if {$lead <= $macro_clock_lead + $macro_lead_window} {
+      if {$lead <= $bound} {
         break
       }
       set branch_root [delay_ahead $branch_root ${clock}_macro_delay]

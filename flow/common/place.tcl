@@ -6,7 +6,14 @@ source $::env(COMMON_DIR)/constraints.tcl
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
+if {[info exists spare_mix]} {
+  source $::env(COMMON_DIR)/spares.tcl
+  place_spares
+}
 detailed_placement
+if {[info exists spare_mix]} {
+  fix_spares
+}
 check_placement
 
 estimate_parasitics -placement

@@ -14,13 +14,14 @@ foreach entry $::env(SCAN_CHAINS) {
 }
 
 # flops of each clock
-# Every register that is no macro or partition must be a scan flop of exactly
-# one listed clock, or the counts below differ.
+# Every register that is no macro, partition or spare must be a scan flop of
+# exactly one listed clock, or the counts below differ. Spare flops have their
+# scan input and enable tied and join no chain.
 set flops {}
 set flop_count 0
 foreach cell [all_registers -cells] {
   set inst [sta::sta_to_db_inst $cell]
-  if {[$inst isBlock]} {
+  if {[$inst isBlock] || [string match spare_* [$inst getName]]} {
     continue
   }
   if {[[$inst getMaster] getName] ni $scan_masters} {
@@ -33,7 +34,7 @@ dict for {clock indices} $chains {
   set members {}
   foreach cell [all_registers -clock $clock -cells] {
     set inst [sta::sta_to_db_inst $cell]
-    if {![$inst isBlock]} {
+    if {![$inst isBlock] && ![string match spare_* [$inst getName]]} {
       lappend members $inst
     }
   }

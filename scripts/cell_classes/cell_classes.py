@@ -1,5 +1,7 @@
 """Counts the placed cells of a level's DEF by class, and with the cells'
-LEF also their area."""
+LEF also their area. Spare cells (spare_g*) and their tie cells are a class
+of their own, whatever their master, and the totals are given with and
+without them."""
 import argparse
 import collections
 import re
@@ -19,8 +21,9 @@ NAME_CLASSES = [
     ("clock buffers and delays", r"(clkbuf|clkload|\w*_delay\d|\w*_clkbuf|\w*clk_?buf)"),
     ("repeaters and port buffers", r"(input\d|output\d|rebuffer|load_slew|split\d|wire\d|\w+_port\d|\w+_channel\d|max_length|max_cap)"),
 ]
+SPARES = "spare cells and their ties"
 ORDER = ["logic", "scan flops", "clock gates", "clock buffers and delays", "hold buffers",
-         "repeaters and port buffers", "ties", "memories and partitions", "taps and end caps",
+         "repeaters and port buffers", "ties", SPARES, "memories and partitions", "taps and end caps",
          "fillers and decaps"]
 
 
@@ -48,7 +51,9 @@ def classes(def_file, areas=None):
     for match in re.finditer(r"^\s*- (\S+) (\S+)", text[start:end], re.M):
         name, master = match.groups()
         leaf = name.split("/")[-1].split(".")[-1].lstrip("\\")
-        kind = next((label for label, pattern in MASTER_CLASSES if re.match(pattern, master)), None)
+        kind = SPARES if re.match(r"spare_g\d+_", leaf) else None
+        if kind is None:
+            kind = next((label for label, pattern in MASTER_CLASSES if re.match(pattern, master)), None)
         if kind is None:
             kind = next((label for label, pattern in NAME_CLASSES if re.match(pattern, leaf)), "logic")
         counts[kind] += 1
@@ -82,6 +87,8 @@ def main():
             cells["design"] += design
     top_macros = top["memories and partitions"] - args.copies
     print(f"{'cells, no macros or physical':28s} {cells['partition']:10d} {cells['top']:10d} {cells['design']:10d}")
+    print(f"{'the same without spares':28s} {cells['partition'] - part[SPARES]:10d} {cells['top'] - top[SPARES]:10d} "
+          f"{cells['design'] - args.copies * part[SPARES] - top[SPARES]:10d}")
     print(f"memories: {part['memories and partitions']} a partition, {top_macros} at the top, "
           f"{args.copies * part['memories and partitions'] + top_macros} in all")
     if areas is None:
@@ -96,6 +103,8 @@ def main():
         total["partition"] += part_area[kind]
         total["top"] += top_area[kind]
     print(f"{'cells, no macros or physical':28s} {total['partition']:10.1f} {total['top']:10.1f}")
+    print(f"{'the same without spares':28s} {total['partition'] - part_area[SPARES]:10.1f} "
+          f"{total['top'] - top_area[SPARES]:10.1f}")
 
 
 main()

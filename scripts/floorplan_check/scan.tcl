@@ -18,11 +18,17 @@ proc cell_kind {master} {
   dict get $::cell_kinds $name
 }
 
-# registers of this level, macros and partitions aside
+# registers of this level, macros and partitions aside; the spare flops
+# (spare_g*), whose scan input and enable are tied, apart
 set registers {}
+set spare_registers {}
 foreach cell [all_registers -cells] {
   set inst [sta::sta_to_db_inst $cell]
   if {[$inst isBlock] || [cell_kind [$inst getMaster]] eq "gate"} {
+    continue
+  }
+  if {[string match spare_g* [$inst getName]]} {
+    dict set spare_registers [$inst getName] $inst
     continue
   }
   dict set registers [$inst getName] $inst
@@ -65,7 +71,8 @@ proc scan_sinks {net} {
         if {[string match {scan_in*} $pin]} {
           lappend sinks [list block $inst $pin]
         }
-      } elseif {$pin eq "SI" && [dict exists $::registers [$inst getName]]} {
+      } elseif {$pin eq "SI" && ([dict exists $::registers [$inst getName]]
+                                 || [dict exists $::spare_registers [$inst getName]])} {
         lappend sinks [list flop $inst]
       } elseif {[cell_kind [$inst getMaster]] eq "passing"} {
         foreach other [$inst getITerms] {
@@ -134,11 +141,16 @@ proc walk_chain {index} {
   list $flops $crossings
 }
 
-# every register on exactly one chain
+# every register on exactly one chain, and no spare flop on any
 proc check_coverage {chains} {
   set count {}
+  set chained_spares {}
   dict for {index flops} $chains {
     foreach inst $flops {
+      if {[dict exists $::spare_registers [$inst getName]]} {
+        lappend chained_spares [plain [$inst getName]]
+        continue
+      }
       dict incr count [$inst getName]
     }
   }
@@ -158,7 +170,11 @@ proc check_coverage {chains} {
   if {[llength $doubled] > 0} {
     append figure ", [llength $doubled] on two or more (first [lindex $doubled 0])"
   }
-  verdict scan_coverage [expr {[llength $missing] == 0 && [llength $doubled] == 0}] $figure
+  append figure ", [expr {[dict size $::spare_registers] - [llength $chained_spares]}] spare flops on none"
+  if {[llength $chained_spares] > 0} {
+    append figure ", [llength $chained_spares] spare flops on a chain (first [lindex $chained_spares 0])"
+  }
+  verdict scan_coverage [expr {[llength $missing] == 0 && [llength $doubled] == 0 && [llength $chained_spares] == 0}] $figure
 }
 
 # A synchronizer's first stage may go metastable, so its output must reach

@@ -72,6 +72,10 @@ regsub { \+ USE SIGNAL ;$} $line " $connection+ USE SIGNAL ;" line
 lset lines $j $line
 write_lines $folder/part_chain_broken.def $lines
 
+# The same chained flop named as a spare flop, which must be on no chain.
+set lines [lmap line $part_lines {string map [list "$flop " "spare_g99_sdfhx1_0 "] $line}]
+write_lines $folder/part_spare_chained.def $lines
+
 # The floorplan is given twice its cells, as a netlist would be that grew
 # after the outline was sized.
 set lines [read_lines $floorplan_def]

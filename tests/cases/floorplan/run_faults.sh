@@ -36,6 +36,7 @@ cases=(
   "part_macro_mx part $folder/part_macro_mx.def $PART_FLOORPLAN_DEF counter_macros"
   "part_pin_east part $folder/part_pin_east.def $PART_FLOORPLAN_DEF pattern_pins"
   "part_chain_broken part $folder/part_chain_broken.def $PART_FLOORPLAN_DEF scan_chain_[0-9]+"
+  "part_spare_chained part $folder/part_spare_chained.def $PART_FLOORPLAN_DEF scan_coverage"
   "part_floorplan_dense part $PART_DEF $folder/part_floorplan_dense.def floorplan_utilization"
   "top_keepout_cell top $folder/top_keepout_cell.def - keepout_cells"
   "top_chain_clock top $folder/top_chain_clock.def - scan_chain_(1[6-9]|2[01])"
