@@ -534,14 +534,16 @@ $(TOP)-equivalence-faults: $(TOP_DIR)/final.odb $(EQUIVALENCE_FAULT)
 	@grep -E '^(verdict|run time|  differs at)' $(EQUIVALENCE_DIR)/$(TOP)-faults/and_to_or.log
 
 # hand-off views for chip integration
-# Both levels' views, the partition's views checked against its layout, both
-# budget tables and the flat timing reports. Nothing here is committed.
+# Both levels' views and the RTL that they were built from, the partition's
+# views checked against its layout, both budget tables and the flat timing
+# reports. Nothing here is committed.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 
 .PHONY: handoff
 handoff: $(PART)-gds $(PART)-views $(TOP)-gds flat-timing view-check
-	@mkdir -p $(HANDOFF_DIR)/$(PART) $(HANDOFF_DIR)/$(TOP) $(HANDOFF_DIR)/reports
+	@mkdir -p $(HANDOFF_DIR)/$(PART) $(HANDOFF_DIR)/$(TOP) $(HANDOFF_DIR)/reports $(HANDOFF_DIR)/rtl
+	cp --parents $(sort $(PART_RTL) $(TOP_RTL)) $(HANDOFF_DIR)/rtl/
 	cp $(PART_DIR)/final.gds $(HANDOFF_DIR)/$(PART)/$(PART).gds
 	cp $(PART_DIR)/views/$(PART).lef $(HANDOFF_DIR)/$(PART)/$(PART).lef
 	cp $(PART_DIR)/final.v $(HANDOFF_DIR)/$(PART)/$(PART).v
