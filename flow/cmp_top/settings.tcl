@@ -123,14 +123,15 @@ set macro_feed_lead 160
 # ECO on the routed wires. On the global routes the top's register tree reads
 # some 60 ps longer than once routed and the partitions' branch some 40 ps,
 # so most misses there are false. The ECO also holds the partitions' inputs
-# to their maximum budgets, and keeps 12 ps of setup slack, so that its delay
-# cells leave the pattern slices their room.
+# to their maximum budgets, and keeps 34 ps of setup slack, so that its delay
+# cells leave the pattern slices their room: with 12 ps it padded u_part3's
+# slices down to 25 ps of room, against 34.2 ps in release 1.4 (run 25).
 set setup_margin 5
 set hold_margin 2
 set tree_hold_margin -10
 set routed_hold_margin -20
 set hold_setup_margin 35
-set eco_hold_setup_margin 12
+set eco_hold_setup_margin 34
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # The ECO on the routed database mends what detailed routing leaves under
 # this. The layout mode of the SDC asks 4 ps more hold of the input ports,
@@ -169,3 +170,8 @@ set spare_flop_reach 25.0
 # repeaters, the stage registers' fences and the hold padding of the
 # partitions' pins.
 set spare_clearance 6.0
+# No group within 25 um of the north and south edges, where the pattern and
+# response port buffers and the slices' first repeaters stand: groups fixed
+# there pushed them aside and took 19 and 18 ps of pattern room from
+# u_part1 and u_part2 (run 25).
+set spare_edge_bands {north 25.0 south 25.0}

@@ -30,6 +30,8 @@
 #   spare_flop_reach   farthest that a group may stand from a register and
 #                      still hold flops, um; farther groups hold gates alone,
 #                      so that the clock tree is not drawn out to them
+#   spare_edge_bands   optional: edge and width in um of bands along the die's
+#                      edges that hold no group
 #   spare_clearance    distance of a group's centre from macros, partitions and
 #                      blockages, um
 #
@@ -52,6 +54,20 @@ proc spare_obstructions {block clearance} {
     set box [$blockage getBBox]
     lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  # bands along die edges where the port buffers and slice repeaters stand
+  if {[info exists ::spare_edge_bands]} {
+    set die [$block getDieArea]
+    foreach {edge width} $::spare_edge_bands {
+      set width [ord::microns_to_dbu $width]
+      switch $edge {
+        north { lappend boxes [list [$die xMin] [expr {[$die yMax] - $width}] [$die xMax] [$die yMax]] }
+        south { lappend boxes [list [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $width}]] }
+        east { lappend boxes [list [expr {[$die xMax] - $width}] [$die yMin] [$die xMax] [$die yMax]] }
+        west { lappend boxes [list [$die xMin] [$die yMin] [expr {[$die xMin] + $width}] [$die yMax]] }
+        default { error "spare_edge_bands: no edge $edge" }
+      }
+    }
   }
   return $boxes
 }
