@@ -67,7 +67,8 @@ PART_SDC ?= constraints/$(PART).sdc
 PART_LIBS := $(SLOW_CELL_LIBS) $(PART_MACROS:%=$(LIB_DIR)/%.lib)
 PART_MACRO_LEFS := $(foreach macro,$(PART_MACROS),$(call macro_lef,$(macro)))
 PART_LEFS := $(CELL_LEFS) $(PART_MACRO_LEFS)
-PART_SCRIPTS := $(addprefix flow/common/,setup.tcl kit.tcl checks.tcl constraints.tcl spares.tcl) $(wildcard flow/$(PART)/*.tcl) $(LAYOUT_HOOK)
+PART_SCRIPTS := $(addprefix flow/common/,setup.tcl kit.tcl checks.tcl constraints.tcl spares.tcl) $(wildcard flow/$(PART)/*.tcl) \
+  flow/$(PART)/east_pins.txt $(LAYOUT_HOOK)
 PART_CHAINS := clk_core:0 clk_core:1 clk_core:2 clk_core:3
 PART_ENV := DESIGN=$(PART) DESIGN_DIR=flow/$(PART) COMMON_DIR=flow/common \
   RESULTS_DIR=$(PART_DIR) REPORTS_DIR=$(PART_DIR)/reports PLATFORM_DIR=$(PLATFORM_DIR) \

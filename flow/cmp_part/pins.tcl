@@ -66,8 +66,35 @@ foreach bterm [$block getBTerms] {
     dict lappend buses $bus $bit
   }
 }
-set_io_pin_constraint -pin_names $east -region right:*
-dict for {bus bits} $buses {
-  set_io_pin_constraint -pin_names [lmap bit [lsort -integer $bits] {string cat $bus "\[$bit\]"}] -group -order
+# The east pins stand where release 1.3 put them (east_pins.txt, taken from
+# release 1.4's layout, which kept them), since the pin placer's result
+# follows the netlist and the top's layout and budgets rest on them. Without
+# the table the pin placer places them.
+set east_table $::env(DESIGN_DIR)/east_pins.txt
+if {[file exists $east_table]} {
+  set stream [open $east_table]
+  set placed {}
+  foreach line [split [read $stream] \n] {
+    if {[string match {#*} $line] || [string trim $line] eq ""} {
+      continue
+    }
+    lassign $line name layer x y
+    if {$name ni $east} {
+      error "pins: $name of $east_table is no unplaced port of the design"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+    lappend placed $name
+  }
+  close $stream
+  set missing [lmap name $east {expr {$name in $placed ? [continue] : $name}}]
+  if {[llength $missing] > 0} {
+    error "pins: [llength $missing] east ports not in $east_table, first [lindex $missing 0]"
+  }
+  puts "pins: [llength $placed] east pins from $east_table"
+} else {
+  set_io_pin_constraint -pin_names $east -region right:*
+  dict for {bus bits} $buses {
+    set_io_pin_constraint -pin_names [lmap bit [lsort -integer $bits] {string cat $bus "\[$bit\]"}] -group -order
+  }
+  place_pins -hor_layers $edge_pin_layer -ver_layers $top_pin_layer -min_distance $east_pin_spacing
 }
-place_pins -hor_layers $edge_pin_layer -ver_layers $top_pin_layer -min_distance $east_pin_spacing
