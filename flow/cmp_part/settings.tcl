@@ -118,3 +118,7 @@ set spare_dense_count 20
 set spare_reach 30.0
 set spare_flop_reach 25.0
 set spare_clearance 3.0
+# No group in the fenced bands of the port registers along the north, south
+# and east edges (8.64, 6.48 and 14.04 um, with 3 um more), so that every
+# instance keeps the same short port paths.
+set spare_edge_bands {north 11.64 south 9.48 east 17.04}

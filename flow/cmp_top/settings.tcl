@@ -144,6 +144,12 @@ set final_from eco
 # M1 carries the cells' own pins, and router wires on it break the V0 rule of the deck.
 set signal_layers M2-M7
 set routing_adjustment 0.15
+# M7 carries the crossing slices between the straps, which already take
+# their tracks out of each gcell's capacity. With the 15% reduction on top,
+# global routing sent 31 of u_part2's crossing bits round through other
+# columns (up to 30 fF against 24, 17 ps later), so M7 keeps its full
+# capacity (run 27).
+set layer_adjustments {M7 0.0}
 set fill_cells {
   DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
   FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

@@ -8,6 +8,11 @@ source $::env(COMMON_DIR)/constraints.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+if {[info exists layer_adjustments]} {
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 global_route -congestion_report_file $reports/grt_congestion.rpt
 estimate_parasitics -global_routing
 

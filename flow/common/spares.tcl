@@ -26,7 +26,8 @@
 #   spare_dense_count  registers within one dense pitch that a dense point needs
 #   spare_reach        farthest that placed logic may stand from a group, um;
 #                      groups are added at the farthest logic until it holds,
-#                      or until the farthest has no free point within reach
+#                      16 at most, or until the farthest has no free point
+#                      within reach
 #   spare_flop_reach   farthest that a group may stand from a register and
 #                      still hold flops, um; farther groups hold gates alone,
 #                      so that the clock tree is not drawn out to them

@@ -273,14 +273,16 @@ def main():
     if share < args.min_share:
         failures.append(f"spares are {share:.2f}% of the placed standard cells, under {args.min_share}%")
 
-    def farthest(names):
-        worst = (0.0, None)
+    def distances(names):
+        found = []
         for name in names:
             point = centre(name)
-            distance = min(math.dist(point, c) for c in centres.values()) if centres else float("inf")
-            if distance > worst[0]:
-                worst = (distance, name)
-        return worst
+            found.append((min(math.dist(point, c) for c in centres.values()) if centres else float("inf"), name))
+        return sorted(found, reverse=True)
+
+    def farthest(names):
+        found = distances(names)
+        return found[0] if found else (0.0, None)
 
     lines = [f"level {args.level}: {len(groups)} groups, {spares} spare cells and {len(groups)} tie cells, "
              f"{share:.2f}% of {standard} placed standard cells (spares and ties included)"]
@@ -293,8 +295,13 @@ def main():
     lines.append("by region (ninths of the die, by group centre; cells with ties):")
     for name in sorted(by_region):
         lines.append(f"  {name:14s} {sum(by_region[name].values()):5d}")
-    distance, name = farthest(logic)
+    ranked = distances(logic)
+    distance, name = ranked[0] if ranked else (0.0, None)
     lines.append(f"largest distance from placed logic to a group: {distance:.1f} um ({name})")
+    lines.append("farthest cells: " + ", ".join(f"{n} {d:.1f} um" for d, n in ranked[:6]))
+    for limit in (30.0, 50.0):
+        over = sum(1 for d, n in ranked if d > limit)
+        lines.append(f"placed logic over {limit:.0f} um from a group: {over} of {len(ranked)} cells")
     for pattern in args.dense:
         regex = re.compile("^" + re.escape(pattern).replace(r"\*", ".*") + "$")
         members = [n for n in logic if regex.match(n)]
