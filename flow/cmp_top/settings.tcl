@@ -101,7 +101,12 @@ set block_max_skew 10
 # about 1 ps after the top's at SS, and some 15 ps after them at FF, where
 # the top's tree is relatively faster. Each ps that they lag at SS is a ps
 # more of room for the pattern slices against their budget.
-set block_lead_offset 13
+# Release 1.5 takes 16 (13 before): with 13 its partitions' registers were
+# clocked 1.6 to 4.8 ps before the top's at SS, which left the top 32.6 ps
+# of setup at u_part0's pattern slices; with 16 they are within 2 ps, the
+# top keeps 35.6 ps, and at FF, 8 to 9 ps after the top's, the partitions'
+# inputs keep 20 ps or more of hold (run 29).
+set block_lead_offset 16
 
 # clk_axi is matched to the clk_core registers, since both clocks are timed
 # as edge-aligned.
@@ -138,6 +143,12 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # where sign-off reads up to 6.5 ps below the flow.
 set eco_hold_margin 3
 set partition_hold_margin 7
+# Sign-off's extraction reaches the stage registers' clock pins up to 20 ps
+# later at FF than the flow's, and read the hold from the partitions' outputs
+# into them 8 ps below the flow, after the ECO's own routes had taken up to
+# 5 more (run 28). The ECO's repair therefore takes 21 ps of hold
+# uncertainty there, 13 more than the constraints (run 29).
+set eco_hold_uncertainty {{g_stage*u_stage*/CLK} 21}
 set final_from eco
 
 # routing

@@ -139,6 +139,18 @@ if {[file exists $::env(DESIGN_DIR)/budgets.tcl]} {
   partition_input_budgets max
   partition_input_budgets min
 }
+# Registers whose hold sign-off reads below the flow get a larger hold
+# uncertainty at their clock pins for this repair alone.
+if {[info exists eco_hold_uncertainty]} {
+  foreach {pattern uncertainty} $eco_hold_uncertainty {
+    set pins [get_pins -quiet $pattern]
+    if {[llength $pins] == 0} {
+      error "eco: $pattern matches no pin"
+    }
+    set_clock_uncertainty -hold $uncertainty $pins
+    puts "eco: hold uncertainty $uncertainty ps at [llength $pins] pins of $pattern"
+  }
+}
 repair_hold $eco_hold_margin $eco_hold_setup_margin
 foreach inst [$block getInsts] {
   if {[dict exists $places [$inst getName]] && ![$inst isBlock] && [$inst getName] ni $trimmed} {
