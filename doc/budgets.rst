@@ -490,6 +490,51 @@ FF, the latter inside the partitions (run 22). The pattern slices keep
 650 ps. The scan pins are inside their budgets in both modes (the output of
 ``u_part0`` needs 2,294.8 ps in ``shift``, against 2,500).
 
+Release 1.5 builds both levels again by the full flow, on the same
+floorplans, pins, constraints and budgets, with spare cells, and clocks the
+partitions 3 ps later against the top's registers (``block_lead_offset``
+16). In flat timing the partitions' registers are clocked 2.0 ps before to
+1.1 ps after the top's at SS and 8.0 to 8.7 ps after them at FF, and every
+figure stays inside the budgets:
+
+.. list-table:: Boundary of each instance in release 1.5, from its own registers (ps, run 30)
+   :header-rows: 1
+
+   * - Instance
+     - Pattern latest / earliest
+     - Response latest / earliest
+     - East in latest / earliest
+     - East out max / min needed
+     - Worst setup / hold slack
+   * - ``u_part0``
+     - 692.9 / 23.6
+     - 487.6 / 4.6
+     - 188.7 / 14.1
+     - 190.6 / -25.0
+     - 45.7 / 10.3
+   * - ``u_part1``
+     - 651.4 / -4.2
+     - 547.3 / 25.5
+     - 235.3 / 13.7
+     - 206.4 / -25.3
+     - 86.1 / 10.5
+   * - ``u_part2``
+     - 686.6 / 18.1
+     - 511.5 / 6.8
+     - 178.2 / 11.4
+     - 195.4 / -18.4
+     - 50.9 / 15.1
+   * - ``u_part3``
+     - 659.8 / -6.6
+     - 588.4 / 32.0
+     - 191.4 / 10.1
+     - 179.0 / -16.6
+     - 88.4 / 13.4
+
+Release 1.5's flat timing gives +45.7 ps of setup at SS and +3.5 ps of hold
+at FF (run 30); the pattern slices keep 7.1 ps or more to their 700 ps and
+the response slices 61.6 ps to their 650 ps.
+
 Top-level ports
 ---------------
 

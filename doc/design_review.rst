@@ -14,7 +14,8 @@ changed plan alone (rows R31 to R35). The streams worked through it (one-word,
 1-1-2-1-3, gapless 3 and 5-word, two-word, a 128-word unload followed by a
 1 and a 3-word one, one-slot gaps, saturation, a read of word 0 after its
 last update) count exactly, and ``OVERRUN`` is set exactly by the stated
-case.
+case. Rows R36 to R39 are the findings of a review of release 1.4, read
+from what had landed, which release 1.5 answers.
 
 Each row gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Bench runs are named by their
@@ -299,3 +300,46 @@ run record in ``runs/``, or says that the run has not been made yet.
        no update is then lost.
      - bench ``test=overrun`` and the partition copy (out-of-order streams
        without a flag, counters read back)
+   * - R36
+     - Release 1.4's function is not in the sources: ``rtl/`` and ``tb/``
+       read as release 1.3, release 1.4 is two patches applied to a copy
+       under ``build/``, and ``make handoff`` writes release 1.3's views, so
+       a reader of the hand-off takes the wrong RTL.
+     - major
+     - The patches are folded into ``rtl/`` and ``tb/`` and removed
+       (release 1.5). ``tb/`` equals the locked release 1.4 bench, and
+       ``make handoff`` writes the released views with the RTL that they
+       were built from.
+     - sign-off lock, bench, mutants, coverage, rtl and equiv checks at both
+       levels, run 30
+   * - R37
+     - Release 1.4 is signed off under the level names ``cmp_part_eco`` and
+       ``cmp_top_eco``, while the hand-off, the limits and the specification
+       name ``cmp_part`` and ``cmp_top``, whose rows in ``runs/signoff.csv``
+       are still release 1.3's.
+     - moderate
+     - The sign-off levels are ``cmp_part`` and ``cmp_top`` again, and the
+       configurations and make targets that served only release 1.4's ECO
+       are gone.
+     - SIGNOFF PASS of ``cmp_part`` and ``cmp_top`` with ``--record``,
+       run 30
+   * - R38
+     - The partition carries the ECO's marks: its routes moved 46 of the
+       186 start clock nets, the 1,025 word-0 registers aim 15 ps early by a
+       setting that holds the mean and not each net, and the new flops sit
+       in one run of 256 per chain.
+     - moderate
+     - Both levels are built again by the full flow on release 1.4's
+       floorplan, pins, outline and constraints. The word-0 registers are
+       on the ordinary clock tree with no aim, and the chains are stitched
+       again by place and clock gate.
+     - run 30: sign-off slack and clocks, flat timing, the floorplan
+       check's chain balance (1,213 to 1,214 flops)
+   * - R39
+     - Neither level carries spare cells, so the next late fix needs new
+       base layers at both levels, and at the top a whole new layout.
+     - moderate
+     - Spare groups are designed into both levels (Brackley-CMP plan,
+       section Spare cells).
+     - ``make spares`` and ``make spares-faults``, sign-off equiv with the
+       spares present, run 30

@@ -11,10 +11,10 @@ takes bits ``128k+127:128k`` of ``pat_expect``, ``pat_mask`` and
 (Brackley-CMP interface).
 
 Figures measured on a layout name the run record that they come from, as
-"run NN". The runs cited are listed at the end. Release 1.4's partition is
-the counter ECO of run 24 on release 1.3's partition, and its top is
-release 1.3's layout (run 22), both with the second port budgets of run 14.
-Both levels are signed off (run 24).
+"run NN". The runs cited are listed at the end. Release 1.5 builds both
+levels by the full flow from the sources, with spare cells, on release
+1.4's floorplans, pins and constraints and the second port budgets of run
+14. Both levels are signed off (run 30).
 
 The block
 ---------
@@ -348,14 +348,18 @@ take the block's insertion delay into its own timing.
 These are the figures of runs 09 and 10, and both levels were rebuilt
 since. In the released layout (run 22) the top's latency at SS is 595.2 ps
 and its skew 16.3 ps. The partitions' clock pins lead the top's registers
-by the view's longest insertion less 13 ps (``block_lead_offset``), which
+by the view's longest insertion less 13 ps (``block_lead_offset``; 16 ps
+from release 1.5 on, run 29), which
 the ECO trims to within 1 ps on the routed wires by the size of the delay
 buffers ahead of the branch or the registers' tree. The partition's mean
 register insertion is about 16 ps shorter than the longest, so in flat
 timing the partitions' registers are clocked within 3 ps of the top's at
 SS and 9 to 11 ps after them at FF (run 22). Release 1.4's partition moves
 them to within 5.2 ps at SS and 10.1 to 11.4 ps after the top's at FF
-(run 24).
+(run 24). Release 1.5 builds the top again with the lead 16 ps short of
+the view's insertion: its latency at SS is 587.8 ps and its skew 20.9 ps
+(sign-off), and the partitions' registers are clocked within 2.0 ps of the
+top's at SS and 8.0 to 8.7 ps after them at FF (run 30).
 
 ``rst_core_n`` and ``rst_axi_n`` are active low. They may be asserted and
 released asynchronously to either clock, because each is asserted
@@ -678,12 +682,14 @@ flow therefore reads the budget table and the partition's mean register
 insertion, which the views step writes beside each timing view in the
 partition's build folder (``views/cmp_part_<corner>.insertion``, not part
 of the hand-off: 229.4 ps at SS, 177.3 ps at TT, 148.3 ps at FF in run 22,
-and 236.3, 182.3 and 152.4 ps for release 1.4's partition in run 24, which
-the top, built once in release 1.3, does not read).
+236.3, 182.3 and 152.4 ps for release 1.4's partition in run 24, which
+the top, built once in release 1.3, does not read, and 230.4, 177.5 and
+148.0 ps in run 30).
 Every partition input gets a maximum delay at SS before
 the setup repairs of the clock tree and global route stages, and both a
 maximum delay at SS and a minimum delay at FF before the hold repair of the
-ECO on the routed wires, which keeps 12 ps of setup slack, so that its
+ECO on the routed wires, which keeps 34 ps of setup slack (12 ps before
+release 1.5), so that its
 delay cells leave the pattern slices their room. Each moves the pin's
 check to the latest or earliest arrival that its budget allows, counted
 from the mean clock arrival at the partition's registers. Behind one of the
@@ -703,9 +709,9 @@ and lengthen its M7 stretch (run 21).
 Hold buffers
 ~~~~~~~~~~~~
 
-Each partition of the released layout holds 840 hold buffers (72.7 um2)
-and the top 1,918 of its own (144.9 um2), against 2,913 and 4,497 in
-release 1.2 (run 22 against run 20). ``make hold-classes`` counts the
+Each partition of the released layout holds 885 hold buffers (77.4 um2)
+and the top 1,901 of its own (138.8 um2), against 886 and 1,918 in release
+1.4 and 2,913 and 4,497 in release 1.2 (run 30 against runs 24 and 20). ``make hold-classes`` counts the
 buffers of both levels by the kind of path that each one delays, with
 their cell area, and writes each level's table to
 ``reports/hold_classes.txt`` in its build folder. It fails when a buffer
@@ -722,8 +728,8 @@ estimates read the clock trees slower than the routed wires do. The ECO on
 the routed database pads the rest up to 3 ps at both levels (Partition
 budgets in the flow, above, for the partitions' inputs). A delay cell
 costs two to three times its FF delay at SS, so each repair keeps setup
-slack where it pads (40 ps in the partition, 35 ps at the top, 12 ps in the
-top's ECO). The scan flops are stitched clock gate by clock gate, which
+slack where it pads (40 ps in the partition, 35 ps at the top, 34 ps in
+the top's ECO; 12 ps there before release 1.5). The scan flops are stitched clock gate by clock gate, which
 leaves few links between branches of the tree (run 21).
 
 .. list-table:: Hold buffers of the partition
@@ -732,32 +738,40 @@ leaves few links between branches of the tree (run 21).
    * - Class
      - Run 20
      - Run 22
-     - Run 22 area
+     - Run 30
+     - Run 30 area
    * - Pattern slice input (``pat_expect``, ``pat_mask``)
      - 1,513
      - 512
-     - 46.95 um2
+     - 512
+     - 47.59 um2
    * - Response slice input (``rsp_valid``, ``rsp_data``)
      - 583
      - 256
-     - 20.60 um2
+     - 257
+     - 21.88 um2
    * - East input (``rst_n``, ``cmp_*``, ``cfg_round_trip``, ``cnt_*``)
      - 83
      - 25
-     - 2.20 um2
+     - 20
+     - 1.94 um2
    * - Scan enable (``scan_en``)
      - 3
      - 1
-     - 0.06 um2
+     - 0
+     - 0
    * - Output (``sum_*``, ``cnt_*``)
      - 35
      - 40
-     - 2.33 um2
+     - 92
+     - 5.57 um2
    * - Shift path (``scan_in`` or a flop to the scan input of the next)
      - 696
      - 6
-     - 0.54 um2
+     - 4
+     - 0.41 um2
    * - Register to register
+     - 0
      - 0
      - 0
      - 0
@@ -765,16 +779,17 @@ leaves few links between branches of the tree (run 21).
      - 0
      - 0
      - 0
+     - 0
    * - All
      - 2,913 (231.9 um2)
-     - 840
-     - 72.68 um2
+     - 840 (72.7 um2)
+     - 885
+     - 77.39 um2
 
-Release 1.4's partition holds 886 hold buffers (76.5 um2, run 24), 46
-more than release 1.3: 31 more at its outputs, 12 more on scan links and 3
-more at east inputs. The two slices keep their 768, since the ECO takes
-out again the buffers that its repairs put on the pattern inputs (83 on
-the estimates).
+Release 1.4's partition held 886 hold buffers (76.5 um2, run 24), 46 more
+than release 1.3, most of them at its outputs and on scan links. Release
+1.5's holds 885: the slices keep their 769, and 92 pad its outputs, against
+40 in release 1.3; the paths behind those 92 were not read.
 
 Nine in ten of the partition's buffers (768) pad its two input slices,
 whose minimum input delays are -20 ps at the north pins and -10 ps at the
@@ -791,58 +806,71 @@ port, whose path is the one near the hold limit.
    * - Class
      - Run 20
      - Run 22
-     - Run 22 area
+     - Run 30
+     - Run 30 area
    * - Top input port to a partition input (the slices)
      - 1,419
      - 800
-     - 51.26 um2
+     - 574
+     - 37.34 um2
    * - Partition output to a top register
      - 933
      - 484
-     - 42.52 um2
+     - 411
+     - 34.92 um2
    * - Shift path (scan input of a flop)
      - 855
      - 28
-     - 2.00 um2
+     - 198
+     - 11.96 um2
    * - Top input port to a top register
      - 583
      - 134
-     - 11.07 um2
+     - 319
+     - 21.68 um2
    * - Top register to top register
      - 526
      - 385
-     - 31.84 um2
+     - 335
+     - 28.26 um2
    * - Top register to a partition input
      - 114
      - 33
-     - 1.92 um2
+     - 22
+     - 1.31 um2
    * - Output ports
      - 62
      - 52
-     - 4.11 um2
+     - 40
+     - 3.18 um2
    * - Clock domain crossing
      - 5
      - 2
-     - 0.20 um2
+     - 2
+     - 0.19 um2
    * - All
      - 4,497 (376.2 um2)
-     - 1,918
-     - 144.93 um2
+     - 1,918 (144.9 um2)
+     - 1,901
+     - 138.83 um2
 
 The top's classes are made from the driver ahead of each buffer through
 buffers and delay cells, and the loads behind it through hold buffers. A
 buffer whose loads fall into two classes is counted in a joined class.
 Most of the top's buffers still pad the slices from its input ports into
-the partitions, because the partitions are clocked some 10 ps after the
-top's registers at FF (Clocks and resets, above).
+the partitions, because the partitions are clocked some 8 to 11 ps after
+the top's registers at FF (Clocks and resets, above). In release 1.5 the
+ECO also pads the stage registers behind the partitions' outputs to 13 ps
+more than elsewhere (21 ps of hold uncertainty at their clock pins), since
+sign-off reads their hold up to 8 ps below the flow (runs 28 and 29).
 
 Views
 -----
 
 ``make handoff`` writes the views of both levels under ``build/handoff``,
-one folder for each level and one for the reports, and ``make
-eco-handoff`` those of release 1.4 under ``build/handoff_eco`` (section
-Counter ECO). The released views are those written by run 24.
+one folder for each level, one for the reports and one with the RTL of
+both levels that the views were built from. The released views are those
+written by run 30.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -878,6 +906,8 @@ Counter ECO). The released views are those written by run 24.
        in ``*_groups.txt``
    * - ``reports/view_check/``
      - reports of the view check
+   * - ``rtl/``
+     - the RTL of both levels, as the release's sources hold it
 
 Each level has one constraint file for every mode. The mode is read from
 ``SIGNOFF_MODE``, as a Tcl variable or from the environment, and must be
@@ -888,84 +918,81 @@ the input drivers. The kit has one set of extraction rules, so one
 extraction serves every corner and the three SPEF files of a level are
 identical. No abstract or timing view of the top itself is written.
 
+Against release 1.4 (run 24), every view of release 1.5 is new but the
+constraint files and the budget tables, which are unchanged: both levels
+were laid out again, with the spare cells, on the same floorplans, pins,
+pin order and die areas. The partition's abstract has the same pins and
+pin shapes; its timing views keep every arc and change in their values.
+The netlists hold the spare cells, whose outputs drive nothing.
+
 ``make view-check`` holds the partition's views to the routed partition,
 in the layout setting in which they are written. In run 13 all 574 ports
 agreed within 0.81 ps at SS, TT and FF, the abstract's 577 pins and 609
 pin shapes lay inside the routed pins, and M1 to M6 were closed over the
 whole die.
 
-Counter ECO
+Spare cells
 -----------
 
-Release 1.4 changes the partition's counters (Brackley-CMP interface,
-Unload rules): word 0 moves to a register of its own, and ``OVERRUN``
-flags only nonzero words of one parity in consecutive compared slots. It
-is built as an ECO on release 1.3's routed partition. The top is not
-implemented again.
+From release 1.5 on both levels carry spare cells for metal-only changes
+(Brackley-CMP plan, section Spare cells): 37 groups and 518 spares in each
+partition, 28 groups and 354 spares at the top, every group with its own
+``TIELOx1`` (run 30). Their instances are named ``spare_gNN_<kind>_<k>`` and
+``spare_gNN_tie``, so that the block's netlists hold 4 x 555 + 382 cells
+that drive nothing. Every input of a spare is tied to its group's tie cell,
+but for a spare flop's clock pin, which is on the ``clk_core`` tree; no
+spare flop is on a scan chain. Tools at the chip level must keep them
+(unloaded logic is not to be swept), and they count in the block's power:
+0.098 mW for each partition's spares and 0.023 mW for the top's on the
+workload at TT (runs 29 and 30). Nearly all of it is the clocked spare
+flops': 92.8 of the 93.2 uW that a partition's spare cells draw in
+sign-off's ``power/instances.tsv`` (run 30).
+``make spares`` counts them in the final DEF and netlist of each level.
 
-The RTL and the bench of release 1.3 stay in ``rtl/`` and ``tb/``, so that
-the release's own flow still builds its databases. ``make eco-src``
-applies ``eco/counter.patch`` and ``eco/bench.patch`` to a copy under
-``build/eco/src``, which ``designs/cmp_part_eco.json`` and
-``designs/cmp_top_eco.json`` name. ``signoff/cmp_part_eco.toml`` and
-``signoff/cmp_top_eco.toml`` sign off release 1.4 with the limits of
-release 1.3, and ``make signoff`` runs them.
+ECO procedure
+-------------
 
-The ECO runs in these steps, each a make target with its own stamp:
+Release 1.4 changed the partition's counters as an ECO on release 1.3's
+routed partition (run 23), and release 1.5 folded that change into the
+sources and built both levels again by the full flow (run 30). The scripts
+of that ECO stay in ``flow/eco/`` as the project's procedure for a change
+of function that must keep a routed level's ports, pins and outline:
 
-#. Release 1.3's flow builds both levels, unchanged, as the start.
-#. The patched RTL is synthesized by the same script
-   (``make cmp_part-eco-synth``).
-#. ``flow/eco/cones.py`` compares the two syntheses. Every register, clock
-   gate and macro input and every output port is an end point, and its
-   cone reaches back to registers, macros and ports. A cone is unchanged
-   when its cells and sources are the same, or when its sources are the
-   same, 18 at most, and so is its truth table. It writes the changed end
-   points, the new registers and the cells of the changed cones as a Tcl
-   patch.
-#. ``flow/eco/change.tcl`` works on release 1.3's final partition. It
-   takes out the fill, copies the new registers (as scan flops) and the
-   cells of the new cones in, moves each changed end point onto its new
-   cone, and removes the cells that then drive nothing. The new cells start
-   at the mean place of their neighbours and are spread by the placer
-   between the start cells, which are locked. The word-0 gate's tree is
-   built by the tree builder, and the gate stands beside the clock root,
-   sized so that its registers are reached about 15 ps ahead of the start
-   registers on the estimates. The new flops are stitched into the four
-   chains, one run of each along a Hilbert curve, into the link where they
-   add the least wire. The repairs of the placement and of the global
-   routes keep every start cell at its size and place, and the buffers that
-   the setup repair puts between ports and their registers are taken out
-   again. Only the nets whose pins changed lose their wires.
-#. The partition's own route, ECO, final, view and GDS stages finish the
-   changed partition in ``build/cmp_part_eco``.
-#. The top's GDS is merged again with the changed partition's GDS, and its
-   DEF is copied unchanged to ``build/cmp_top_eco``.
+* ``flow/eco/cones.py`` compares the synthesis of the released RTL with
+  that of the changed RTL. Every register, clock gate and macro input and
+  every output port is an end point, and its cone reaches back to
+  registers, macros and ports. A cone is unchanged when its cells and
+  sources are the same, or when its sources are the same, 18 at most, and
+  so is its truth table. It writes the changed end points, the new
+  registers and the cells of the changed cones as a Tcl patch.
+* ``flow/eco/change.tcl`` runs as the global-route stage on the released
+  final database (``START_DB``) with that patch (``ECO_PATCH``) and the
+  change's own settings (``ECO_SETTINGS``). It takes out the fill, copies
+  the new registers (as scan flops) and the cells of the new cones in,
+  moves each changed end point onto its new cone, removes the cells that
+  then drive nothing, spreads the new cells between the locked start cells,
+  builds the trees of new clock gates, stitches the new flops into the
+  chains, and repairs with every start cell held. The flow's own route,
+  ECO, final, view and GDS stages then finish the level.
+* ``flow/eco/settings.tcl`` holds release 1.4's settings: the ports that
+  its new cells read, the density of their placement, and the aim of its
+  word-0 registers' tree. A new change writes its own.
 
-The frozen check holds the changed partition's ports, pins, pin order and
-outline to release 1.3's. The top's frozen check holds its ports, netlist
-and clock tree to release 1.3's final netlist: sign-off refuses a start
-that equals the final layout, so ``make eco-top-unchanged`` holds the
-top's DEF to release 1.3's byte for byte, and fails on a copy with one cell
-moved.
+The next ECO starts from release 1.5's routed databases. They are rebuilt
+from the release commit (Status in the README names it) with
+``make cmp_part-final cmp_top-final`` in a checkout of that commit, whose
+``build/cmp_part/final.odb`` and ``synth.v`` are the start; the changed
+checkout synthesizes its RTL with ``make cmp_part-synth`` and runs the two
+scripts as above. The make fragment that did so for release 1.4 is
+``eco/eco.mk`` at commit ``6ccdfa1``, which release 1.4's sign-off ran
+(run 24); it is not in the current checkout, since its targets served that
+change alone, and it has not been run on release 1.5's databases.
 
-.. list-table:: Hand-off views of release 1.4 (``make eco-handoff``)
-   :header-rows: 1
-
-   * - View
-     - Against release 1.3
-   * - ``cmp_part.gds``, ``cmp_part.v``, ``cmp_part_*.spef``
-     - new: the counter's cones, the word-0 register and its tree
-   * - ``cmp_part_{slow,typical,fast}.lib``
-     - new timing, the same pins
-   * - ``cmp_part.lef``
-     - the same, byte for byte
-   * - ``cmp_part.sdc``, budget tables
-     - the same
-   * - ``cmp_top.gds``
-     - merged again with the new partition's GDS
-   * - ``cmp_top.v``, ``cmp_top_*.spef``, ``cmp_top.sdc``
-     - the same
+A change small enough for the spare cells (Brackley-CMP plan, section
+Spare cells) needs no new base layers: its cells are the spares, and only
+their connections and the routes change. That procedure is left to the
+release that first uses it; the sign-off frozen check, with ``base_layers``
+kept, is the test that it must pass.
 
 Exceptions
 ----------
@@ -1152,3 +1179,10 @@ Runs cited
      - the counter change as an ECO on release 1.3's partition
    * - 24
      - ``make signoff`` from a clean checkout, release 1.4
+   * - 25
+     - release 1.5 trials, the full flow with spare cells
+   * - 26
+     - ``make signoff`` from a clean checkout, the first full flow of
+       release 1.5
+   * - 27
+     - ``make signoff`` from a clean checkout, release 1.5

@@ -265,7 +265,9 @@ bring nonzero words of one bank in consecutive slots, which sets
 The word-0 register has its own clock gate, enabled by a clear or an update
 of word 0, so in the workload its flops are clocked once a pattern. The
 change came after release 1.3 and was built as an ECO on its routed
-partition (Integration notes, section Counter ECO).
+partition in release 1.4 (Integration notes, section ECO procedure);
+release 1.5 builds it by the full flow, the word-0 registers on the
+ordinary clock tree.
 
 Top functions
 -------------
@@ -318,75 +320,86 @@ estimate of 20,000 cells and the top larger than its 13,000, mainly through
 the domain split's adders (about 5,000 cells). Scan, clock buffers and hold
 repair add to both counts after placement.
 
-.. list-table:: Placed cells of the released layout (run 24, the partition of release 1.3 from run 22)
+.. list-table:: Placed cells of the released layout (run 30; release 1.4's partition from run 24)
    :header-rows: 1
 
    * - Class
-     - ``cmp_part`` release 1.3
      - ``cmp_part`` release 1.4
-     - ``cmp_top``
-     - Whole design
+     - ``cmp_part`` release 1.5
+     - ``cmp_top`` release 1.5
+     - Whole design, release 1.5
    * - Logic
-     - 12,410
      - 12,170
-     - 12,073
-     - 60,753
+     - 12,556
+     - 12,054
+     - 62,278
    * - Scan flops
-     - 3,828
+     - 4,853
      - 4,853
      - 5,541
      - 24,953
    * - Clock gates
-     - 4
+     - 5
      - 5
      - 147
      - 167
    * - Clock buffers and delays
-     - 181
      - 215
-     - 373
-     - 1,233
+     - 235
+     - 376
+     - 1,316
    * - Hold buffers and delay cells
-     - 840
      - 886
-     - 1,918
-     - 5,462
+     - 885
+     - 1,901
+     - 5,441
    * - Repeaters and port buffers
-     - 1,532
      - 1,940
-     - 5,839
-     - 13,599
+     - 1,707
+     - 5,763
+     - 12,591
    * - Ties
      - 264
      - 264
      - 1
      - 1,057
+   * - Spare cells and their ties
+     - none
+     - 555
+     - 382
+     - 2,602
    * - All of these
-     - 19,059
      - 20,333
-     - 25,892
-     - 107,224
+     - 21,060
+     - 26,165
+     - 110,405
+   * - The same without the spares
+     - 20,333
+     - 20,505
+     - 25,783
+     - 107,803
    * - Taps and end caps
      - 4,208
      - 4,208
      - 11,533
      - 28,365
    * - Fillers and decaps
-     - 59,748
      - 56,131
-     - 219,571
-     - 444,095
+     - 59,109
+     - 219,360
+     - 455,796
 
-The planned size is therefore about 107,200 placed cells and 50 memories,
-against the estimate of about 93,000, 15% over it. The difference lies in
-the cells that layout adds (hold padding, a twentieth of the design, the
-slice repeaters and port buffers, and the clock trees) and in release
-1.4's word-0 registers, 1,025 flops in each partition. Release 1.3 placed
-102,128 (run 22) and release 1.2 112,500 to 113,600, of them 15,000 to
-16,100 hold buffers (runs 18 and 20). Synthesis gives 87,550 cells in
-release 1.4 against 83,522 in release 1.3 (four partitions and the top, as
-sign-off counts them), the width stays at 8, and no cell is added to reach
-a count. ``make cell-classes`` writes the table,
+The planned size is therefore about 107,800 placed cells without the
+spares, 110,400 with them, and 50 memories, against the estimate of about
+93,000, 16% and 19% over it. The difference lies in the cells that layout
+adds (hold padding, a twentieth of the design, the slice repeaters and port
+buffers, and the clock trees), in release 1.4's word-0 registers, 1,025
+flops in each partition, and in the spares. Release 1.4 placed 107,224
+(run 24), release 1.3 102,128 (run 22) and release 1.2 112,500 to 113,600,
+of them 15,000 to 16,100 hold buffers (runs 18 and 20). Synthesis gives
+87,550 cells in release 1.4 and 1.5 against 83,522 in release 1.3 (four
+partitions and the top, as sign-off counts them), the width stays at 8, and
+no cell is added to reach a count. ``make cell-classes`` writes the table,
 and with the cells' LEF also their area by class.
 
 Floorplan
@@ -401,7 +414,10 @@ of macros, 2 x 25.92 um of channels and a 16.2 um strip on the east edge
 give a core 201.04 um wide. The height follows from the 52% starting
 utilization: 15,819 um2 of cells and macros at 52% over that width is
 151.3 um, rounded up to the 2.16 um macro grid. With a 2.16 um margin, the
-partition is 205.36 x 157.68 um.
+partition is 205.36 x 157.68 um. That height is fixed with the RTL: the
+netlist of release 1.4 and 1.5 is larger (16,238 um2), and at 52% would
+give a core 2.16 um taller, so the layout takes the frozen core height of
+153.36 um and starts at 52.7% (run 25).
 
 The four alignment macros stand along the north edge under the pattern
 pins, with the pattern input registers around them. The response registers
@@ -524,7 +540,8 @@ Scan
 Full scan uses the kit's mux-D scan flops, swapped in after the floorplan,
 and the kit's ICG clock gates, instantiated in the RTL behind a wrapper
 with ``scan_en`` on their test enable. Chains are stitched by location after
-global placement. The partition has four chains of 957 flops. The top has
+global placement. The partition has four chains of 1,213 and 1,214 flops
+(957 before the counter change of release 1.4). The top has
 six ``clk_core`` chains of 908 and 909 flops and one ``clk_axi`` chain of 92
 flops, so no chain mixes clocks and no lockup latch is needed, and no chain
 is longer than the partition's by more than 10%. No chain ends on a
@@ -536,6 +553,141 @@ The top first had three ``clk_core`` chains of 1,816 and 1,817 flops, so the
 shift time was set by chains nearly twice the partition's. They were split
 in six after the RTL freeze, which widened ``scan_in`` and ``scan_out`` from
 20 to 23 bits.
+
+Spare cells
+-----------
+
+Both levels carry spare cells from release 1.5 on, so that a late fix can
+be made by a change of the metal and via layers alone, at the partition and
+at the top, without new base layers. The next release after 1.5 is to use
+them for one.
+
+The spares stand in groups. Each group holds, from the kit's LVT cells like
+the rest of the design:
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Cells
+     - Use in a metal-only change
+   * - 2 ``INVx2``, 1 ``BUFx2``
+     - inversion, a flop's Q from its QN, a repeater or a short delay
+   * - 2 ``NAND2x1``, 2 ``NOR2x1``
+     - enables, decodes, a synchronous reset ahead of a flop's D, a counter's
+       carry
+   * - 1 ``AOI21x1``, 1 ``OAI21x1``
+     - set and clear terms, a state machine's next state
+   * - 1 ``AOI22x1``, 1 ``OAI22x1``
+     - a 2:1 mux with an inverter (the kit has no MUX2), the hold leg of a
+       gated enable
+   * - 1 ``XOR2x1``
+     - a counter bit's toggle, a compare, a parity
+   * - 2 ``SDFHx1``
+     - state: the design's own scan flop
+   * - 1 ``TIELOx1``
+     - the group's tie cell
+
+So a group builds a counter bit (a flop, the XOR2 and a NAND2 for the
+carry), a register with a gated enable (a flop whose D takes the AOI22 and
+an inverter as a hold mux), a state machine of up to four states (two flops
+and the NAND2, NOR2, AOI and OAI gates), or a 2:1 mux. Two neighbouring
+groups give twice that.
+
+Each group stands fixed on legal sites of two neighbouring rows, about 4 um
+wide, placed after global placement so that the logic is legalized around
+it. Every input of a spare is tied through its group's own tie cell and
+every output is left open. The gates and tie cells are ``dont_touch``, so
+that no repair step sizes, moves or removes them. The flops are not, since
+the clock tree builder stops on a ``dont_touch`` register.
+
+A spare flop's clock pin is the one input that is not tied. It is joined to
+the ungated root of the clock of the register nearest to its group before
+the clock tree is built, so the tree builder balances it with the other
+registers, no register is unclocked, and a metal-only change that uses it
+leaves the clock tree as it is. All spare flops of release 1.5 are on
+``clk_core``. A group that stands more than 25 um from every register, as
+along the edges among the port buffers, holds no flops, so that the tree is
+not drawn out to it. A spare flop's data, scan input and scan enable are
+tied low, so it is on no scan chain and loads a constant in every mode.
+
+A metal-only change that uses a spare flop connects its D to the new logic
+in place of the tie. The design's registers have no asynchronous reset (the
+kit's scan flop has none), so a reset is a gate ahead of D: a NOR2 with the
+inverted reset, or an AOI. The flop stays off the chains unless the change
+also relinks one: the chain is broken between two neighbouring flops, the
+first one's QN goes to the spare's SI, the spare's QN to the second one's SI,
+and SE goes onto the chain's scan enable; the flush test of the final
+netlist then shows the new length and inversion.
+
+The groups stand on a grid over the standard-cell area, at the points that
+have placed logic or a signal port within half a pitch, and are moved to
+the nearest free point where a grid point falls on a macro, a partition or
+a blockage. A finer grid is laid where the registers of the logic most
+likely to change stand, and groups are added at any logic that is still
+farther than a set reach from every group.
+
+.. list-table:: Spare grid and figures (run 30)
+   :header-rows: 1
+
+   * - Figure
+     - ``cmp_part``
+     - ``cmp_top``
+   * - Grid pitch, dense pitch, reach
+     - 36, 20 and 30 um
+     - 60, 30 and 50 um
+   * - Dense grid over
+     - the counter (``u_counter``), the compare and fail registers
+       (``fail_q``), the chain summaries (``sum_*``)
+     - the bins (``u_bin_queue``), the event log (``u_event_log``), the AXI
+       registers (``u_axi``), the fail flag's tree (``u_summary_input``)
+   * - Groups, of them without flops
+     - 37, 0
+     - 28, 19
+   * - Spare cells (tie cells apart)
+     - 518: 74 each of ``INVx2``, ``NAND2x1`` and ``NOR2x1``, 37 each of the
+       single kinds, 74 ``SDFHx1``
+     - 354: 56 each of ``INVx2``, ``NAND2x1`` and ``NOR2x1``, 28 each of the
+       single kinds, 18 ``SDFHx1``
+   * - Share of the placed standard cells
+     - 2.5% of 21,060
+     - 1.4% of 26,165
+   * - Largest distance from placed logic to a group's centre
+     - 53.4 um, at four input buffers in the south-east corner, where the
+       port bands and the macros leave no room within 30 um; 100 of 20,505
+       logic cells over 30 um; counter 20.9 um, fail registers 17.7 um,
+       summaries 26.7 um
+     - 181.8 um, in the channels between the partitions; 4,043 of 25,783
+       logic cells over 50 um, 3,363 of them in the channels and 679 in the
+       north and south edge bands (counted on run 30's DEF by a one-off
+       script); bins 30.6 um,
+       event log 16.8 um, AXI 17.4 um, fail flag tree 14.4 um
+   * - Spare cell area, ties included
+     - 74.4 um2
+     - 42.5 um2
+
+The partition's groups stay out of the fenced bands of its port registers
+along the north, south and east edges (with 3 um more), where a group in
+the pattern band had left the pattern registers clocked 24 ps before the
+mean (run 27).
+
+The top's groups keep 6 um from the partitions and macros, which keeps them
+out of the 10.6 and 11.9 um channels between the partitions, and none
+stands within 25 um of the north and south edges, among the slices' port
+buffers and first repeaters, which groups there pushed aside (run 25). The
+layouts with groups in the channels gave 2,541 hold buffers or stopped at
+the clock tree stage, for a cause that was not found (run 25), so the
+channels' logic, the slice repeaters and the stage registers, lies up to
+182 um from a group. A fix there would use the groups at the channels'
+ends or the partition's own spares near its pins.
+No group stands in the PLL keep-out or its halo, which is a blockage with
+the groups' clearance added, and the floorplan check finds no cell there.
+
+``make spares`` counts the spares of each level's final DEF and netlist by
+kind and region, checks every group whole, every input on its tie net (a
+flop's clock on the clock tree), every output open and the share at least
+1%, and gives the distances above. ``make spares-faults`` plants a removed
+spare and a floating input at each level, and each must fail.
+``make spares-pictures`` draws both levels with the groups ringed.
 
 RTL freeze
 ----------

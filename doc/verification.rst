@@ -123,24 +123,24 @@ sets it. In ``test=control``, 20 gapless 3-word unloads expected
 expect 0x80, and every counter of words 0 to 2 and 32 random ones are
 read back against the model.
 
-``make eco-bench-on-start`` runs the bench of release 1.4 on release 1.3's
-RTL. It passes only when exactly the two runs that hold the new tests
-fail, and fails on release 1.4's RTL, where nothing fails. On release
-1.3's RTL both runs stop at 200 errors. The first are ``sum_overrun is 1
-at edge 15, expected 0`` and ``odd gapless: STATUS 000000a0, expected
-00000080``. In the one-word unloads the partition copy reads word 0's
-first slice as ``01010102`` for ``0304050b``, and at the top a flop that
-fails in every pattern reads 2 where the model has 255. In the gapless
-3-word stream 195 counter reads differ, such as ``00000000`` for
-``01010201`` at chain 0 (run 23).
+Release 1.4 built these tests as a patch to the bench of release 1.3,
+and its sign-off showed that bench failing on release 1.3's RTL in exactly
+the two runs that hold them, 200 errors each (runs 23 and 24). Release 1.5
+folds the change into ``tb/`` and ``rtl/``: the bench is the locked
+release 1.4 bench, byte for byte, and that check, which served the patch
+alone, is gone with it.
 
 Mutants
 -------
 
-For release 1.4 sign-off's mutant check catches 27 of 30 drawn mutants at
-the top and 29 of 30 at the partition, and 20 of 20 and 16 of 20 in
-control logic (run 24), with one more partition mutant proved equal and
-replaced. The survivors are those of release 1.3 that the draw still
+For release 1.5 sign-off's mutant check catches 29 of 30 drawn mutants at
+the partition and 16 of 20 in its control logic, with one more mutant
+proved equal and replaced, and coverage is 142 of 142 lines and 40 of 40
+branches (run 30), as in release 1.4 (run 24), whose RTL and bench release
+1.5 folds into the sources unchanged. At the top it catches 27 of 30 and 20
+of 20 in control logic, with one more control mutant proved equal and one
+set aside by the check's rule, and coverage is 534 of 534 lines and 165 of
+167 branches (run 30), as in release 1.4. The survivors are those of release 1.3 that the draw still
 reaches: at the top the same three, at the partition the odd bank's
 address bit, the two write-back terms under ``port_busy``, the alignment
 buffer's write pointer and ``writeback_valid`` out of reset. Release 1.3
@@ -346,14 +346,12 @@ is that of the whole step, and memory the peak that the checker reports.
      - 53 s
      - 691 MB
 
-Release 1.4's partition is proved by ``make cmp_part-eco-equivalence``:
-its final netlist, after the ECO on release 1.3's layout, against the
-patched RTL, with the new synthesis's stages as hints. It was equal in
-3.5 s (503 MB), and ``make cmp_part-eco-equivalence-faults``, with the same
-AND gate ahead of ``fail_q[0]`` made an OR, differed at ``sum_count[0]``
-after 4 frames in 9.3 s (run 24). The top's proof is release 1.3's, since
-its netlist is unchanged. Sign-off's own check proved all 4,853 registers,
-149 outputs and 2,704 macro inputs of the changed partition.
+Release 1.5's final netlists hold the spare cells (Brackley-CMP plan,
+section Spare cells). Their outputs drive nothing, so no compare point sees
+them. In run 30 the partition's proof was equal in 4.6 s (518 MB) and its
+planted fault differed in 14.3 s, the top's proof was equal in 11.1 s and
+its planted fault differed in 52.7 s, and sign-off's own check proved all
+4,853 registers, 149 outputs and 2,704 macro inputs of the partition.
 
 The sign-off command runs an equivalence check of its own at the top. In
 run 18 its report notes "not a full proof: 205 of 18481 compare points rest
@@ -377,8 +375,7 @@ The following rest on simulation rather than proof:
 * Scan shift, which the scan shift simulation checks on the stitched and on
   the final netlists of both levels.
 * Unknown values after reset, which the four-state check looks for on the
-  stitched netlists, and in release 1.4 on the changed partition's final
-  netlist.
+  stitched netlists.
 * Glitches on clocks and resets and the clock crossings at the top. The
   sign-off command's crossing check looks at structure alone, and leaves
   Gray coding, pulse widths and the stability of crossing data to the
@@ -408,9 +405,11 @@ Own checks
    * - Four-state check: no control output unknown after reset
      - ``make xcheck``
      - ``make xcheck-faults``: a read valid register never reset
-   * - Floorplan and scan targets of both placed levels
+   * - Floorplan and scan targets of both placed levels, every spare flop
+       on no chain
      - ``make check-floorplan``
-     - ``make check-floorplan-faults``: seven planted faults
+     - ``make check-floorplan-faults``: eight planted faults, one a chained
+       flop renamed as a spare flop
    * - Flat timing across both levels and all four instances
      - ``make flat-timing``
      - a hold miss in the first top layout (run 09), and hold misses at the
@@ -444,22 +443,13 @@ Own checks
      - ``make cmp_top-equivalence``
      - ``make cmp_top-equivalence-faults``: an AND gate ahead of the fail
        flag made an OR
-   * - Release 1.4: every check above that reads the partition's layout, on
-       the changed partition with release 1.3's top
-     - ``make eco-scan-sim-final``, ``eco-xcheck``, ``eco-flat-timing``,
-       ``eco-hold-classes``, ``eco-view-check``, ``eco-check-targets``,
-       ``cmp_part-eco-equivalence``
-     - the same planted faults, in copies of the changed partition's
-       netlist, database and views (the ``-faults`` targets)
-   * - Release 1.4: the top's layout is release 1.3's, byte for byte
-     - ``make eco-top-unchanged``
-     - ``make eco-top-unchanged-faults``: a copy with one cell moved by one
-       site
-   * - Release 1.4's bench fails on release 1.3's RTL in exactly the two
-       runs that hold the new tests
-     - ``make eco-bench-on-start``
-     - ``make eco-bench-on-start-faults``: the same step on release 1.4's
-       RTL, where every run passes
+   * - Spare cells of both levels: every group whole, every input on its
+       group's tie net or a flop's clock on the tree, every output open, at
+       least 1% of the placed standard cells; counted by kind and region,
+       with the distance from logic to a group
+     - ``make spares``
+     - ``make spares-faults``: a removed spare ``NAND2x1`` and a spare
+       ``NOR2x1`` input taken off its tie net, at each level
 
 The flush of the final netlists runs on a copy of the cell models in which
 every register's output is delayed by 10 ps. With timing off, the clock

@@ -42,7 +42,7 @@ among them. The trials of run 27 and the release, run 28, follow.
    * - Power on the workload at TT
      - 92.236 mW
      - 387.948 mW
-   * - Static drop
+   * - Static drop, worst rail
      - 0.54%
      - 1.54%
    * - Standard-cell area, spares included

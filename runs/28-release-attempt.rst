@@ -38,7 +38,7 @@ larger hold uncertainty at the stage registers.
    * - Power on the workload at TT
      - 92.051 mW
      - 387.339 mW
-   * - Static drop
+   * - Static drop, worst rail
      - 0.51%
      - 1.54%
    * - Standard-cell area, spares included

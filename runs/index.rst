@@ -285,3 +285,69 @@ reported by the flow (um2), macros excluded.
      - 0 deck markers
      - 17,027 part, 138,206 top with partitions and macros
      - ``24-release-1.4.rst``
+   * - 25
+     - both
+     - release 1.5 trials: the spare cells' placement and connections, the
+       partition's frozen die, the top's edge bands and ECO setup margin
+     - +33.9 part (flow, p7), +44.7 top (flow, H)
+     - 0
+     - +3.2 part, +3.1 top (flow, FF)
+     - 0 (global route)
+     - 0 router markers
+     - 17,094 part (p7), 138,219 top (A) with partitions and macros, flow
+     - ``25-spares-trials.rst``
+   * - 26
+     - both
+     - ``make signoff`` from a clean checkout: PASS part, PASS top,
+       boundary miss at ``u_part2`` (-5.1 ps)
+     - +35.5 part, +36.7 top (sign-off)
+     - 0
+     - +1.7 part, +1.2 top (sign-off, FF)
+     - 0
+     - 0 deck markers
+     - 17,094 part (flow)
+     - ``26-full-flow-first.rst``
+   * - 27
+     - both
+     - release 1.5 trials: release 1.4's pins, the partition's port bands,
+       M7's capacity, the spares' power
+     - +34.2 part (sign-off, p12), +45.7 top (flow, K)
+     - 0
+     - +3.3 part (sign-off), +3.2 top (flow, FF)
+     - 0
+     - 0 router markers
+     - 17,081 part (flow)
+     - ``27-pins-and-m7.rst``
+   * - 28
+     - both
+     - ``make signoff`` from a clean checkout: PASS part, FAIL top (hold at
+       FF)
+     - +34.2 part, +32.9 top (sign-off)
+     - 0
+     - +3.3 part, -3.0 top (sign-off, FF)
+     - 0
+     - 0 deck markers
+     - 17,081 part (flow)
+     - ``28-release-attempt.rst``
+   * - 29
+     - top
+     - release 1.5 trials: the stage registers' hold uncertainty, the
+       partitions' lead
+     - +35.6 top (sign-off ``--only slack``, N)
+     - 0
+     - +3.2 top (sign-off, FF, N)
+     - 0
+     - 0 router markers
+     - 
+     - ``29-stage-hold.rst``
+   * - 30
+     - both
+     - ``make signoff`` from a clean checkout: PASS part, PASS top
+       (release 1.5)
+     - +34.2 part, +35.6 top (sign-off), flat +45.7
+     - 0
+     - +3.3 part, +3.2 top (sign-off), flat +3.5 FF
+     - 0 router markers
+     - 0 deck markers
+     - 17,081 part, 138,233 top with partitions and macros (flow)
+     - ``30-release-1.5.rst``

@@ -2,18 +2,18 @@ name,figure,value
 cmp_part,bench_compared_bits_per_cycle,512
 cmp_part,bench_counter_updates_per_cycle,512
 cmp_part,bench_fail_flag_cycles,6
-cmp_part,cell_area_um2,2807.7
+cmp_part,cell_area_um2,3386.26
 cmp_part,core_area_um2,30831.8
 cmp_part,die_area_um2,32381.5
 cmp_part,excepted_endpoints,0
 cmp_part,exceptions,1
-cmp_part,hold_slack_ns,0.002617
+cmp_part,hold_slack_ns,0.003323
 cmp_part,period_ns,1
-cmp_part,power_mw,91.887
-cmp_part,setup_slack_ns,0.036586
-cmp_part,synth_cells,16445
-cmp_part,timed_endpoints,20474
-cmp_part,wire_length_um,271255
+cmp_part,power_mw,92.0514
+cmp_part,setup_slack_ns,0.034241
+cmp_part,synth_cells,17452
+cmp_part,timed_endpoints,24576
+cmp_part,wire_length_um,306917
 cmp_part_eco,bench_compared_bits_per_cycle,512
 cmp_part_eco,bench_counter_updates_per_cycle,512
 cmp_part_eco,bench_fail_flag_cycles,6
@@ -32,19 +32,19 @@ cmp_part_eco,wire_length_um,289914
 cmp_top,bench_compared_bits_per_cycle,512
 cmp_top,bench_counter_updates_per_cycle,512
 cmp_top,bench_fail_flag_cycles,6
-cmp_top,cell_area_um2,4255.04
+cmp_top,cell_area_um2,4281.9
 cmp_top,core_area_um2,204425
 cmp_top,die_area_um2,208367
 cmp_top,excepted_endpoints,8
 cmp_top,exceptions,3
-cmp_top,hold_slack_ns,0.001649
+cmp_top,hold_slack_ns,0.00319
 cmp_top,max_delays_ns,1
 cmp_top,period_ns,1
-cmp_top,power_mw,386.633
-cmp_top,setup_slack_ns,0.037435
+cmp_top,power_mw,387.34
+cmp_top,setup_slack_ns,0.035607
 cmp_top,synth_cells,17742
 cmp_top,timed_endpoints,26196
-cmp_top,wire_length_um,493570
+cmp_top,wire_length_um,489661
 cmp_top_eco,bench_compared_bits_per_cycle,512
 cmp_top_eco,bench_counter_updates_per_cycle,512
 cmp_top_eco,bench_fail_flag_cycles,6
