@@ -147,6 +147,68 @@ The routed top is ``pictures/30-cmp_top-routed.png``
      - 908 and 909, and 92
      - 908 and 909, and 92
 
+.. list-table:: Placed cells and cell area by class (``make cell-classes``, run 30)
+   :header-rows: 1
+
+   * - Class
+     - ``cmp_part`` cells
+     - ``cmp_part`` um2
+     - ``cmp_top`` cells
+     - ``cmp_top`` um2
+   * - Logic
+     - 12,556
+     - 1,248.8
+     - 12,054
+     - 1,256.0
+   * - Scan flops
+     - 4,853
+     - 1,768.9
+     - 5,541
+     - 2,019.7
+   * - Clock gates
+     - 5
+     - 1.3
+     - 147
+     - 38.6
+   * - Clock buffers and delays
+     - 235
+     - 64.3
+     - 376
+     - 124.4
+   * - Hold buffers
+     - 885
+     - 77.4
+     - 1,901
+     - 138.8
+   * - Repeaters and port buffers
+     - 1,707
+     - 139.6
+     - 5,763
+     - 661.9
+   * - Ties
+     - 264
+     - 11.5
+     - 1
+     - 0.0
+   * - Spare cells and their ties
+     - 555
+     - 74.4
+     - 382
+     - 42.5
+   * - All
+     - 21,060
+     - 3,386.3
+     - 26,165
+     - 4,281.9
+
+The spares by kind (``make spares``): in the partition 74 each of
+``INVx2``, ``NAND2x1``, ``NOR2x1`` and ``SDFHx1``, 37 each of ``BUFx2``,
+``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1`` and
+``TIELOx1``; at the top 56 each of ``INVx2``, ``NAND2x1`` and ``NOR2x1``,
+28 each of the single kinds and ``TIELOx1``, and 18 ``SDFHx1`` in the 9
+groups that stand within 25 um of a register. The design holds 107,803
+placed cells without the spares and 110,405 with them.
+
 .. list-table:: Flat timing and the boundary of each instance
    :header-rows: 1
 
