@@ -242,6 +242,17 @@ that is compared with at least one fail bit or is misaligned, in slot
 order. When 256 records are held, later events are not recorded and
 ``LOG_COUNT`` stays at 256.
 
+An event that arrives while 256 records are held is lost, and sets the
+sticky bit ``STATUS.LOG_LOST``. An event is what would be recorded: an armed
+slot compared with at least one fail bit, or a misaligned slot, in any
+state, so also in the cycle in which Stop is taken and while draining. With
+exactly 256 events after Start, ``LOG_FULL`` is 1 and ``LOG_LOST`` is 0;
+from the 257th event on both are 1, so software can tell a complete log from
+one that lost events. ``LOG_LOST`` is cleared with the other sticky bits, at
+entry to clearing and by the core reset, and only then; the AXI reset does
+not change it. It is read like the other status bits, as the core's value
+at the time the read reaches the core.
+
 .. list-table:: Event record
    :header-rows: 1
 
@@ -423,6 +434,10 @@ Writing both bits gives SLVERR. Writing neither is accepted with no effect.
    * - 7
      - ``FAIL``
      - The value of ``fail_flag``.
+   * - 8
+     - ``LOG_LOST``
+     - Sticky: since Start, an event of the event log arrived while 256
+       records were held, and was not recorded (Event log).
 
 Requests that meet
 ------------------

@@ -36,6 +36,7 @@ module cmp_control
   input  logic         align_error,
   input  logic         overrun,
   input  logic [8:0]   log_count,
+  input  logic         log_lost,
   input  logic [31:0]  bin_drops,
   input  logic [31:0]  words
 );
@@ -112,6 +113,7 @@ module cmp_control
         reg_data[5] = overrun;
         reg_data[6] = log_count[8];
         reg_data[7] = fail_flag;
+        reg_data[8] = log_lost;
       end
       4'd2: begin
         reg_data[6:0] = round_trip;

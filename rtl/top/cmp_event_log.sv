@@ -16,11 +16,13 @@ module cmp_event_log (
   input  logic [8:0]  log_read_addr,
   output logic        log_read_done,
   output logic [31:0] log_read_data,
-  output logic [8:0]  log_count
+  output logic [8:0]  log_count,
+  output logic        log_lost
 );
 
   logic        stamp_running;
   logic [26:0] stamp;
+  logic        log_event;
   logic        log_write;
   logic        read_issue;
   logic        read_beyond;
@@ -39,7 +41,8 @@ module cmp_event_log (
   end
 
   // record
-  assign log_write = (slot_misaligned | (slot_compared & slot_failed)) & ~log_count[8];
+  assign log_event = slot_misaligned | (slot_compared & slot_failed);
+  assign log_write = log_event & ~log_count[8];
   assign record = {slot_misaligned, slot_valid, slot_pattern, slot_word, slot_total, slot_first_chain, slot_first_bit, stamp};
 
   always_ff @(posedge clk_core) begin
@@ -47,6 +50,16 @@ module cmp_event_log (
       log_count <= '0;
     end else if (log_write) begin
       log_count <= log_count + 9'd1;
+    end
+  end
+
+  // an event that finds all 256 records held is lost; sticky until Start or
+  // the core reset
+  always_ff @(posedge clk_core) begin
+    if (core_rst | start_clear) begin
+      log_lost <= 1'b0;
+    end else if (log_event & log_count[8]) begin
+      log_lost <= 1'b1;
     end
   end
 

@@ -123,6 +123,7 @@ module cmp_top (
   logic         align_error;
   logic         overrun;
   logic [8:0]   log_count;
+  logic         log_lost;
   logic [31:0]  bin_drops;
   logic [31:0]  words;
 
@@ -162,6 +163,7 @@ module cmp_top (
     .align_error   (align_error),
     .overrun       (overrun),
     .log_count     (log_count),
+    .log_lost      (log_lost),
     .bin_drops     (bin_drops),
     .words         (words)
   );
@@ -498,7 +500,8 @@ module cmp_top (
     .log_read_addr    (log_read_addr),
     .log_read_done    (log_read_done),
     .log_read_data    (log_read_data),
-    .log_count        (log_count)
+    .log_count        (log_count),
+    .log_lost         (log_lost)
   );
 
 endmodule
