@@ -5,6 +5,10 @@ SHELL := bash
 
 THREADS ?= 8
 BUILD ?= build
+
+# The released top is release 1.5's, changed in its metal layers alone
+# (flow/eco/metal.mk). The top's own flow still builds it from the RTL.
+TOP_FINAL_DIR = $(BUILD)/cmp_top_metal
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SDC_HELPER_DIR ?= /opt/signoff
 
@@ -243,7 +247,7 @@ SIM_FINAL_DIR := $(SIM_DIR)/final
 SIM_TIMED_CELLS := $(SIM_FINAL_DIR)/cells_lvt_timed.v
 TIMED_CELLS := scripts/scan_flush/timed_cells.py
 FLUSH_VERDICT := scripts/scan_flush/verdict.py
-TOP_CHAIN_REPORTS := $(TOP_DIR)/reports/stitch_chains.txt $(foreach offset,0 4 8 12,$(PART_CHAIN_REPORT):$(offset))
+TOP_CHAIN_REPORTS := $(TOP_FINAL_DIR)/reports/stitch_chains.txt $(foreach offset,0 4 8 12,$(PART_CHAIN_REPORT):$(offset))
 PART_FINAL_MODELS := $(SIM_TIMED_CELLS) $(PART_MACROS:%=models/%.v)
 TOP_FINAL_MODELS := $(PART_FINAL_MODELS) $(TOP_MACROS:%=models/%.v)
 
@@ -265,8 +269,8 @@ scan-sim-final: $(PART)-scan-sim-final $(TOP)-scan-sim-final
 $(PART)-scan-sim-final: $(SIM_TIMED_CELLS) $(FLUSH) $(FLUSH_VERDICT) $(PART_DIR)/final.v
 	$(call flush_final,$(PART),clk_core,$(PART_CHAIN_REPORT),$(PART_FINAL_MODELS) $(PART_DIR)/final.v,$(SIM_FINAL_DIR))
 
-$(TOP)-scan-sim-final: $(SIM_TIMED_CELLS) $(FLUSH) $(FLUSH_VERDICT) $(PART_DIR)/final.v $(TOP_DIR)/final.v
-	$(call flush_final,$(TOP),clk_core clk_axi,$(TOP_CHAIN_REPORTS),$(TOP_FINAL_MODELS) $(PART_DIR)/final.v $(TOP_DIR)/final.v,$(SIM_FINAL_DIR))
+$(TOP)-scan-sim-final: $(SIM_TIMED_CELLS) $(FLUSH) $(FLUSH_VERDICT) $(PART_DIR)/final.v $(TOP_FINAL_DIR)/final.v
+	$(call flush_final,$(TOP),clk_core clk_axi,$(TOP_CHAIN_REPORTS),$(TOP_FINAL_MODELS) $(PART_DIR)/final.v $(TOP_FINAL_DIR)/final.v,$(SIM_FINAL_DIR))
 
 # Each planted break must fail its level's flush with a message that names
 # the broken chain.
@@ -274,11 +278,11 @@ SCAN_FAULT_DIR := $(SIM_FINAL_DIR)/faults
 PART_SCAN_FAULTS := part_si_tied part_gate_closed
 TOP_SCAN_FAULTS := top_links_swapped top_axi_si_tied top_output_open
 
-scan-sim-final-faults: $(SIM_TIMED_CELLS) $(FLUSH) $(FLUSH_VERDICT) $(PART_DIR)/final.v $(TOP_DIR)/final.v \
+scan-sim-final-faults: $(SIM_TIMED_CELLS) $(FLUSH) $(FLUSH_VERDICT) $(PART_DIR)/final.v $(TOP_FINAL_DIR)/final.v \
   $(wildcard tests/cases/scan_flush/*)
 	rm -rf $(SCAN_FAULT_DIR)
 	python3 tests/cases/scan_flush/make_faults.py --part $(PART_DIR)/final.v --part-chains $(PART_CHAIN_REPORT) \
-	  --top $(TOP_DIR)/final.v --top-chains $(TOP_DIR)/reports/stitch_chains.txt $(SCAN_FAULT_DIR)
+	  --top $(TOP_FINAL_DIR)/final.v --top-chains $(TOP_FINAL_DIR)/reports/stitch_chains.txt $(SCAN_FAULT_DIR)
 	for fault in $(PART_SCAN_FAULTS); do \
 	  if { $(call flush_final,$(PART),clk_core,$(PART_CHAIN_REPORT),$(PART_FINAL_MODELS) $(SCAN_FAULT_DIR)/$$fault/$(PART).v,$(SCAN_FAULT_DIR)/$$fault); } \
 	    > $(SCAN_FAULT_DIR)/$$fault/run.log 2>&1; then echo pass; else echo fail; fi > $(SCAN_FAULT_DIR)/$$fault/outcome; \
@@ -395,12 +399,12 @@ flat-timing-faults: $(FLAT_RUNS:%=$(FLAT_DIR)/%.txt) scripts/flat_timing/boundar
 	  --report $(FLAT_DIR)/faults/stale_pending.txt $(FLAT_RUNS:%=$(FLAT_DIR)/%_pins.txt) > /dev/null
 	grep '^FAIL pending row with nothing failing' $(FLAT_DIR)/faults/stale_pending.txt
 
-$(FLAT_DIR)/%.txt: $(PART_DIR)/final.odb $(TOP_DIR)/final.odb scripts/flat_timing/flat_timing.tcl $(TOP_SDC)
+$(FLAT_DIR)/%.txt: $(PART_DIR)/final.odb $(TOP_FINAL_DIR)/final.odb scripts/flat_timing/flat_timing.tcl $(TOP_SDC)
 	@mkdir -p $(@D)
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT=$@.new \
 	  LEF_FILES="$(FLAT_LEFS)" LIBERTY_FILES="$(call flat_libs,$(word 2,$(subst _, ,$*)))" \
-	  PART_NETLIST=$(PART_DIR)/final.v TOP_NETLIST=$(TOP_DIR)/final.v SDC_FILE=$(TOP_SDC) \
-	  PART_SPEF=$(PART_DIR)/final_$(word 2,$(subst _, ,$*)).spef TOP_SPEF=$(TOP_DIR)/final_$(word 2,$(subst _, ,$*)).spef \
+	  PART_NETLIST=$(PART_DIR)/final.v TOP_NETLIST=$(TOP_FINAL_DIR)/final.v SDC_FILE=$(TOP_SDC) \
+	  PART_SPEF=$(PART_DIR)/final_$(word 2,$(subst _, ,$*)).spef TOP_SPEF=$(TOP_FINAL_DIR)/final_$(word 2,$(subst _, ,$*)).spef \
 	  $(LAYOUT) -threads $(THREADS) -exit scripts/flat_timing/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1
 	mv -f $@.new $@
 
@@ -411,25 +415,25 @@ $(FLAT_DIR)/%.txt: $(PART_DIR)/final.odb $(TOP_DIR)/final.odb scripts/flat_timin
 HOLD_CLASSES_DIR := $(BUILD)/hold_classes
 
 .PHONY: hold-classes hold-classes-faults
-hold-classes: $(PART_DIR)/final.odb $(TOP_DIR)/final.odb scripts/hold_classes/hold_classes.tcl
+hold-classes: $(PART_DIR)/final.odb $(TOP_FINAL_DIR)/final.odb scripts/hold_classes/hold_classes.tcl
 	rm -f $(PART_DIR)/reports/hold_classes.txt $(TOP_DIR)/reports/hold_classes.txt
 	DB_FILE=$(PART_DIR)/final.odb PARTITION_MASTER=$(PART) \
 	  $(LAYOUT) -threads $(THREADS) -exit scripts/hold_classes/hold_classes.tcl > $(PART_DIR)/reports/hold_classes.log 2>&1
-	DB_FILE=$(TOP_DIR)/final.odb PARTITION_MASTER=$(PART) \
+	DB_FILE=$(TOP_FINAL_DIR)/final.odb PARTITION_MASTER=$(PART) \
 	  $(LAYOUT) -threads $(THREADS) -exit scripts/hold_classes/hold_classes.tcl > $(TOP_DIR)/reports/hold_classes.log 2>&1
 	grep -E '^ *[0-9]+  ' $(PART_DIR)/reports/hold_classes.log | tee $(PART_DIR)/reports/hold_classes.txt
 	grep -E '^ *[0-9]+  ' $(TOP_DIR)/reports/hold_classes.log | tee $(TOP_DIR)/reports/hold_classes.txt
 
-hold-classes-faults: $(PART_DIR)/final.odb $(TOP_DIR)/final.odb scripts/hold_classes/hold_classes.tcl \
+hold-classes-faults: $(PART_DIR)/final.odb $(TOP_FINAL_DIR)/final.odb scripts/hold_classes/hold_classes.tcl \
   $(wildcard tests/cases/hold_classes/*)
-	PART=$(PART) PART_DB=$(PART_DIR)/final.odb TOP_DB=$(TOP_DIR)/final.odb \
+	PART=$(PART) PART_DB=$(PART_DIR)/final.odb TOP_DB=$(TOP_FINAL_DIR)/final.odb \
 	  tests/cases/hold_classes/run_faults.sh $(HOLD_CLASSES_DIR)/faults $(LAYOUT) -threads $(THREADS) -exit
 
 # placed cells of both levels by class, and of the whole design with its
 # four partitions
 .PHONY: cell-classes
-cell-classes: $(PART_DIR)/final.def $(TOP_DIR)/final.def scripts/cell_classes/cell_classes.py
-	python3 scripts/cell_classes/cell_classes.py --part $(PART_DIR)/final.def --top $(TOP_DIR)/final.def \
+cell-classes: $(PART_DIR)/final.def $(TOP_FINAL_DIR)/final.def scripts/cell_classes/cell_classes.py
+	python3 scripts/cell_classes/cell_classes.py --part $(PART_DIR)/final.def --top $(TOP_FINAL_DIR)/final.def \
 	  --lef $(CELL_LEFS) | tee $(TOP_DIR)/reports/cell_classes.txt
 
 # spare cells of both levels
@@ -445,34 +449,41 @@ SPARE_SHARE := 1.0
 spare_check = python3 $(SPARE_CHECK) --level $(1) --def $(2)/final.def --netlist $(2)/final.v --lef $(3) \
   --settings $(4) --optional $(SPARE_FLOPS) --min-share $(SPARE_SHARE) --report $(5)
 SPARE_FAULTS := removed floating
+# the top's spares after release 1.6's metal-only ECO, with the event log's
+# and the status read path's registers for the distances to the groups used
+TOP_SPARE_ECO = --eco $(TOP_FINAL_DIR)/eco_spares.txt --near 'u_event_log.*' 'u_control.ack_rdata*'
+TOP_SPARE_FAULTS := $(SPARE_FAULTS) used_tied
 
 .PHONY: spares spares-faults spares-pictures
-spares: $(PART_DIR)/final.odb $(TOP_DIR)/final.odb $(SPARE_CHECK)
+spares: $(PART_DIR)/final.odb $(TOP_FINAL_DIR)/final.odb $(SPARE_CHECK)
 	@mkdir -p $(SPARES_DIR)
 	status=0; \
 	$(call spare_check,$(PART),$(PART_DIR),$(PART_LEFS),flow/$(PART)/settings.tcl,$(SPARES_DIR)/$(PART).txt) || status=1; \
-	$(call spare_check,$(TOP),$(TOP_DIR),$(TOP_LEFS),flow/$(TOP)/settings.tcl,$(SPARES_DIR)/$(TOP).txt) || status=1; \
+	$(call spare_check,$(TOP),$(TOP_FINAL_DIR),$(TOP_LEFS),flow/$(TOP)/settings.tcl,$(SPARES_DIR)/$(TOP).txt) $(TOP_SPARE_ECO) || status=1; \
 	exit $$status
 
-spares-faults: $(PART_DIR)/final.odb $(TOP_DIR)/final.odb $(SPARE_CHECK) tests/cases/spares/make_faults.py
+spares-faults: $(PART_DIR)/final.odb $(TOP_FINAL_DIR)/final.odb $(SPARE_CHECK) tests/cases/spares/make_faults.py
 	rm -rf $(SPARES_DIR)/faults
 	python3 tests/cases/spares/make_faults.py --def $(PART_DIR)/final.def --netlist $(PART_DIR)/final.v $(SPARES_DIR)/faults/$(PART)
-	python3 tests/cases/spares/make_faults.py --def $(TOP_DIR)/final.def --netlist $(TOP_DIR)/final.v $(SPARES_DIR)/faults/$(TOP)
+	python3 tests/cases/spares/make_faults.py --def $(TOP_FINAL_DIR)/final.def --netlist $(TOP_FINAL_DIR)/final.v \
+	  --eco $(TOP_FINAL_DIR)/eco_spares.txt $(SPARES_DIR)/faults/$(TOP)
 	for fault in $(SPARE_FAULTS); do \
 	  ! $(call spare_check,$(PART),$(SPARES_DIR)/faults/$(PART)/$$fault,$(PART_LEFS),flow/$(PART)/settings.tcl,$(SPARES_DIR)/faults/$(PART)/$$fault.txt) > /dev/null || exit 1; \
-	  ! $(call spare_check,$(TOP),$(SPARES_DIR)/faults/$(TOP)/$$fault,$(TOP_LEFS),flow/$(TOP)/settings.tcl,$(SPARES_DIR)/faults/$(TOP)/$$fault.txt) > /dev/null || exit 1; \
 	done
-	grep -h '^FAIL spare_' $(SPARE_FAULTS:%=$(SPARES_DIR)/faults/$(PART)/%.txt) $(SPARE_FAULTS:%=$(SPARES_DIR)/faults/$(TOP)/%.txt)
-	test $$(grep -l '^FAIL spare_' $(SPARE_FAULTS:%=$(SPARES_DIR)/faults/$(PART)/%.txt) $(SPARE_FAULTS:%=$(SPARES_DIR)/faults/$(TOP)/%.txt) | wc -l) -eq 4
+	for fault in $(TOP_SPARE_FAULTS); do \
+	  ! $(call spare_check,$(TOP),$(SPARES_DIR)/faults/$(TOP)/$$fault,$(TOP_LEFS),flow/$(TOP)/settings.tcl,$(SPARES_DIR)/faults/$(TOP)/$$fault.txt) $(TOP_SPARE_ECO) > /dev/null || exit 1; \
+	done
+	grep -h '^FAIL spare_' $(SPARE_FAULTS:%=$(SPARES_DIR)/faults/$(PART)/%.txt) $(TOP_SPARE_FAULTS:%=$(SPARES_DIR)/faults/$(TOP)/%.txt)
+	test $$(grep -l '^FAIL spare_' $(SPARE_FAULTS:%=$(SPARES_DIR)/faults/$(PART)/%.txt) $(TOP_SPARE_FAULTS:%=$(SPARES_DIR)/faults/$(TOP)/%.txt) | wc -l) -eq 5
 
 # pictures of both levels' placed cells with the spare groups ringed, drawn
 # by KLayout's Python module
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-spares-pictures: $(PART_DIR)/final.odb $(TOP_DIR)/final.odb scripts/spares/picture.py
+spares-pictures: $(PART_DIR)/final.odb $(TOP_FINAL_DIR)/final.odb scripts/spares/picture.py
 	@mkdir -p $(SPARES_DIR)
 	$(KLAYOUT_PYTHON) scripts/spares/picture.py --def $(PART_DIR)/final.def --lef $(PART_LEFS) --ring 6 -o $(SPARES_DIR)/$(PART).png
-	$(KLAYOUT_PYTHON) scripts/spares/picture.py --def $(TOP_DIR)/final.def --lef $(TOP_LEFS) --ring 10 -o $(SPARES_DIR)/$(TOP).png
+	$(KLAYOUT_PYTHON) scripts/spares/picture.py --def $(TOP_FINAL_DIR)/final.def --lef $(TOP_LEFS) --ring 10 -o $(SPARES_DIR)/$(TOP).png
 
 # targets that sign-off does not measure
 # The SLVT share of both levels' final netlists, and no M7 wire of the
@@ -480,14 +491,14 @@ spares-pictures: $(PART_DIR)/final.odb $(TOP_DIR)/final.odb scripts/spares/pictu
 TARGETS_DIR := $(BUILD)/targets
 
 .PHONY: check-targets check-targets-faults
-check-targets: $(PART_DIR)/final.odb $(TOP_DIR)/final.odb scripts/targets/targets.py
-	python3 scripts/targets/targets.py --netlist $(PART_DIR)/final.v --netlist $(TOP_DIR)/final.v \
-	  --top-def $(TOP_DIR)/final.def
+check-targets: $(PART_DIR)/final.odb $(TOP_FINAL_DIR)/final.odb scripts/targets/targets.py
+	python3 scripts/targets/targets.py --netlist $(PART_DIR)/final.v --netlist $(TOP_FINAL_DIR)/final.v \
+	  --top-def $(TOP_FINAL_DIR)/final.def
 
-check-targets-faults: $(PART_DIR)/final.odb $(TOP_DIR)/final.odb scripts/targets/targets.py tests/cases/targets/make_faults.py
+check-targets-faults: $(PART_DIR)/final.odb $(TOP_FINAL_DIR)/final.odb scripts/targets/targets.py tests/cases/targets/make_faults.py
 	@mkdir -p $(TARGETS_DIR)
-	python3 tests/cases/targets/make_faults.py $(PART_DIR)/final.v $(TOP_DIR)/final.def $(TARGETS_DIR)
-	! python3 scripts/targets/targets.py --netlist $(TARGETS_DIR)/all_slvt.v --top-def $(TOP_DIR)/final.def \
+	python3 tests/cases/targets/make_faults.py $(PART_DIR)/final.v $(TOP_FINAL_DIR)/final.def $(TARGETS_DIR)
+	! python3 scripts/targets/targets.py --netlist $(TARGETS_DIR)/all_slvt.v --top-def $(TOP_FINAL_DIR)/final.def \
 	  > $(TARGETS_DIR)/all_slvt.log
 	grep -q '^FAIL slvt_share' $(TARGETS_DIR)/all_slvt.log
 	! python3 scripts/targets/targets.py --netlist $(PART_DIR)/final.v --top-def $(TARGETS_DIR)/keepout_wire.def \
@@ -512,9 +523,9 @@ $(PART)-equivalence: $(PART_DIR)/final.odb
 	@mkdir -p $(EQUIVALENCE_DIR)/$(PART)
 	$(call run_equivalence,$(PART_EQUIVALENCE_ENV),$(EQUIVALENCE_DIR)/$(PART),$(PART_DIR)/final.v,clk_core,$(PART_DIR)/synth_stages)
 
-$(TOP)-equivalence: $(TOP_DIR)/final.odb
+$(TOP)-equivalence: $(TOP_FINAL_DIR)/final.odb
 	@mkdir -p $(EQUIVALENCE_DIR)/$(TOP)
-	$(call run_equivalence,$(TOP_EQUIVALENCE_ENV),$(EQUIVALENCE_DIR)/$(TOP),$(TOP_DIR)/final.v,$(TOP_CLOCKS),$(TOP_DIR)/synth_stages)
+	$(call run_equivalence,$(TOP_EQUIVALENCE_ENV),$(EQUIVALENCE_DIR)/$(TOP),$(TOP_FINAL_DIR)/final.v,$(TOP_CLOCKS),$(TOP_DIR)/synth_stages)
 
 # An AND gate made an OR on a compare path: the one behind the first bit of
 # the partition's fail register, and the one behind the top's fail flag.
@@ -526,9 +537,9 @@ $(PART)-equivalence-faults: $(PART_DIR)/final.odb $(EQUIVALENCE_FAULT)
 	grep -q '^verdict NOT-EQUIVALENT' $(EQUIVALENCE_DIR)/$(PART)-faults/and_to_or.log
 	@grep -E '^(verdict|run time|  differs at)' $(EQUIVALENCE_DIR)/$(PART)-faults/and_to_or.log
 
-$(TOP)-equivalence-faults: $(TOP_DIR)/final.odb $(EQUIVALENCE_FAULT)
+$(TOP)-equivalence-faults: $(TOP_FINAL_DIR)/final.odb $(EQUIVALENCE_FAULT)
 	@mkdir -p $(EQUIVALENCE_DIR)/$(TOP)-faults
-	python3 $(EQUIVALENCE_FAULT) $(TOP_DIR)/final.v $(EQUIVALENCE_DIR)/$(TOP)-faults/and_to_or.v --register u_summary_input.fail_flag
+	python3 $(EQUIVALENCE_FAULT) $(TOP_FINAL_DIR)/final.v $(EQUIVALENCE_DIR)/$(TOP)-faults/and_to_or.v --register u_summary_input.fail_flag
 	! $(call run_equivalence,$(TOP_EQUIVALENCE_ENV),$(EQUIVALENCE_DIR)/$(TOP)-faults,$(EQUIVALENCE_DIR)/$(TOP)-faults/and_to_or.v,$(TOP_CLOCKS),$(TOP_DIR)/synth_stages) \
 	  > $(EQUIVALENCE_DIR)/$(TOP)-faults/and_to_or.log
 	grep -q '^verdict NOT-EQUIVALENT' $(EQUIVALENCE_DIR)/$(TOP)-faults/and_to_or.log
@@ -542,7 +553,7 @@ HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 
 .PHONY: handoff
-handoff: $(PART)-gds $(PART)-views $(TOP)-gds flat-timing view-check
+handoff: $(PART)-gds $(PART)-views $(TOP)-metal-gds flat-timing view-check
 	@mkdir -p $(HANDOFF_DIR)/$(PART) $(HANDOFF_DIR)/$(TOP) $(HANDOFF_DIR)/reports $(HANDOFF_DIR)/rtl
 	cp --parents $(sort $(PART_RTL) $(TOP_RTL)) $(HANDOFF_DIR)/rtl/
 	cp $(PART_DIR)/final.gds $(HANDOFF_DIR)/$(PART)/$(PART).gds
@@ -552,10 +563,10 @@ handoff: $(PART)-gds $(PART)-views $(TOP)-gds flat-timing view-check
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(PART_DIR)/views/$(PART)_$$corner.lib $(HANDOFF_DIR)/$(PART)/; \
 	  cp $(PART_DIR)/final_$$corner.spef $(HANDOFF_DIR)/$(PART)/$(PART)_$$corner.spef; \
-	  cp $(TOP_DIR)/final_$$corner.spef $(HANDOFF_DIR)/$(TOP)/$(TOP)_$$corner.spef; \
+	  cp $(TOP_FINAL_DIR)/final_$$corner.spef $(HANDOFF_DIR)/$(TOP)/$(TOP)_$$corner.spef; \
 	done
-	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/$(TOP)/$(TOP).gds
-	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/$(TOP)/$(TOP).v
+	cp $(TOP_FINAL_DIR)/final.gds $(HANDOFF_DIR)/$(TOP)/$(TOP).gds
+	cp $(TOP_FINAL_DIR)/final.v $(HANDOFF_DIR)/$(TOP)/$(TOP).v
 	cp $(TOP_SDC) $(HANDOFF_DIR)/$(TOP)/$(TOP).sdc
 	cp signoff/$(PART).budget.toml doc/budgets.rst $(HANDOFF_DIR)/reports/
 	cp $(FLAT_DIR)/*.txt $(HANDOFF_DIR)/reports/
@@ -575,8 +586,9 @@ signoff:
 	$(SIGNOFF) run signoff/$(TOP).toml --record || status=1; \
 	$(MAKE) -k scan-sim scan-sim-final scan-sim-final-faults xcheck xcheck-faults check-floorplan check-floorplan-faults check-targets \
 	  check-targets-faults flat-timing flat-timing-faults view-check view-check-faults hold-classes hold-classes-faults cell-classes \
-	  spares spares-faults spares-pictures \
+	  spares spares-faults spares-pictures part-unchanged part-unchanged-faults \
 	  $(PART)-equivalence $(PART)-equivalence-faults $(TOP)-equivalence $(TOP)-equivalence-faults || status=1; \
 	exit $$status
 
 include scripts/view_check/view_check.mk
+include flow/eco/metal.mk

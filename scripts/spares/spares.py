@@ -13,6 +13,13 @@ It also gives the largest distance from the centre of any placed logic cell
 to the nearest group's centre, over the whole level and over the registers
 that match each dense pattern.
 
+After a metal-only ECO, the ECO's list names the spares that it used and the
+net on each of their pins. A used spare must be connected exactly so in the
+DEF and in the netlist, with no pin left on its group's tie net; every other
+spare must still be free. Used and free spares are counted by kind and by
+group, with each used group's distance to the nearest register that matches
+each given pattern.
+
 Exit status 1 on any failure, with FAIL lines that name it.
 """
 import argparse
@@ -139,6 +146,26 @@ def read_settings(path):
     return mix, found["spare_tie"][0], found["spare_dense"]
 
 
+def read_eco(path):
+    """Used spares and the nets of their pins, from the ECO's list."""
+    used = {}
+    connections = collections.defaultdict(dict)
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] in ("register", "gate", "delay"):
+            used[unescape(words[1])] = (words[0], words[2])
+        elif words[0] == "pin":
+            connections[unescape(words[1])][words[2]] = None if words[3] == "-" else unescape(words[3])
+        elif words[0] != "scan":
+            fail(f"{path}: unparsed line {line.strip()!r}")
+    for name in used:
+        if name not in connections:
+            fail(f"{path}: no pins listed for {name}")
+    return used, connections
+
+
 def region(x, y, die):
     x0, y0, x1, y1 = die
     column = min(2, int(3 * (x - x0) / (x1 - x0)))
@@ -158,8 +185,12 @@ def main():
                         help="masters of the mix that a group may hold none of (the flops, far from registers)")
     parser.add_argument("--min-share", type=float, required=True,
                         help="least share of the placed standard cells, in percent")
+    parser.add_argument("--eco", help="the list of a metal-only ECO: used spares and their pins' nets")
+    parser.add_argument("--near", nargs="*", default=[],
+                        help="register patterns whose distance to each used group is given")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
+    used, used_pins = read_eco(args.eco) if args.eco else ({}, {})
 
     macros = read_lef(args.lef)
     die, components, pins, nets, ports = read_def(args.def_file)
@@ -238,6 +269,22 @@ def main():
             connections = netlist[name][1]
             if master == args.tie:
                 continue
+            if name in used:
+                if used[name][1] != master:
+                    failures.append(f"{name}: a {master}, the ECO's list has {used[name][1]}")
+                for pin, info in macros[master]["pins"].items():
+                    if info["use"] in ("POWER", "GROUND"):
+                        continue
+                    net = pins.get((name, pin))
+                    listed = used_pins[name].get(pin)
+                    if net != listed or connections.get(pin) != listed:
+                        failures.append(f"{name}/{pin}: on {net} in the DEF and {connections.get(pin)} in the "
+                                        f"netlist, the ECO's list has {listed}")
+                    elif net is not None and net == tie_net:
+                        failures.append(f"{name}/{pin}: a used spare's pin on the group's tie net")
+                    elif info["direction"] == "OUTPUT" and net is None:
+                        failures.append(f"{name}/{pin}: a used spare's output drives nothing")
+                continue
             for pin, info in macros[master]["pins"].items():
                 if info["use"] in ("POWER", "GROUND"):
                     continue
@@ -262,6 +309,9 @@ def main():
     for name in netlist:
         if name not in components:
             failures.append(f"{name}: in the netlist, not in the DEF")
+    for name in used:
+        if name not in components:
+            failures.append(f"{name}: in the ECO's list, not in the DEF")
 
     # share and distances
     logic = [name for name, (master, x, y) in components.items()
@@ -310,6 +360,27 @@ def main():
             continue
         distance, name = farthest(members)
         lines.append(f"  {pattern}: {len(members)} cells, largest distance {distance:.1f} um ({name})")
+    if args.eco:
+        kinds = sorted({components[name][0] for name in spare_names if not components[name][0] == args.tie})
+        lines.append(f"used by the ECO: {len(used)} spares, free: {len(spare_names) - len(groups) - len(used)}")
+        lines.append(f"  {'kind':28s} {'used':>5s} {'free':>5s}")
+        for master in kinds:
+            total = sum(1 for name in spare_names if components[name][0] == master)
+            taken = sum(1 for name in used if name in components and components[name][0] == master)
+            lines.append(f"  {master:28s} {taken:5d} {total - taken:5d}")
+        registers = [name for name in logic if re.search(r"\$_(S?DFF|DFFE)", name)]
+        lines.append("used spares by group, with the distance from the group's centre to the nearest register of each pattern:")
+        for group in sorted({SPARE.match(name).group(0).rstrip("_") for name in used if SPARE.match(name)}):
+            members = sorted(name[len(group) + 1:] for name in used if name.startswith(group + "_"))
+            near = []
+            for pattern in args.near:
+                regex = re.compile("^" + re.escape(pattern).replace(r"\*", ".*") + "$")
+                matched = [name for name in registers if regex.match(name)]
+                if not matched:
+                    failures.append(f"pattern {pattern} matches no register")
+                    continue
+                near.append(f"{pattern} {min(math.dist(centres[group], centre(name)) for name in matched):.1f} um")
+            lines.append(f"  {group}: {', '.join(members)}; " + ", ".join(near))
     for failure in failures:
         lines.append(f"FAIL {failure}")
     lines.append(f"{'FAIL' if failures else 'PASS'} spares {args.level}: {len(failures)} failures")

@@ -4,6 +4,8 @@ each, for the spare cell check, which must fail on every one:
   removed   the first spare NAND2 of the first group is taken out of both
   floating  an input of the first group's first spare NOR2 is taken off its
             tie net, in both
+  used_tied with an ECO's list, the first input of the first gate that the
+            ECO used is put back on its group's tie net, in both
 """
 import argparse
 import os
@@ -22,6 +24,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--eco", help="the ECO's list of used spares")
     parser.add_argument("out")
     args = parser.parse_args()
     deftext = open(args.def_file).read()
@@ -47,6 +50,24 @@ def main():
     if found != 1 or found_v != 1:
         sys.exit(f"make_faults: {victim}/A not found once")
     write(args.out, "floating", text, gates)
+
+    # used_tied: a used gate's first input back on the tie net
+    if args.eco:
+        lines = [line.split() for line in open(args.eco) if line.strip()]
+        gate = next((words[1] for words in lines if words[0] == "gate"), None)
+        if gate is None:
+            sys.exit("make_faults: the ECO's list names no gate")
+        pin, net = next((words[2], words[3]) for words in lines
+                        if words[0] == "pin" and words[1] == gate and words[2] in ("A", "A1", "B"))
+        tie = re.match(r"(spare_g\d+)_", gate).group(1) + "_lo"
+        text, removed = re.subn(r"\(\s*" + re.escape(gate) + r"\s+" + pin + r"\s*\)", "", deftext)
+        text, added = re.subn(r"(^\s*- " + re.escape(tie) + r"\s)", r"\1( " + gate + " " + pin + " ) ",
+                              text, count=1, flags=re.M)
+        gates, changed = re.subn(r"(^\s*\w+\s+" + re.escape(gate) + r"\s*\(.*?)\." + pin + r"\(\s*[^)]*\)",
+                                 r"\1." + pin + "(" + tie + ")", netlist, count=1, flags=re.M | re.S)
+        if removed != 1 or added != 1 or changed != 1:
+            sys.exit(f"make_faults: {gate}/{pin} not moved to {tie}")
+        write(args.out, "used_tied", text, gates)
 
 
 def write(out, name, deftext, netlist):
