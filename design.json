@@ -68,7 +68,7 @@
    "+test=workload",
    "+test=counters +then=unloads",
    "+test=bins",
-   "+test=log",
+   "+test=log +then=log_lost",
    "+test=round_trip",
    "+test=control +then=overrun",
    "+test=reset_phase",

@@ -31,6 +31,10 @@ package cmp_bench_pkg;
   localparam int RESET_AXI = 1;
   localparam int RESET_BOTH = 2;
 
+  localparam int FAILING_WORD = 0;
+  localparam int EXPECTED_ALONE = 1;
+  localparam int RESPONSE_ALONE = 2;
+
   localparam int RESET_CYCLES = 16;
   localparam int SYNC_EDGES = 4;
   localparam int CLEAR_CYCLES = 2048;
@@ -105,6 +109,41 @@ package cmp_bench_pkg;
 
     // register access
 
+    // the STATUS fields in which two values differ, for messages
+    function automatic string status_difference(bit [31:0] observed, bit [31:0] expected,
+                                                bit [31:0] care = '1);
+      bit [31:0] differ;
+      string     names [$];
+      string     text;
+      differ = (observed ^ expected) & care;
+      if (differ[1:0] != 2'd0)
+        names.push_back("STATE");
+      if (differ[4])
+        names.push_back("ALIGN_ERROR");
+      if (differ[5])
+        names.push_back("OVERRUN");
+      if (differ[6])
+        names.push_back("LOG_FULL");
+      if (differ[7])
+        names.push_back("FAIL");
+      if (differ[8])
+        names.push_back("LOG_LOST");
+      if (differ[31:9] != 23'd0 || differ[3:2] != 2'd0)
+        names.push_back("unused bits");
+      if (names.size() == 0)
+        return "";
+      text = names[0];
+      for (int i = 1; i < names.size(); i++)
+        text = {text, ", ", names[i]};
+      return $sformatf(" (%s %s)", text, names.size() == 1 ? "differs" : "differ");
+    endfunction
+
+    // LOG_LOST is set only while 256 records are held, and both clear together
+    function automatic void check_status_word(bit [31:0] status_word, string what);
+      if (status_word[8] && !status_word[6])
+        fail($sformatf("%s: STATUS %08h has LOG_LOST without LOG_FULL", what, status_word));
+    endfunction
+
     task automatic wait_cycles(int count);
       repeat (count)
         @(posedge pins.clk_core);
@@ -115,6 +154,8 @@ package cmp_bench_pkg;
       axi.read(address, data, response, status);
       if (status != ANSWERED)
         fail($sformatf("read of %05h ended without a response (status %0d)", address, status));
+      else if (address == STATUS && response == OKAY)
+        check_status_word(data, "STATUS read");
       if (axi.hangs >= 4)
         give_up("the bus hung");
     endtask
@@ -137,7 +178,8 @@ package cmp_bench_pkg;
       if (response != expected_response)
         fail($sformatf("read of %05h: response %0d, expected %0d", address, response, expected_response));
       else if (expected_response == OKAY && ((data ^ expected) & care) != 0)
-        fail($sformatf("read of %05h: %08h, expected %08h", address, data, expected));
+        fail($sformatf("read of %05h: %08h, expected %08h%s", address, data, expected,
+                       address == STATUS ? status_difference(data, expected, care) : ""));
     endtask
 
     task automatic expect_write(input bit [16:0] address, input bit [31:0] data,
@@ -240,8 +282,8 @@ package cmp_bench_pkg;
       segment_start_cycle = axi.write_accept_cycle;
       read_word(STATUS, status_word);
       if (status_word != CLEARING)
-        fail($sformatf("STATUS %08h right after Start, expected clearing with every bit cleared",
-                       status_word));
+        fail($sformatf("STATUS %08h right after Start, expected clearing with every bit cleared%s",
+                       status_word, status_difference(status_word, CLEARING)));
       expect_read(WORDS, 32'h0);
       expect_read(LOG_COUNT, 32'h0);
       expect_read(BIN_DROPS, 32'h0);
@@ -254,6 +296,9 @@ package cmp_bench_pkg;
         polls++;
         if (status_word[1:0] != CLEARING && status_word[1:0] != ARMED)
           fail($sformatf("STATUS %08h while the clear runs", status_word));
+        else if (status_word[1:0] == CLEARING && status_word != CLEARING)
+          fail($sformatf("STATUS %08h while the clear runs, expected every bit cleared%s", status_word,
+                         status_difference(status_word, CLEARING)));
       end while (status_word[1:0] != ARMED && polls < 200);
       segment_armed_cycle = axi.read_answer_cycle;
       if (status_word[1:0] != ARMED)
@@ -261,8 +306,11 @@ package cmp_bench_pkg;
       if (segment_armed_cycle < segment_start_cycle + CLEAR_CYCLES)
         fail($sformatf("armed %0d cycles after Start, before the clear of %0d cycles could end",
                        segment_armed_cycle - segment_start_cycle, CLEAR_CYCLES));
-      if (status_word[7:4] != 4'd0 && !in_traffic)
-        fail($sformatf("STATUS %08h after the clear, sticky bits or FAIL left set", status_word));
+      // in traffic the first armed slots may set ALIGN_ERROR, OVERRUN and FAIL before this read,
+      // but they are far too few to fill the log
+      if (in_traffic ? (status_word[8] || status_word[6]) : status_word[8:4] != 5'd0)
+        fail($sformatf("STATUS %08h after the clear, sticky bits or FAIL left set%s", status_word,
+                       status_difference(status_word, ARMED, in_traffic ? 32'h140 : 32'h1f0)));
       model.start();
       segment_stop_in_traffic = 1'b0;
     endtask
@@ -270,13 +318,19 @@ package cmp_bench_pkg;
     // a Stop during the clear lets the clear finish first
     task automatic wait_idle(string what, input bit allow_clearing = 1'b0);
       bit [31:0] status_word;
+      bit [31:0] log_flags;
       int        polls;
       polls = 0;
+      log_flags = '0;
       do begin
         read_word(STATUS, status_word);
         polls++;
         if (status_word[1:0] == ARMED || (status_word[1:0] == CLEARING && !allow_clearing))
           fail($sformatf("%s: STATUS %08h after Stop", what, status_word));
+        if (status_word[1:0] != CLEARING && (log_flags & ~status_word) != 0)
+          fail($sformatf("%s: STATUS %08h after Stop, where an earlier read had %08h%s", what, status_word,
+                         log_flags, status_difference(status_word, log_flags, log_flags)));
+        log_flags |= status_word & 32'h140;
       end while (status_word[1:0] != IDLE && polls < 400);
       if (status_word[1:0] != IDLE)
         fail($sformatf("%s: the checker never returned to idle", what));
@@ -447,10 +501,11 @@ package cmp_bench_pkg;
       if (!found)
         model.settle_bins(64);
 
-      expected_status = {24'd0, model.first_fail_slot >= 0, held == LOG_DEPTH, model.overrun,
-                         model.align_error, 4'd0};
+      expected_status = {23'd0, model.log_lost, model.first_fail_slot >= 0, held == LOG_DEPTH,
+                         model.overrun, model.align_error, 4'd0};
       if (status_word != expected_status)
-        fail($sformatf("%s: STATUS %08h, expected %08h", what, status_word, expected_status));
+        fail($sformatf("%s: STATUS %08h, expected %08h%s", what, status_word, expected_status,
+                       status_difference(status_word, expected_status)));
       if (words_word != model.words)
         fail($sformatf("%s: WORDS %0d, expected %0d", what, words_word, model.words));
       if (count_word != held)
@@ -1087,7 +1142,7 @@ package cmp_bench_pkg;
       // a register read does not wait for the log
       while (pins.cycle < segment_first_cycle + round_trip + 10)
         @(posedge pins.clk_core);
-      expect_read(STATUS, 32'(ARMED), OKAY, 32'h3);
+      expect_read(STATUS, 32'(ARMED), OKAY, 32'h143);
       if (axi.read_answer_cycle >= segment_first_cycle + round_trip + 70)
         fail($sformatf("a STATUS read took %0d cycles while records were written",
                        axi.read_answer_cycle - axi.read_raise_cycle));
@@ -1139,6 +1194,174 @@ package cmp_bench_pkg;
       if (early_record[26:0] != 27'd0)
         fail($sformatf("the first armed slot has stamp %0d", early_record[26:0]));
       check_segment(stream, 16, 16, 24, 1'b1, "Start in traffic", first_armed);
+    endtask
+
+    // events past a full log
+
+    function automatic void add_event(cmp_stream stream, int kind, int pattern);
+      case (kind)
+        FAILING_WORD: begin
+          stream.add_word(9'(pattern), 7'd0,
+                          cmp_stream::chain_bits($urandom_range(63), 8'($urandom_range(255, 1))));
+        end
+        EXPECTED_ALONE: begin
+          stream.add_word(9'(pattern), 7'd0, '0);
+          stream.drop_response(stream.length() - 1);
+        end
+        default: begin
+          stream.add_idle(1);
+          stream.add_response(stream.length() - 1);
+        end
+      endcase
+    endfunction
+
+    // compared words without a fail, fails under the mask and idle slots record nothing
+    function automatic void add_non_events(cmp_stream stream, int pattern, int slots);
+      for (int i = 0; i < slots; i++) begin
+        case (i % 3)
+          0: stream.add_word(9'(pattern), 7'd0, '0, cmp_stream::sparse_bits(50, 4));
+          1: stream.add_word(9'(pattern), 7'd0, '0, '1, cmp_stream::random_word());
+          default: stream.add_idle(1);
+        endcase
+      end
+    endfunction
+
+    // count events of mixed kinds, the last ones of the kinds listed, then slots that are not events
+    function automatic cmp_stream event_stream(int count, int last_kinds [$], bit aligned = 1'b0);
+      cmp_stream stream;
+      stream = new();
+      for (int e = 0; e < count; e++) begin
+        int left;
+        int kind;
+        left = count - e;
+        if (left <= last_kinds.size())
+          kind = last_kinds[last_kinds.size() - left];
+        else if (aligned || $urandom_range(9) > 0)
+          kind = FAILING_WORD;
+        else
+          kind = $urandom_range(2, 1);
+        add_event(stream, kind, e % 512);
+        if (!aligned && $urandom_range(7) == 0)
+          add_non_events(stream, e % 512, $urandom_range(3, 1));
+      end
+      add_non_events(stream, count % 512, 48);
+      return stream;
+    endfunction
+
+    task automatic expect_log_flags(bit full, bit lost, string what);
+      bit [31:0] status_word;
+      read_word(STATUS, status_word);
+      if (status_word[8] != lost)
+        fail($sformatf("%s: LOG_LOST %b, expected %b (STATUS %08h)", what, status_word[8], lost,
+                       status_word));
+      if (status_word[6] != full)
+        fail($sformatf("%s: LOG_FULL %b, expected %b (STATUS %08h)", what, status_word[6], full,
+                       status_word));
+    endtask
+
+    task automatic check_lost_segment(cmp_stream stream, int events, string what);
+      check_segment(stream, 4, 4, 8, 1'b1, what);
+      if (model.log_count != events)
+        fail($sformatf("%s: the stream gave %0d events in the model, not %0d", what, model.log_count,
+                       events));
+      expect_log_flags(events >= LOG_DEPTH, events > LOG_DEPTH, what);
+    endtask
+
+    task automatic test_log_lost();
+      cmp_stream stream;
+      bit [31:0] status_word;
+      bit [31:0] data;
+      int        last_slot;
+      int        lead;
+      bit        in_drain;
+      bit        behind_cut;
+      int        no_kinds [$];
+      string     what;
+
+      random_domain_map();
+      configure($urandom_range(4, 120));
+      focus_flop.delete();
+
+      // one short of full, then exactly full with slots after it that are not events
+      stream = event_stream(255, '{EXPECTED_ALONE});
+      run_segment(stream);
+      check_lost_segment(stream, 255, "255 events");
+      stream = event_stream(256, '{FAILING_WORD, RESPONSE_ALONE});
+      run_segment(stream);
+      check_lost_segment(stream, 256, "256 events");
+
+      // slots that are not armed are no events
+      read_word(STATUS, status_word);
+      stream = event_stream(40, no_kinds);
+      play(stream);
+      wait_cycles(48);
+      expect_read(STATUS, status_word);
+      expect_read(LOG_COUNT, 32'(LOG_DEPTH));
+
+      // the 257th event, after a misaligned 256th; an AXI reset leaves the flag
+      stream = event_stream(257, '{RESPONSE_ALONE, FAILING_WORD});
+      run_segment(stream);
+      check_lost_segment(stream, 257, "257 events, the last failing");
+      read_word(STATUS, status_word);
+      pulse_reset(RESET_AXI);
+      check_after_reset(RESET_AXI, round_trip, 1'b0, "AXI reset after 257 events");
+      expect_read(STATUS, status_word);
+      expect_read(LOG_COUNT, 32'(LOG_DEPTH));
+
+      // Start clears it, and a misaligned 257th event sets it again
+      stream = event_stream(257, '{FAILING_WORD, EXPECTED_ALONE});
+      start_test();
+      expect_log_flags(1'b0, 1'b0, "Start after 257 events");
+      play(stream);
+      wait_cycles(48);
+      stop_test();
+      check_lost_segment(stream, 257, "257 events, the last misaligned");
+
+      // the core reset clears it
+      pulse_reset(RESET_CORE);
+      check_after_reset(RESET_CORE, 16, 1'b0, "core reset after 257 events");
+      expect_log_flags(1'b0, 1'b0, "core reset after 257 events");
+      random_domain_map();
+      configure($urandom_range(4, 120));
+
+      // The 257th event comes from the last armed slot, so that it reaches the log while
+      // draining, and then from the first slot behind the cut, which is not armed. Stop is
+      // raised about 7 cycles before that slot's response, and the lead is moved by each miss.
+      stream = event_stream(256, no_kinds, 1'b1);
+      last_slot = stream.length();
+      add_event(stream, FAILING_WORD, 300);
+      for (int k = 0; k < 100; k++)
+        stream.add_word(9'(301 + k), 7'd0, '0);
+      lead = 7;
+      in_drain = 1'b0;
+      behind_cut = 1'b0;
+      for (int trial = 0; trial < 8 && !(in_drain && behind_cut); trial++) begin
+        int offset;
+        what = $sformatf("257th event at Stop, lead %0d", lead);
+        start_test();
+        player.start(stream, round_trip);
+        segment_first_cycle = player.first_cycle;
+        while (pins.cycle < segment_first_cycle + last_slot + round_trip - lead)
+          @(posedge pins.clk_core);
+        expect_write(CONTROL, 32'h2);
+        segment_stop_cycle = axi.write_accept_cycle;
+        segment_stop_in_traffic = 1'b1;
+        player.finish();
+        wait_idle(what);
+        read_word(WORDS, data);
+        offset = cmp_model::compared_slot(stream, 0, data) - last_slot;
+        check_lost_segment(stream, (offset >= 0) ? 257 : 256, what);
+        $display("%s: the last armed slot is %0d after the 257th event", what, offset);
+        if (offset == 0 || offset == 1)
+          in_drain = 1'b1;
+        if (offset >= -3 && offset <= -1)
+          behind_cut = 1'b1;
+        lead += in_drain ? offset + 2 : offset;
+      end
+      if (!in_drain)
+        fail("no Stop fell next to the 257th event, so no event reached the log while draining");
+      if (!behind_cut)
+        fail("no Stop fell just before the 257th event's slot");
     endtask
 
     // round trip
@@ -1547,7 +1770,7 @@ package cmp_bench_pkg;
       // while the clear runs
       expect_write(CONTROL, 32'h1);
       segment_start_cycle = axi.write_accept_cycle;
-      expect_read(STATUS, 32'(CLEARING), OKAY, 32'h3);
+      expect_read(STATUS, 32'(CLEARING), OKAY, 32'h143);
       expect_read(counter_address(1, 1), 32'h0, SLVERR);
       expect_read(bin_address(5, 1'b0), 32'h0, SLVERR);
       read_word(log_address(3, 1'b0), data);
@@ -1596,7 +1819,7 @@ package cmp_bench_pkg;
       expect_read(bin_address(9, 1'b1), 32'h0, SLVERR);
       expect_write(ROUND_TRIP, 32'd50, SLVERR);
       expect_write(DOMAIN_MAP, ~domain_map[0], SLVERR);
-      expect_read(STATUS, 32'(ARMED), OKAY, 32'h3);
+      expect_read(STATUS, 32'(ARMED), OKAY, 32'h143);
       play(stream);
       wait_cycles(40);
       stop_test();
@@ -2024,6 +2247,8 @@ package cmp_bench_pkg;
         else if (addresses[pick] == STATUS ? data[1:0] != 2'd0 : data != expected[pick])
           fail($sformatf("back-to-back read %0d of %05h: %08h, expected %08h", i, addresses[pick], data,
                          expected[pick]));
+        if (status == ANSWERED && response == OKAY && addresses[pick] == STATUS)
+          check_status_word(data, "back-to-back read");
         if (i > 0 && axi.read_raise_cycle != previous_answer)
           fail("back-to-back reads were not raised in the cycle after the last response");
         previous_answer = axi.read_answer_cycle;
@@ -2546,6 +2771,7 @@ package cmp_bench_pkg;
         "counters": test_counters();
         "bins": test_bins();
         "log": test_log();
+        "log_lost": test_log_lost();
         "round_trip": test_round_trip();
         "control": test_control();
         "reset_phase": test_reset_phase();

@@ -27,6 +27,7 @@ package cmp_model_pkg;
     bit [7:0]    counter [CHAINS][FLOPS];
     bit [63:0]   log_record [LOG_DEPTH];
     int          log_count;
+    bit          log_lost;
     int unsigned words;
     bit          align_error;
     bit          overrun;
@@ -74,6 +75,7 @@ package cmp_model_pkg;
       foreach (seen[p])
         seen[p] = 1'b0;
       log_count = 0;
+      log_lost = 1'b0;
       words = 0;
       align_error = 1'b0;
       overrun = 1'b0;
@@ -98,9 +100,12 @@ package cmp_model_pkg;
       return (log_count > LOG_DEPTH) ? LOG_DEPTH : log_count;
     endfunction
 
+    // log_count goes on past the depth and counts every event since Start
     function void add_record(bit [63:0] record);
       if (log_count < LOG_DEPTH)
         log_record[log_count] = record;
+      else
+        log_lost = 1'b1;
       log_count++;
     endfunction
 
