@@ -484,6 +484,8 @@ spares-pictures: $(PART_DIR)/final.odb $(TOP_FINAL_DIR)/final.odb scripts/spares
 	@mkdir -p $(SPARES_DIR)
 	$(KLAYOUT_PYTHON) scripts/spares/picture.py --def $(PART_DIR)/final.def --lef $(PART_LEFS) --ring 6 -o $(SPARES_DIR)/$(PART).png
 	$(KLAYOUT_PYTHON) scripts/spares/picture.py --def $(TOP_FINAL_DIR)/final.def --lef $(TOP_LEFS) --ring 10 -o $(SPARES_DIR)/$(TOP).png
+	$(KLAYOUT_PYTHON) scripts/spares/picture.py --def $(TOP_FINAL_DIR)/final.def --lef $(TOP_LEFS) --ring 6 \
+	  --eco $(TOP_FINAL_DIR)/eco_spares.txt --width 1400 -o $(SPARES_DIR)/$(TOP)_eco.png
 
 # targets that sign-off does not measure
 # The SLVT share of both levels' final netlists, and no M7 wire of the
@@ -586,7 +588,7 @@ signoff:
 	$(SIGNOFF) run signoff/$(TOP).toml --record || status=1; \
 	$(MAKE) -k scan-sim scan-sim-final scan-sim-final-faults xcheck xcheck-faults check-floorplan check-floorplan-faults check-targets \
 	  check-targets-faults flat-timing flat-timing-faults view-check view-check-faults hold-classes hold-classes-faults cell-classes \
-	  spares spares-faults spares-pictures part-unchanged part-unchanged-faults \
+	  spares spares-faults spares-pictures part-unchanged part-unchanged-faults eco-paths power-delta power-delta-faults bench-faults \
 	  $(PART)-equivalence $(PART)-equivalence-faults $(TOP)-equivalence $(TOP)-equivalence-faults || status=1; \
 	exit $$status
 

@@ -294,9 +294,15 @@ def main():
                     choices = [(other, inverted) for other, inverted in choices
                                if other not in high and old.driver.get(other, ("",))[0] in places]
 
+                    # A chosen net is routed again whole, so its extent counts
+                    # beside its distance.
                     def distance(choice):
                         x, y = places[old.driver[choice[0]][0]]
-                        return abs(x - centre[0]) + abs(y - centre[1])
+                        points = [places[name] for name, _ in old.readers.get(choice[0], []) if name in places]
+                        points.append((x, y))
+                        extent = (max(p[0] for p in points) - min(p[0] for p in points)
+                                  + max(p[1] for p in points) - min(p[1] for p in points))
+                        return abs(x - centre[0]) + abs(y - centre[1]) + extent
 
                     if choices:
                         other, inverted = min(choices, key=lambda choice: (distance(choice), choice[0]))

@@ -23,16 +23,22 @@ $(START_FILES) &: $(START_SRC)/done
 	$(MAKE) -C $(START_SRC) THREADS=$(THREADS) $(TOP)-final $(PART)-gds $(PART)-views
 
 # The start's parasitics as sign-off extracts them, for the timing of the
-# change on the unchanged wires.
+# change on the unchanged wires, and its power on the workload, for the power
+# of the spares that the change uses.
 START_SIGNOFF := $(START_DIR)/signoff
 START_SPEFS := $(addprefix $(START_SIGNOFF)/parasitics/,SS.spef FF.spef TT.spef)
+START_POWER := $(START_SIGNOFF)/power/instances.tsv $(START_SIGNOFF)/report.json
 
-$(START_SPEFS) &: $(START_FILES)
-	cd $(START_SRC) && $(SIGNOFF) run signoff/$(TOP).toml --only parasitics --out $(abspath $(START_SIGNOFF)) \
+# The top's power counts each partition at its own run's power, so the
+# partition's run comes first, in its own folder of the start's build.
+$(START_SPEFS) $(START_POWER) &: $(START_FILES)
+	cd $(START_SRC) && $(SIGNOFF) run signoff/$(PART).toml --only power \
+	  > $(abspath $(START_DIR))/signoff_$(PART).log 2>&1 || { tail -20 $(abspath $(START_DIR))/signoff_$(PART).log; exit 1; }
+	cd $(START_SRC) && $(SIGNOFF) run signoff/$(TOP).toml --only parasitics,power --out $(abspath $(START_SIGNOFF)) \
 	  > $(abspath $(START_DIR))/signoff.log 2>&1 || { tail -20 $(abspath $(START_DIR))/signoff.log; exit 1; }
 
 .PHONY: start part-unchanged part-unchanged-faults
-start: $(START_FILES) $(START_SPEFS)
+start: $(START_FILES) $(START_SPEFS) $(START_POWER)
 
 SAME_FILES := final.def final.v final.gds views/$(PART).lef
 
@@ -110,3 +116,52 @@ $(METAL_DIR)/final.gds: $(METAL_DIR)/gds.sum
 	  -rd gds_files="$(abspath $(TOP_GDS_FILES))" -rd tech_file=$(KLAYOUT_TECH) -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 	  -rd pin_lefs="$(abspath $(PART_MACRO_LEFS))" -rd out_file=$@ \
 	  -r flow/common/stream.py 2>&1 | tee $(METAL_DIR)/logs/gds.log
+
+# slack at the ends of the change, in both modes, on the flow's parasitics
+# of the final top and on sign-off's, which make signoff extracts first
+ECO_PATHS_DIR := $(BUILD)/eco_paths
+SIGNOFF_PARASITICS := $(BUILD)/signoff/$(TOP)/parasitics
+
+.PHONY: eco-paths
+eco-paths: $(METAL_DIR)/final.odb flow/eco/paths.tcl
+	@mkdir -p $(ECO_PATHS_DIR)
+	for mode in func shift; do \
+	  $(TOP_BACK_ENV) DB_FILE=$(METAL_DIR)/final.odb ECO_LIST=$(METAL_DIR)/eco_spares.txt MODE=$$mode \
+	    SLOW_SPEF=$(METAL_DIR)/final_slow.spef FAST_SPEF=$(METAL_DIR)/final_fast.spef REPORT=$(ECO_PATHS_DIR)/flow_$$mode.txt \
+	    $(LAYOUT) -threads $(THREADS) -exit flow/eco/paths.tcl > $(ECO_PATHS_DIR)/flow_$$mode.log 2>&1 || exit 1; \
+	  $(TOP_BACK_ENV) DB_FILE=$(METAL_DIR)/final.odb ECO_LIST=$(METAL_DIR)/eco_spares.txt MODE=$$mode \
+	    SLOW_SPEF=$(SIGNOFF_PARASITICS)/SS.spef FAST_SPEF=$(SIGNOFF_PARASITICS)/FF.spef REPORT=$(ECO_PATHS_DIR)/signoff_$$mode.txt \
+	    $(LAYOUT) -threads $(THREADS) -exit flow/eco/paths.tcl > $(ECO_PATHS_DIR)/signoff_$$mode.log 2>&1 || exit 1; \
+	done
+	cat $(ECO_PATHS_DIR)/flow_func.txt $(ECO_PATHS_DIR)/flow_shift.txt $(ECO_PATHS_DIR)/signoff_func.txt $(ECO_PATHS_DIR)/signoff_shift.txt
+
+# power of the used spares, before and after, against sign-off's power of
+# the start and of the final top; make signoff runs sign-off first
+.PHONY: power-delta
+power-delta: $(START_POWER) $(METAL_DIR)/eco_spares.txt scripts/release/power_delta.py
+	python3 scripts/release/power_delta.py --start $(START_SIGNOFF) --final $(BUILD)/signoff/$(TOP) \
+	  --partition $(BUILD)/signoff/$(PART) --copies 4 --eco $(METAL_DIR)/eco_spares.txt \
+	  | tee $(METAL_DIR)/reports/power_delta.txt
+
+# The power comparison must fail on a final top that draws 1 mW more.
+POWER_FAULT_DIR := $(BUILD)/power_delta_faults
+
+.PHONY: power-delta-faults
+power-delta-faults: $(START_POWER) $(METAL_DIR)/eco_spares.txt scripts/release/power_delta.py
+	rm -rf $(POWER_FAULT_DIR)
+	mkdir -p $(POWER_FAULT_DIR)/power
+	cp $(BUILD)/signoff/$(TOP)/power/instances.tsv $(POWER_FAULT_DIR)/power/
+	python3 -c "import json, sys; report = json.load(open(sys.argv[1])); report['figures']['power_mw'] += 1.0; \
+	  json.dump(report, open(sys.argv[2], 'w'))" $(BUILD)/signoff/$(TOP)/report.json $(POWER_FAULT_DIR)/report.json
+	! python3 scripts/release/power_delta.py --start $(START_SIGNOFF) --final $(POWER_FAULT_DIR) \
+	  --partition $(BUILD)/signoff/$(PART) --copies 4 --eco $(METAL_DIR)/eco_spares.txt > $(POWER_FAULT_DIR)/run.log
+	grep '^OVER' $(POWER_FAULT_DIR)/run.log
+
+# The bench must fail on release 1.5's RTL, on LOG_LOST alone, and catch
+# each planted change of the LOG_LOST logic.
+BENCH_FAULT_DIR := $(BUILD)/bench_faults
+
+.PHONY: bench-faults
+bench-faults: tests/cases/bench/on_release_1_5.sh tests/cases/bench/log_lost_mutants.py
+	tests/cases/bench/on_release_1_5.sh $(BENCH_FAULT_DIR)/release_1.5
+	python3 tests/cases/bench/log_lost_mutants.py $(BENCH_FAULT_DIR)/mutants

@@ -805,6 +805,12 @@ foreach delay $delays {
 foreach link $scan_links {
   puts $stream "scan [join $link]"
 }
+foreach name [lsort $touched] {
+  puts $stream "net $name"
+}
+foreach pin $patch_pins {
+  puts $stream "end $pin"
+}
 set used [concat [dict values $register_spares] [dict values $gate_spares] \
   [lmap delay $delays {$block findInst [lindex $delay 0]}]]
 foreach inst $used {

@@ -158,7 +158,7 @@ def read_eco(path):
             used[unescape(words[1])] = (words[0], words[2])
         elif words[0] == "pin":
             connections[unescape(words[1])][words[2]] = None if words[3] == "-" else unescape(words[3])
-        elif words[0] != "scan":
+        elif words[0] not in ("scan", "net", "end"):
             fail(f"{path}: unparsed line {line.strip()!r}")
     for name in used:
         if name not in connections:
