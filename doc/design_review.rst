@@ -15,7 +15,9 @@ changed plan alone (rows R31 to R35). The streams worked through it (one-word,
 1 and a 3-word one, one-slot gaps, saturation, a read of word 0 after its
 last update) count exactly, and ``OVERRUN`` is set exactly by the stated
 case. Rows R36 to R39 are the findings of a review of release 1.4, read
-from what had landed, which release 1.5 answers.
+from what had landed, which release 1.5 answers. Rows R40 to R47 are the
+findings and demands of a review of release 1.5, which release 1.6 answers
+with a metal-only change at the top.
 
 Each row gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Bench runs are named by their
@@ -343,3 +345,78 @@ run record in ``runs/``, or says that the run has not been made yet.
        section Spare cells).
      - ``make spares`` and ``make spares-faults``, sign-off equiv with the
        spares present, run 30
+   * - R40
+     - The event log stops at 256 records and ``LOG_FULL`` says only that
+       256 are held, so software cannot tell a run with exactly 256 events
+       from one that lost events; the bin queue has ``BIN_DROPS`` for that
+       question, the event log nothing.
+     - major
+     - ``STATUS.LOG_LOST`` (bit 8), sticky: set by an event that finds 256
+       records held, cleared at Start and by the core reset, not by the AXI
+       reset (interface specification, sections Event log and STATUS).
+     - ``test=log +then=log_lost`` (255, 256 and 257 events, misaligned
+       events, a 257th while draining, Start, core reset and AXI reset);
+       the bench fails on release 1.5's RTL in eight runs, all on
+       ``LOG_LOST``, and catches nine planted changes of the new logic
+       (``make bench-faults``), run 33
+   * - R41
+     - The spares of release 1.5 have never built a fix, so the spare plan
+       is counted on before it is shown to work.
+     - moderate
+     - Release 1.6 builds ``LOG_LOST`` at the top from the spares alone,
+       by metal and via changes on release 1.5's routed top.
+     - sign-off frozen check (cells added, removed and moved 0), equiv and
+       rtl with the unused spares present, run 33
+   * - R42
+     - The start of the change must be release 1.5 itself, not a patch of
+       it or a build of the current RTL.
+     - moderate
+     - ``make start`` builds release 1.5 from its own commit
+       (``git archive`` of ``c864762``) in the build folder, and the
+       partition of the release commit is compared with release 1.5's.
+     - ``make part-unchanged`` (DEF, netlist, GDS and abstract equal, GDS
+       dates aside) and its planted faults, run 33
+   * - R43
+     - A patch by hand is neither repeatable nor reviewable.
+     - moderate
+     - The routed netlist and the resynthesized RTL are compared by
+       simulation, each changed register's difference is found over its
+       smallest support, synthesized onto the spare kinds alone and
+       assigned to the nearest free spares by script (``flow/eco/``).
+     - equivalence of the final netlist with the RTL (``make
+       cmp_top-equivalence``) and sign-off equiv and rtl, run 33
+   * - R44
+     - A new flop off the chains loses full scan.
+     - moderate
+     - The spare flop joins chain 16 by metal between two neighbours, whose
+       scan link nets carry no wire above M4.
+     - ``make scan-sim-final`` (chain 16 of 909 flops) and its planted
+       breaks, run 33
+   * - R45
+     - A metal-only change should touch as few masks as it can; the router
+       moves neighbouring wires and trunks.
+     - moderate
+     - The changed nets are routed on M2 to M4 with every other net held
+       as special wires of its own shapes, and nets with wires on M5 or
+       above are left out of the patch by equal or complemented copies and
+       by a point nearer the sources.
+     - sign-off frozen check, ``layers`` M5 to M9 and V4 to V8 with no
+       change; three earlier attempts in run 32
+   * - R46
+     - The change's timing on the flow's extraction alone can miss what
+       sign-off reads, as it did by 20 ps at the top's far clock pins.
+     - moderate
+     - The ECO times the new ends on sign-off's parasitics of the start
+       with the flow's for the changed nets, and mends hold with spare
+       buffers only where that misses 5 ps.
+     - ``make eco-paths`` (setup and hold of every new end, both modes, SS
+       and FF, on the flow's and on sign-off's parasitics of the final
+       top), sign-off slack, run 33
+   * - R47
+     - The spare script checks only free spares, so a used spare left tied
+       or wired otherwise than the ECO meant would pass.
+     - minor
+     - ``make spares`` reads the ECO's list, checks every used spare's pins
+       against it in the DEF and the netlist, and counts used and free
+       spares by kind and group.
+     - ``make spares-faults`` with the planted fault ``used_tied``, run 33

@@ -952,47 +952,55 @@ sign-off's ``power/instances.tsv`` (run 30).
 ECO procedure
 -------------
 
-Release 1.4 changed the partition's counters as an ECO on release 1.3's
-routed partition (run 23), and release 1.5 folded that change into the
-sources and built both levels again by the full flow (run 30). The scripts
-of that ECO stay in ``flow/eco/`` as the project's procedure for a change
-of function that must keep a routed level's ports, pins and outline:
+Release 1.6 changed the top's function by metal and via layers alone, on
+the spare cells of release 1.5 (run 33). That procedure is
+``flow/eco/metal.mk`` and the scripts beside it:
 
-* ``flow/eco/cones.py`` compares the synthesis of the released RTL with
-  that of the changed RTL. Every register, clock gate and macro input and
-  every output port is an end point, and its cone reaches back to
-  registers, macros and ports. A cone is unchanged when its cells and
-  sources are the same, or when its sources are the same, 18 at most, and
-  so is its truth table. It writes the changed end points, the new
-  registers and the cells of the changed cones as a Tcl patch.
-* ``flow/eco/change.tcl`` runs as the global-route stage on the released
-  final database (``START_DB``) with that patch (``ECO_PATCH``) and the
-  change's own settings (``ECO_SETTINGS``). It takes out the fill, copies
-  the new registers (as scan flops) and the cells of the new cones in,
-  moves each changed end point onto its new cone, removes the cells that
-  then drive nothing, spreads the new cells between the locked start cells,
-  builds the trees of new clock gates, stitches the new flops into the
-  chains, and repairs with every start cell held. The flow's own route,
-  ECO, final, view and GDS stages then finish the level.
-* ``flow/eco/settings.tcl`` holds release 1.4's settings: the ports that
-  its new cells read, the density of their placement, and the aim of its
-  word-0 registers' tree. A new change writes its own.
+* ``make start`` builds release 1.5 in ``build/release_1.5`` from its own
+  commit (``git archive c864762``, its own ``Makefile``), then runs the
+  sign-off command there for its parasitics and its power on the workload.
+  The start databases are therefore release 1.5's, not a patch of them and
+  not a build of the current RTL. ``make part-unchanged`` holds the current
+  partition to release 1.5's: final DEF, netlist, GDS (dates aside) and
+  abstract.
+* ``flow/eco/functions.py`` simulates the routed top's netlist and the
+  resynthesized RTL on the same random values of their registers, macro
+  and partition outputs and ports, matched by name, and lists the end
+  points whose values differ and the registers that only the new netlist
+  has. For each it finds the difference over the smallest set of sources,
+  and writes the patch as a module with the routed end point as one input:
+  the end OR, AND or XOR the difference, or a new register's whole next
+  state. Where a source's or an end's net has wires on M5 or above, it takes
+  the nearest net of the same or the opposite value without such wires, or
+  a point nearer the sources whose change makes the same change at the end.
+* ``tools/spare_map.tcl`` synthesizes that module with every cell barred
+  but the spare kinds, and ``flow/eco/patch_tcl.py`` writes it as Tcl.
+* ``flow/eco/metal.tcl`` runs on the routed top (``START_DB``). New
+  registers take the nearest free spare flop on the ungated tree of their
+  clock; each gate takes the nearest free spare of its kind, after a few
+  rounds that move it towards its neighbours. A new flop joins the chain
+  link near it whose scan net has no wire above M4. Only the nets whose
+  pins changed are routed again, on M2 to M4, with every other net held as
+  special wires of its own shapes, and the script stops if a cell moved or
+  changed. The new ends are timed on sign-off's parasitics of the start
+  for the unchanged nets and the flow's for the changed ones, and an end
+  under 5 ps of hold gets a spare buffer where the short path enters the
+  patch, in up to three rounds. It writes the list of used spares, their
+  pins' nets, the changed nets and the chain report.
+* The flow's final stage and stream then write the hand-off files, ``make
+  spares`` checks the used spares against the list, ``make eco-paths``
+  times the new ends in both modes, and sign-off's frozen check holds the
+  top to release 1.5 (``signoff/cmp_top.toml``, section ``[frozen]``).
 
-The next ECO starts from release 1.5's routed databases. They are rebuilt
-from the release commit (Status in the README names it) with
-``make cmp_part-final cmp_top-final`` in a checkout of that commit, whose
-``build/cmp_part/final.odb`` and ``synth.v`` are the start; the changed
-checkout synthesizes its RTL with ``make cmp_part-synth`` and runs the two
-scripts as above. The make fragment that did so for release 1.4 is
-``eco/eco.mk`` at commit ``6ccdfa1``, which release 1.4's sign-off ran
-(run 24); it is not in the current checkout, since its targets served that
-change alone, and it has not been run on release 1.5's databases.
+The hand-off views that changed in release 1.6 are the top's GDS, DEF,
+netlist and SPEF. The partition's views are release 1.5's, byte for byte.
 
-A change small enough for the spare cells (Brackley-CMP plan, section
-Spare cells) needs no new base layers: its cells are the spares, and only
-their connections and the routes change. That procedure is left to the
-release that first uses it; the sign-off frozen check, with ``base_layers``
-kept, is the test that it must pass.
+Release 1.4 changed the partition's counters as an ECO that added cells on
+release 1.3's routed partition (run 23). Its scripts stay in ``flow/eco/``
+(``cones.py``, ``change.tcl`` and ``settings.tcl``) as the procedure for a
+change too large for the spares: new cells placed between the held start
+cells, new base layers. The make fragment that ran it is ``eco/eco.mk`` at
+commit ``6ccdfa1``.
 
 Exceptions
 ----------

@@ -559,8 +559,8 @@ Spare cells
 
 Both levels carry spare cells from release 1.5 on, so that a late fix can
 be made by a change of the metal and via layers alone, at the partition and
-at the top, without new base layers. The next release after 1.5 is to use
-them for one.
+at the top, without new base layers. Release 1.6 used them for one at the
+top (Spare plan against its use, below).
 
 The spares stand in groups. Each group holds, from the kit's LVT cells like
 the rest of the design:
@@ -685,9 +685,54 @@ the groups' clearance added, and the floorplan check finds no cell there.
 ``make spares`` counts the spares of each level's final DEF and netlist by
 kind and region, checks every group whole, every input on its tie net (a
 flop's clock on the clock tree), every output open and the share at least
-1%, and gives the distances above. ``make spares-faults`` plants a removed
-spare and a floating input at each level, and each must fail.
-``make spares-pictures`` draws both levels with the groups ringed.
+1%, and gives the distances above. After a metal-only change it checks
+every used spare against the change's list and counts used and free spares
+by kind and group. ``make spares-faults`` plants a removed spare and a
+floating input at each level, and a used spare left tied at the top, and
+each must fail. ``make spares-pictures`` draws both levels with the groups
+ringed, and the top's changed area with the used spares and the rerouted
+nets.
+
+Spare plan against its use
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 added ``STATUS.LOG_LOST`` at the top from spares alone. The
+new sticky bit and its read took one flop and eleven gates from two groups
+beside the event log and the control registers, as the dense grid over the
+event log meant: ``spare_g27`` (eight spares, among them the flop) and
+``spare_g16`` (four). The flop joined chain 16 between two ``ack_rdata``
+registers, and no spare buffer was needed for hold.
+
+.. list-table:: Spares used by release 1.6 at the top (run 33)
+   :header-rows: 1
+
+   * - Kind
+     - Used
+     - Left
+   * - ``SDFHx1``
+     - 1
+     - 17
+   * - ``NAND2x1``, ``NOR2x1``
+     - 3, 3
+     - 53, 53
+   * - ``INVx2``
+     - 2
+     - 54
+   * - ``AOI21x1``, ``OAI21x1``
+     - 2, 1
+     - 26, 27
+   * - ``BUFx2``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``
+     - 0
+     - 28 each
+
+The groups used stand 5.1 and 5.5 um from the nearest event log register,
+and 0.3 and 30.3 um from the nearest ``ack_rdata`` register of the status
+read path. The mix served: the patch's synthesis onto the spare kinds chose
+NAND2, NOR2, AOI21, OAI21 and inverters, and a group holds two of the
+first three kinds, so the change spread over two neighbouring groups as
+planned. The top's 17 spare flops left are all on ``clk_core``. A change in
+the ``clk_axi`` domain would have to rewire a spare flop's clock pin to a
+leaf of that tree, which the tree builder never balanced for it.
 
 RTL freeze
 ----------

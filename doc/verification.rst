@@ -46,10 +46,16 @@ Runs
        every domain, a second Start, Stop in two-word traffic, bin
        saturation.
      - R14, R24
-   * - ``test=log``
+   * - ``test=log +then=log_lost``
      - Records and stamps, a full log, log reads while armed, Start during
-       traffic, a slip, an extra and a missing response word.
-     - R12, R19, R30
+       traffic, a slip, an extra and a missing response word. Then, from a
+       fresh reset, ``test=log_lost``: 255, 256 and 257 events, the 256th
+       and 257th misaligned or failing, traffic while idle, an AXI reset
+       that leaves ``LOG_LOST`` set, Start and a core reset that clear it,
+       a 257th event while draining (Stop timed over up to eight tries so
+       that the event is among the last armed slots) and a failing slot
+       just after the Stop cut, which must not set it.
+     - R12, R19, R30, R40
    * - ``test=round_trip``
      - Round trips 4, 120 and 61, refused values 0, 3, 121, 127, 0x104 and
        0x80000010 (legal in bits 6:0 alone), fails on
@@ -130,8 +136,29 @@ folds the change into ``tb/`` and ``rtl/``: the bench is the locked
 release 1.4 bench, byte for byte, and that check, which served the patch
 alone, is gone with it.
 
+Every read of ``STATUS`` checks ``LOG_LOST`` against the model, and that it
+is never 1 while ``LOG_FULL`` is 0; while clearing every bit but the state
+must be 0, and while the bench waits for idle after Stop neither
+``LOG_FULL`` nor ``LOG_LOST`` may fall. ``test=log_lost`` runs behind
+``test=log`` because the bench is at its twelve runs. ``make bench-faults``
+runs the bench on release 1.5's RTL (``git archive`` of ``c864762``),
+where it must fail in every run that reaches the boundary and on
+``LOG_LOST`` alone (eight runs), and on nine planted changes of the new
+logic, each of which must fail: never set, set without the 256 condition,
+set at 128, not cleared at Start, not cleared by the core reset, read at
+bit 7, not read, set by clean words, and misaligned slots ignored.
+
 Mutants
 -------
+
+For release 1.6 the top's draw catches 27 of 30 mutants and 20 of 20 in
+control logic, with one more proved equal and one set aside, and coverage
+of the top's RTL is 540 of 540 lines and 168 of 170 branches (run 33). No
+drawn mutant lies in the new lines, so the nine planted changes above stand
+for them. Every new line and branch is reached: the clear of ``log_lost``,
+its set and the set's other arm, and the ``STATUS`` read of bit 8. The two
+branches that are not reached are the saturation branches of release 1.5.
+The partition's RTL and bench are unchanged.
 
 For release 1.5 sign-off's mutant check catches 29 of 30 drawn mutants at
 the partition and 16 of 20 in its control logic, with one more mutant
@@ -446,10 +473,26 @@ Own checks
    * - Spare cells of both levels: every group whole, every input on its
        group's tie net or a flop's clock on the tree, every output open, at
        least 1% of the placed standard cells; counted by kind and region,
-       with the distance from logic to a group
+       with the distance from logic to a group. At the top, every spare
+       that the ECO used wired as its list says, counted used and free by
+       kind and group
      - ``make spares``
      - ``make spares-faults``: a removed spare ``NAND2x1`` and a spare
-       ``NOR2x1`` input taken off its tie net, at each level
+       ``NOR2x1`` input taken off its tie net, at each level, and at the
+       top a used spare's input put back on its tie net
+   * - The partition of the release commit equal to release 1.5's: final
+       DEF, netlist, GDS (dates aside) and abstract
+     - ``make part-unchanged``
+     - ``make part-unchanged-faults``: a DEF with one coordinate moved and
+       a GDS with one byte changed
+   * - The top's power against release 1.5's plus the used spares' own
+       change, from sign-off's power figures
+     - ``make power-delta``
+     - ``make power-delta-faults``: a final power 1 mW over the start's
+   * - The bench against release 1.5's RTL and planted changes of the
+       ``LOG_LOST`` logic
+     - ``make bench-faults``
+     - release 1.5's RTL itself, and the nine planted changes
 
 The flush of the final netlists runs on a copy of the cell models in which
 every register's output is delayed by 10 ps. With timing off, the clock
