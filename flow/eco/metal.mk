@@ -126,11 +126,13 @@ SIGNOFF_PARASITICS := $(BUILD)/signoff/$(TOP)/parasitics
 eco-paths: $(METAL_DIR)/final.odb flow/eco/paths.tcl
 	@mkdir -p $(ECO_PATHS_DIR)
 	for mode in func shift; do \
-	  $(TOP_BACK_ENV) DB_FILE=$(METAL_DIR)/final.odb ECO_LIST=$(METAL_DIR)/eco_spares.txt MODE=$$mode \
-	    SLOW_SPEF=$(METAL_DIR)/final_slow.spef FAST_SPEF=$(METAL_DIR)/final_fast.spef REPORT=$(ECO_PATHS_DIR)/flow_$$mode.txt \
+	  $(TOP_BACK_ENV) DB_FILE=$(METAL_DIR)/final.odb ECO_LIST=$(METAL_DIR)/eco_spares.txt MODE=$$mode STAGE=paths \
+	    LAYOUT_HOOK=$(LAYOUT_HOOK) SLOW_SPEF=$(METAL_DIR)/final_slow.spef FAST_SPEF=$(METAL_DIR)/final_fast.spef \
+	    REPORT=$(ECO_PATHS_DIR)/flow_$$mode.txt \
 	    $(LAYOUT) -threads $(THREADS) -exit flow/eco/paths.tcl > $(ECO_PATHS_DIR)/flow_$$mode.log 2>&1 || exit 1; \
-	  $(TOP_BACK_ENV) DB_FILE=$(METAL_DIR)/final.odb ECO_LIST=$(METAL_DIR)/eco_spares.txt MODE=$$mode \
-	    SLOW_SPEF=$(SIGNOFF_PARASITICS)/SS.spef FAST_SPEF=$(SIGNOFF_PARASITICS)/FF.spef REPORT=$(ECO_PATHS_DIR)/signoff_$$mode.txt \
+	  $(TOP_BACK_ENV) DB_FILE=$(METAL_DIR)/final.odb ECO_LIST=$(METAL_DIR)/eco_spares.txt MODE=$$mode STAGE=paths \
+	    LAYOUT_HOOK=$(LAYOUT_HOOK) SLOW_SPEF=$(SIGNOFF_PARASITICS)/SS.spef FAST_SPEF=$(SIGNOFF_PARASITICS)/FF.spef \
+	    REPORT=$(ECO_PATHS_DIR)/signoff_$$mode.txt \
 	    $(LAYOUT) -threads $(THREADS) -exit flow/eco/paths.tcl > $(ECO_PATHS_DIR)/signoff_$$mode.log 2>&1 || exit 1; \
 	done
 	cat $(ECO_PATHS_DIR)/flow_func.txt $(ECO_PATHS_DIR)/flow_shift.txt $(ECO_PATHS_DIR)/signoff_func.txt $(ECO_PATHS_DIR)/signoff_shift.txt
@@ -141,9 +143,10 @@ eco-paths: $(METAL_DIR)/final.odb flow/eco/paths.tcl
 power-delta: $(START_POWER) $(METAL_DIR)/eco_spares.txt scripts/release/power_delta.py
 	python3 scripts/release/power_delta.py --start $(START_SIGNOFF) --final $(BUILD)/signoff/$(TOP) \
 	  --partition $(BUILD)/signoff/$(PART) --copies 4 --eco $(METAL_DIR)/eco_spares.txt \
-	  | tee $(METAL_DIR)/reports/power_delta.txt
+	  --level $(TOP) --pending signoff/pending | tee $(METAL_DIR)/reports/power_delta.txt
 
-# The power comparison must fail on a final top that draws 1 mW more.
+# The power comparison must fail on a final top that draws 1 mW more, and
+# with no pending row, and on a pending row when the top is within its aim.
 POWER_FAULT_DIR := $(BUILD)/power_delta_faults
 
 .PHONY: power-delta-faults
@@ -153,9 +156,16 @@ power-delta-faults: $(START_POWER) $(METAL_DIR)/eco_spares.txt scripts/release/p
 	cp $(BUILD)/signoff/$(TOP)/power/instances.tsv $(POWER_FAULT_DIR)/power/
 	python3 -c "import json, sys; report = json.load(open(sys.argv[1])); report['figures']['power_mw'] += 1.0; \
 	  json.dump(report, open(sys.argv[2], 'w'))" $(BUILD)/signoff/$(TOP)/report.json $(POWER_FAULT_DIR)/report.json
+	touch $(POWER_FAULT_DIR)/no_rows
+	echo 'power-delta/$(TOP) a planted row' > $(POWER_FAULT_DIR)/stale_row
 	! python3 scripts/release/power_delta.py --start $(START_SIGNOFF) --final $(POWER_FAULT_DIR) \
-	  --partition $(BUILD)/signoff/$(PART) --copies 4 --eco $(METAL_DIR)/eco_spares.txt > $(POWER_FAULT_DIR)/run.log
-	grep '^OVER' $(POWER_FAULT_DIR)/run.log
+	  --partition $(BUILD)/signoff/$(PART) --copies 4 --eco $(METAL_DIR)/eco_spares.txt \
+	  --level $(TOP) --pending $(POWER_FAULT_DIR)/no_rows > $(POWER_FAULT_DIR)/over.log
+	grep '^OVER' $(POWER_FAULT_DIR)/over.log
+	! python3 scripts/release/power_delta.py --start $(START_SIGNOFF) --final $(START_SIGNOFF) \
+	  --partition $(BUILD)/signoff/$(PART) --copies 4 --eco $(METAL_DIR)/eco_spares.txt \
+	  --level $(TOP) --pending $(POWER_FAULT_DIR)/stale_row > $(POWER_FAULT_DIR)/stale.log
+	grep '^FAIL pending row' $(POWER_FAULT_DIR)/stale.log
 
 # The bench must fail on release 1.5's RTL, on LOG_LOST alone, and catch
 # each planted change of the LOG_LOST logic.

@@ -36,8 +36,11 @@ foreach end $ends {
   }
   puts $stream [format "%-6s %-44s %9s %9s %9s %9s" $::env(MODE) $end {*}$row]
   foreach {delay scene} {max slow min fast} {
-    report_checks -to $pin -path_delay $delay -scenes $scene -fields {slew cap} -digits 1 > $::env(REPORT).[string map {/ _ \\ {}} $end].$delay.txt
+    set name [regsub -all {[^A-Za-z0-9_.]+} $end _]
+    report_checks -to $pin -path_delay $delay -scenes $scene -fields {slew cap} -digits 1 > [file rootname $::env(REPORT)]_$name.$delay.txt
   }
 }
 close $stream
-puts [exec cat $::env(REPORT)]
+set stream [open $::env(REPORT)]
+puts [read $stream]
+close $stream
