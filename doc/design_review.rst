@@ -358,7 +358,7 @@ run record in ``runs/``, or says that the run has not been made yet.
        events, a 257th while draining, Start, core reset and AXI reset);
        the bench fails on release 1.5's RTL in eight runs, all on
        ``LOG_LOST``, and catches nine planted changes of the new logic
-       (``make bench-faults``), run 33
+       (``make bench-faults``), run 34
    * - R41
      - The spares of release 1.5 have never built a fix, so the spare plan
        is counted on before it is shown to work.
@@ -366,7 +366,7 @@ run record in ``runs/``, or says that the run has not been made yet.
      - Release 1.6 builds ``LOG_LOST`` at the top from the spares alone,
        by metal and via changes on release 1.5's routed top.
      - sign-off frozen check (cells added, removed and moved 0), equiv and
-       rtl with the unused spares present, run 33
+       rtl with the unused spares present, run 34
    * - R42
      - The start of the change must be release 1.5 itself, not a patch of
        it or a build of the current RTL.
@@ -375,7 +375,7 @@ run record in ``runs/``, or says that the run has not been made yet.
        (``git archive`` of ``c864762``) in the build folder, and the
        partition of the release commit is compared with release 1.5's.
      - ``make part-unchanged`` (DEF, netlist, GDS and abstract equal, GDS
-       dates aside) and its planted faults, run 33
+       dates aside) and its planted faults, run 34
    * - R43
      - A patch by hand is neither repeatable nor reviewable.
      - moderate
@@ -384,14 +384,14 @@ run record in ``runs/``, or says that the run has not been made yet.
        smallest support, synthesized onto the spare kinds alone and
        assigned to the nearest free spares by script (``flow/eco/``).
      - equivalence of the final netlist with the RTL (``make
-       cmp_top-equivalence``) and sign-off equiv and rtl, run 33
+       cmp_top-equivalence``) and sign-off equiv and rtl, run 34
    * - R44
      - A new flop off the chains loses full scan.
      - moderate
      - The spare flop joins chain 16 by metal between two neighbours, whose
        scan link nets carry no wire above M4.
      - ``make scan-sim-final`` (chain 16 of 909 flops) and its planted
-       breaks, run 33
+       breaks, run 34
    * - R45
      - A metal-only change should touch as few masks as it can; the router
        moves neighbouring wires and trunks.
@@ -411,7 +411,7 @@ run record in ``runs/``, or says that the run has not been made yet.
        buffers only where that misses 5 ps.
      - ``make eco-paths`` (setup and hold of every new end, both modes, SS
        and FF, on the flow's and on sign-off's parasitics of the final
-       top), sign-off slack, run 33
+       top), sign-off slack, run 34
    * - R47
      - The spare script checks only free spares, so a used spare left tied
        or wired otherwise than the ECO meant would pass.
@@ -419,4 +419,4 @@ run record in ``runs/``, or says that the run has not been made yet.
      - ``make spares`` reads the ECO's list, checks every used spare's pins
        against it in the DEF and the netlist, and counts used and free
        spares by kind and group.
-     - ``make spares-faults`` with the planted fault ``used_tied``, run 33
+     - ``make spares-faults`` with the planted fault ``used_tied``, run 34

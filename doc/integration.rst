@@ -953,7 +953,7 @@ ECO procedure
 -------------
 
 Release 1.6 changed the top's function by metal and via layers alone, on
-the spare cells of release 1.5 (run 33). That procedure is
+the spare cells of release 1.5 (run 34). That procedure is
 ``flow/eco/metal.mk`` and the scripts beside it:
 
 * ``make start`` builds release 1.5 in ``build/release_1.5`` from its own

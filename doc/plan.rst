@@ -703,7 +703,7 @@ event log meant: ``spare_g27`` (eight spares, among them the flop) and
 ``spare_g16`` (four). The flop joined chain 16 between two ``ack_rdata``
 registers, and no spare buffer was needed for hold.
 
-.. list-table:: Spares used by release 1.6 at the top (run 33)
+.. list-table:: Spares used by release 1.6 at the top (run 34)
    :header-rows: 1
 
    * - Kind

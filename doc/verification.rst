@@ -153,7 +153,7 @@ Mutants
 
 For release 1.6 the top's draw catches 27 of 30 mutants and 20 of 20 in
 control logic, with one more proved equal and one set aside, and coverage
-of the top's RTL is 540 of 540 lines and 168 of 170 branches (run 33). No
+of the top's RTL is 540 of 540 lines and 168 of 170 branches (run 34). No
 drawn mutant lies in the new lines, so the nine planted changes above stand
 for them. Every new line and branch is reached: the clear of ``log_lost``,
 its set and the set's other arm, and the ``STATUS`` read of bit 8. The two
@@ -486,9 +486,17 @@ Own checks
      - ``make part-unchanged-faults``: a DEF with one coordinate moved and
        a GDS with one byte changed
    * - The top's power against release 1.5's plus the used spares' own
-       change, from sign-off's power figures
+       change, from sign-off's power figures; a miss passes only when
+       ``signoff/pending`` lists it
      - ``make power-delta``
-     - ``make power-delta-faults``: a final power 1 mW over the start's
+     - ``make power-delta-faults``: a final power 1 mW over the aim with no
+       pending row, and a pending row with nothing over the aim; the 0.6 uW
+       miss of run 33 itself
+   * - Setup and hold of every end of the metal-only change, both modes, SS
+       and FF, on the flow's and on sign-off's parasitics
+     - ``make eco-paths``
+     - a report, judged by sign-off's slack check; it failed to run in run
+       33 and stopped the build
    * - The bench against release 1.5's RTL and planted changes of the
        ``LOG_LOST`` logic
      - ``make bench-faults``

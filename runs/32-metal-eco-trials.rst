@@ -49,7 +49,8 @@ In trials 1 and 2 the router moved long pattern and response wires on M6
 and M7 that only passed over the change. Holding the nets near the change
 (2b) made it worse: at the edge of the held window the router moved 298
 nets, so trial 3 holds every net but the changed ones, about 29,200 nets and
-557,000 shapes, which takes some 10 s. Trial 3 left only the changed nets
+557,000 shapes, which takes some 10 s. ``flow/eco/metal_settings.tcl`` does
+so by a reach of 10,000 um, beyond the die. Trial 3 left only the changed nets
 themselves on M5 and above: seven of them had wires there at the start, the
 QN nets of ``req_addr[3]``, ``req_addr[4]``, ``req_addr[5]``,
 ``log_count[8]`` and ``start_clear``, the old D net of ``ack_rdata[8]`` (7
@@ -105,4 +106,4 @@ which needs the partition's own run in the same build. The frozen check
 found no cell added, removed, resized or moved, 28 nets routed again and no
 change on M5 to M9 or V4 to V8; listing M4 as well gave 21 changes there,
 so the check reads ``layers`` as the layers held. Setup +36.2 ps at SS,
-hold +3.2 ps at FF. Release 1.6's run is run 33.
+hold +3.2 ps at FF. Release 1.6 was first run as run 33, which two project checks failed, and is run 34.

@@ -351,3 +351,45 @@ reported by the flow (um2), macros excluded.
      - 0 deck markers
      - 17,081 part, 138,233 top with partitions and macros (flow)
      - ``30-release-1.5.rst``
+   * - 31
+     - top
+     - trial of spare groups in the channels (trial Q), not taken
+     - +30.6 top (sign-off ``--only slack``)
+     - 0
+     - +2.1 top (sign-off, FF)
+     - 0
+     - 
+     - 
+     - ``31-channel-spares.rst``
+   * - 32
+     - top
+     - release 1.6 trials: the metal-only ECO's routing, held layers
+     - +36.2 top (sign-off, trial 4)
+     - 0
+     - +3.2 top (sign-off, FF, trial 4)
+     - 0
+     - 0 router markers, 0 deck markers (trial 4)
+     - 
+     - ``32-metal-eco-trials.rst``
+   * - 33
+     - both
+     - ``make signoff`` from a clean checkout: PASS part, PASS top; make
+       failed on ``eco-paths`` and ``power-delta``
+     - +34.2 part, +36.2 top (sign-off), flat +45.2
+     - 0
+     - +3.3 part, +3.2 top (sign-off), flat +3.5 FF
+     - 0 router markers
+     - 0 deck markers
+     - 
+     - ``33-release-attempt.rst``
+   * - 34
+     - both
+     - ``make signoff`` from a clean checkout: PASS part, PASS top
+       (release 1.6)
+     - +34.2 part, +36.2 top (sign-off), flat +45.2
+     - 0
+     - +3.3 part, +3.2 top (sign-off), flat +3.5 FF
+     - 0 router markers
+     - 0 deck markers
+     - 17,081 part, top cells release 1.5's
+     - ``34-release-1.6.rst``

@@ -40,11 +40,11 @@ cmp_top,exceptions,3
 cmp_top,hold_slack_ns,0.00319
 cmp_top,max_delays_ns,1
 cmp_top,period_ns,1
-cmp_top,power_mw,387.34
-cmp_top,setup_slack_ns,0.035607
-cmp_top,synth_cells,17742
-cmp_top,timed_endpoints,26196
-cmp_top,wire_length_um,489661
+cmp_top,power_mw,387.341
+cmp_top,setup_slack_ns,0.036225
+cmp_top,synth_cells,17743
+cmp_top,timed_endpoints,26200
+cmp_top,wire_length_um,490130
 cmp_top_eco,bench_compared_bits_per_cycle,512
 cmp_top_eco,bench_counter_updates_per_cycle,512
 cmp_top_eco,bench_fail_flag_cycles,6
