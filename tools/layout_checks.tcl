@@ -6,9 +6,6 @@
 # the pins that it cannot keep it from.
 set back_end_messages {STA-9719 STA-1556}
 set router_messages {DRT-9890 DRT-9919}
-# In sign-off's modes scan_en is held by case analysis, which ties the
-# partitions' scan_en pins inside their timing models.
-set mode_messages {STA-3793}
 
 # checks by which each layout stage ends under --no-guess
 # The limits check is left out before the clock tree, since the unbuffered
@@ -28,9 +25,6 @@ switch $::env(STAGE) {
   }
   route - eco - final {
     check_run -allow [concat $back_end_messages $router_messages] {placement power_grid routed route_violations clocked timed limits}
-  }
-  paths {
-    check_run -allow [concat $back_end_messages $mode_messages] {timed}
   }
 }
 

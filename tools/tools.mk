@@ -30,12 +30,3 @@ SIMULATE := poppy sim
 define run_simulation
 $(SIMULATE) -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) --top $(2) $(1) 2>&1 | tee $(3)
 endef
-
-# the patch of a metal-only ECO, on the spare cells' kinds alone
-SPARE_MAP_SCRIPT := tools/spare_map.tcl
-
-define run_spare_mapping
-mkdir -p $(4)
-LIBERTY_FILES="$(SLOW_CELL_LIBS)" PATCH_RTL=$(1) PATCH_NETLIST=$(2) SPARE_KINDS="$(3)" \
-  $(SYNTHESIZE) --run-record $(4)/map.run.json $(SPARE_MAP_SCRIPT) 2>&1 | tee $(4)/map.log
-endef
