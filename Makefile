@@ -6,9 +6,11 @@ SHELL := bash
 THREADS ?= 8
 BUILD ?= build
 
-# The released top is release 1.5's, changed in its metal layers alone
-# (flow/eco/metal.mk). The top's own flow still builds it from the RTL.
-TOP_FINAL_DIR = $(BUILD)/cmp_top_metal
+# One layout serves both grades. The flow closes it at the 900 ps grade, and
+# each grade is then signed off on it with its own constraints and limits.
+FLOW_GRADE := 900
+GRADES := 1000 900
+TOP_FINAL_DIR = $(TOP_DIR)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SDC_HELPER_DIR ?= /opt/signoff
 
@@ -77,7 +79,8 @@ PART_CHAINS := clk_core:0 clk_core:1 clk_core:2 clk_core:3
 PART_ENV := DESIGN=$(PART) DESIGN_DIR=flow/$(PART) COMMON_DIR=flow/common \
   RESULTS_DIR=$(PART_DIR) REPORTS_DIR=$(PART_DIR)/reports PLATFORM_DIR=$(PLATFORM_DIR) \
   RTL_FILES="$(PART_RTL)" SDC_FILE=$(PART_SDC) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
-  LIBERTY_FILES="$(PART_LIBS)" LEF_FILES="$(PART_LEFS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" THREADS=$(THREADS)
+  LIBERTY_FILES="$(PART_LIBS)" LEF_FILES="$(PART_LEFS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" THREADS=$(THREADS) \
+  GRADE=$(FLOW_GRADE)
 
 $(eval $(call stamp,$(PART_DIR)/synth.sum,$(PART_RTL) $(PART_SDC) $(SYNTH_SCRIPT) $(PART_LIBS),$(SYNTHESIZE) $(DONT_USE_CELLS)))
 $(eval $(call stamp,$(PART_DIR)/floorplan.sum,$(PART_DIR)/synth.v $(PART_SDC) flow/common/floorplan.tcl $(PART_SCRIPTS) $(PART_LEFS),$(LAYOUT) $(DONT_USE_CELLS)))
@@ -90,8 +93,10 @@ PART_FAST_LIBS := $(FAST_CELL_LIBS) $(PART_MACROS:%=$(LIB_DIR)/%.lib)
 PART_TYPICAL_LIBS := $(TYPICAL_CELL_LIBS) $(PART_MACROS:%=$(LIB_DIR)/%.lib)
 PART_BACK_SCRIPTS := $(PART_SCRIPTS) flow/common/corners.tcl flow/common/report.tcl
 PART_BACK_ENV := $(PART_ENV) FAST_LIBERTY_FILES="$(PART_FAST_LIBS)"
-PART_VIEWS := $(addprefix $(PART_DIR)/views/$(PART),.lef _slow.lib _typical.lib _fast.lib \
-  _slow.insertion _typical.insertion _fast.insertion)
+# timing views of each grade, in views/ for 1,000 ps and views_g900/ for 900 ps
+grade_views = $(PART_DIR)/views$(if $(filter 900,$(1)),_g900)
+PART_VIEWS := $(foreach grade,$(GRADES),$(addprefix $(call grade_views,$(grade))/$(PART), \
+  .lef _slow.lib _typical.lib _fast.lib _slow.insertion _typical.insertion _fast.insertion))
 
 # The fake macros have no layout of their own and stay empty in the GDS.
 GDS_ALLOW_EMPTY := fake.*
@@ -102,7 +107,7 @@ $(eval $(call stamp,$(PART_DIR)/route.sum,$(PART_DIR)/grt.odb $(PART_SDC) flow/c
 $(eval $(call stamp,$(PART_DIR)/eco.sum,$(PART_DIR)/route.odb $(PART_SDC) flow/common/eco.tcl $(PART_BACK_SCRIPTS) $(PART_FAST_LIBS),$(LAYOUT)))
 $(eval $(call stamp,$(PART_DIR)/final.sum,$(PART_DIR)/eco.odb $(PART_SDC) flow/common/final.tcl $(PART_BACK_SCRIPTS) $(PART_FAST_LIBS),$(LAYOUT)))
 $(eval $(call stamp,$(PART_DIR)/gds.sum,$(PART_DIR)/final.def flow/common/stream.py $(PART_LEFS) $(CELL_GDS) $(KLAYOUT_TECH),klayout $(GDS_ALLOW_EMPTY)))
-$(eval $(call stamp,$(PART_DIR)/views.sum,$(PART_DIR)/final.odb $(PART_SDC) flow/common/views.tcl $(PART_SCRIPTS) $(PART_LIBS) $(PART_TYPICAL_LIBS) $(PART_FAST_LIBS),$(LAYOUT)))
+$(eval $(call stamp,$(PART_DIR)/views.sum,$(PART_DIR)/final.odb $(PART_SDC) flow/common/views.tcl $(PART_SCRIPTS) $(PART_LIBS) $(PART_TYPICAL_LIBS) $(PART_FAST_LIBS),$(LAYOUT) $(GRADES)))
 
 # synthesis
 .PHONY: $(PART)-synth
@@ -175,13 +180,17 @@ $(PART_DIR)/final.gds: $(PART_DIR)/gds.sum
 	  -rd pin_lefs="$(abspath $(PART_MACRO_LEFS))" -rd out_file=$@ \
 	  -r flow/common/stream.py 2>&1 | tee $(PART_DIR)/logs/gds.log
 
-# views for the top: abstract, and timing at each corner in a session of its own
+# views for the top: abstract, and timing at each corner and grade in a
+# session of its own
 .PHONY: $(PART)-views
 $(PART)-views: $(PART_VIEWS)
 $(PART_VIEWS) &: $(PART_DIR)/views.sum
-	$(call run_layout,$(PART_ENV) TIMING_VIEWS=1 CORNER=slow,$(PART_DIR),views_slow,flow/common/views.tcl)
-	$(call run_layout,$(PART_ENV) TIMING_VIEWS=1 CORNER=typical LIBERTY_FILES="$(PART_TYPICAL_LIBS)",$(PART_DIR),views_typical,flow/common/views.tcl)
-	$(call run_layout,$(PART_ENV) TIMING_VIEWS=1 CORNER=fast LIBERTY_FILES="$(PART_FAST_LIBS)",$(PART_DIR),views_fast,flow/common/views.tcl)
+	$(call run_layout,$(PART_ENV) GRADE=1000 VIEWS_DIR=$(call grade_views,1000) TIMING_VIEWS=1 CORNER=slow,$(PART_DIR),views_slow_1000,flow/common/views.tcl)
+	$(call run_layout,$(PART_ENV) GRADE=1000 VIEWS_DIR=$(call grade_views,1000) TIMING_VIEWS=1 CORNER=typical LIBERTY_FILES="$(PART_TYPICAL_LIBS)",$(PART_DIR),views_typical_1000,flow/common/views.tcl)
+	$(call run_layout,$(PART_ENV) GRADE=1000 VIEWS_DIR=$(call grade_views,1000) TIMING_VIEWS=1 CORNER=fast LIBERTY_FILES="$(PART_FAST_LIBS)",$(PART_DIR),views_fast_1000,flow/common/views.tcl)
+	$(call run_layout,$(PART_ENV) GRADE=900 VIEWS_DIR=$(call grade_views,900) TIMING_VIEWS=1 CORNER=slow,$(PART_DIR),views_slow_900,flow/common/views.tcl)
+	$(call run_layout,$(PART_ENV) GRADE=900 VIEWS_DIR=$(call grade_views,900) TIMING_VIEWS=1 CORNER=typical LIBERTY_FILES="$(PART_TYPICAL_LIBS)",$(PART_DIR),views_typical_900,flow/common/views.tcl)
+	$(call run_layout,$(PART_ENV) GRADE=900 VIEWS_DIR=$(call grade_views,900) TIMING_VIEWS=1 CORNER=fast LIBERTY_FILES="$(PART_FAST_LIBS)",$(PART_DIR),views_fast_900,flow/common/views.tcl)
 
 # picture of the placed partition
 .PHONY: $(PART)-picture
@@ -345,6 +354,8 @@ ci-bench:
 ci-early: $(PART_DIR)/stitch.odb $(TOP_DIR)/stitch.odb
 	$(SIGNOFF) run signoff/$(PART).toml --early $(PART_DIR)/stitch.def
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_DIR)/stitch.def
+	$(SIGNOFF) run signoff/$(PART)_g900.toml --early $(PART_DIR)/stitch.def
+	$(SIGNOFF) run signoff/$(TOP)_g900.toml --early $(TOP_DIR)/stitch.def
 
 # four-state check
 # No control output of the top may be unknown once the resets have acted.
@@ -378,11 +389,20 @@ FLAT_MACRO_LIBS := $(foreach macro,$(PART_MACROS) $(TOP_MACROS),$(LIB_DIR)/$(mac
 FLAT_RUNS := func_slow func_fast shift_slow shift_fast
 flat_libs = $(if $(filter slow,$(1)),$(SLOW_CELL_LIBS),$(FAST_CELL_LIBS)) $(FLAT_MACRO_LIBS)
 
+# Each grade is timed in a folder of its own against its own budget table:
+# build/flat_timing for 1,000 ps and build/flat_timing_g900 for 900 ps.
+flat_dir = $(FLAT_DIR)$(if $(filter 900,$(1)),_g900)
+flat_budget = signoff/$(PART)$(if $(filter 900,$(1)),_g900).budget.toml
+FLAT_REPORTS := $(foreach grade,$(GRADES),$(FLAT_RUNS:%=$(call flat_dir,$(grade))/%.txt))
+
 .PHONY: flat-timing
-flat-timing: $(FLAT_RUNS:%=$(FLAT_DIR)/%.txt)
+flat-timing: $(FLAT_REPORTS)
 	cat $^
-	python3 scripts/flat_timing/boundary.py --budget signoff/$(PART).budget.toml --pending signoff/pending \
-	  --report $(FLAT_DIR)/boundary.txt $(FLAT_RUNS:%=$(FLAT_DIR)/%_pins.txt)
+	status=0; \
+	$(foreach grade,$(GRADES),python3 scripts/flat_timing/boundary.py --budget $(call flat_budget,$(grade)) \
+	  --pending signoff/pending --report $(call flat_dir,$(grade))/boundary.txt \
+	  $(FLAT_RUNS:%=$(call flat_dir,$(grade))/%_pins.txt) || status=1;) \
+	exit $$status
 
 # The boundary check must fail on a late pin, an unparsed line and a pending
 # row under which nothing fails.
@@ -399,14 +419,18 @@ flat-timing-faults: $(FLAT_RUNS:%=$(FLAT_DIR)/%.txt) scripts/flat_timing/boundar
 	  --report $(FLAT_DIR)/faults/stale_pending.txt $(FLAT_RUNS:%=$(FLAT_DIR)/%_pins.txt) > /dev/null
 	grep '^FAIL pending row with nothing failing' $(FLAT_DIR)/faults/stale_pending.txt
 
-$(FLAT_DIR)/%.txt: $(PART_DIR)/final.odb $(TOP_FINAL_DIR)/final.odb scripts/flat_timing/flat_timing.tcl $(TOP_SDC)
-	@mkdir -p $(@D)
-	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT=$@.new \
-	  LEF_FILES="$(FLAT_LEFS)" LIBERTY_FILES="$(call flat_libs,$(word 2,$(subst _, ,$*)))" \
+# $(1) grade
+define flat_run
+$(call flat_dir,$(1))/%.txt: $(PART_DIR)/final.odb $(TOP_FINAL_DIR)/final.odb scripts/flat_timing/flat_timing.tcl $(TOP_SDC)
+	@mkdir -p $$(@D)
+	GRADE=$(1) MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) REPORT=$$@.new \
+	  LEF_FILES="$(FLAT_LEFS)" LIBERTY_FILES="$$(call flat_libs,$$(word 2,$$(subst _, ,$$*)))" \
 	  PART_NETLIST=$(PART_DIR)/final.v TOP_NETLIST=$(TOP_FINAL_DIR)/final.v SDC_FILE=$(TOP_SDC) \
-	  PART_SPEF=$(PART_DIR)/final_$(word 2,$(subst _, ,$*)).spef TOP_SPEF=$(TOP_FINAL_DIR)/final_$(word 2,$(subst _, ,$*)).spef \
-	  $(LAYOUT) -threads $(THREADS) -exit scripts/flat_timing/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1
-	mv -f $@.new $@
+	  PART_SPEF=$(PART_DIR)/final_$$(word 2,$$(subst _, ,$$*)).spef TOP_SPEF=$(TOP_FINAL_DIR)/final_$$(word 2,$$(subst _, ,$$*)).spef \
+	  $(LAYOUT) -threads $(THREADS) -exit scripts/flat_timing/flat_timing.tcl > $$(@D)/$$*.log 2>&1
+	mv -f $$@.new $$@
+endef
+$(foreach grade,$(GRADES),$(eval $(call flat_run,$(grade))))
 
 # hold buffers of both routed levels, counted by the kind of path that each
 # one delays
@@ -449,32 +473,28 @@ SPARE_SHARE := 1.0
 spare_check = python3 $(SPARE_CHECK) --level $(1) --def $(2)/final.def --netlist $(2)/final.v --lef $(3) \
   --settings $(4) --optional $(SPARE_FLOPS) --min-share $(SPARE_SHARE) --report $(5)
 SPARE_FAULTS := removed floating
-# the top's spares after release 1.6's metal-only ECO, with the event log's
-# and the status read path's registers for the distances to the groups used
-TOP_SPARE_ECO = --eco $(TOP_FINAL_DIR)/eco_spares.txt --near 'u_event_log.*' 'u_control.ack_rdata*'
-TOP_SPARE_FAULTS := $(SPARE_FAULTS) used_tied
 
 .PHONY: spares spares-faults spares-pictures
 spares: $(PART_DIR)/final.odb $(TOP_FINAL_DIR)/final.odb $(SPARE_CHECK)
 	@mkdir -p $(SPARES_DIR)
 	status=0; \
 	$(call spare_check,$(PART),$(PART_DIR),$(PART_LEFS),flow/$(PART)/settings.tcl,$(SPARES_DIR)/$(PART).txt) || status=1; \
-	$(call spare_check,$(TOP),$(TOP_FINAL_DIR),$(TOP_LEFS),flow/$(TOP)/settings.tcl,$(SPARES_DIR)/$(TOP).txt) $(TOP_SPARE_ECO) || status=1; \
+	$(call spare_check,$(TOP),$(TOP_FINAL_DIR),$(TOP_LEFS),flow/$(TOP)/settings.tcl,$(SPARES_DIR)/$(TOP).txt) || status=1; \
 	exit $$status
 
 spares-faults: $(PART_DIR)/final.odb $(TOP_FINAL_DIR)/final.odb $(SPARE_CHECK) tests/cases/spares/make_faults.py
 	rm -rf $(SPARES_DIR)/faults
 	python3 tests/cases/spares/make_faults.py --def $(PART_DIR)/final.def --netlist $(PART_DIR)/final.v $(SPARES_DIR)/faults/$(PART)
 	python3 tests/cases/spares/make_faults.py --def $(TOP_FINAL_DIR)/final.def --netlist $(TOP_FINAL_DIR)/final.v \
-	  --eco $(TOP_FINAL_DIR)/eco_spares.txt $(SPARES_DIR)/faults/$(TOP)
+	  $(SPARES_DIR)/faults/$(TOP)
 	for fault in $(SPARE_FAULTS); do \
 	  ! $(call spare_check,$(PART),$(SPARES_DIR)/faults/$(PART)/$$fault,$(PART_LEFS),flow/$(PART)/settings.tcl,$(SPARES_DIR)/faults/$(PART)/$$fault.txt) > /dev/null || exit 1; \
 	done
-	for fault in $(TOP_SPARE_FAULTS); do \
-	  ! $(call spare_check,$(TOP),$(SPARES_DIR)/faults/$(TOP)/$$fault,$(TOP_LEFS),flow/$(TOP)/settings.tcl,$(SPARES_DIR)/faults/$(TOP)/$$fault.txt) $(TOP_SPARE_ECO) > /dev/null || exit 1; \
+	for fault in $(SPARE_FAULTS); do \
+	  ! $(call spare_check,$(TOP),$(SPARES_DIR)/faults/$(TOP)/$$fault,$(TOP_LEFS),flow/$(TOP)/settings.tcl,$(SPARES_DIR)/faults/$(TOP)/$$fault.txt) > /dev/null || exit 1; \
 	done
-	grep -h '^FAIL spare_' $(SPARE_FAULTS:%=$(SPARES_DIR)/faults/$(PART)/%.txt) $(TOP_SPARE_FAULTS:%=$(SPARES_DIR)/faults/$(TOP)/%.txt)
-	test $$(grep -l '^FAIL spare_' $(SPARE_FAULTS:%=$(SPARES_DIR)/faults/$(PART)/%.txt) $(TOP_SPARE_FAULTS:%=$(SPARES_DIR)/faults/$(TOP)/%.txt) | wc -l) -eq 5
+	grep -h '^FAIL spare_' $(SPARE_FAULTS:%=$(SPARES_DIR)/faults/$(PART)/%.txt) $(SPARE_FAULTS:%=$(SPARES_DIR)/faults/$(TOP)/%.txt)
+	test $$(grep -l '^FAIL spare_' $(SPARE_FAULTS:%=$(SPARES_DIR)/faults/$(PART)/%.txt) $(SPARE_FAULTS:%=$(SPARES_DIR)/faults/$(TOP)/%.txt) | wc -l) -eq 4
 
 # pictures of both levels' placed cells with the spare groups ringed, drawn
 # by KLayout's Python module
@@ -484,8 +504,6 @@ spares-pictures: $(PART_DIR)/final.odb $(TOP_FINAL_DIR)/final.odb scripts/spares
 	@mkdir -p $(SPARES_DIR)
 	$(KLAYOUT_PYTHON) scripts/spares/picture.py --def $(PART_DIR)/final.def --lef $(PART_LEFS) --ring 6 -o $(SPARES_DIR)/$(PART).png
 	$(KLAYOUT_PYTHON) scripts/spares/picture.py --def $(TOP_FINAL_DIR)/final.def --lef $(TOP_LEFS) --ring 10 -o $(SPARES_DIR)/$(TOP).png
-	$(KLAYOUT_PYTHON) scripts/spares/picture.py --def $(TOP_FINAL_DIR)/final.def --lef $(TOP_LEFS) --ring 6 \
-	  --eco $(TOP_FINAL_DIR)/eco_spares.txt --width 1400 -o $(SPARES_DIR)/$(TOP)_eco.png
 
 # targets that sign-off does not measure
 # The SLVT share of both levels' final netlists, and no M7 wire of the
@@ -555,7 +573,7 @@ HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 
 .PHONY: handoff
-handoff: $(PART)-gds $(PART)-views $(TOP)-metal-gds flat-timing view-check
+handoff: $(PART)-gds $(PART)-views $(TOP)-gds flat-timing view-check
 	@mkdir -p $(HANDOFF_DIR)/$(PART) $(HANDOFF_DIR)/$(TOP) $(HANDOFF_DIR)/reports $(HANDOFF_DIR)/rtl
 	cp --parents $(sort $(PART_RTL) $(TOP_RTL)) $(HANDOFF_DIR)/rtl/
 	cp $(PART_DIR)/final.gds $(HANDOFF_DIR)/$(PART)/$(PART).gds
@@ -564,20 +582,23 @@ handoff: $(PART)-gds $(PART)-views $(TOP)-metal-gds flat-timing view-check
 	cp $(PART_SDC) $(HANDOFF_DIR)/$(PART)/$(PART).sdc
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(PART_DIR)/views/$(PART)_$$corner.lib $(HANDOFF_DIR)/$(PART)/; \
+	  cp $(PART_DIR)/views_g900/$(PART)_$$corner.lib $(HANDOFF_DIR)/$(PART)/$(PART)_g900_$$corner.lib; \
 	  cp $(PART_DIR)/final_$$corner.spef $(HANDOFF_DIR)/$(PART)/$(PART)_$$corner.spef; \
 	  cp $(TOP_FINAL_DIR)/final_$$corner.spef $(HANDOFF_DIR)/$(TOP)/$(TOP)_$$corner.spef; \
 	done
 	cp $(TOP_FINAL_DIR)/final.gds $(HANDOFF_DIR)/$(TOP)/$(TOP).gds
 	cp $(TOP_FINAL_DIR)/final.v $(HANDOFF_DIR)/$(TOP)/$(TOP).v
 	cp $(TOP_SDC) $(HANDOFF_DIR)/$(TOP)/$(TOP).sdc
-	cp signoff/$(PART).budget.toml doc/budgets.rst $(HANDOFF_DIR)/reports/
-	cp $(FLAT_DIR)/*.txt $(HANDOFF_DIR)/reports/
+	cp signoff/$(PART).budget.toml signoff/$(PART)_g900.budget.toml doc/budgets.rst $(HANDOFF_DIR)/reports/
+	$(foreach grade,$(GRADES),mkdir -p $(HANDOFF_DIR)/reports/$(notdir $(call flat_dir,$(grade))) \
+	  && cp $(call flat_dir,$(grade))/*.txt $(HANDOFF_DIR)/reports/$(notdir $(call flat_dir,$(grade)))/;)
 	cp -r $(VIEW_CHECK_DIR)/views $(HANDOFF_DIR)/reports/view_check
 	ls -l $(HANDOFF_DIR)/$(PART) $(HANDOFF_DIR)/$(TOP) $(HANDOFF_DIR)/reports
 
 # sign-off
 # Every level from the checkout to GDS, with the hand-off views, the sign-off
-# command at each level, the partition first, and the project's own checks.
+# command at each level and grade, each partition ahead of its top, and the
+# project's own checks.
 # Each step runs even when one before it failed, and the target fails if
 # anything failed. The sign-off runs record their figures in runs/signoff.csv.
 .PHONY: signoff
@@ -586,11 +607,21 @@ signoff:
 	$(MAKE) handoff || status=1; \
 	$(SIGNOFF) run signoff/$(PART).toml --record || status=1; \
 	$(SIGNOFF) run signoff/$(TOP).toml --record || status=1; \
+	$(SIGNOFF) run signoff/$(PART)_g900.toml --record || status=1; \
+	$(SIGNOFF) run signoff/$(TOP)_g900.toml --record || status=1; \
 	$(MAKE) -k scan-sim scan-sim-final scan-sim-final-faults xcheck xcheck-faults check-floorplan check-floorplan-faults check-targets \
 	  check-targets-faults flat-timing flat-timing-faults view-check view-check-faults hold-classes hold-classes-faults cell-classes \
-	  spares spares-faults spares-pictures part-unchanged part-unchanged-faults eco-paths power-delta power-delta-faults bench-faults \
+	  spares spares-faults spares-pictures bench-faults \
 	  $(PART)-equivalence $(PART)-equivalence-faults $(TOP)-equivalence $(TOP)-equivalence-faults || status=1; \
 	exit $$status
 
 include scripts/view_check/view_check.mk
-include flow/eco/metal.mk
+
+# The bench must fail on release 1.5's RTL, on LOG_LOST alone, and catch
+# each planted change of the LOG_LOST logic.
+BENCH_FAULT_DIR := $(BUILD)/bench_faults
+
+.PHONY: bench-faults
+bench-faults: tests/cases/bench/on_release_1_5.sh tests/cases/bench/log_lost_mutants.py
+	tests/cases/bench/on_release_1_5.sh $(BENCH_FAULT_DIR)/release_1.5
+	python3 tests/cases/bench/log_lost_mutants.py $(BENCH_FAULT_DIR)/mutants

@@ -11,8 +11,23 @@ if {$timing_mode ni {layout func shift}} {
     error "cmp_part.sdc: unknown mode $timing_mode"
 }
 
+# grade
+# The 1,000 ps grade and the 900 ps grade are timed on one layout. The grade
+# sets the functional period and the maximum budgets. The minimum budgets
+# hold at both, since hold does not depend on the period.
+set grade 1000
+if {[info exists ::env(GRADE)]} {
+    set grade $::env(GRADE)
+}
+if {[info exists ::GRADE]} {
+    set grade $::GRADE
+}
+if {$grade ni {1000 900}} {
+    error "cmp_part.sdc: unknown grade $grade"
+}
+
 # clk_core
-set core_period [dict get {layout 1000 func 1000 shift 5000} $timing_mode]
+set core_period [dict get [list layout $grade func $grade shift 5000] $timing_mode]
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
@@ -55,12 +70,12 @@ set input_offset [dict get {layout -3 func 0 shift 0} $timing_mode]
 
 # pattern slice, north edge
 set pattern_slice [get_ports {pat_expect[*] pat_mask[*]}]
-set_input_delay {*}$core -max 700 $pattern_slice
+set_input_delay {*}$core -max [dict get {1000 700 900 660} $grade] $pattern_slice
 set_input_delay {*}$core -min [expr {-20 + $input_offset}] $pattern_slice
 
 # response slice, south edge
 set response_slice [get_ports {rsp_valid rsp_data[*]}]
-set_input_delay {*}$core -max 650 $response_slice
+set_input_delay {*}$core -max [dict get {1000 650 900 620} $grade] $response_slice
 set_input_delay {*}$core -min [expr {-10 + $input_offset}] $response_slice
 
 # tag, reset, configuration and counter requests, east edge
@@ -102,7 +117,7 @@ set_output_delay {*}$core -min -20 [get_ports {scan_out[*]}]
 # scan enable in the layout flow
 if {$timing_mode eq "layout"} {
     # The layout flow leaves scan_en free at the functional clock, so that hold repair sees the shift paths. Its setup gets three
-    # cycles, the 2.5 ns that it has inside a shift cycle, because it changes only with the shift clock. Sign-off times these paths
+    # cycles less its 500 ps delay, within the 2.5 ns that it has inside a shift cycle, because it changes only with the shift clock. Sign-off times these paths
     # in shift mode at 5 ns, and holds scan_en at 0 in func, so this multicycle path is never used at sign-off.
     set_multicycle_path -setup 3 -from [get_ports scan_en]
     set_multicycle_path -hold 2 -from [get_ports scan_en]

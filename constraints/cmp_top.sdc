@@ -11,10 +11,25 @@ if {$timing_mode ni {layout func shift}} {
     error "cmp_top.sdc: unknown mode $timing_mode"
 }
 
+# grade
+# The 1,000 ps grade and the 900 ps grade are timed on one layout. The
+# external delays are the same at both, because the parts outside the pins
+# do not get faster with the clock.
+set grade 1000
+if {[info exists ::env(GRADE)]} {
+    set grade $::env(GRADE)
+}
+if {[info exists ::GRADE]} {
+    set grade $::GRADE
+}
+if {$grade ni {1000 900}} {
+    error "cmp_top.sdc: unknown grade $grade"
+}
+
 # clocks
-# Both are edge-aligned and timed together. Shift runs them at one period.
-set core_period [dict get {layout 1000 func 1000 shift 5000} $timing_mode]
-set axi_period [dict get {layout 2000 func 2000 shift 5000} $timing_mode]
+# Both are edge-aligned and timed together, clk_axi at half the core rate. Shift runs them at one period.
+set core_period [dict get [list layout $grade func $grade shift 5000] $timing_mode]
+set axi_period [dict get [list layout [expr {2 * $grade}] func [expr {2 * $grade}] shift 5000] $timing_mode]
 
 # The layout asks 52 ps more hold of every output than sign-off does. In
 # flat timing the register nearest the mean clock arrival, from which an
@@ -99,10 +114,10 @@ set_output_delay {*}$axi -min $output_minimum $axi_outputs
 # scan, east edge
 # Chains 0 to 21 hold clk_core flops and chain 22 the clk_axi flops, so each pin is timed on its chain's clock. scan_en reaches both.
 # Outside shift the scan data pins carry nothing, so they get all but 100 ps of the cycle.
-# In the layout flow the scan outputs take 400 ps. A partition's chain then reaches its port within the 2,500 ps that
+# In the layout flow the scan outputs take all but 600 ps of the cycle. A partition's chain then reaches its port within the 2,500 ps that
 # the partition's shift budget leaves outside it, once the port's own 2,000 ps are spent.
 set scan_delay [dict get {layout 100 func 100 shift 2000} $timing_mode]
-set scan_output_delay [dict get {layout 400 func 100 shift 2000} $timing_mode]
+set scan_output_delay [dict get [list layout [expr {$grade - 600}] func 100 shift 2000] $timing_mode]
 set scan_enable_delay [dict get {layout 0 func 0 shift 2000} $timing_mode]
 set core_chains {}
 for {set chain 0} {$chain < 22} {incr chain} {
@@ -137,7 +152,7 @@ set_false_path -hold -from $resets
 # scan enable in the layout flow
 if {$timing_mode eq "layout"} {
     # The layout flow leaves scan_en free at the functional clocks, so that hold repair sees the shift paths. Its setup gets three
-    # core cycles, the 3 ns that it has inside a shift cycle, because it changes only with the shift clock. Sign-off times these
+    # core cycles, no more than it has inside a shift cycle, because it changes only with the shift clock. Sign-off times these
     # paths in shift mode at 5 ns, and holds scan_en at 0 in func, so this multicycle path is never used at sign-off.
     set_multicycle_path -setup 3 -from [get_ports scan_en]
     set_multicycle_path -hold 2 -end -from [get_ports scan_en]

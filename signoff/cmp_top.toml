@@ -4,19 +4,8 @@ related_clocks = [["clk_core", "clk_axi"]]
 
 [files]
 synth = "build/cmp_top/synth.v"
-def = "build/cmp_top_metal/final.def"
-gds = "build/cmp_top_metal/final.gds"
-
-# release 1.6: release 1.5's top, changed in its metal layers alone
-# The LOG_LOST change is built from spare cells by rewiring, so every cell,
-# fill and tap keeps its place, and the wires on M5 and above and the vias
-# that reach them stay as they were. make start builds release 1.5 from its
-# own commit.
-[frozen]
-start = "build/release_1.5/build/cmp_top/final.def"
-keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V4"]
-reason = "a metal-only ECO on the spare cells that release 1.5 placed"
+def = "build/cmp_top/final.def"
+gds = "build/cmp_top/final.gds"
 
 [[mode]]
 name = "func"

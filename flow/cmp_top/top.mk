@@ -11,10 +11,11 @@ TOP_SDC ?= constraints/$(TOP).sdc
 TOP_PICTURES := flow/$(TOP)/picture.tcl flow/$(TOP)/route_picture.tcl
 TOP_SCRIPTS := $(wildcard flow/common/*.tcl) $(filter-out $(TOP_PICTURES),$(wildcard flow/$(TOP)/*.tcl)) $(LAYOUT_HOOK)
 
-# partition abstract and timing views, from its routed layout
+# partition abstract and timing views of the flow's grade, from its routed layout
 PART_LEF := $(PART_DIR)/views/$(PART).lef
-PART_LIB := $(PART_DIR)/views/$(PART)_slow.lib
-PART_FAST_LIB := $(PART_DIR)/views/$(PART)_fast.lib
+PART_LIB := $(call grade_views,$(FLOW_GRADE))/$(PART)_slow.lib
+PART_FAST_LIB := $(call grade_views,$(FLOW_GRADE))/$(PART)_fast.lib
+PART_BUDGET := signoff/$(PART)$(if $(filter 900,$(FLOW_GRADE)),_g900).budget.toml
 
 # the partition's input budgets and its mean clock insertion at SS and FF,
 # which the layout flow holds the top's routes to
@@ -31,7 +32,7 @@ TOP_CHAINS := clk_core:16 clk_core:17 clk_core:18 clk_core:19 clk_core:20 clk_co
 top_env = DESIGN=$(TOP) DESIGN_DIR=flow/$(TOP) COMMON_DIR=flow/common \
   RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports PLATFORM_DIR=$(PLATFORM_DIR) \
   RTL_FILES="$(TOP_RTL)" BLACK_BOXES=$(PART) SDC_FILE=$(TOP_SDC) SDC_HELPER_DIR=$(SDC_HELPER_DIR) PART_BUDGETS=$(PART_BUDGETS) \
-  LIBERTY_FILES="$(1)" LEF_FILES="$(TOP_LEFS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" THREADS=$(TOP_THREADS)
+  LIBERTY_FILES="$(1)" LEF_FILES="$(TOP_LEFS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" THREADS=$(TOP_THREADS) GRADE=$(FLOW_GRADE)
 
 $(eval $(call stamp,$(TOP_DIR)/synth.sum,$(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_SCRIPT) $(TOP_SYNTH_LIBS),$(SYNTHESIZE) $(DONT_USE_CELLS)))
 $(eval $(call stamp,$(TOP_DIR)/floorplan.sum,$(TOP_DIR)/synth.v $(PART_LEF) $(PART_LIB) $(TOP_SDC) $(TOP_SCRIPTS),$(LAYOUT)))
@@ -54,11 +55,9 @@ $(eval $(call stamp,$(TOP_DIR)/eco.sum,$(TOP_DIR)/route.odb $(TOP_BACK_INPUTS),$
 $(eval $(call stamp,$(TOP_DIR)/final.sum,$(TOP_DIR)/eco.odb $(TOP_BACK_INPUTS),$(LAYOUT)))
 $(eval $(call stamp,$(TOP_DIR)/gds.sum,$(TOP_DIR)/final.def flow/common/stream.py $(TOP_LEFS) $(TOP_GDS_FILES) $(PART_MACRO_LEFS) $(KLAYOUT_TECH),klayout $(GDS_ALLOW_EMPTY)))
 
-$(PART_BUDGETS): signoff/$(PART).budget.toml $(PART_DIR)/views/$(PART)_slow.insertion $(PART_DIR)/views/$(PART)_fast.insertion \
-  flow/$(TOP)/budgets.py
+$(PART_BUDGETS): $(PART_BUDGET) $(PART_LIB:.lib=.insertion) $(PART_FAST_LIB:.lib=.insertion) flow/$(TOP)/budgets.py
 	@mkdir -p $(@D)
-	python3 flow/$(TOP)/budgets.py signoff/$(PART).budget.toml $@ \
-	  slow=$(PART_DIR)/views/$(PART)_slow.insertion fast=$(PART_DIR)/views/$(PART)_fast.insertion
+	python3 flow/$(TOP)/budgets.py $(PART_BUDGET) $@ slow=$(PART_LIB:.lib=.insertion) fast=$(PART_FAST_LIB:.lib=.insertion)
 
 # synthesis
 .PHONY: $(TOP)-synth

@@ -6,8 +6,9 @@ set corner $::env(CORNER)
 read_spef $results/final_$corner.spef
 
 # one corner a session, since with several loaded every view takes the slow delays
-file mkdir $results/views
-write_timing_model -library_name ${design}_$corner $results/views/${design}_$corner.lib
+set views $::env(VIEWS_DIR)
+file mkdir $views
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 
 # mean clock insertion of the registers
 # The port budgets count from the mean clock arrival at the registers, which
@@ -30,7 +31,7 @@ if {[llength $insertions] == 0 || ![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.
   error "views: no clock arrival at the registers or the clock port at $corner"
 }
 set insertion [expr {[tcl::mathop::+ {*}$insertions] / [llength $insertions] - ($early + $late) / 2}]
-set stream [open $results/views/${design}_$corner.insertion w]
+set stream [open $views/${design}_$corner.insertion w]
 puts $stream [format "clk_core %.3f %d" $insertion [llength $insertions]]
 close $stream
 puts [format "views: mean clock insertion %.1f ps at %d registers at %s" $insertion [llength $insertions] $corner]
@@ -129,5 +130,5 @@ if {$corner eq "slow"} {
 # Every layer in use is closed over the whole partition but for the pins,
 # so that the top reaches the partition at its pins alone.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $results/views/$design.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

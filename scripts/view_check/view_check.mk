@@ -24,8 +24,12 @@ VIEW_CHECK_ENV := DESIGN=$(PART) NETLIST=$(PART_DIR)/final.v DB_FILE=$(PART_DIR)
 VIEW_CHECK_COMMAND := nice $(LAYOUT) -threads $(VIEW_CHECK_THREADS) -exit scripts/view_check/timing.tcl
 
 .PHONY: view-check view-check-faults
+# each grade's views against the layout timed at that grade
 view-check: $(PART_VIEWS) $(PART_DIR)/final.odb
-	$(VIEW_CHECK_ENV) scripts/view_check/run.sh $(VIEW_CHECK_DIR)/views $(PART_DIR)/views $(VIEW_CHECK_COMMAND)
+	status=0; \
+	$(foreach grade,$(GRADES),$(VIEW_CHECK_ENV) GRADE=$(grade) scripts/view_check/run.sh \
+	  $(VIEW_CHECK_DIR)/$(notdir $(call grade_views,$(grade))) $(call grade_views,$(grade)) $(VIEW_CHECK_COMMAND) || status=1;) \
+	exit $$status
 
 view-check-faults: $(PART_VIEWS)
 	python3 tests/cases/views/make_faults.py $(PART_DIR)/views $(PART) $(VIEW_CHECK_DIR)/faults
