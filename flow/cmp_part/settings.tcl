@@ -56,9 +56,19 @@ set clock_max_slew 40
 
 # The top reaches clk_core earlier than its own registers by the target, the
 # mean arrival at the registers at the slow corner, and keeps that alignment
-# within the window.
-set clock_insertion_targets {clk_core 250}
+# within the window. With the slice registers on branches of their own, the
+# tree of the rest ends some 20 ps later than the 250 ps of release 1.5.
+set clock_insertion_targets {clk_core 265}
 set clock_insertion_window 15
+
+# early branches of the slice registers
+# On the common tree the slices' registers are reached up to 14 ps before the
+# mean at SS and 8 ps at FF. Each ps that they lead at FF takes some 2.3 ps
+# of hold padding off their setup at SS, while a ps of tree buffer is only
+# 1.5 ps at SS, so their own branches lead by 30 ps at SS, within the 45 ps
+# (5% of 900 ps) that sign-off allows.
+set early_register_ports {pattern {pat_expect* pat_mask*} response {rsp_valid rsp_data*}}
+set early_register_lead 30
 
 # early branch of the macros
 set macro_clock_lead 60
@@ -66,9 +76,11 @@ set macro_lead_window 15
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
 set macro_max_skew 10
 # Where the register tree has grown, delay buffers ahead of the macros'
-# branch bring its lead back (flow/common/cts.tcl).
+# branch bring its lead back, and the slice registers' branches get theirs
+# alike (flow/common/cts.tcl).
 set clock_delay_buffer BUFx6f_ASAP7_75t_L
-set clock_delay_buffers 4
+set clock_delay_buffers 8
+set clock_delay_step 16
 
 # timing repair
 # Hold repair pads only the ends that miss its margin, with the kit's delay
@@ -88,6 +100,15 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # its own margin, which covers the 1.2 ps by which sign-off's extraction read
 # a scan link's hold below the flow's.
 set eco_hold_margin 3
+# At 900 ps the slices' inputs have less setup slack than the hold repair
+# keeps, so the ECO pads them in a second pass that keeps none: exact hold
+# padding on the routed wires is worth about 2.3 ps of setup at SS for each
+# ps at FF.
+set eco_hold_last_setup_margin 0
+# The slices' registers are padded on the routed wires alone, since the
+# estimates before routing ask them for up to 20 ps more hold than the
+# routed wires do.
+set routed_hold_only {pat_expect_q*/D pat_mask_q*/D rsp_valid_q*/D rsp_data_q*/D}
 set final_from eco
 
 # routing

@@ -107,11 +107,26 @@ set block_max_skew 10
 # top keeps 35.6 ps, and at FF, 8 to 9 ps after the top's, the partitions'
 # inputs keep 20 ps or more of hold (run 29).
 set block_lead_offset 16
+# At 900 ps the far row's pattern slices, which cross the near row, need the
+# room, and its inputs kept 28 ps or more of hold at FF, so its partitions
+# are clocked 50 ps later than the near row's. The near row keeps 16, since
+# its short slices are padded for hold and each ps later would cost more
+# padding.
+set block_lead_offsets {u_part0 70 u_part2 66}
 
 # clk_axi is matched to the clk_core registers, since both clocks are timed
 # as edge-aligned.
 set clock_alignments {clk_axi clk_core}
 set clock_alignment_window 30
+
+# early branch of the pattern tag's registers
+# They stand on the deep register tree without clock gates, so the derates
+# on some 600 ps of insertion ask them for much hold padding, which at 900
+# ps leaves their setup a few ps. Their own branch leads the registers by
+# 30 ps at SS, within the 45 ps that sign-off allows.
+set early_register_ports {tag {pat_valid pat_pattern* pat_word*}}
+set early_register_lead 30
+set early_register_feed_lead 120
 
 # early branch of the macros
 # The top's tree is deep, so the branch is fed from a tree net that leads the
@@ -143,6 +158,14 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # where sign-off reads up to 6.5 ps below the flow.
 set eco_hold_margin 3
 set partition_hold_margin 7
+# The slices' pins at the partitions are padded on the routed wires alone,
+# in a second pass that keeps 10 ps of setup, since at 900 ps the near
+# row's slices have less setup slack than the first pass keeps. Padding
+# from before routing goes again on paths under 5 ps of setup where the
+# routed wires keep the hold margin without it.
+set routed_hold_only {u_part*/pat_* u_part*/rsp_*}
+set eco_unpad_setup_margin 5
+set eco_hold_last_setup_margin 10
 # Sign-off's extraction reaches the stage registers' clock pins up to 20 ps
 # later at FF than the flow's, and read the hold from the partitions' outputs
 # into them 8 ps below the flow, after the ECO's own routes had taken up to

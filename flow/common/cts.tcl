@@ -47,6 +47,45 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $macro_pins] macros off the clock nets"
 
+# port registers off the clock nets
+# The registers behind the slice inputs sit on the tree without clock gates,
+# which reaches them earlier than the gated registers at SS and about as
+# early at FF. Their hold padding costs some 2.3 ps of setup at SS for each
+# ps at FF, and a tree buffer only 1.5, so they are hung on early branches of
+# their own, which lead the registers by early_register_lead at SS.
+set early_pins {}
+if {[info exists early_register_ports]} {
+  set register_masters [lsort -unique [lmap cell [all_registers -cells] {get_property $cell ref_name}]]
+  foreach {group ports} $early_register_ports {
+    set found {}
+    set nets [lmap port [get_ports $ports] {[$block findBTerm [get_full_name $port]] getNet}]
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] in $register_masters} {
+          dict set found [$inst getName] $inst
+        } elseif {[get_property [lindex [get_lib_cells */[[$inst getMaster] getName]] 0] is_buffer]} {
+          lappend nets [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    foreach inst [dict values $found] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isInputSignal] && [sta::is_clock [sta_pin $iterm]]} {
+          dict lappend early_pins $group [list $iterm $net]
+          $iterm disconnect
+        }
+      }
+    }
+    puts "cts: [llength [dict get $early_pins $group]] $group registers off the clock nets"
+  }
+}
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 estimate_parasitics -placement
@@ -54,7 +93,8 @@ estimate_parasitics -placement
 # branches of the blocks
 # Each clock's blocks get a branch from beside the root of the tree. The
 # registers' tree or the branch is then delayed until the blocks are reached
-# ahead of the registers by the insertion delay that their views give.
+# ahead of the registers by the largest lead that a block asks for, the
+# insertion delay that its view gives less its offset.
 dict for {net pins} $block_pins {
   set clock [get_clocks [dict get $source_nets $net]]
   set name [get_name $clock]
@@ -75,7 +115,7 @@ dict for {net pins} $block_pins {
   while 1 {
     set arrivals [dict values [clock_arrivals $name slow [lmap iterm $pins {sta_pin $iterm}]]]
     set lead [expr {[register_mean $clock] - [mean $arrivals]}]
-    set target [expr {[mean [lmap iterm $pins {view_insertion [sta_pin $iterm] slow}]] - $block_lead_offset}]
+    set target [tcl::mathfunc::max {*}[lmap iterm $pins {block_lead_target [sta_pin $iterm]}]]
     if {$count > 0} {
       set step [expr {abs($lead - $last_lead)}]
     }
@@ -172,43 +212,8 @@ dict for {net clock} $source_nets {
   }
 
   if {[info exists macro_feed_lead]} {
-    set mean [register_mean [get_clocks $clock]]
-    set latest [expr {$mean - $macro_feed_lead}]
-    # Tree buffers whose outputs lead by macro_feed_lead to twice the window
-    # more; where the tree's levels step past that band, as a tree changed by
-    # a few sinks may, the band widens in steps of the window.
-    set best {}
-    set candidates {}
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      set output [$inst findITerm Y]
-      if {![string match clkbuf* $name] || $output eq "NULL" || [$output getNet] eq "NULL"} {
-        continue
-      }
-      set times [clock_arrivals $clock slow [get_pins $name/Y]]
-      if {[dict size $times] == 0} {
-        continue
-      }
-      lappend candidates [list $output [lindex [dict values $times] 0]]
-    }
-    for {set band 2} {$best eq {} && $band <= 6} {incr band} {
-    foreach candidate $candidates {
-      lassign $candidate output time
-      if {$time > $latest || $time < $latest - $band * $macro_lead_window} {
-        continue
-      }
-      lassign [place_of $output] buffer_x buffer_y
-      set distance [expr {abs($buffer_x - [microns [expr {$x / [llength $pins]}]]) + abs($buffer_y - [microns [expr {$y / [llength $pins]}]])}]
-      if {$best eq {} || $distance < $best_distance} {
-        set best [$output getNet]
-        set best_distance $distance
-      }
-    }
-    }
-    if {$best eq {}} {
-      error "cts: no net of the $clock tree leads its registers by $macro_feed_lead ps"
-    }
-    set feed $best
+    set feed [tree_feed $clock $macro_feed_lead $macro_lead_window \
+      [microns [expr {$x / [llength $pins]}]] [microns [expr {$y / [llength $pins]}]]]
   }
 
   set loads {}
@@ -247,6 +252,75 @@ dict for {net clock} $source_nets {
 }
 estimate_parasitics -placement
 
+# early branches of the port registers
+# Each group gets a branch fed from the output of the tree's root buffer,
+# with a tree of its own, and delay buffers ahead of it until it leads the
+# registers by early_register_lead within half a buffer's step.
+dict for {group entries} $early_pins {
+  set x 0
+  set y 0
+  set loads {}
+  foreach entry $entries {
+    lassign $entry iterm net
+    $iterm connect $net
+    lassign [place_of $iterm] pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+    lappend loads [sta_pin $iterm]
+  }
+  set count [llength $entries]
+  set clock [get_clocks [dict get $source_nets $net]]
+  set feed [root_output $net]
+  if {[info exists early_register_feed_lead]} {
+    set feed [tree_feed [get_name $clock] $early_register_feed_lead $clock_delay_step [expr {$x / $count}] [expr {$y / $count}]]
+  }
+  foreach iterm [lmap entry $entries {lindex $entry 0}] {
+    $iterm disconnect
+    $iterm connect $feed
+  }
+  set buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins $loads \
+    -location [list [expr {$x / $count}] [expr {$y / $count}]] -buffer_name ${group}_clkbuf -net_name ${group}_clk]
+  set group_net [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
+  clock_tree_synthesis -clk_nets [$group_net getName] -buf_list $clock_buffers \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew
+  estimate_parasitics -placement
+  set group_root [[$block findInst [get_full_name $buffer]] findITerm A]
+  for {set delays 0} {$delays < $clock_delay_buffers} {incr delays} {
+    set lead [expr {[register_mean $clock] - [mean [dict values [clock_arrivals [get_name $clock] slow $loads]]]}]
+    if {$lead - $early_register_lead <= $clock_delay_step / 2.0} {
+      break
+    }
+    set group_root [delay_ahead $group_root [get_name $clock]_${group}_delay]
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %d %s registers on %s, %.1f ps ahead of the registers, %d delay buffers" \
+    $count $group [$group_net getName] $lead $delays]
+}
+
+# leads of single blocks
+# The macros' branch and the other clock's tree change the registers' mean
+# arrival after the blocks' branch was delayed. Each block that still leads
+# its own target by over half a step, since the branch reaches the blocks
+# unevenly or their targets differ, gets delay buffers of its own beside its
+# clock pin.
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  foreach pin [dict keys [clock_arrivals $name slow [block_clock_pins]]] {
+    set pin [get_pins $pin]
+    set target [block_lead_target $pin]
+    for {set count 0} {$count < $clock_delay_buffers} {incr count} {
+      set lead [expr {[register_mean $clock] - [lindex [dict values [clock_arrivals $name slow $pin]] 0]}]
+      if {$lead - $target <= $clock_delay_step / 2.0} {
+        break
+      }
+      delay_ahead [sta::sta_to_db_pin $pin] ${name}_block_delay
+      estimate_parasitics -placement
+    }
+    puts [format "cts: %s %.1f ps ahead of the registers for %.1f, %d delay buffers of its own" \
+      [get_full_name $pin] $lead $target $count]
+  }
+}
+
 # The delays are kept through timing repair, which would take them for
 # needless buffers.
 if {[llength $delay_buffers] > 0} {
@@ -263,7 +337,7 @@ foreach clock [all_clocks] {
     }
   }
   dict for {pin time} [clock_arrivals $name slow [block_clock_pins]] {
-    set target [expr {[view_insertion [get_pins $pin] slow] - $block_lead_offset}]
+    set target [block_lead_target [get_pins $pin]]
     if {abs($mean - $time - $target) > $block_lead_window} {
       error [format "cts: %s is reached %.1f ps ahead of the registers, not %.1f" $pin [expr {$mean - $time}] $target]
     }
@@ -290,7 +364,7 @@ if {[file exists $::env(DESIGN_DIR)/budgets.tcl]} {
   partition_input_budgets max
 }
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $tree_hold_margin $hold_setup_margin
+repair_hold_estimated $tree_hold_margin $hold_setup_margin
 detailed_placement
 check_placement
 

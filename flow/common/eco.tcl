@@ -28,13 +28,20 @@ proc block_lead {clock pins} {
   expr {[register_mean $clock] - [mean [dict values [clock_arrivals [get_name $clock] slow [get_pins $pins]]]]}
 }
 
-# delay buffers of one kind that still have the stock size
-proc stock_delay_buffers {prefix} {
+# clock buffers in the chain that drives a block's clock pin alone
+proc own_clock_buffers {iterm} {
   set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ${prefix}* [$inst getName]] && [[$inst getMaster] getName] eq $::clock_delay_buffer} {
-      lappend found $inst
+  while 1 {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || [llength [[$iterm getNet] getITerms]] != 2} {
+      break
     }
+    set cell [lindex [get_lib_cells -quiet */[[[$driver getInst] getMaster] getName]] 0]
+    if {$cell eq "" || ![get_property $cell is_buffer]} {
+      break
+    }
+    lappend found [$driver getInst]
+    set iterm [[$driver getInst] findITerm A]
   }
   return $found
 }
@@ -46,73 +53,71 @@ proc resize_held {inst master} {
 }
 
 set trimmed {}
+set stock_sizes {}
 
 # trees aligned again on the routed wires
 # Routing moves the blocks' branch and the registers' tree apart by up to
 # some 20 ps, and clk_axi from clk_core alike. Delay buffers ahead of the
-# branch or of a tree's root bring them back within half a buffer's step.
-# Each stands beside the cell that it drives, so its own nets are taken
-# without parasitics until they are routed.
+# registers' tree bring every block up to its lead, and then delay buffers
+# of each block's own, beside its clock pin, bring it back within half a
+# buffer's step. Each stands beside the cell that it drives, so its own nets
+# are taken without parasitics until they are routed.
 if {[info exists clock_tree_blocks]} {
   foreach clock [all_clocks] {
-    set pins [dict keys [clock_arrivals [get_name $clock] slow [block_clock_pins]]]
+    set name [get_name $clock]
+    set pins [get_pins [dict keys [clock_arrivals $name slow [block_clock_pins]]]]
     if {[llength $pins] == 0} {
       continue
     }
-    set branch_root [tree_root $clock [sta::sta_to_db_pin [get_pins [lindex $pins 0]]]]
     set register_root [tree_root $clock [sta::sta_to_db_pin [lindex [register_clock_pins $clock] 0]]]
     for {set count 0} {$count < $clock_delay_buffers} {incr count} {
-      set lead [expr {[register_mean $clock] - [mean [dict values [clock_arrivals [get_name $clock] slow [get_pins $pins]]]]}]
-      set target [expr {[mean [lmap pin $pins {view_insertion [get_pins $pin] slow}]] - $block_lead_offset}]
-      if {abs($lead - $target) <= $clock_delay_step / 2.0} {
+      set shortfall [tcl::mathfunc::max {*}[lmap pin $pins {expr {[block_lead_target $pin] - [block_lead $clock $pin]}}]]
+      if {$shortfall <= $clock_delay_step / 2.0} {
         break
       }
-      if {$lead > $target} {
-        set branch_root [delay_ahead $branch_root [get_name $clock]_block_delay]
-      } else {
-        set register_root [delay_ahead $register_root [get_name $clock]_tree_delay]
-      }
+      set register_root [delay_ahead $register_root ${name}_tree_delay]
     }
-    puts [format "eco: blocks of %s %.1f ps ahead of its registers for %.1f, %d delay buffers" [get_name $clock] $lead $target $count]
+    puts [format "eco: registers of %s delayed by %d buffers, the blocks' largest shortfall %.1f ps" $name $count $shortfall]
 
-    # trim by size
-    # A delay buffer moves the lead by some 16 ps, so the loop can leave it
-    # up to 8 ps off, and the pattern slices' room to their budget pays for
-    # that. Single delay buffers then take a slower size: on the branch where
-    # the blocks lead too much, adding one there if it has none, and on the
-    # registers' tree where they lead too little.
-    set error [expr {$lead - $target}]
-    if {$error > $clock_trim_window && [llength [stock_delay_buffers [get_name $clock]_block_delay]] == 0} {
-      set branch_root [delay_ahead $branch_root [get_name $clock]_block_delay]
-      set_dont_touch [lindex $delay_buffers end]
-      set error [expr {[block_lead $clock $pins] - $target}]
-    }
-    while {abs($error) > $clock_trim_window} {
-      set side [expr {$error > 0 ? "block" : "tree"}]
-      set free [stock_delay_buffers [get_name $clock]_${side}_delay]
-      if {[llength $free] == 0} {
-        break
-      }
-      set inst [lindex $free 0]
-      set stock [$inst getMaster]
-      set best $stock
-      set best_error $error
-      foreach cell $clock_trim_buffers {
-        resize_held $inst [[ord::get_db] findMaster $cell]
-        set trial [expr {[block_lead $clock $pins] - $target}]
-        if {abs($trial) < abs($best_error)} {
+    foreach pin $pins {
+      set target [block_lead_target $pin]
+      set added 0
+      while 1 {
+        # trim by size
+        # A delay buffer moves the lead by some 16 ps. The buffers that drive
+        # the block's clock pin alone take the size, their own or a slower
+        # one, that leaves the lead nearest its target.
+        set error [expr {[block_lead $clock $pin] - $target}]
+        foreach inst [own_clock_buffers [sta::sta_to_db_pin $pin]] {
+          if {![dict exists $stock_sizes [$inst getName]]} {
+            dict set stock_sizes [$inst getName] [[$inst getMaster] getName]
+          }
           set best [$inst getMaster]
-          set best_error $trial
+          set best_error $error
+          foreach cell [list [dict get $stock_sizes [$inst getName]] {*}$clock_trim_buffers] {
+            resize_held $inst [[ord::get_db] findMaster $cell]
+            set trial [expr {[block_lead $clock $pin] - $target}]
+            if {abs($trial) < abs($best_error)} {
+              set best [$inst getMaster]
+              set best_error $trial
+            }
+          }
+          resize_held $inst $best
+          if {[$best getName] ne [dict get $stock_sizes [$inst getName]]} {
+            lappend trimmed [$inst getName]
+          }
+          set error $best_error
         }
+        if {$error <= $clock_delay_step / 2.0 || $added == $clock_delay_buffers} {
+          break
+        }
+        delay_ahead [sta::sta_to_db_pin $pin] ${name}_block_delay
+        set_dont_touch [lindex $delay_buffers end]
+        incr added
       }
-      resize_held $inst $best
-      if {$best eq $stock} {
-        break
-      }
-      lappend trimmed [$inst getName]
-      set error $best_error
+      puts [format "eco: %s %.1f ps ahead of the registers, %.1f off its lead, %d delay buffers added" \
+        [get_full_name $pin] [block_lead $clock $pin] $error $added]
     }
-    puts [format "eco: blocks of %s %.1f ps off their lead after %d delay buffers sized" [get_name $clock] $error [llength $trimmed]]
   }
 }
 if {[info exists clock_alignments]} {
@@ -152,6 +157,49 @@ if {[info exists eco_hold_uncertainty]} {
   }
 }
 repair_hold $eco_hold_margin $eco_hold_setup_margin
+
+# Hold is a must and setup room is not, so the ends that the pass above left
+# for want of setup slack are padded in a second pass down to the last
+# setup margin.
+if {[info exists eco_hold_last_setup_margin]} {
+  repair_hold $eco_hold_margin $eco_hold_last_setup_margin
+}
+
+# padding that the routed wires do not need
+# Before routing, the estimates read some paths up to 60 ps shorter than
+# the routed wires, and the padding then added can leave such a path far
+# over its hold margin and short of setup. On each path that misses
+# eco_unpad_setup_margin, a hold buffer is taken out again where every path
+# through it keeps the hold margin without its delay at FF.
+set unpadded_nets {}
+if {[info exists eco_unpad_setup_margin]} {
+  set removed {}
+  set paths [find_timing_paths -path_delay max -slack_max $eco_unpad_setup_margin -group_path_count 1000 -endpoint_path_count 1]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set inst [get_cells -of_objects $pin]
+      set name [get_full_name $inst]
+      if {[get_property $inst ref_name] ni $hold_cells || [dict exists $removed $name] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set input [get_pins $name/A]
+      set delay [expr {min([get_property $pin arrival_min_rise] - [get_property $input arrival_min_rise], \
+        [get_property $pin arrival_min_fall] - [get_property $input arrival_min_fall])}]
+      if {[get_property $pin slack_min] - $delay > $eco_hold_margin} {
+        set db_inst [$block findInst $name]
+        foreach iterm [$db_inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend unpadded_nets [[$iterm getNet] getName]
+          }
+        }
+        dict set removed $name 1
+        remove_buffers $name
+      }
+    }
+  }
+  puts "eco: [dict size $removed] hold buffers taken out on [llength $paths] paths under $eco_unpad_setup_margin ps of setup"
+}
 foreach inst [$block getInsts] {
   if {[dict exists $places [$inst getName]] && ![$inst isBlock] && [$inst getName] ni $trimmed} {
     $inst setPlacementStatus LOCKED
@@ -165,6 +213,12 @@ foreach inst [$block getInsts] {
 }
 
 set touched {}
+foreach name $unpadded_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $places $name] || [dict get $places $name] ne [$inst getLocation] || $name in $trimmed} {

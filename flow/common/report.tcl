@@ -9,6 +9,21 @@ proc repair_hold {margin setup_margin} {
   set_dont_use [get_lib_cells $::hold_cells]
 }
 
+# hold repair on estimated wires
+# The ends in routed_hold_only are left to the ECO, which pads them on the
+# routed wires, where the estimates' error does not turn into padding that
+# setup then pays for.
+proc repair_hold_estimated {margin setup_margin} {
+  if {[info exists ::routed_hold_only]} {
+    set pins [get_pins $::routed_hold_only]
+    set_false_path -hold -to $pins
+  }
+  repair_hold $margin $setup_margin
+  if {[info exists ::routed_hold_only]} {
+    unset_path_exceptions -hold -to $pins
+  }
+}
+
 # arrival at each clock pin of a clock, midway between early and late
 proc clock_arrivals {clock scene pins} {
   set found {}
@@ -124,11 +139,81 @@ proc first_load {net} {
 
 proc place_of {iterm} {
   set box [[$iterm getInst] getBBox]
+  if {[[$iterm getInst] isBlock]} {
+    set box [$iterm getBBox]
+  }
   list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc sta_pin {iterm} {
   get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# tree net nearest to a place among those that lead the registers by lead to
+# twice the window more; where the tree's levels step past that band, as a
+# tree changed by a few sinks may, the band widens in steps of the window
+proc tree_feed {clock lead window x y} {
+  set latest [expr {[register_mean [get_clocks $clock]] - $lead}]
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set output [$inst findITerm Y]
+    if {![string match clkbuf* $name] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set times [clock_arrivals $clock slow [get_pins $name/Y]]
+    if {[dict size $times] == 0} {
+      continue
+    }
+    lappend candidates [list $output [lindex [dict values $times] 0]]
+  }
+  for {set band 2} {$band <= 6} {incr band} {
+    set best {}
+    foreach candidate $candidates {
+      lassign $candidate output time
+      if {$time > $latest || $time < $latest - $band * $window} {
+        continue
+      }
+      lassign [place_of $output] buffer_x buffer_y
+      set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+      if {$best eq {} || $distance < $best_distance} {
+        set best [$output getNet]
+        set best_distance $distance
+      }
+    }
+    if {$best ne {}} {
+      return $best
+    }
+  }
+  error "cts: no net of the $clock tree leads its registers by $lead ps"
+}
+
+# output net of the first buffer behind a clock's source net, the root of
+# its tree
+proc root_output {net} {
+  foreach iterm [$net getITerms] {
+    set cell [lindex [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]] 0]
+    if {[$iterm isInputSignal] && $cell ne "" && [get_property $cell is_buffer]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal]} {
+          return [$output getNet]
+        }
+      }
+    }
+  }
+  return $net
+}
+
+# lead of a block's clock pin ahead of the registers that its view asks for,
+# less the block's offset (block_lead_offsets by instance, else
+# block_lead_offset)
+proc block_lead_target {pin} {
+  set offset $::block_lead_offset
+  set inst [get_full_name [get_cells -of_objects $pin]]
+  if {[info exists ::block_lead_offsets] && [dict exists $::block_lead_offsets $inst]} {
+    set offset [dict get $::block_lead_offsets $inst]
+  }
+  expr {[view_insertion $pin slow] - $offset}
 }
 
 # one buffer more ahead of a clock pin, placed beside its cell; returns the
