@@ -27,18 +27,26 @@ SLOW_CELL_LIBS := \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+  $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
 FAST_CELL_LIBS := $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
 TYPICAL_CELL_LIBS := $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
-CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_LEFS := \
   $(LEF_DIR)/asap7_tech_1x_201209.lef \
-  $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef
+  $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 
 # Flops without a scan twin (DFFHQx4, the falling-edge and reset flops) and
 # latches are barred, so that every register can take a mux-D scan flop.
-DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+# The SLVT cells are barred from synthesis and repair; the ECO gives them to
+# cells by slack alone.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_SL
 
 # macro abstracts
 # The kit's abstract of fakeregfile_128x64 starts its M4 supply stripes 24 nm
@@ -224,7 +232,7 @@ clean-$(PART):
 # scan shift simulation
 # Every chain of both levels is flushed on the stitched netlists, and again on
 # the final netlists. The kit's cell models are of the RVT cells alone, so the
-# LVT names are given to a copy.
+# LVT and SLVT names are given to copies.
 SIM_DIR := $(BUILD)/scan_flush
 SIM_THREADS ?= 4
 SIM_CELLS := $(SIM_DIR)/cells_lvt.v
@@ -237,6 +245,7 @@ PART_CHAIN_REPORT := $(PART_DIR)/reports/stitch_chains.txt
 $(SIM_CELLS): $(KIT_MODELS)
 	@mkdir -p $(@D)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $^ > $@
+	awk '/^module /{copy = 1} copy {print} /^endmodule/{copy = 0}' $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' >> $@
 
 .PHONY: scan-sim
 scan-sim: $(SIM_CELLS) $(FLUSH) $(PART_DIR)/stitch.odb $(TOP_DIR)/stitch.odb
@@ -400,7 +409,7 @@ flat-timing: $(FLAT_REPORTS)
 	cat $^
 	status=0; \
 	$(foreach grade,$(GRADES),python3 scripts/flat_timing/boundary.py --budget $(call flat_budget,$(grade)) \
-	  --pending signoff/pending --report $(call flat_dir,$(grade))/boundary.txt \
+	  --name boundary$(if $(filter 900,$(grade)),_g900) --pending signoff/pending --report $(call flat_dir,$(grade))/boundary.txt \
 	  $(FLAT_RUNS:%=$(call flat_dir,$(grade))/%_pins.txt) || status=1;) \
 	exit $$status
 
@@ -500,19 +509,27 @@ spares-faults: $(PART_DIR)/final.odb $(TOP_FINAL_DIR)/final.odb $(SPARE_CHECK) t
 # by KLayout's Python module
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
+# pictures of both levels with the SLVT cells marked
+.PHONY: slvt-pictures
+slvt-pictures: $(PART_DIR)/final.odb $(TOP_FINAL_DIR)/final.odb scripts/slvt/picture.py
+	@mkdir -p $(TARGETS_DIR)
+	$(KLAYOUT_PYTHON) scripts/slvt/picture.py --def $(PART_DIR)/final.def --lef $(PART_LEFS) -o $(TARGETS_DIR)/$(PART)_slvt.png
+	$(KLAYOUT_PYTHON) scripts/slvt/picture.py --def $(TOP_FINAL_DIR)/final.def --lef $(TOP_LEFS) -o $(TARGETS_DIR)/$(TOP)_slvt.png
+
 spares-pictures: $(PART_DIR)/final.odb $(TOP_FINAL_DIR)/final.odb scripts/spares/picture.py
 	@mkdir -p $(SPARES_DIR)
 	$(KLAYOUT_PYTHON) scripts/spares/picture.py --def $(PART_DIR)/final.def --lef $(PART_LEFS) --ring 6 -o $(SPARES_DIR)/$(PART).png
 	$(KLAYOUT_PYTHON) scripts/spares/picture.py --def $(TOP_FINAL_DIR)/final.def --lef $(TOP_LEFS) --ring 10 -o $(SPARES_DIR)/$(TOP).png
 
 # targets that sign-off does not measure
-# The SLVT share of both levels' final netlists, and no M7 wire of the
-# routed top in the PLL keep-out. Both must fail on planted faults.
+# The SLVT share of each level's final netlist and of the whole chip with its
+# four partitions, and no M7 wire of the routed top in the PLL keep-out.
+# Both must fail on planted faults.
 TARGETS_DIR := $(BUILD)/targets
 
 .PHONY: check-targets check-targets-faults
 check-targets: $(PART_DIR)/final.odb $(TOP_FINAL_DIR)/final.odb scripts/targets/targets.py
-	python3 scripts/targets/targets.py --netlist $(PART_DIR)/final.v --netlist $(TOP_FINAL_DIR)/final.v \
+	python3 scripts/targets/targets.py --netlist '$(PART_DIR)/final.v*4' --netlist $(TOP_FINAL_DIR)/final.v \
 	  --top-def $(TOP_FINAL_DIR)/final.def
 
 check-targets-faults: $(PART_DIR)/final.odb $(TOP_FINAL_DIR)/final.odb scripts/targets/targets.py tests/cases/targets/make_faults.py
@@ -611,7 +628,7 @@ signoff:
 	$(SIGNOFF) run signoff/$(TOP)_g900.toml --record || status=1; \
 	$(MAKE) -k scan-sim scan-sim-final scan-sim-final-faults xcheck xcheck-faults check-floorplan check-floorplan-faults check-targets \
 	  check-targets-faults flat-timing flat-timing-faults view-check view-check-faults hold-classes hold-classes-faults cell-classes \
-	  spares spares-faults spares-pictures bench-faults \
+	  spares spares-faults spares-pictures slvt-pictures bench-faults \
 	  $(PART)-equivalence $(PART)-equivalence-faults $(TOP)-equivalence $(TOP)-equivalence-faults || status=1; \
 	exit $$status
 

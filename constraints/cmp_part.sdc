@@ -70,12 +70,12 @@ set input_offset [dict get {layout -3 func 0 shift 0} $timing_mode]
 
 # pattern slice, north edge
 set pattern_slice [get_ports {pat_expect[*] pat_mask[*]}]
-set_input_delay {*}$core -max [dict get {1000 700 900 660} $grade] $pattern_slice
+set_input_delay {*}$core -max [dict get {1000 700 900 675} $grade] $pattern_slice
 set_input_delay {*}$core -min [expr {-20 + $input_offset}] $pattern_slice
 
 # response slice, south edge
 set response_slice [get_ports {rsp_valid rsp_data[*]}]
-set_input_delay {*}$core -max [dict get {1000 650 900 620} $grade] $response_slice
+set_input_delay {*}$core -max [dict get {1000 650 900 630} $grade] $response_slice
 set_input_delay {*}$core -min [expr {-10 + $input_offset}] $response_slice
 
 # tag, reset, configuration and counter requests, east edge
@@ -85,7 +85,7 @@ set_input_delay {*}$core -min [expr {5 + $input_offset}] $east_inputs
 
 # summary and counter read data, east edge
 set east_outputs [get_ports {sum_valid sum_count[*] sum_first[*] sum_error sum_overrun cnt_rdata[*] cnt_rvalid cnt_busy}]
-set_output_delay {*}$core -max 300 $east_outputs
+set_output_delay {*}$core -max [dict get {1000 300 900 310} $grade] $east_outputs
 set_output_delay {*}$core -min -35 $east_outputs
 
 # scan, east edge

@@ -1,5 +1,5 @@
-# port budgets of the 900 ps grade, first table, derived in doc/budgets.rst
-# from release 1.6's floorplan; the minimums are the 1,000 ps grade's
+# port budgets of the 900 ps grade, second table, derived in doc/budgets.rst
+# from the flat timing of run 35; the minimums are the 1,000 ps grade's
 
 kind = "block"
 kit = "asap7"
@@ -7,12 +7,12 @@ kit = "asap7"
 # pattern slice
 [[timing.port]]
 name = "pat_*"
-input_ns = [-0.02, 0.66]
+input_ns = [-0.02, 0.675]
 
 # response slice
 [[timing.port]]
 name = "rsp_*"
-input_ns = [-0.01, 0.62]
+input_ns = [-0.01, 0.63]
 
 # east edge, from the top's stage registers
 [[timing.port]]
@@ -31,12 +31,12 @@ input_ns = [0.005, 0.3]
 [[timing.port]]
 name = "cnt_*"
 input_ns = [0.005, 0.3]
-output_ns = [-0.035, 0.3]
+output_ns = [-0.035, 0.31]
 
 # east edge, to the top's stage registers
 [[timing.port]]
 name = "sum_*"
-output_ns = [-0.035, 0.3]
+output_ns = [-0.035, 0.31]
 
 # scan
 [[timing.port]]

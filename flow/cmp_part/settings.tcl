@@ -65,10 +65,12 @@ set clock_insertion_window 15
 # On the common tree the slices' registers are reached up to 14 ps before the
 # mean at SS and 8 ps at FF. Each ps that they lead at FF takes some 2.3 ps
 # of hold padding off their setup at SS, while a ps of tree buffer is only
-# 1.5 ps at SS, so their own branches lead by 30 ps at SS, within the 45 ps
+# 1.5 ps at SS, so their own branches lead by 36 ps at SS, within the 45 ps
 # (5% of 900 ps) that sign-off allows.
 set early_register_ports {pattern {pat_expect* pat_mask*} response {rsp_valid rsp_data*}}
-set early_register_lead 30
+set early_register_lead 36
+set early_delay_cells {BUFx6f_ASAP7_75t_L}
+set early_delay_step 16
 
 # early branch of the macros
 set macro_clock_lead 60
@@ -109,15 +111,23 @@ set eco_hold_last_setup_margin 0
 # estimates before routing ask them for up to 20 ps more hold than the
 # routed wires do.
 set routed_hold_only {pat_expect_q*/D pat_mask_q*/D rsp_valid_q*/D rsp_data_q*/D}
+# SLVT by slack on the routed database (flow/common/eco.tcl), for the paths
+# under this much setup slack at SS.
+set vt_setup_margin 10
+set vt_rounds 3
 set final_from eco
 
 # routing
 # M1 carries the cells' own pins, and router wires on it break the V0 rule of the deck.
 set signal_layers M2-M6
 set routing_adjustment 0.25
+# The SLVT cells that the ECO gives by slack need fill of their own implant
+# beside them.
 set fill_cells {
   DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
   FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 }
 
 # spare cells (flow/common/spares.tcl)

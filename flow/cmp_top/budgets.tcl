@@ -36,6 +36,9 @@ proc partition_input_budgets {kind} {
       if {$limit eq ""} {
         error "budgets: no budget for [get_full_name $pin]"
       }
+      if {$kind eq "max" && [info exists ::partition_max_margin]} {
+        set limit [expr {$limit - $::partition_max_margin}]
+      }
       lappend pins $pin
       dict set targets [get_full_name $pin] [expr {$registers + $limit}]
     }

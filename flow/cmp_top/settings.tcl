@@ -88,6 +88,12 @@ set clock_delay_buffers 16
 set clock_trim_buffers {BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_trim_window 1
 
+# The delay of the early branches is made of the kit's delay cells, some 2.3
+# times as slow at SS as at FF against 1.5 for a buffer, so that a branch
+# that leads at SS leads further at FF, to the benefit of hold.
+set early_delay_cells {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L}
+set early_delay_step 50
+
 # The partitions get a branch of their own, which reaches their clock pins
 # earlier than the top's registers by the insertion delay that the
 # partition's view gives, so that the registers of both levels are clocked
@@ -109,10 +115,10 @@ set block_max_skew 10
 set block_lead_offset 16
 # At 900 ps the far row's pattern slices, which cross the near row, need the
 # room, and its inputs kept 28 ps or more of hold at FF, so its partitions
-# are clocked 50 ps later than the near row's. The near row keeps 16, since
+# are clocked some 60 ps later than the near row's. The near row keeps 16, since
 # its short slices are padded for hold and each ps later would cost more
 # padding.
-set block_lead_offsets {u_part0 70 u_part2 66}
+set block_lead_offsets {u_part0 80 u_part2 76}
 
 # clk_axi is matched to the clk_core registers, since both clocks are timed
 # as edge-aligned.
@@ -123,10 +129,12 @@ set clock_alignment_window 30
 # They stand on the deep register tree without clock gates, so the derates
 # on some 600 ps of insertion ask them for much hold padding, which at 900
 # ps leaves their setup a few ps. Their own branch leads the registers by
-# 30 ps at SS, within the 45 ps that sign-off allows.
+# about 40 ps at SS, within the 45 ps that sign-off allows, and the ECO
+# brings it back under early_register_limit on the routed wires.
 set early_register_ports {tag {pat_valid pat_pattern* pat_word*}}
-set early_register_lead 30
+set early_register_lead 42
 set early_register_feed_lead 120
+set early_register_limit 42
 
 # early branch of the macros
 # The top's tree is deep, so the branch is fed from a tree net that leads the
@@ -158,14 +166,27 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # where sign-off reads up to 6.5 ps below the flow.
 set eco_hold_margin 3
 set partition_hold_margin 7
+# Flat timing counts the top's inputs from the mean clock arrival over all
+# registers, which the later clocked far row puts some 20 ps after the
+# top's own registers, so the flow holds each partition input to its
+# maximum budget less this much.
+set partition_max_margin 20
+# The ECO asks the top's own scan outputs for 18 ps more hold, since flat
+# timing counts them from the mean clock arrival over all registers, which
+# at FF lies after the top's own registers.
+set eco_output_hold {clk_core {scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21]} -70}
 # The slices' pins at the partitions are padded on the routed wires alone,
 # in a second pass that keeps 10 ps of setup, since at 900 ps the near
 # row's slices have less setup slack than the first pass keeps. Padding
-# from before routing goes again on paths under 5 ps of setup where the
-# routed wires keep the hold margin without it.
+# from before routing goes again, or takes a smaller cell, on paths under
+# 20 ps of setup where the routed wires keep the hold margin without it.
 set routed_hold_only {u_part*/pat_* u_part*/rsp_*}
-set eco_unpad_setup_margin 5
+set eco_unpad_setup_margin 20
 set eco_hold_last_setup_margin 10
+# SLVT by slack on the routed database (flow/common/eco.tcl), for the paths
+# under this much setup slack at SS.
+set vt_setup_margin 35
+set vt_rounds 3
 # Sign-off's extraction reaches the stage registers' clock pins up to 20 ps
 # later at FF than the flow's, and read the hold from the partitions' outputs
 # into them 8 ps below the flow, after the ECO's own routes had taken up to
@@ -184,9 +205,13 @@ set routing_adjustment 0.15
 # columns (up to 30 fF against 24, 17 ps later), so M7 keeps its full
 # capacity (run 27).
 set layer_adjustments {M7 0.0}
+# The SLVT cells that the ECO gives by slack need fill of their own implant
+# beside them.
 set fill_cells {
   DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
   FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 }
 
 # spare cells (flow/common/spares.tcl)

@@ -285,16 +285,43 @@ dict for {group entries} $early_pins {
     -max_skew $clock_max_skew -max_slew $clock_max_slew
   estimate_parasitics -placement
   set group_root [[$block findInst [get_full_name $buffer]] findITerm A]
+
+  # The delay is made of the kit's delay cells, whose delay is some 2.3
+  # times as long at SS as at FF, against 1.5 for a tree buffer, so that the
+  # registers lead further at FF, where their hold padding is decided, than
+  # at SS. The chain grows by the largest cell while the lead is over
+  # target by half its delay, and each cell then takes the size that leaves
+  # the lead nearest the target.
+  set chain {}
   for {set delays 0} {$delays < $clock_delay_buffers} {incr delays} {
     set lead [expr {[register_mean $clock] - [mean [dict values [clock_arrivals [get_name $clock] slow $loads]]]}]
-    if {$lead - $early_register_lead <= $clock_delay_step / 2.0} {
+    if {$lead - $early_register_lead <= $early_delay_step / 2.0} {
       break
     }
-    set group_root [delay_ahead $group_root [get_name $clock]_${group}_delay]
+    set group_root [delay_ahead $group_root [get_name $clock]_${group}_delay [lindex $early_delay_cells 0]]
+    lappend chain [$group_root getInst]
     estimate_parasitics -placement
   }
-  puts [format "cts: %d %s registers on %s, %.1f ps ahead of the registers, %d delay buffers" \
-    $count $group [$group_net getName] $lead $delays]
+  foreach inst $chain {
+    set best [$inst getMaster]
+    set best_error [expr {$lead - $early_register_lead}]
+    foreach cell $early_delay_cells {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set trial [expr {[register_mean $clock] - [mean [dict values [clock_arrivals [get_name $clock] slow $loads]]] - $early_register_lead}]
+      if {abs($trial) < abs($best_error)} {
+        set best [$inst getMaster]
+        set best_error $trial
+      }
+    }
+    $inst swapMaster $best
+    estimate_parasitics -placement
+    set lead [expr {$early_register_lead + $best_error}]
+  }
+  set fast_lead [expr {[mean [dict values [clock_arrivals [get_name $clock] fast [register_clock_pins $clock]]]] \
+    - [mean [dict values [clock_arrivals [get_name $clock] fast $loads]]]}]
+  puts [format "cts: %d %s registers on %s, %.1f ps ahead of the registers at SS and %.1f at FF, %d delay cells" \
+    $count $group [$group_net getName] $lead $fast_lead $delays]
 }
 
 # leads of single blocks
@@ -308,15 +335,38 @@ foreach clock [all_clocks] {
   foreach pin [dict keys [clock_arrivals $name slow [block_clock_pins]]] {
     set pin [get_pins $pin]
     set target [block_lead_target $pin]
+    set cell [expr {[info exists block_delay_cells] ? [lindex $block_delay_cells 0] : $clock_delay_buffer}]
+    set step [expr {[info exists block_delay_cells] ? $block_delay_step : $clock_delay_step}]
+    set chain {}
     for {set count 0} {$count < $clock_delay_buffers} {incr count} {
       set lead [expr {[register_mean $clock] - [lindex [dict values [clock_arrivals $name slow $pin]] 0]}]
-      if {$lead - $target <= $clock_delay_step / 2.0} {
+      if {$lead - $target <= $step / 2.0} {
         break
       }
-      delay_ahead [sta::sta_to_db_pin $pin] ${name}_block_delay
+      lappend chain [[delay_ahead [sta::sta_to_db_pin $pin] ${name}_block_delay $cell] getInst]
       estimate_parasitics -placement
     }
-    puts [format "cts: %s %.1f ps ahead of the registers for %.1f, %d delay buffers of its own" \
+    # sizes of the block's own delay cells, each the one that leaves the
+    # lead nearest the target
+    if {[info exists block_delay_cells]} {
+      foreach inst $chain {
+        set best [$inst getMaster]
+        set best_error [expr {$lead - $target}]
+        foreach size $block_delay_cells {
+          $inst swapMaster [[ord::get_db] findMaster $size]
+          estimate_parasitics -placement
+          set trial [expr {[register_mean $clock] - [lindex [dict values [clock_arrivals $name slow $pin]] 0] - $target}]
+          if {abs($trial) < abs($best_error)} {
+            set best [$inst getMaster]
+            set best_error $trial
+          }
+        }
+        $inst swapMaster $best
+        estimate_parasitics -placement
+        set lead [expr {$target + $best_error}]
+      }
+    }
+    puts [format "cts: %s %.1f ps ahead of the registers for %.1f, %d delay cells of its own" \
       [get_full_name $pin] $lead $target $count]
   }
 }

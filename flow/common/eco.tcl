@@ -94,7 +94,11 @@ if {[info exists clock_tree_blocks]} {
           }
           set best [$inst getMaster]
           set best_error $error
-          foreach cell [list [dict get $stock_sizes [$inst getName]] {*}$clock_trim_buffers] {
+          set sizes [list [dict get $stock_sizes [$inst getName]] {*}$clock_trim_buffers]
+          if {[info exists block_delay_cells]} {
+            lappend sizes {*}$block_delay_cells
+          }
+          foreach cell [lsort -unique $sizes] {
             resize_held $inst [[ord::get_db] findMaster $cell]
             set trial [expr {[block_lead $clock $pin] - $target}]
             if {abs($trial) < abs($best_error)} {
@@ -120,6 +124,56 @@ if {[info exists clock_tree_blocks]} {
     }
   }
 }
+# early branches held under their limit on the routed wires
+# A branch that leads the registers by more than early_register_limit gets
+# a delay buffer ahead of it, and the cells ahead of the branch then take
+# the size, of the buffers and the kit's delay cells, that leaves the lead
+# nearest the target without passing the limit.
+if {[info exists early_register_limit]} {
+  foreach {group ports} $early_register_ports {
+    set branch [$block findInst ${group}_clkbuf]
+    if {$branch eq "NULL"} {
+      foreach inst [$block getInsts] {
+        if {[string match ${group}_clkbuf* [$inst getName]]} {
+          set branch $inst
+        }
+      }
+    }
+    if {$branch eq "NULL"} {
+      error "eco: no early branch of $group"
+    }
+    set clock [get_clocks clk_core]
+    set loads [lmap iterm [port_register_clock_pins $ports] {sta_pin $iterm}]
+    set group_lead [expr {[register_mean $clock] - [mean [dict values [clock_arrivals clk_core slow $loads]]]}]
+    set chain [own_clock_buffers [$branch findITerm A]]
+    if {$group_lead > $early_register_limit} {
+      delay_ahead [$branch findITerm A] clk_core_${group}_delay
+      set_dont_touch [lindex $delay_buffers end]
+      set chain [own_clock_buffers [$branch findITerm A]]
+    }
+    foreach inst $chain {
+      if {![dict exists $stock_sizes [$inst getName]]} {
+        dict set stock_sizes [$inst getName] [[$inst getMaster] getName]
+      }
+      set best [$inst getMaster]
+      set best_lead [expr {[register_mean $clock] - [mean [dict values [clock_arrivals clk_core slow $loads]]]}]
+      foreach cell [lsort -unique [list [dict get $stock_sizes [$inst getName]] $clock_delay_buffer {*}$clock_trim_buffers {*}$early_delay_cells]] {
+        resize_held $inst [[ord::get_db] findMaster $cell]
+        set trial [expr {[register_mean $clock] - [mean [dict values [clock_arrivals clk_core slow $loads]]]}]
+        if {$trial <= $early_register_limit && ($best_lead > $early_register_limit
+            || abs($trial - $early_register_lead) < abs($best_lead - $early_register_lead))} {
+          set best [$inst getMaster]
+          set best_lead $trial
+        }
+      }
+      resize_held $inst $best
+      lappend trimmed [$inst getName]
+      set group_lead $best_lead
+    }
+    puts [format "eco: %s registers %.1f ps ahead of the registers at SS" $group $group_lead]
+  }
+}
+
 if {[info exists clock_alignments]} {
   dict for {name reference} $clock_alignments {
     set clock [get_clocks $name]
@@ -139,10 +193,23 @@ if {[llength $delay_buffers] > 0} {
 }
 
 # the partitions' budgets at their pins, where the level has partitions
+# Hold is repaired against the maximum budgets in full, and the flow's
+# margin on them comes back for the SLVT step.
 if {[file exists $::env(DESIGN_DIR)/budgets.tcl]} {
   source $::env(DESIGN_DIR)/budgets.tcl
+  if {[info exists partition_max_margin]} {
+    set max_margin $partition_max_margin
+    unset partition_max_margin
+  }
   partition_input_budgets max
   partition_input_budgets min
+}
+# outputs held longer for this repair alone
+if {[info exists eco_output_hold]} {
+  source $::env(SDC_HELPER_DIR)/sdc.tcl
+  foreach {clock ports delay} $eco_output_hold {
+    set_output_delay {*}[at_mean_arrival $clock] -min $delay [get_ports $ports]
+  }
 }
 # Registers whose hold sign-off reads below the flow get a larger hold
 # uncertainty at their clock pins for this repair alone.
@@ -167,13 +234,16 @@ if {[info exists eco_hold_last_setup_margin]} {
 
 # padding that the routed wires do not need
 # Before routing, the estimates read some paths up to 60 ps shorter than
-# the routed wires, and the padding then added can leave such a path far
-# over its hold margin and short of setup. On each path that misses
-# eco_unpad_setup_margin, a hold buffer is taken out again where every path
-# through it keeps the hold margin without its delay at FF.
+# the routed wires, and the smallest delay cell is some 12 ps at FF, so
+# padding can leave a path well over its hold margin and short of setup. On
+# each path that misses eco_unpad_setup_margin, a hold buffer is taken out
+# where every path through it keeps the hold margin without it, and else
+# takes the smallest delay cell that keeps the margin.
 set unpadded_nets {}
 if {[info exists eco_unpad_setup_margin]} {
   set removed {}
+  set resized 0
+  set sizes [lsort -command {apply {{a b} {expr {[lsearch $::hold_cells $a] - [lsearch $::hold_cells $b]}}}} $hold_cells]
   set paths [find_timing_paths -path_delay max -slack_max $eco_unpad_setup_margin -group_path_count 1000 -endpoint_path_count 1]
   foreach path $paths {
     foreach point [get_property $path points] {
@@ -186,8 +256,14 @@ if {[info exists eco_unpad_setup_margin]} {
       set input [get_pins $name/A]
       set delay [expr {min([get_property $pin arrival_min_rise] - [get_property $input arrival_min_rise], \
         [get_property $pin arrival_min_fall] - [get_property $input arrival_min_fall])}]
-      if {[get_property $pin slack_min] - $delay > $eco_hold_margin} {
-        set db_inst [$block findInst $name]
+      set db_inst [$block findInst $name]
+      set at_port 0
+      foreach iterm [$db_inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] > 0} {
+          set at_port 1
+        }
+      }
+      if {!$at_port && [get_property $pin slack_min] - $delay > $eco_hold_margin} {
         foreach iterm [$db_inst getITerms] {
           if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
             lappend unpadded_nets [[$iterm getNet] getName]
@@ -195,11 +271,110 @@ if {[info exists eco_unpad_setup_margin]} {
         }
         dict set removed $name 1
         remove_buffers $name
+        continue
+      }
+      set stock [$db_inst getMaster]
+      foreach cell $sizes {
+        if {$cell eq [$stock getName]} {
+          break
+        }
+        $db_inst swapMaster [[ord::get_db] findMaster $cell]
+        if {[get_property [get_pins $name/Y] slack_min] >= $eco_hold_margin} {
+          lappend trimmed $name
+          incr resized
+          break
+        }
+        $db_inst swapMaster $stock
       }
     }
   }
-  puts "eco: [dict size $removed] hold buffers taken out on [llength $paths] paths under $eco_unpad_setup_margin ps of setup"
+  puts "eco: [dict size $removed] hold buffers taken out and $resized made smaller on [llength $paths] paths under $eco_unpad_setup_margin ps of setup"
 }
+# threshold voltage by slack
+# Each logic cell on a path short of vt_setup_margin at SS takes its SLVT
+# twin, which has the same footprint, in rounds from the worst path. Cells
+# held against repair, such as the slices' repeaters, take it too, since
+# neither their place nor their function changes. A cell
+# whose twin leaves a path through it short of the hold margin goes back.
+# The leakage recovery then gives every SLVT cell its LVT cell again where
+# all paths through it keep the setup margin without the twin.
+proc vt_twin {master} {
+  if {[string match *_ASAP7_75t_L $master]} {
+    return [string range $master 0 end-1]SL
+  }
+  return [string range $master 0 end-2]L
+}
+
+proc vt_swap {inst master} {
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  $inst setDoNotTouch $held
+}
+
+proc output_slacks {name} {
+  set worst_setup inf
+  set worst_hold inf
+  foreach pin [get_pins -quiet $name/*] {
+    if {[get_property $pin direction] eq "output"} {
+      set worst_setup [expr {min($worst_setup, [get_property $pin slack_max])}]
+      set worst_hold [expr {min($worst_hold, [get_property $pin slack_min])}]
+    }
+  }
+  list $worst_setup $worst_hold
+}
+
+if {[info exists max_margin]} {
+  set partition_max_margin $max_margin
+  partition_input_budgets max
+}
+if {[info exists vt_setup_margin]} {
+  set slvt {}
+  for {set round 0} {$round < $vt_rounds} {incr round} {
+    set changed 0
+    foreach path [find_timing_paths -path_delay max -slack_max $vt_setup_margin -group_path_count 5000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        set name [get_full_name [get_cells -of_objects $pin]]
+        set db_inst [$block findInst $name]
+        set master [[$db_inst getMaster] getName]
+        if {[dict exists $slvt $name] || ![string match *_ASAP7_75t_L $master]
+            || [regexp {^(DFF|SDF|ICG|DHL|DLL|HB|TIE|TAP|FILL|DECAP)} $master]} {
+          continue
+        }
+        if {[[ord::get_db] findMaster [vt_twin $master]] eq "NULL"} {
+          continue
+        }
+        vt_swap $db_inst [vt_twin $master]
+        if {[lindex [output_slacks $name] 1] < $eco_hold_margin} {
+          vt_swap $db_inst $master
+          continue
+        }
+        dict set slvt $name 1
+        incr changed
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  set found [dict size $slvt]
+  foreach name [dict keys $slvt] {
+    set db_inst [$block findInst $name]
+    set twin [[$db_inst getMaster] getName]
+    vt_swap $db_inst [vt_twin $twin]
+    if {[lindex [output_slacks $name] 0] < $vt_setup_margin} {
+      vt_swap $db_inst $twin
+    } else {
+      dict unset slvt $name
+    }
+  }
+  puts "eco: $found cells took SLVT on paths under $vt_setup_margin ps of setup, [dict size $slvt] kept after leakage recovery"
+}
+
 foreach inst [$block getInsts] {
   if {[dict exists $places [$inst getName]] && ![$inst isBlock] && [$inst getName] ni $trimmed} {
     $inst setPlacementStatus LOCKED

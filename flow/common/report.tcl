@@ -188,6 +188,37 @@ proc tree_feed {clock lead window x y} {
   error "cts: no net of the $clock tree leads its registers by $lead ps"
 }
 
+# clock pins of the registers behind some input ports, through buffers
+proc port_register_clock_pins {ports} {
+  set block [ord::get_db_block]
+  set masters [lsort -unique [lmap cell [all_registers -cells] {get_property $cell ref_name}]]
+  set found {}
+  set nets [lmap port [get_ports $ports] {[$block findBTerm [get_full_name $port]] getNet}]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] in $masters} {
+        dict set found [$inst getName] $inst
+      } elseif {[get_property [lindex [get_lib_cells */[[$inst getMaster] getName]] 0] is_buffer]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set pins {}
+  foreach inst [dict values $found] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [sta::is_clock [sta_pin $iterm]]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
 # output net of the first buffer behind a clock's source net, the root of
 # its tree
 proc root_output {net} {
@@ -219,9 +250,16 @@ proc block_lead_target {pin} {
 # one buffer more ahead of a clock pin, placed beside its cell; returns the
 # new buffer's input
 set delay_buffers {}
-proc delay_ahead {iterm name} {
-  set buffer [insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [sta_pin $iterm] \
+proc delay_ahead {iterm name {cell ""}} {
+  if {$cell eq ""} {
+    set cell $::clock_delay_buffer
+  }
+  unset_dont_use [get_lib_cells */$cell]
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [sta_pin $iterm] \
     -location [place_of $iterm] -buffer_name $name -net_name $name]
+  if {[lsearch -exact [lmap pattern $::env(DONT_USE_CELLS) {string match $pattern $cell}] 1] >= 0} {
+    set_dont_use [get_lib_cells */$cell]
+  }
   lappend ::delay_buffers $buffer
   [[ord::get_db_block] findInst [get_full_name $buffer]] findITerm A
 }

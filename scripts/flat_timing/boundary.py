@@ -51,12 +51,15 @@ def budget_of(ports, name, direction, mode):
     return None
 
 
+PREFIX = "boundary"
+
+
 def read_pending(path):
     rows = {}
     with open(path) as text:
         for line in text:
             fields = line.split(None, 1)
-            if fields and fields[0].startswith("boundary/"):
+            if fields and fields[0].startswith(PREFIX + "/"):
                 rows[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
     return rows
 
@@ -66,11 +69,15 @@ def main():
     parser.add_argument("--budget", required=True)
     parser.add_argument("--pending", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--name", default="boundary",
+                        help="the first part of the check's keys, and of its rows in the pending list")
     parser.add_argument("runs", nargs="+")
     args = parser.parse_args()
 
     with open(args.budget, "rb") as text:
         ports = tomllib.load(text)["timing"]["port"]
+    global PREFIX
+    PREFIX = args.name
     pending = read_pending(args.pending)
     runs = {}
     for path in args.runs:
@@ -136,7 +143,7 @@ def main():
             outside = figure > row["limit"] if bound == "max" else figure < row["limit"]
             verdict = "FAIL" if outside else "met"
             text = f"{figure:9.1f}"
-        key = f"boundary/{inst}/{pattern}/{direction}/{bound}"
+        key = f"{PREFIX}/{inst}/{pattern}/{direction}/{bound}"
         if verdict.startswith("FAIL"):
             if key in pending:
                 verdict = "OPEN (pending)"

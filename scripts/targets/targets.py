@@ -68,14 +68,23 @@ def main():
     failed = 0
     passed = 0
 
-    slvt, total = slvt_share(arguments.netlist)
-    share = 100.0 * slvt / total
-    if share <= SLVT_SHARE_MAX:
-        print(f'PASS slvt_share: {share:.1f}% ({slvt} of {total} cells), limit {SLVT_SHARE_MAX}%')
-        passed += 1
-    else:
-        print(f'FAIL slvt_share: {share:.1f}% ({slvt} of {total} cells), limit {SLVT_SHARE_MAX}%')
-        failed += 1
+    # each level, and the whole chip with a netlist's copies (PATH*COPIES)
+    chip_slvt = chip_total = 0
+    for entry in arguments.netlist:
+        path, _, copies = entry.partition('*')
+        copies = int(copies or 1)
+        slvt, total = slvt_share([path])
+        chip_slvt += copies * slvt
+        chip_total += copies * total
+        share = 100.0 * slvt / total
+        verdict = 'PASS' if share <= SLVT_SHARE_MAX else 'FAIL'
+        print(f'{verdict} slvt_share {path}: {share:.2f}% ({slvt} of {total} cells), limit {SLVT_SHARE_MAX}%')
+        passed, failed = (passed + 1, failed) if verdict == 'PASS' else (passed, failed + 1)
+    if len(arguments.netlist) > 1:
+        share = 100.0 * chip_slvt / chip_total
+        verdict = 'PASS' if share <= SLVT_SHARE_MAX else 'FAIL'
+        print(f'{verdict} slvt_share chip: {share:.2f}% ({chip_slvt} of {chip_total} cells), limit {SLVT_SHARE_MAX}%')
+        passed, failed = (passed + 1, failed) if verdict == 'PASS' else (passed, failed + 1)
 
     wires = keepout_wires(arguments.top_def, 'M7')
     if not wires:
