@@ -7,6 +7,10 @@ synth = "build/cmp_part/synth.v"
 def = "build/cmp_part/final.def"
 gds = "build/cmp_part/final.gds"
 
+# The workload runs at the grade's period.
+[power]
+workload = "test=workload +period_ns=0.9"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cmp_part.sdc"]

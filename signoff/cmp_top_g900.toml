@@ -8,6 +8,10 @@ synth = "build/cmp_top/synth.v"
 def = "build/cmp_top/final.def"
 gds = "build/cmp_top/final.gds"
 
+# The workload runs at the grade's period.
+[power]
+workload = "test=workload +period_ns=0.9"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cmp_top.sdc"]
