@@ -69,10 +69,6 @@ set clock_insertion_window 15
 # (5% of 900 ps) that sign-off allows.
 set early_register_ports {pattern {pat_expect* pat_mask*} response {rsp_valid rsp_data*}}
 set early_register_lead 36
-# The response registers' branch steps by a whole delay buffer, and at 36
-# ps it came to 41 ps in the flow and 45.9 ps at sign-off, over the limit
-# (run 36), so it aims lower.
-set early_register_leads {response 26}
 set early_delay_cells {BUFx6f_ASAP7_75t_L}
 set early_delay_step 16
 

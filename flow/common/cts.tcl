@@ -292,14 +292,10 @@ dict for {group entries} $early_pins {
   # at SS. The chain grows by the largest cell while the lead is over
   # target by half its delay, and each cell then takes the size that leaves
   # the lead nearest the target.
-  set target $early_register_lead
-  if {[info exists early_register_leads] && [dict exists $early_register_leads $group]} {
-    set target [dict get $early_register_leads $group]
-  }
   set chain {}
   for {set delays 0} {$delays < $clock_delay_buffers} {incr delays} {
     set lead [expr {[register_mean $clock] - [mean [dict values [clock_arrivals [get_name $clock] slow $loads]]]}]
-    if {$lead - $target <= $early_delay_step / 2.0} {
+    if {$lead - $early_register_lead <= $early_delay_step / 2.0} {
       break
     }
     set group_root [delay_ahead $group_root [get_name $clock]_${group}_delay [lindex $early_delay_cells 0]]
@@ -308,11 +304,11 @@ dict for {group entries} $early_pins {
   }
   foreach inst $chain {
     set best [$inst getMaster]
-    set best_error [expr {$lead - $target}]
+    set best_error [expr {$lead - $early_register_lead}]
     foreach cell $early_delay_cells {
       $inst swapMaster [[ord::get_db] findMaster $cell]
       estimate_parasitics -placement
-      set trial [expr {[register_mean $clock] - [mean [dict values [clock_arrivals [get_name $clock] slow $loads]]] - $target}]
+      set trial [expr {[register_mean $clock] - [mean [dict values [clock_arrivals [get_name $clock] slow $loads]]] - $early_register_lead}]
       if {abs($trial) < abs($best_error)} {
         set best [$inst getMaster]
         set best_error $trial
@@ -320,7 +316,7 @@ dict for {group entries} $early_pins {
     }
     $inst swapMaster $best
     estimate_parasitics -placement
-    set lead [expr {$target + $best_error}]
+    set lead [expr {$early_register_lead + $best_error}]
   }
   set fast_lead [expr {[mean [dict values [clock_arrivals [get_name $clock] fast [register_clock_pins $clock]]]] \
     - [mean [dict values [clock_arrivals [get_name $clock] fast $loads]]]}]
