@@ -232,7 +232,8 @@ clean-$(PART):
 # scan shift simulation
 # Every chain of both levels is flushed on the stitched netlists, and again on
 # the final netlists. The kit's cell models are of the RVT cells alone, so the
-# LVT and SLVT names are given to copies.
+# LVT names are given to a copy, and the SLVT names to a copy of the logic
+# cells, since no register is given SLVT.
 SIM_DIR := $(BUILD)/scan_flush
 SIM_THREADS ?= 4
 SIM_CELLS := $(SIM_DIR)/cells_lvt.v
@@ -245,7 +246,8 @@ PART_CHAIN_REPORT := $(PART_DIR)/reports/stitch_chains.txt
 $(SIM_CELLS): $(KIT_MODELS)
 	@mkdir -p $(@D)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $^ > $@
-	awk '/^module /{copy = 1} copy {print} /^endmodule/{copy = 0}' $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' >> $@
+	awk '/^module /{copy = $$2 !~ /^(DFF|SDF|DHL|DLL|ICG)/} copy {print} /^endmodule/{copy = 0}' $^ \
+	  | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' >> $@
 
 .PHONY: scan-sim
 scan-sim: $(SIM_CELLS) $(FLUSH) $(PART_DIR)/stitch.odb $(TOP_DIR)/stitch.odb
