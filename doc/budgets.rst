@@ -535,6 +535,180 @@ Release 1.5's flat timing gives +45.7 ps of setup at SS and +3.5 ps of hold
 at FF (run 30); the pattern slices keep 7.1 ps or more to their 700 ps and
 the response slices 61.6 ps to their 650 ps.
 
+The 900 ps grade
+----------------
+
+The 900 ps grade runs ``clk_core`` at 0.9 ns and ``clk_axi`` at 1.8 ns on
+the same layout. The external delays at the top's pins are the 1,000 ps
+grade's, since the parts outside the pins do not get faster with the
+clock, so the partition's share of every input path shrinks by 100 ps
+unless the top's share shrinks with it. Hold budgets do not depend on the
+period, so the grade has a table of maximums only, and its minimums are
+the second table's of the 1,000 ps grade. A change of the partitions'
+clock arrival is paid for at the top, by padding or by the clock, never
+by a lower minimum.
+
+First budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first table is derived from release 1.6's floorplan, whose outline,
+pins and pin order the grade keeps. Each maximum is the latest arrival
+that the top can give on that floorplan with the grade's plan for the
+slice (Brackley-CMP plan, section The 900 ps grade), counted from the
+partition's mean clock arrival:
+
+* Pattern slice: 550 ps outside the die and the longest route, the far
+  row's crossing of the near row, which arrived at 693.5 ps in release
+  1.6. Clocking the far row's partitions some 40 ps later than the top's
+  registers takes that to about 653 ps, and the rest of the plan a few ps
+  more. The budget is 660 ps, which leaves the partition 210 ps inside.
+* Response slice: 350 ps outside and the crossing of the far row, 588.4 ps
+  at ``u_part3`` in release 1.6. The budget is 620 ps.
+* East inputs, scan inputs and scan outputs keep the 1,000 ps grade's
+  maximums (300, 600 and 650 ps), which release 1.6 met with 60 ps or more
+  to spare; east outputs keep 300 ps.
+
+Flat timing against the first budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels closed against the first table in the flow and were timed
+flat at 900 ps with their extracted parasitics, at SS and FF in both modes
+(run 35, trial J, whose settings the run record lists).
+Flat setup was +3.4 ps at SS and hold +3.1 ps at FF. The figures count from
+each instance's own registers.
+
+.. list-table:: Boundary of each instance before the grade's rebudget (ps, run 35)
+   :header-rows: 1
+
+   * - Instance
+     - Pattern latest / earliest
+     - Response latest / earliest
+     - Worst input setup at SS
+   * - ``u_part0``
+     - 662.8 / -5.4
+     - 532.0 / 13.3
+     - 10.4
+   * - ``u_part1``
+     - 645.3 / -2.2
+     - 576.0 / 40.3
+     - 20.7
+   * - ``u_part2``
+     - 668.9 / -5.2
+     - 522.6 / 12.8
+     - 5.2
+   * - ``u_part3``
+     - 671.6 / 5.4
+     - 627.0 / 47.3
+     - 3.4
+
+Over the four instances the east inputs arrived at 241.0 ps at the latest
+and 8.1 ps at the earliest, the east outputs needed 257.1 ps outside, the
+scan inputs in ``func`` arrived at 460.3 ps and the scan outputs needed
+414.0 ps. The pattern slices of three instances and the response slice of
+``u_part3`` lay outside the first table, by up to 11.6 and 7.0 ps.
+
+Second budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second table is derived once from that run by the method of the
+1,000 ps grade's: an input's maximum is the latest measured arrival,
+rounded up to 5 ps, and an output's the largest external need plus at
+least 50 ps. No maximum that the run left unused is tightened.
+
+.. list-table:: Port budgets of ``cmp_part`` at 900 ps (ps), first and second
+   :header-rows: 1
+
+   * - Group
+     - First max
+     - Measured
+     - Second max
+     - Min, both grades
+   * - Pattern slice
+     - 660
+     - 671.6
+     - 675
+     - -20
+   * - Response slice
+     - 620
+     - 627.0
+     - 630
+     - -10
+   * - East inputs
+     - 300
+     - 241.0
+     - 300
+     - 5
+   * - East outputs
+     - 300
+     - 257.1
+     - 310
+     - -35
+   * - Scan inputs, ``func``
+     - 600
+     - 460.3
+     - 600
+     - -10
+   * - Scan outputs, ``func``
+     - 650
+     - 414.0
+     - 650
+     - -20
+   * - Scan, ``shift``
+     - 2,500
+     - 2,360.3 in, 2,314.0 out
+     - 2,500
+     - -10 in, -20 out
+
+The table stands in ``signoff/cmp_part_g900.budget.toml`` and in the
+partition's constraints at ``GRADE`` 900. The partition then closed
+against it with 11.4 ps to spare on the pattern slice, and the top against
+it, holding every partition input 20 ps inside its maximum in the flow.
+
+After the rebudget
+~~~~~~~~~~~~~~~~~~
+
+The released layout is timed flat at both grades by ``make flat-timing``
+(run 36), and each grade's boundary check holds every instance to that
+grade's table.
+
+.. list-table:: Boundary of each instance after the grade's rebudget, at 900 ps (ps, run 36)
+   :header-rows: 1
+
+   * - Instance
+     - Pattern latest / earliest
+     - Response latest / earliest
+     - Worst setup at SS, in / out
+     - Worst hold at FF, in / out
+   * - ``u_part0``
+     - 668.7 / -0.7
+     - 531.7 / 15.7
+     - 20.4 / 315.0
+     - 13.6 / 17.9
+   * - ``u_part1``
+     - 675.6 / 6.6
+     - 573.3 / 38.0
+     - 12.5 / 300.9
+     - 15.7 / 16.5
+   * - ``u_part2``
+     - 672.7 / -3.4
+     - 556.5 / 12.8
+     - 14.4 / 442.0
+     - 16.9 / 18.2
+   * - ``u_part3``
+     - 688.0 / 0.2
+     - 627.7 / 40.6
+     - 2.6 / 494.1
+     - 21.9 / 16.4
+
+Flat timing closes at 900 ps with +2.6 ps of setup at SS and +2.7 ps of
+hold at FF. Two figures lie outside the second table: the near row's
+pattern slices reach ``u_part3`` at 688.0 ps and ``u_part1`` at 675.6 ps.
+The top pads the near row's short slices for the partition's hold, and
+that padding comes after the flat run from which the table was derived.
+Both stand in ``signoff/pending``; the partition's own paths keep the
+slack that closes them flat. At 1,000 ps every instance lies inside the
+grade's second table (boundary PASS).
+
 Top-level ports
 ---------------
 
@@ -554,9 +728,10 @@ counts from a register inside a partition, which at FF is clocked about
 inputs whose minimum is 0 ask 4 ps more hold, and paths between
 ``clk_axi`` and ``clk_core`` 12 ps more, because sign-off's extraction
 reads the top's far clock pins up to 10 ps later at FF than the flow's
-(run 21). The scan outputs take 400 ps, so that a partition's chain
-reaches its port within the 2,500 ps that the partition's shift budget
-leaves outside it, once the port's own 2,000 ps are spent. The
+(run 21). The scan outputs take all but 600 ps of the cycle, so that a
+partition's chain reaches its port within the 2,500 ps that the
+partition's shift budget leaves outside it, once the port's own 2,000 ps
+are spent. The
 partition's own layout mode asks its slice and east inputs for 3 ps more
 hold than its budgets, for the same reason.
 
@@ -572,10 +747,14 @@ Constraint files and modes
 --------------------------
 
 Each level has one constraint file, ``constraints/cmp_part.sdc`` and
-``constraints/cmp_top.sdc``, read in every mode. The mode comes from
-``SIGNOFF_MODE``, as a Tcl variable or from the environment. Without it,
-the file gives the layout flow's setting, which has the functional clocks
-and leaves ``scan_en`` free so that hold repair covers the shift paths too.
+``constraints/cmp_top.sdc``, read in every mode and at both grades. The
+mode comes from ``SIGNOFF_MODE``, as a Tcl variable or from the
+environment. Without it, the file gives the layout flow's setting, which
+has the functional clocks and leaves ``scan_en`` free so that hold repair
+covers the shift paths too. The grade comes from ``GRADE`` (1000 or 900)
+the same way and sets the functional periods and the partition's maximum
+budgets; without it the file gives the 1,000 ps grade. The layout flow runs
+at 900.
 
 .. list-table:: Settings by mode
    :header-rows: 1
@@ -585,12 +764,12 @@ and leaves ``scan_en`` free so that hold repair covers the shift paths too.
      - ``func``
      - ``shift``
    * - ``clk_core`` period (ps)
-     - 1,000
-     - 1,000
+     - the grade's, 900 in the flow
+     - 1,000 or 900
      - 5,000
    * - ``clk_axi`` period (ps)
-     - 2,000
-     - 2,000
+     - twice the core's
+     - 2,000 or 1,800
      - 5,000
    * - ``scan_en``
      - free

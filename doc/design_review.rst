@@ -17,7 +17,10 @@ last update) count exactly, and ``OVERRUN`` is set exactly by the stated
 case. Rows R36 to R39 are the findings of a review of release 1.4, read
 from what had landed, which release 1.5 answers. Rows R40 to R47 are the
 findings and demands of a review of release 1.5, which release 1.6 answers
-with a metal-only change at the top.
+with a metal-only change at the top. Rows G1 to G3 are the findings of a
+review of the plan for the 900 ps grade, made before its limits were
+locked, and rows R48 to R55 the demands of release 1.7, which signs one
+layout off at both grades.
 
 Each row gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Bench runs are named by their
@@ -420,3 +423,94 @@ run record in ``runs/``, or says that the run has not been made yet.
        against it in the DEF and the netlist, and counts used and free
        spares by kind and group.
      - ``make spares-faults`` with the planted fault ``used_tied``, run 34
+   * - G1
+     - External delays taken as a share of the period (pattern 495,
+       responses 315, fail flag 450, AXI 810 ps) assume 35 to 90 ps less
+       outside delay than the parts outside the pins have; the top's slice
+       into ``u_part0`` goes to about -64 ps at 0.9 ns with 550 ps.
+     - serious
+     - The grade keeps the external delays in ps: 550, 350, 500 and 900.
+       The pattern slice is the grade's first problem (Brackley-CMP plan,
+       section The 900 ps grade).
+     - flat timing of the grade at SS, the slice's slack per instance:
+       runs 35 and 36 (``make flat-timing``)
+   * - G2
+     - The grade's longest ``set_max_delay`` tightened to 0.9 ns would
+       leave a reset-to-output path nothing with 900 ps of AXI output
+       delay.
+     - moderate
+     - ``max_delay_ns`` stays 1.0 ns; the resets' bound in the top's
+       constraints is 1,000 ps at both grades.
+     - sign-off ``sdc`` check of ``cmp_top_g900``, run 36
+   * - G3
+     - A rebudget that lowers a minimum after the partitions are clocked
+       later passes at 0.9 ns and fails the 1.0 ns grade's boundary check
+       (``u_part3``'s east inputs 10.1 ps early against +5 ps).
+     - moderate
+     - One minimum column for both grades, the 1.0 ns grade's second
+       table's; the grade's tables set maximums only, and the later clock
+       of the far row is paid for at the top by padding.
+     - boundary check at both grades on the one layout, run 36
+   * - R48
+     - The grade's limits and the bench must be the locked ones, and the
+       bench must stay release 1.6's.
+     - serious
+     - The two limits files of the grade are copied from the lock; ``tb/``
+       is unchanged.
+     - sign-off ``lock`` at all four levels, run 36
+   * - R49
+     - One layout must serve both grades, each signed off with its own
+       constraints, limits, budgets and partition views, each top's levels
+       check reading its own grade's partition run.
+     - serious
+     - ``make signoff`` signs the same GDS, DEF and netlists off as
+       ``cmp_part``, ``cmp_top``, ``cmp_part_g900`` and ``cmp_top_g900``;
+       the constraints take ``GRADE``; the views of each grade are written
+       one corner a session.
+     - run 36
+   * - R50
+     - The grade's budgets must follow the specification's method: first
+       table from the floorplan, closure, flat timing, one rebudget, closure
+       again, with both tables and the boundary before and after.
+     - serious
+     - Port budgets, section The 900 ps grade.
+     - runs 35 (first table and flat before) and 36 (after); two near-row
+       figures outside the second table are pending
+   * - R51
+     - The 100 ps must come from paths read, in the order slice route and
+       band, synthesis, Vt, sizing, with no latency change.
+     - serious
+     - Brackley-CMP plan, section The 900 ps grade; no RTL change.
+     - run 35, and the locked bench on the release RTL (sign-off bench),
+       run 36
+   * - R52
+     - The flow's extraction reads the top's far clock pins up to 20 ps
+       earlier at FF than sign-off's (run 28); at 0.9 ns a hidden 20 ps
+       decides closure.
+     - moderate
+     - Carried as margin, as before: the layout modes' extra hold and the
+       ECO's hold uncertainty at the stage registers. The cause was not
+       looked for in this release.
+     - sign-off hold at FF at all four levels, run 36 (open item)
+   * - R53
+     - SLVT only where a path needs it, then a leakage recovery on the
+       routed database; the share at each level and over the chip at most
+       35%.
+     - moderate
+     - The ECO gives SLVT by slack and gives LVT back where the slack
+       allows (``flow/common/eco.tcl``).
+     - ``make check-targets`` (per level and chip) and ``make
+       slvt-pictures``, run 36
+   * - R54
+     - Clocking the far row later moves flat timing's reference, the mean
+       over all registers, later for every other input of the top.
+     - moderate
+     - The flow holds partition inputs 20 ps inside their maximum budgets,
+       and the pattern tag's registers stand on an early branch.
+     - flat timing at both grades, run 36
+   * - R55
+     - The metal-only release 1.6 must stay buildable.
+     - minor
+     - It stands at commit ``e77a9d0`` with its make fragment and
+       ``[frozen]`` configuration; the main line builds the full flow.
+     - run 34 (release 1.6 at ``e77a9d0``)

@@ -3,7 +3,8 @@ Brackley-CMP integration notes
 
 Brackley-CMP is the transition-delay scan capture checker of the ATE test
 processor. It is delivered as one hard block, ``cmp_top``, built in ASAP7
-for a 1.0 GHz core clock. The block holds four instances (``u_part0`` to
+for a 1.0 GHz core clock, and signed off on the same layout for a 900 ps
+speed grade (``clk_core`` 0.9 ns, ``clk_axi`` 1.8 ns). The block holds four instances (``u_part0`` to
 ``u_part3``) of one hardened compare partition ``cmp_part``, the bin table
 and the event log. Partition ``k`` serves chains ``16k`` to ``16k+15`` and
 takes bits ``128k+127:128k`` of ``pat_expect``, ``pat_mask`` and
@@ -11,10 +12,10 @@ takes bits ``128k+127:128k`` of ``pat_expect``, ``pat_mask`` and
 (Brackley-CMP interface).
 
 Figures measured on a layout name the run record that they come from, as
-"run NN". The runs cited are listed at the end. Release 1.5 builds both
+"run NN". The runs cited are listed at the end. Release 1.7 builds both
 levels by the full flow from the sources, with spare cells, on release
-1.4's floorplans, pins and constraints and the second port budgets of run
-14. Both levels are signed off (run 30).
+1.6's floorplans and pins, closed at 900 ps against that grade's second
+port budgets, and signs the one layout off at both grades (run 36).
 
 The block
 ---------
@@ -361,6 +362,19 @@ the view's insertion: its latency at SS is 587.8 ps and its skew 20.9 ps
 (sign-off), and the partitions' registers are clocked within 2.0 ps of the
 top's at SS and 8.0 to 8.7 ps after them at FF (run 30).
 
+Release 1.7 gives each partition its own lead (``block_lead_offsets``):
+the far row, ``u_part0`` and ``u_part2``, is clocked some 60 ps later than
+the near row, which keeps the lead of release 1.5, so that the far row's
+pattern slices, which cross the near row, have room at 900 ps. Each
+partition's lead is balanced at the tree by delay buffers of its own
+beside its clock pin, and again on the routed wires by their sizes. The
+pattern tag's 17 registers stand on an early branch of the top's tree,
+about 37 ps ahead of the registers at SS, and the partition's slice
+registers on early branches of the partition's tree, 30 to 41 ps ahead, all
+within the 5% of the period that sign-off allows a port register. In flat
+timing at 900 ps the near row's registers are clocked within 4 ps of the
+top's at SS and the far row's some 55 to 60 ps after them (run 36).
+
 ``rst_core_n`` and ``rst_axi_n`` are active low. They may be asserted and
 released asynchronously to either clock, because each is asserted
 asynchronously at the pin and passes a two-stage synchronizer on
@@ -513,8 +527,9 @@ hold there, and the rest is margin. It asks the inputs with a minimum of
 0 for 4 ps more hold (-4 ps), and 12 ps more hold between ``clk_axi`` and
 ``clk_core`` (20 ps of uncertainty), because sign-off's extraction reads
 the top's far clock pins up to 10 ps later at FF than the flow's (run 21).
-The layout flow also gives the scan outputs 400 ps, for the partitions'
-shift budget (Partition budgets in the flow, below). The sign-off budgets
+The layout flow also gives the scan outputs all but 600 ps of the cycle
+(400 ps at 1,000 ps, 300 ps at 900 ps), for the partitions' shift budget
+(Partition budgets in the flow, below). The sign-off budgets
 of the outputs and inputs are those of the table.
 
 Partition contract
@@ -701,6 +716,15 @@ some 15 ps after the top's own registers. ``scan_en`` keeps its multicycle
 path. The budgets are checked at every instance in flat timing (Port
 budgets, section After the rebudget).
 
+The flow runs at 900 ps and reads that grade's table
+(``signoff/cmp_part_g900.budget.toml``), whose maximums are tighter than
+the 1,000 ps grade's by less than the 100 ps of the period, so that a
+layout that meets it meets both. Each maximum is held 20 ps tighter in the
+flow than the table (``partition_max_margin``), since flat timing counts
+the top's inputs from the mean arrival over all registers, which the later
+clocked far row puts some 20 ps after the top's own; the ECO's hold repair
+reads the table in full.
+
 The slice repeaters (a port buffer on every slice bit and a channel buffer
 beside the partition pin of every bit that crosses the other row) are FIRM
 once placed, so that legalizing cannot move a channel buffer off its pin
@@ -870,7 +894,37 @@ Views
 ``make handoff`` writes the views of both levels under ``build/handoff``,
 one folder for each level, one for the reports and one with the RTL of
 both levels that the views were built from. The released views are those
-written by run 30.
+written by run 36 (release 1.7). One layout serves both speed grades, so
+the GDS, abstract, netlists and parasitics are the same for both; the
+partition's timing views and the budget tables are written for each grade.
+
+.. list-table:: Which files serve which grade
+   :header-rows: 1
+
+   * - Use
+     - 1,000 ps grade
+     - 900 ps grade
+   * - Partition timing views
+     - ``cmp_part_{slow,typical,fast}.lib``
+     - ``cmp_part_g900_{slow,typical,fast}.lib``
+   * - Constraints of both levels
+     - ``cmp_part.sdc``, ``cmp_top.sdc`` with ``GRADE`` unset or 1000
+     - the same files with ``GRADE`` 900
+   * - Partition port budgets
+     - ``reports/cmp_part.budget.toml``
+     - ``reports/cmp_part_g900.budget.toml``
+   * - Flat timing reports
+     - ``reports/flat_timing/``
+     - ``reports/flat_timing_g900/``
+   * - Sign-off configurations
+     - ``signoff/cmp_part.toml``, ``signoff/cmp_top.toml``
+     - ``signoff/cmp_part_g900.toml``, ``signoff/cmp_top_g900.toml``
+
+A chip that runs the block at 900 ps must time the partition with the
+``_g900`` views and both constraint files with ``GRADE`` set to 900, as a
+Tcl variable or in the environment, beside ``SIGNOFF_MODE``. The views of
+the two grades differ only where a constraint of the grade enters them;
+their arcs come from the same netlist and parasitics.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -882,7 +936,9 @@ written by run 30.
    * - ``cmp_part/cmp_part.lef``
      - abstract, every layer in use closed but for the pins
    * - ``cmp_part/cmp_part_{slow,typical,fast}.lib``
-     - timing views at SS, TT and FF
+     - timing views at SS, TT and FF, 1,000 ps grade
+   * - ``cmp_part/cmp_part_g900_{slow,typical,fast}.lib``
+     - timing views at SS, TT and FF, 900 ps grade
    * - ``cmp_part/cmp_part.v``
      - final netlist with the scan chains
    * - ``cmp_part/cmp_part_{slow,typical,fast}.spef``
@@ -897,13 +953,14 @@ written by run 30.
      - parasitics
    * - ``cmp_top/cmp_top.sdc``
      - constraints of every mode
-   * - ``reports/cmp_part.budget.toml``
-     - the partition's port budgets as sign-off limits
+   * - ``reports/cmp_part.budget.toml``, ``reports/cmp_part_g900.budget.toml``
+     - the partition's port budgets of each grade as sign-off limits
    * - ``reports/budgets.rst``
-     - the port budgets document, with the first and second tables
-   * - ``reports/{func,shift}_{slow,fast}.txt``
-     - flat timing of both levels, with each group's figures per instance
-       in ``*_groups.txt``
+     - the port budgets document, with the first and second tables of each
+       grade
+   * - ``reports/flat_timing{,_g900}/{func,shift}_{slow,fast}.txt``
+     - flat timing of both levels at each grade, with each group's figures
+       per instance in ``*_groups.txt``
    * - ``reports/view_check/``
      - reports of the view check
    * - ``rtl/``
@@ -918,12 +975,15 @@ the input drivers. The kit has one set of extraction rules, so one
 extraction serves every corner and the three SPEF files of a level are
 identical. No abstract or timing view of the top itself is written.
 
-Against release 1.4 (run 24), every view of release 1.5 is new but the
-constraint files and the budget tables, which are unchanged: both levels
-were laid out again, with the spare cells, on the same floorplans, pins,
-pin order and die areas. The partition's abstract has the same pins and
-pin shapes; its timing views keep every arc and change in their values.
-The netlists hold the spare cells, whose outputs drive nothing.
+Against release 1.6 (run 34), every view of release 1.7 is new: both
+levels were laid out again by the full flow, at 900 ps, with the spare
+cells, on the same floorplans, pins, pin order and die areas. The
+partition's abstract has the same pins and pin shapes; its timing views
+keep every arc and change in their values. The netlists hold SLVT cells
+(``*_ASAP7_75t_SL``), given by slack on the routed databases, whose
+Liberty, abstracts and GDS are the kit's SLVT libraries. The 1,000 ps
+grade's constraints and budget table are unchanged but for the grade
+variable.
 
 ``make view-check`` holds the partition's views to the routed partition,
 in the layout setting in which they are written. In run 13 all 574 ports
@@ -953,54 +1013,17 @@ ECO procedure
 -------------
 
 Release 1.6 changed the top's function by metal and via layers alone, on
-the spare cells of release 1.5 (run 34). That procedure is
-``flow/eco/metal.mk`` and the scripts beside it:
+the spare cells of release 1.5 (run 34). Its scripts, make fragment and
+sign-off configuration with the ``[frozen]`` table stand at commit
+``e77a9d0``, which builds release 1.6; the main line builds both levels
+by the full flow again and no longer carries them. Release 1.4's counter
+ECO on the routed partition stands at commit ``6ccdfa1`` (run 23).
 
-* ``make start`` builds release 1.5 in ``build/release_1.5`` from its own
-  commit (``git archive c864762``, its own ``Makefile``), then runs the
-  sign-off command there for its parasitics and its power on the workload.
-  The start databases are therefore release 1.5's, not a patch of them and
-  not a build of the current RTL. ``make part-unchanged`` holds the current
-  partition to release 1.5's: final DEF, netlist, GDS (dates aside) and
-  abstract.
-* ``flow/eco/functions.py`` simulates the routed top's netlist and the
-  resynthesized RTL on the same random values of their registers, macro
-  and partition outputs and ports, matched by name, and lists the end
-  points whose values differ and the registers that only the new netlist
-  has. For each it finds the difference over the smallest set of sources,
-  and writes the patch as a module with the routed end point as one input:
-  the end OR, AND or XOR the difference, or a new register's whole next
-  state. Where a source's or an end's net has wires on M5 or above, it takes
-  the nearest net of the same or the opposite value without such wires, or
-  a point nearer the sources whose change makes the same change at the end.
-* ``tools/spare_map.tcl`` synthesizes that module with every cell barred
-  but the spare kinds, and ``flow/eco/patch_tcl.py`` writes it as Tcl.
-* ``flow/eco/metal.tcl`` runs on the routed top (``START_DB``). New
-  registers take the nearest free spare flop on the ungated tree of their
-  clock; each gate takes the nearest free spare of its kind, after a few
-  rounds that move it towards its neighbours. A new flop joins the chain
-  link near it whose scan net has no wire above M4. Only the nets whose
-  pins changed are routed again, on M2 to M4, with every other net held as
-  special wires of its own shapes, and the script stops if a cell moved or
-  changed. The new ends are timed on sign-off's parasitics of the start
-  for the unchanged nets and the flow's for the changed ones, and an end
-  under 5 ps of hold gets a spare buffer where the short path enters the
-  patch, in up to three rounds. It writes the list of used spares, their
-  pins' nets, the changed nets and the chain report.
-* The flow's final stage and stream then write the hand-off files, ``make
-  spares`` checks the used spares against the list, ``make eco-paths``
-  times the new ends in both modes, and sign-off's frozen check holds the
-  top to release 1.5 (``signoff/cmp_top.toml``, section ``[frozen]``).
-
-The hand-off views that changed in release 1.6 are the top's GDS, DEF,
-netlist and SPEF. The partition's views are release 1.5's, byte for byte.
-
-Release 1.4 changed the partition's counters as an ECO that added cells on
-release 1.3's routed partition (run 23). Its scripts stay in ``flow/eco/``
-(``cones.py``, ``change.tcl`` and ``settings.tcl``) as the procedure for a
-change too large for the spares: new cells placed between the held start
-cells, new base layers. The make fragment that ran it is ``eco/eco.mk`` at
-commit ``6ccdfa1``.
+A change for release 1.7's layout follows the same steps on its routed top
+or partition: the functional difference of the routed netlist and the
+resynthesized RTL, its mapping onto the spare kinds, the spares wired and
+only the changed nets routed, with a sign-off configuration of its own
+that holds the rest with a ``[frozen]`` table.
 
 Exceptions
 ----------

@@ -12,7 +12,9 @@ Clocks and resets
 -----------------
 
 ``clk_core`` has a period of 1.0 ns. ``clk_axi`` has a period of 2.0 ns and
-is synchronous to ``clk_core``. Every rising edge of ``clk_axi`` coincides
+is synchronous to ``clk_core``. The 900 ps grade of the same block runs
+``clk_core`` at 0.9 ns and ``clk_axi`` at 1.8 ns, with the same external
+delays at the pins; every cycle count below holds at both grades. Every rising edge of ``clk_axi`` coincides
 with a rising edge of ``clk_core``. Which of the ``clk_core`` edges are
 shared is not fixed, so the design never relies on it. All paths between
 the two clocks are timed, and every transfer between them is a pair of
@@ -558,6 +560,44 @@ the first edge after it arrives, and every output comes from a register.
      - in, in, out
      - east
      - Scan shift. The chains are stitched in the layout.
+
+The partition's ports have a budget of each grade: the share of the path
+outside the partition, counted from the mean clock arrival at its
+registers. The minimums are the same at both grades. The derivation of
+both grades' tables is given in the port budgets document (Port budgets,
+sections Second budgets and The 900 ps grade).
+
+.. list-table:: Partition port budgets in ``func`` (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Maximum, 1,000 ps
+     - Maximum, 900 ps
+     - Minimum, both
+   * - ``pat_expect``, ``pat_mask``
+     - 700
+     - 675
+     - -20
+   * - ``rsp_valid``, ``rsp_data``
+     - 650
+     - 630
+     - -10
+   * - ``rst_n``, ``cmp_*``, ``cfg_*``, ``cnt_req``, ``cnt_addr``,
+       ``cnt_clear`` in
+     - 300
+     - 300
+     - 5
+   * - ``sum_*``, ``cnt_rdata``, ``cnt_rvalid``, ``cnt_busy`` out
+     - 300
+     - 310
+     - -35
+   * - ``scan_in`` in, ``scan_out`` out
+     - 600, 650
+     - 600, 650
+     - -10, -20
+
+In ``shift`` every scan pin has 2,500 ps at both grades and ``scan_en`` is
+held; the other ports keep their ``func`` budgets.
 
 Partition pipeline
 ------------------

@@ -734,6 +734,87 @@ planned. The top's 17 spare flops left are all on ``clk_core``. A change in
 the ``clk_axi`` domain would have to rewire a spare flop's clock pin to a
 leaf of that tree, which the tree builder never balanced for it.
 
+The 900 ps grade
+----------------
+
+The block is also sold as a faster grade, with ``clk_core`` at 0.9 ns and
+``clk_axi`` at 1.8 ns, for the test processor whose deserializers run
+their word clock at 1.11 GHz. One layout serves both grades: the flow
+closes it at 900 ps, and each grade is signed off on the same GDS, DEF and
+netlists with its own constraints, limits, budget table and partition
+views (``cmp_part_g900`` and ``cmp_top_g900``). The function, the cycles
+and the outline, pins and pin order are release 1.6's. The external delays
+stay as at 1,000 ps, so every input and output path loses the full 100 ps.
+
+At 1,000 ps release 1.6 kept about 35 ps on the pattern slice at both
+levels. Timed at 900 ps, its partition missed its pattern budget of 700 ps
+by 66.1 ps and its top the slice into ``u_part0`` by 53.6 ps. The
+partition's internal paths kept 60 ps or more, and the top's own paths
+missed by up to 14.5 ps (from the accumulator into the bin queue), which
+the flow's own repair at 900 ps closed. So the 100 ps are a matter of the
+slices and the pattern tag, and were found there, in this order (run 35,
+gains read between its trials):
+
+.. list-table:: Where the pattern slice's 100 ps came from (SS)
+   :header-rows: 1
+
+   * - Step
+     - Level
+     - Gain
+   * - Hold padding of the slice registers on the routed wires alone, in a
+       second ECO pass without setup margin, and trimmed to the smallest
+       delay cell that keeps the margin
+     - partition
+     - about 30 ps; the padding had kept up to 20 ps more hold than needed
+       at FF, each ps of which costs 2.3 ps at SS
+   * - The slice registers on early branches of their own, 30 to 36 ps
+       ahead of the registers at SS, within the 45 ps that sign-off allows
+     - partition
+     - 7 ps; a tree buffer is 1.5 times as slow at SS as at FF, a delay
+       cell 2.3 times, so an earlier clock saves more padding than setup
+   * - The far row's partitions clocked about 60 ps later than the near
+       row's, each partition's clock lead balanced on its own at the tree
+       and again on the routed wires
+     - top
+     - about 40 ps on the far row's slices, whose inputs had 28 ps or more
+       of hold at FF; in flat timing the mean of all registers moves 0.4 ps
+       for each ps, so the near row and the top's own inputs lose some
+       20 ps there
+   * - The top's slice pins padded on the routed wires alone, padding that
+       the routed wires do not need taken out
+     - top
+     - up to 30 ps on the near row's slices
+   * - The pattern tag's registers on an early branch made of a delay cell,
+       37 ps ahead at SS and further at FF
+     - top
+     - 20 ps on the tag, whose hold padding had taken some 100 ps at SS
+   * - SLVT by slack on the routed database, and LVT given back where the
+       slack allows
+     - both
+     - 4 to 10 ps on the slices and the tag (258 SLVT cells in the
+       partition, 882 at the top)
+   * - The grade's second budget table, which gives the partition 15 ps
+       more of the pattern slice than the first
+     - both
+     - the partition keeps 11.4 ps against 675 ps
+
+Synthesis for delay was not needed: the partition's internal paths kept
+78 ps or more after the flow at 900 ps, and the top's 28 ps or more after
+its own repair. Wider wires on the crossing stretches were tried
+and rejected: at twice the width the bus columns over the near row, which
+leave some 6.75 M7 tracks for each pair of crossing bits between the
+supply straps, overflowed by 793 at global route and sent the slices on
+detours of up to 57 fF. Clocking the near row 20 ps earlier than the
+top's registers, to lower the flat reference, padded the partitions'
+outputs into the top's stage registers for hold and left the counter read
+path at -223 ps after global route.
+
+The flow holds every partition input to its maximum budget less 20 ps,
+because flat timing counts the top's inputs from the mean clock arrival
+over all registers, which the later clocked far row puts some 20 ps after
+the top's own registers, and it asks the top's own scan outputs for 18 ps
+more hold for the same reason.
+
 RTL freeze
 ----------
 

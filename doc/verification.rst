@@ -437,12 +437,14 @@ Own checks
      - ``make check-floorplan``
      - ``make check-floorplan-faults``: eight planted faults, one a chained
        flop renamed as a spare flop
-   * - Flat timing across both levels and all four instances
+   * - Flat timing across both levels and all four instances, at each
+       grade
      - ``make flat-timing``
      - a hold miss in the first top layout (run 09), and hold misses at the
        top's scan outputs (run 13)
    * - Every partition pin of the four instances against the partition's
-       second budgets, in flat timing
+       second budgets of each grade, in flat timing (keys ``boundary`` and
+       ``boundary_g900``)
      - ``make flat-timing``
      - ``make flat-timing-faults``: a late pattern pin, an unparsed line and
        a pending row with nothing under it, and the nine misses of the
@@ -451,7 +453,8 @@ Own checks
      - ``make hold-classes``
      - ``make hold-classes-faults``: a buffer in no class at either level,
        and one in two classes at the partition
-   * - The partition's timing views and abstract against its routed layout
+   * - The partition's timing views of each grade and its abstract against
+       its routed layout
      - ``make view-check``
      - ``make view-check-faults``: a scaled output arc, a scaled hold check,
        a moved pin and a missing obstruction
@@ -478,25 +481,12 @@ Own checks
        kind and group
      - ``make spares``
      - ``make spares-faults``: a removed spare ``NAND2x1`` and a spare
-       ``NOR2x1`` input taken off its tie net, at each level, and at the
-       top a used spare's input put back on its tie net
-   * - The partition of the release commit equal to release 1.5's: final
-       DEF, netlist, GDS (dates aside) and abstract
-     - ``make part-unchanged``
-     - ``make part-unchanged-faults``: a DEF with one coordinate moved and
-       a GDS with one byte changed
-   * - The top's power against release 1.5's plus the used spares' own
-       change, from sign-off's power figures; a miss passes only when
-       ``signoff/pending`` lists it
-     - ``make power-delta``
-     - ``make power-delta-faults``: a final power 1 mW over the aim with no
-       pending row, and a pending row with nothing over the aim; the 0.6 uW
-       miss of run 33 itself
-   * - Setup and hold of every end of the metal-only change, both modes, SS
-       and FF, on the flow's and on sign-off's parasitics
-     - ``make eco-paths``
-     - a report, judged by sign-off's slack check; it failed to run in run
-       33 and stopped the build
+       ``NOR2x1`` input taken off its tie net, at each level
+   * - SLVT share of each level and of the chip with its four partitions,
+       and no M7 wire in the PLL keep-out
+     - ``make check-targets``
+     - ``make check-targets-faults``: a netlist with every cell SLVT, and a
+       DEF with an M7 wire in the keep-out
    * - The bench against release 1.5's RTL and planted changes of the
        ``LOG_LOST`` logic
      - ``make bench-faults``

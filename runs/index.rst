@@ -393,3 +393,46 @@ reported by the flow (um2), macros excluded.
      - 0 deck markers
      - 17,081 part, top cells release 1.5's
      - ``34-release-1.6.rst``
+   * - 35
+     - both
+     - release 1.7 trials: the 900 ps grade, first and second budgets
+     - +11.4 part (900 ps, flow), flat +2.6 (900 ps, trial L)
+     - 0
+     - flat +2.7 FF (trial L)
+     - 793 (trial E, rejected)
+     - 
+     - 
+     - ``35-grade-900-closure.rst``
+   * - 36
+     - both
+     - ``make signoff`` from a clean checkout of ``e02efb1``: PASS part and
+       top at 1,000 ps; FAIL at 900 ps (workload period, port skew)
+     - +86.5 part, +118.1 top (1,000 ps); +11.5 part (900 ps); flat +102.6
+       and +2.6
+     - 0
+     - +1.0 part, +2.4 top (FF), flat +2.7
+     - 0 router markers
+     - 0 deck markers
+     - 3,324.0 part, 4,299.9 top (no spares)
+     - ``36-release-attempt.rst``
+   * - 37
+     - both
+     - ``make signoff`` at ``56ba886``: the top's clock tree stage stopped
+       (macro branch lead)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``37-release-attempt.rst``
+   * - 38
+     - both
+     - ``make signoff`` from a clean checkout of ``f6234b7`` (release 1.7)
+     - as run 36, the same layout
+     - 0
+     - +1.0 part, +2.4 top (FF), flat +2.7
+     - 0 router markers
+     - 0 deck markers
+     - 3,324.0 part, 4,299.9 top (no spares)
+     - ``38-release-1.7.rst`` (once the run has ended)
