@@ -894,9 +894,10 @@ Views
 ``make handoff`` writes the views of both levels under ``build/handoff``,
 one folder for each level, one for the reports and one with the RTL of
 both levels that the views were built from. The released views are those
-written by run 36 (release 1.7). One layout serves both speed grades, so
-the GDS, abstract, netlists and parasitics are the same for both; the
-partition's timing views and the budget tables are written for each grade.
+written by run 38 (release 1.7), whose layout is run 36's. One layout
+serves both speed grades, so the GDS, abstract, netlists and parasitics
+are the same for both; the partition's timing views and the budget tables
+are written for each grade.
 
 .. list-table:: Which files serve which grade
    :header-rows: 1

@@ -428,11 +428,14 @@ reported by the flow (um2), macros excluded.
      - ``37-release-attempt.rst``
    * - 38
      - both
-     - ``make signoff`` from a clean checkout of ``f6234b7`` (release 1.7)
-     - as run 36, the same layout
+     - ``make signoff`` from a clean checkout of ``f6234b7`` (release 1.7):
+       PASS part and top at 1,000 ps, OPEN at 900 ps (port skew pending);
+       exit 2 on the flush models, which ``e0c8889`` mends
+     - +86.5 part, +118.1 top (1,000 ps); +11.5 part, +18.1 top (900 ps);
+       flat +102.6 and +2.6
      - 0
      - +1.0 part, +2.4 top (FF), flat +2.7
      - 0 router markers
      - 0 deck markers
      - 3,324.0 part, 4,299.9 top (no spares)
-     - ``38-release-1.7.rst`` (once the run has ended)
+     - ``38-release-1.7.rst``

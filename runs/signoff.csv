@@ -39,6 +39,7 @@ cmp_part_g900,excepted_endpoints,0
 cmp_part_g900,exceptions,1
 cmp_part_g900,hold_slack_ns,0.000985
 cmp_part_g900,period_ns,0.9
+cmp_part_g900,power_mw,102.309
 cmp_part_g900,setup_slack_ns,0.011526
 cmp_part_g900,synth_cells,18058
 cmp_part_g900,timed_endpoints,24576
@@ -86,6 +87,7 @@ cmp_top_g900,exceptions,3
 cmp_top_g900,hold_slack_ns,0.002443
 cmp_top_g900,max_delays_ns,1
 cmp_top_g900,period_ns,0.9
+cmp_top_g900,power_mw,430.444
 cmp_top_g900,setup_slack_ns,0.018141
 cmp_top_g900,synth_cells,17436
 cmp_top_g900,timed_endpoints,26200
