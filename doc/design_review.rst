@@ -489,9 +489,12 @@ run record in ``runs/``, or says that the run has not been made yet.
        decides closure.
      - moderate
      - Carried as margin, as before: the layout modes' extra hold and the
-       ECO's hold uncertainty at the stage registers. The cause was not
-       looked for in this release.
-     - sign-off hold at FF at all four levels, run 36 (open item)
+       ECO's hold uncertainty at the stage registers. The cause at the far
+       clock pins was not found. Run 39 found one at the ports: the flow
+       read the port delays before extraction, 5.5 ps off sign-off's
+       reference at the top and 2.4 ps at the partition; read again on the
+       extracted wires on the branch ``wip-900-flow``, not released.
+     - sign-off hold at FF at all four levels, run 36 (open item); run 39
    * - R53
      - SLVT only where a path needs it, then a leakage recovery on the
        routed database; the share at each level and over the chip at most

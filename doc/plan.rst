@@ -815,6 +815,21 @@ over all registers, which the later clocked far row puts some 20 ps after
 the top's own registers, and it asks the top's own scan outputs for 18 ps
 more hold for the same reason.
 
+After release 1.7, run 39 tried the grade's two open items in the flow
+(branch ``wip-900-flow``, not released). The partition's port skew closes
+when its ECO holds the response registers' branch under 40 ps, but every
+change of the partition's views lays the top out anew, and the trials
+showed what decides the top at 900 ps: the offset between the top's own
+registers, from which the top's sign-off reads the slices' hold, and the
+mean over all registers, from which flat timing reads their setup. It lay
+18 ps at FF in run 38 and up to 28 ps in run 39's layouts, since the flow
+balances the partitions' lead on the top's registers at SS alone; each ps
+of it is hold padding at FF that flat timing pays for at SS. The trials
+also found that the flow read the port delays before extraction, and that
+the ECO's own routing straightens detoured crossing slices after the
+repair has timed them (run record Run 39: flow trials on release 1.7's
+two open items at 900 ps).
+
 RTL freeze
 ----------
 

@@ -439,3 +439,15 @@ reported by the flow (um2), macros excluded.
      - 0 deck markers
      - 3,324.0 part, 4,299.9 top (no spares)
      - ``38-release-1.7.rst``
+   * - 39
+     - both
+     - five layouts at 900 ps on the branch ``wip-900-flow`` (not
+       released): partition port skew closed (41.7 ps); the best top alone
+       +9.8 setup and +0.9 hold, flat -17.2 and -8.2
+     - +9.8 top alone, flat -17.2 (900 ps, 39E)
+     - 
+     - +0.9 top alone (FF), flat -8.2 (39E)
+     - 0 router markers (39B to 39E)
+     - 
+     - 
+     - ``39-grade-900-flow-trials.rst``

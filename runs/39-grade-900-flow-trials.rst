@@ -1,0 +1,157 @@
+Run 39: flow trials on release 1.7's two open items at 900 ps
+==============================================================
+
+Release 1.7 (run 38, commit ``f6234b7``) left the 900 ps grade open on the
+partition's response registers' port skew (45.9 ps at SS against 45) and
+on two near-row pattern figures outside the grade's second budgets in flat
+timing (688.0 ps at ``u_part3`` and 675.6 at ``u_part1`` against 675). This
+run is five full layouts of both levels at the flow's grade (900 ps), each
+from the working changes of the step before, on the main line at
+``722bef5`` and its working tree. None of them is released: the last one
+closes the partition and the top alone at 900 ps in the flow's timing, but
+misses flat timing at 900 ps by more than release 1.7 does. The changes
+stand on the branch ``wip-900-flow`` (commits ``c5c2325`` for the layout
+tools' checks of the new stage and ``f35aa7d`` for the flow); the main line
+keeps release 1.7's flow, so ``make`` there still builds run 38's layout.
+
+Figures are the flow's own extraction read in the sign-off constraints
+(``func``, top alone with the partition's views) unless they say flat, in
+which case they are ``scripts/flat_timing/flat_timing.tcl`` at 900 ps in
+``func``. Sign-off figures name the sign-off command.
+
+What was read first
+-------------------
+
+On run 38's layout the near row's slice ``pat_mask[406]`` into
+``u_part3/pat_mask[22]`` (688.0 ps in flat timing) ran through two delay
+cells at the top (``hold10069`` and ``hold10640``, 50.3 ps at SS) and two
+inside the partition. In flat timing at FF the path kept 35.6 ps of hold;
+the top alone with the partition's views kept 19.6 ps. The top's ECO had
+added ``hold10640`` because it read 10.0 ps where sign-off's constraints
+read 15.6 ps:
+
+* The ECO reads the constraints before it extracts the routed wires, and
+  the constraints measure the mean clock arrival, from which every port
+  delay counts, as they are read. Read so, the top's reference for
+  ``clk_core`` came 5.5 ps before sign-off's at FF and 5.4 ps before it at
+  SS, so the ECO asked the top's inputs for 5.5 ps of hold that sign-off
+  does not ask. In the partition the same order put the reference 2.4 ps
+  after sign-off's at FF: the partition's inputs kept 3.2 ps of hold in the
+  flow and 1.0 ps at sign-off, and its layout mode's 3 ps of extra hold on
+  the inputs covered exactly that.
+* An SLVT twin of a delay cell takes some 1.4 ps off a path at FF and 5 ps
+  at SS (``u_part3``'s worst slice: two twins gave 9.9 ps of setup for
+  2.8 ps of hold); the ECO's SLVT step left delay cells out.
+
+The partition's response registers led the mean by 44.4 ps on average at
+SS on the routed wires, and their furthest, ``rsp_data_q[35]``, by 46.5 ps
+(sign-off 45.9).
+
+The five layouts
+----------------
+
+39A
+  The ECO and the final report read the port delays again after
+  extraction; the partition's ECO holds an early branch whose mean lead
+  passes 40 ps under it, with a delay buffer and sizes ahead of the
+  branch; the top's delay cells may take SLVT. The response registers
+  came to 30.2 ps, and sign-off passed the partition's clocks at 900 ps
+  (``signoff run`` with ``--only timing,clocks``: port skew 41.7 ps, now
+  ``pat_expect_q[65]``; setup +11.5 ps, hold +1.0 ps). With the partition's
+  views changed, the top was laid out anew from its floorplan, and its
+  detailed route ended on one short (M4, in the tag line), which stopped
+  the stage.
+39B
+  A route that ends on ten markers or fewer routes their nets again once.
+  The top routed clean but closed at -20.4 ps of setup (``u_part2``'s
+  slices) and -6.0 ps of hold (``u_part0``'s). Two causes were read. The
+  clock tree stage's setup repair changes the tree and then pads the hold
+  that this breaks; that step put 782 delay cells in (174 in run 38),
+  725 of them on ``u_part2``'s slices, which ``routed_hold_only`` keeps
+  for the ECO in the hold repair proper. And the ECO's own routing moved
+  wires that it did not touch: 1,034 slice nets were routed anew, the
+  longest detours up to 53 um shorter, and ``u_part0/pat_mask[110]``, timed at +5.8 ps of hold by the
+  ECO's repair, came back at -9.2 ps, its crossing net straightened from
+  249.4 to 205.9 um.
+39C
+  Setup repair before routing leaves the ``routed_hold_only`` ends out of
+  its hold step; the SLVT step comes after the ECO's incremental global
+  route; the top runs the ECO a second time on its own routes, for hold
+  alone (stage ``eco_hold``). The partition closed at +2.7 ps in the flow,
+  the top alone at +19.7 ps of setup, but at -5.9 ps of hold
+  (``u_part0/pat_expect[115]``, whose crossing net the second pass's
+  routing straightened from 243.3 to 206.0 um) and -1.1 ps at ``u_part3``,
+  where the maximum budgets held hold repair back. Flat timing at 900 ps:
+  setup -3.6 ps, and every instance had pattern pins past 675 ps (679.9,
+  677.5, 682.4 and 685.0 ps at ``u_part0`` to ``u_part3``).
+39D
+  The partition's layout mode asks its inputs for no more hold than
+  sign-off (the 3 ps were the reference's error), and the second ECO pass
+  pads hold without the maximum budgets. The partition closed at +8.4 ps
+  of setup and +3.0 ps of hold at FF in the flow; the top alone at +10.1
+  and -1.2 ps (``u_part0/pat_mask[111]``, straightened from 253.4 to 206.1
+  um in the second pass). Flat: setup -16.7 ps.
+39E
+  The route stage routes again the crossing nets whose wire passes the
+  span of their pins by over 5 um (122 of 768; 77 stayed on such a
+  detour), and the top holds its slices to their minimum budgets 12 ps
+  early. The top alone at 900 ps closed at +9.8 ps of setup and +0.9 ps of
+  hold at FF in the flow; the ECO held 124 of the 1,680 partition inputs
+  to their minimum budgets, against 501 to 1,038 in 39B to 39D. Flat timing at 900 ps: setup -17.2 ps, hold
+  -8.2 ps; pattern pins up to 684.4, 696.4, 708.0 and 701.2 ps at
+  ``u_part0`` to ``u_part3``.
+
+Why flat timing moved away
+--------------------------
+
+Flat timing counts the top's port delays from the mean clock arrival over
+all registers. In run 38 that mean lay 18.0 ps after the top's own
+registers at FF and 21.3 ps at SS; in 39E 28.3 and 25.9 ps. The flow
+balances each partition's lead on the top's registers at SS only, and in
+39E the partitions' registers came 12 to 15 ps later at FF against the
+top's registers than in run 38 (mean arrival at FF: top 384.0 ps,
+partitions 437.9, 399.9, 439.0 and 403.7 ps; run 38: 392.8, 432.9, 396.8,
+432.5 and 400.8 ps). The top's own sign-off reads the slices' hold from
+the top's registers, so every ps of that offset at FF is hold padding that
+flat timing does not need and pays for at SS, and the flow's fixed 20 ps
+for the maximum budgets fell 6 ps short. Each change of the partition's
+views re-lays the top from its floorplan, and the trials moved the top's
+result by tens of ps (39B against run 38) for views that differ by under
+10 ps at any pin.
+
+Sign-off on 39E
+---------------
+
+``signoff run signoff/cmp_part_g900.toml --only timing,clocks`` on 39E's
+partition (the row of ``signoff/pending`` that the main line keeps for the
+port skew fails as stale, since nothing fails under it)::
+
+  PASS  slack        36 of 36 items passed, 165 s
+  FAIL  clocks       10 of 11 items passed, 395 s
+          fail pending/port_skew/func/SS/clk_core: nothing fails under the pending row ...
+  figures: period_ns=0.9 setup_slack_ns=0.009043 hold_slack_ns=0.001991 timed_endpoints=24576 ...
+  port_skew/func/SS/clk_core pass 0.040822 ns (at most 0.045), pat_expect_q[65]$_DFF_P_/CLK at 0.2272, mean 0.2681
+
+So the partition alone closes at 900 ps with the port skew inside its
+limit: setup +9.0 ps, hold +2.0 ps, port skew 40.8 ps (run 38: +11.5,
++1.0 and 45.9 ps). The other checks were not run on 39E.
+
+What the next attempt needs
+---------------------------
+
+* The partitions' lead on the top's registers balanced at FF as well as
+  at SS, or the flat offset measured in the ECO and used in place of the
+  fixed 20 ps and 12 ps, so that the slices' windows between the top's
+  hold and flat's budgets stay where the budgets put them.
+* The crossing slices routed straight before the ECO times them: one
+  incremental route straightened only 45 of 122.
+* Kept from the trials: the port delays read after extraction, the
+  response branch held under 40 ps, the router's retry on a few markers,
+  the slices out of setup repair's hold step, the SLVT step after the
+  incremental global route and SLVT delay cells.
+
+.. image:: pictures/39-cmp_top-routed.png
+   :width: 400
+
+The top of 39E (not released): the same floorplan as release 1.7, with the
+partitions, the east strip and the slices on M7.
