@@ -5,13 +5,14 @@ Release 1.7 (run 38, commit ``f6234b7``) left the 900 ps grade open on the
 partition's response registers' port skew (45.9 ps at SS against 45) and
 on two near-row pattern figures outside the grade's second budgets in flat
 timing (688.0 ps at ``u_part3`` and 675.6 at ``u_part1`` against 675). This
-run is five full layouts of both levels at the flow's grade (900 ps), each
+run is seven full layouts of both levels at the flow's grade (900 ps), each
 from the working changes of the step before, on the main line at
 ``722bef5`` and its working tree. None of them is released: the last one
-closes the partition and the top alone at 900 ps in the flow's timing, but
-misses flat timing at 900 ps by more than release 1.7 does. The changes
+closes the partition and the top alone at 900 ps, but misses flat timing
+at 900 ps by 5.2 ps of setup, where release 1.7 closes it. The changes
 stand on the branch ``wip-900-flow`` (commits ``c5c2325`` for the layout
-tools' checks of the new stage and ``f35aa7d`` for the flow); the main line
+tools' checks of the new stage, ``f35aa7d`` for the flow of 39A to 39E and
+``0768637`` for 39F and 39G); the main line
 keeps release 1.7's flow, so ``make`` there still builds run 38's layout.
 
 Figures are the flow's own extraction read in the sign-off constraints
@@ -97,9 +98,26 @@ The five layouts
   detour), and the top holds its slices to their minimum budgets 12 ps
   early. The top alone at 900 ps closed at +9.8 ps of setup and +0.9 ps of
   hold at FF in the flow; the ECO held 124 of the 1,680 partition inputs
-  to their minimum budgets, against 501 to 1,038 in 39B to 39D. Flat timing at 900 ps: setup -17.2 ps, hold
-  -8.2 ps; pattern pins up to 684.4, 696.4, 708.0 and 701.2 ps at
+  to their minimum budgets, against 501 to 1,038 in 39B to 39D. Flat
+  timing at 900 ps: setup -17.2 ps, hold -8.2 ps; pattern pins up to 684.4, 696.4, 708.0 and 701.2 ps at
   ``u_part0`` to ``u_part3``.
+39F
+  The partitions are clocked 8 ps earlier against the top's registers
+  (``block_lead_offset`` 8, ``u_part0`` 72, ``u_part2`` 68), since in 39E
+  they had come 12 to 15 ps later at FF than in run 38 (next section).
+  The top alone closed at +11.7 ps of setup and +3.3 ps of hold in the
+  flow. Flat timing at 900 ps: setup -5.8 ps at ``u_part2``'s pattern
+  inputs, hold -5.9 ps at the fail flag, whose flat reference register
+  lies in the far row.
+39G
+  8 ps earlier again (0, 64 and 60), the fail flag asked for 70 ps more
+  hold in the ECO like the top's scan outputs, and ``clk_axi`` matched
+  with up to 28 delay buffers: with 16 the tree stage stopped with
+  ``clk_axi`` 42.6 ps ahead of ``clk_core``. The top alone closed at
+  +9.1 ps of setup and +3.1 ps of hold in the flow. Flat timing at 900
+  ps: hold +3.1 ps, setup -5.2 ps (pattern inputs: -0.5, -2.9, -5.2 and
+  -2.8 ps at ``u_part0`` to ``u_part3``). The flat reference lay 22.3 ps
+  after the top's registers at FF and 12.0 ps at SS.
 
 Why flat timing moved away
 --------------------------
@@ -136,13 +154,31 @@ So the partition alone closes at 900 ps with the port skew inside its
 limit: setup +9.0 ps, hold +2.0 ps, port skew 40.8 ps (run 38: +11.5,
 +1.0 and 45.9 ps). The other checks were not run on 39E.
 
+``signoff run signoff/cmp_top_g900.toml --only timing,clocks`` on 39E's
+top, with 39E's partition views::
+
+  PASS  slack        36 of 36 items passed, 145 s
+  PASS  clocks       16 of 16 items passed, 1604 s
+  PASS  sdc          23 of 23 items passed, 1606 s
+  setup/func/SS pass 0.000319 ns (at least 0), pat_expect[282] to u_part2/pat_expect[26]
+  figures: period_ns=0.9 setup_slack_ns=0.000319 hold_slack_ns=0.002462 ...
+
+So the top alone also closes at 900 ps at sign-off, at +0.3 ps of setup
+(the flow's own extraction read +9.8 ps on the same far-row slices) and
++2.5 ps of hold, while flat timing of the same layout misses by 17.2 ps.
+39F and 39G were not run through sign-off.
+
 What the next attempt needs
 ---------------------------
 
-* The partitions' lead on the top's registers balanced at FF as well as
-  at SS, or the flat offset measured in the ECO and used in place of the
-  fixed 20 ps and 12 ps, so that the slices' windows between the top's
-  hold and flat's budgets stay where the budgets put them.
+* Flat setup at the pattern inputs: clocking the partitions 8 ps earlier
+  gained 11.4 ps (39E to 39F) and 8 ps more gained 0.6 ps (39G), so the
+  offset alone does not close it. The slices' padding for the top's own
+  hold, the far-row slices' sign-off extraction (9.5 ps slower than the
+  flow's in 39E) and the partition's 9 ps on its pattern inputs are what
+  is left to read.
+* The flat offset measured in the ECO and used in place of the fixed 20
+  ps and 12 ps, so that the slices' budgets follow the layout.
 * The crossing slices routed straight before the ECO times them: one
   incremental route straightened only 45 of 122.
 * Kept from the trials: the port delays read after extraction, the

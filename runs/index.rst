@@ -441,12 +441,12 @@ reported by the flow (um2), macros excluded.
      - ``38-release-1.7.rst``
    * - 39
      - both
-     - five layouts at 900 ps on the branch ``wip-900-flow`` (not
-       released): partition port skew closed (41.7 ps); the best top alone
-       +9.8 setup and +0.9 hold, flat -17.2 and -8.2
-     - +9.8 top alone, flat -17.2 (900 ps, 39E)
+     - seven layouts at 900 ps on the branch ``wip-900-flow`` (not
+       released): partition and top alone PASS at sign-off's timing and
+       clocks (39E), flat -17.2 setup; 39G flat -5.2 setup, +3.1 hold
+     - +0.3 top, +9.0 part at sign-off (39E); flat -5.2 (39G)
      - 
-     - +0.9 top alone (FF), flat -8.2 (39E)
+     - +2.5 top, +2.0 part (FF, sign-off, 39E); flat +3.1 (39G)
      - 0 router markers (39B to 39E)
      - 
      - 
