@@ -5,14 +5,16 @@ Release 1.7 (run 38, commit ``f6234b7``) left the 900 ps grade open on the
 partition's response registers' port skew (45.9 ps at SS against 45) and
 on two near-row pattern figures outside the grade's second budgets in flat
 timing (688.0 ps at ``u_part3`` and 675.6 at ``u_part1`` against 675). This
-run is seven full layouts of both levels at the flow's grade (900 ps), each
+run is eight layouts of both levels at the flow's grade (900 ps), each
 from the working changes of the step before, on the main line at
 ``722bef5`` and its working tree. None of them is released: the last one
-closes the partition and the top alone at 900 ps, but misses flat timing
-at 900 ps by 5.2 ps of setup, where release 1.7 closes it. The changes
+closes the partition's port skew and the top alone at 900 ps in the
+flow, but misses flat timing at 900 ps by 0.5 ps of setup (release 1.7:
++2.6 ps) and leaves three instances' pattern pins past the budget (release
+1.7: two). The changes
 stand on the branch ``wip-900-flow`` (commits ``c5c2325`` for the layout
 tools' checks of the new stage, ``f35aa7d`` for the flow of 39A to 39E and
-``0768637`` for 39F and 39G); the main line
+``0768637`` and ``9d65ce0`` for 39F to 39H); the main line
 keeps release 1.7's flow, so ``make`` there still builds run 38's layout.
 
 Figures are the flow's own extraction read in the sign-off constraints
@@ -118,6 +120,16 @@ The five layouts
   ps: hold +3.1 ps, setup -5.2 ps (pattern inputs: -0.5, -2.9, -5.2 and
   -2.8 ps at ``u_part0`` to ``u_part3``). The flat reference lay 22.3 ps
   after the top's registers at FF and 12.0 ps at SS.
+39H
+  On 39G's slice into ``u_part2/pat_expect[35]`` the port and channel
+  buffers and the delay cells were LVT: the second ECO pass had padded
+  the slice after the SLVT step. With the SLVT step at the end of the
+  second pass too (598 more cells, 592 kept after leakage recovery), the
+  flow's own report of the top reads +15.0 ps of setup and +2.8 ps of hold
+  at FF. Flat timing at 900 ps: setup -0.5 ps (``u_part2``'s pattern
+  inputs; -0.5, 3.4, 6.0 and 9.7 ps over the four instances), hold +3.1
+  ps; pattern pins up to 674.9, 678.6, 685.7 and 687.4 ps at ``u_part0``
+  to ``u_part3`` (0, 20, 28 and 17 pins past 675).
 
 Why flat timing moved away
 --------------------------
@@ -166,17 +178,19 @@ top, with 39E's partition views::
 So the top alone also closes at 900 ps at sign-off, at +0.3 ps of setup
 (the flow's own extraction read +9.8 ps on the same far-row slices) and
 +2.5 ps of hold, while flat timing of the same layout misses by 17.2 ps.
-39F and 39G were not run through sign-off.
+39F to 39H were not run through sign-off.
 
 What the next attempt needs
 ---------------------------
 
 * Flat setup at the pattern inputs: clocking the partitions 8 ps earlier
-  gained 11.4 ps (39E to 39F) and 8 ps more gained 0.6 ps (39G), so the
-  offset alone does not close it. The slices' padding for the top's own
-  hold, the far-row slices' sign-off extraction (9.5 ps slower than the
-  flow's in 39E) and the partition's 9 ps on its pattern inputs are what
-  is left to read.
+  gained 11.4 ps (39E to 39F) and 8 ps more gained 0.6 ps (39G); the
+  SLVT step after the hold-only pass gained 4.7 ps more (39H). What is
+  left to read: the slices' padding for the top's own hold, the far-row
+  slices' sign-off extraction (9.5 ps slower than the flow's in 39E) and
+  the partition's 9 ps on its pattern inputs.
+* 39H through the whole sign-off at both grades, and the boundary
+  pending rows set from its flat run, before it can be a release.
 * The flat offset measured in the ECO and used in place of the fixed 20
   ps and 12 ps, so that the slices' budgets follow the layout.
 * The crossing slices routed straight before the ECO times them: one

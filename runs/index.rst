@@ -441,12 +441,12 @@ reported by the flow (um2), macros excluded.
      - ``38-release-1.7.rst``
    * - 39
      - both
-     - seven layouts at 900 ps on the branch ``wip-900-flow`` (not
+     - eight layouts at 900 ps on the branch ``wip-900-flow`` (not
        released): partition and top alone PASS at sign-off's timing and
-       clocks (39E), flat -17.2 setup; 39G flat -5.2 setup, +3.1 hold
-     - +0.3 top, +9.0 part at sign-off (39E); flat -5.2 (39G)
+       clocks (39E), flat -17.2 setup; 39H flat -0.5 setup, +3.1 hold
+     - +0.3 top, +9.0 part at sign-off (39E); flat -0.5 (39H)
      - 
-     - +2.5 top, +2.0 part (FF, sign-off, 39E); flat +3.1 (39G)
+     - +2.5 top, +2.0 part (FF, sign-off, 39E); flat +3.1 (39H)
      - 0 router markers (39B to 39E)
      - 
      - 
