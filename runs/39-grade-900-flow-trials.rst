@@ -178,7 +178,21 @@ top, with 39E's partition views::
 So the top alone also closes at 900 ps at sign-off, at +0.3 ps of setup
 (the flow's own extraction read +9.8 ps on the same far-row slices) and
 +2.5 ps of hold, while flat timing of the same layout misses by 17.2 ps.
-39F to 39H were not run through sign-off.
+39F and 39G were not run through sign-off. 39H's top (its partition is
+39E's, unchanged since 39D) with ``--only timing,clocks``::
+
+  PASS  slack        36 of 36 items passed, 155 s
+  PASS  clocks       16 of 16 items passed, 1551 s
+  PASS  sdc          23 of 23 items passed, 1554 s
+  figures: period_ns=0.9 setup_slack_ns=0.010839 hold_slack_ns=0.002108 timed_endpoints=26200 ...
+
+So 39H closes both levels alone at 900 ps in sign-off's timing and clocks
+(top +10.8 ps setup, +2.1 ps hold), and misses flat timing by 0.5 ps of
+setup. Sign-off's other checks, the 1,000 ps grade and the project's own
+checks were not run on it.
+
+``.ci/run`` passed from a fresh clone of ``5ff6eef`` (the main line, whose
+code is release 1.7's) with an empty ``HOME`` in 14 minutes 57 seconds.
 
 What the next attempt needs
 ---------------------------
@@ -189,8 +203,9 @@ What the next attempt needs
   left to read: the slices' padding for the top's own hold, the far-row
   slices' sign-off extraction (9.5 ps slower than the flow's in 39E) and
   the partition's 9 ps on its pattern inputs.
-* 39H through the whole sign-off at both grades, and the boundary
-  pending rows set from its flat run, before it can be a release.
+* 39H through the whole sign-off at both grades, flat timing in both
+  modes and the project's checks, and the boundary pending rows set from
+  its flat run, before it can be a release.
 * The flat offset measured in the ECO and used in place of the fixed 20
   ps and 12 ps, so that the slices' budgets follow the layout.
 * The crossing slices routed straight before the ECO times them: one
