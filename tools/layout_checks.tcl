@@ -23,7 +23,7 @@ switch $::env(STAGE) {
   cts - grt {
     check_run -allow $back_end_messages {placement power_grid clocked timed limits}
   }
-  route - eco - final {
+  route - eco - eco_hold - final {
     check_run -allow [concat $back_end_messages $router_messages] {placement power_grid routed route_violations clocked timed limits}
   }
 }
