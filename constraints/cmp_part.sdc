@@ -64,9 +64,12 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 
-# The layout asks 3 ps more hold of the inputs than sign-off does, since
-# sign-off reads the paths from them up to 3 ps below the flow.
-set input_offset [dict get {layout -3 func 0 shift 0} $timing_mode]
+# The layout asked 3 ps more hold of the inputs than sign-off does while
+# sign-off read the paths from them up to 3 ps below the flow. That was the
+# flow reading the port delays before extraction, 2.4 ps off sign-off's
+# reference at FF (run 38's layout); the flow now reads them again on the
+# extracted wires (flow/common/eco.tcl) and asks what sign-off asks.
+set input_offset [dict get {layout 0 func 0 shift 0} $timing_mode]
 
 # pattern slice, north edge
 set pattern_slice [get_ports {pat_expect[*] pat_mask[*]}]

@@ -67,10 +67,18 @@ set clock_insertion_window 15
 # of hold padding off their setup at SS, while a ps of tree buffer is only
 # 1.5 ps at SS, so their own branches lead by 36 ps at SS, within the 45 ps
 # (5% of 900 ps) that sign-off allows.
+# On the routed wires of run 38's layout the response registers' branch
+# led by 44.4 ps on average and its furthest register by 46.5, over the
+# 45 ps, since the branch steps by whole delay buffers. The ECO brings a
+# branch whose mean lead passes early_register_limit back under it with a
+# delay buffer ahead of the branch and the sizes of the buffers there; the
+# furthest register leads its branch's mean by some 2 ps.
 set early_register_ports {pattern {pat_expect* pat_mask*} response {rsp_valid rsp_data*}}
 set early_register_lead 36
+set early_register_limit 40
 set early_delay_cells {BUFx6f_ASAP7_75t_L}
 set early_delay_step 16
+set clock_trim_buffers {BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
 # early branch of the macros
 set macro_clock_lead 60
@@ -120,6 +128,9 @@ set final_from eco
 # routing
 # M1 carries the cells' own pins, and router wires on it break the V0 rule of the deck.
 set signal_layers M2-M6
+# A route that ends on this many markers or fewer routes their nets again
+# once (flow/common/route.tcl).
+set route_retry_markers 10
 set routing_adjustment 0.25
 # The SLVT cells that the ECO gives by slack need fill of their own implant
 # beside them.

@@ -50,8 +50,10 @@ proc partition_input_budgets {kind} {
   # a top input port needs only the ordinary margin on sign-off's arrival,
   # because flat timing counts the port delays from the mean clock arrival
   # over all registers, which at FF lies some 15 ps after the top's own
-  # registers, from which the flow counts them. The earlier port delay of
-  # the SDC's layout mode is taken back out of it.
+  # registers, from which the flow counts them; partition_min_port_offset
+  # takes that much of it off the target, since the top's own sign-off does
+  # not read these budgets and the partition's view keeps its hold. The
+  # earlier port delay of the SDC's layout mode is taken back out of it.
   set count 0
   set short 0
   foreach path [find_timing_paths -to $pins -path_delay $kind -scenes $scene -endpoint_path_count 1 -group_path_count [llength $pins]] {
@@ -70,6 +72,9 @@ proc partition_input_budgets {kind} {
     } else {
       if {[get_property [$path startpoint] is_port]} {
         set target [expr {$target - $eco_hold_margin + $hold_margin + $::port_minimum}]
+        if {[info exists ::partition_min_port_offset]} {
+          set target [expr {$target - $::partition_min_port_offset}]
+        }
       } else {
         set target [expr {$target - $eco_hold_margin + $partition_hold_margin}]
       }

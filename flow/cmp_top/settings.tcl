@@ -171,6 +171,12 @@ set partition_hold_margin 7
 # top's own registers, so the flow holds each partition input to its
 # maximum budget less this much.
 set partition_max_margin 20
+# At FF the same mean lies some 18 ps after the top's registers (run 38's
+# layout: 410.8 against 392.8 ps), so the pattern and response slices are
+# held to their minimum budgets 12 ps early: held at the budget itself they
+# were padded up to 16 ps at FF past what the partitions' views ask, which
+# cost up to 30 ps of their room at SS (run 39).
+set partition_min_port_offset 12
 # The ECO asks the top's own scan outputs for 18 ps more hold, since flat
 # timing counts them from the mean clock arrival over all registers, which
 # at FF lies after the top's own registers.
@@ -184,20 +190,34 @@ set routed_hold_only {u_part*/pat_* u_part*/rsp_*}
 set eco_unpad_setup_margin 20
 set eco_hold_last_setup_margin 10
 # SLVT by slack on the routed database (flow/common/eco.tcl), for the paths
-# under this much setup slack at SS.
+# under this much setup slack at SS. The hold buffers take it too: on run
+# 38's layout the near row's slices reached u_part3 up to 13 ps after the
+# 900 ps grade's pattern budget in flat timing, through two LVT delay cells
+# each, and their SLVT twins gave u_part3's worst slice 9.9 ps of setup at
+# SS for 2.8 ps of hold at FF.
 set vt_setup_margin 35
 set vt_rounds 3
+set vt_hold_cells 1
 # Sign-off's extraction reaches the stage registers' clock pins up to 20 ps
 # later at FF than the flow's, and read the hold from the partitions' outputs
 # into them 8 ps below the flow, after the ECO's own routes had taken up to
 # 5 more (run 28). The ECO's repair therefore takes 21 ps of hold
 # uncertainty there, 13 more than the constraints (run 29).
 set eco_hold_uncertainty {{g_stage*u_stage*/CLK} 21}
-set final_from eco
+# The ECO runs a second time on its own routes, for hold alone
+# (flow/common/eco.tcl), and the hand-off starts from that pass.
+set final_from eco_hold
 
 # routing
 # M1 carries the cells' own pins, and router wires on it break the V0 rule of the deck.
 set signal_layers M2-M7
+# A route that ends on this many markers or fewer routes their nets again
+# once (flow/common/route.tcl).
+set route_retry_markers 10
+# Crossing slices that the router takes round a detour of over this many um
+# are routed again in the route stage (flow/common/route.tcl).
+set straight_rule slice_cross
+set straight_detour 5
 set routing_adjustment 0.15
 # M7 carries the crossing slices between the straps, which already take
 # their tracks out of each gcell's capacity. With the 15% reduction on top,

@@ -52,7 +52,8 @@ $(eval $(call stamp,$(TOP_DIR)/cts.sum,$(TOP_DIR)/stitch.odb $(TOP_BACK_INPUTS),
 $(eval $(call stamp,$(TOP_DIR)/grt.sum,$(TOP_DIR)/cts.odb $(TOP_BACK_INPUTS),$(LAYOUT)))
 $(eval $(call stamp,$(TOP_DIR)/route.sum,$(TOP_DIR)/grt.odb $(TOP_BACK_INPUTS),$(LAYOUT)))
 $(eval $(call stamp,$(TOP_DIR)/eco.sum,$(TOP_DIR)/route.odb $(TOP_BACK_INPUTS),$(LAYOUT)))
-$(eval $(call stamp,$(TOP_DIR)/final.sum,$(TOP_DIR)/eco.odb $(TOP_BACK_INPUTS),$(LAYOUT)))
+$(eval $(call stamp,$(TOP_DIR)/eco_hold.sum,$(TOP_DIR)/eco.odb $(TOP_BACK_INPUTS),$(LAYOUT)))
+$(eval $(call stamp,$(TOP_DIR)/final.sum,$(TOP_DIR)/eco_hold.odb $(TOP_BACK_INPUTS),$(LAYOUT)))
 $(eval $(call stamp,$(TOP_DIR)/gds.sum,$(TOP_DIR)/final.def flow/common/stream.py $(TOP_LEFS) $(TOP_GDS_FILES) $(PART_MACRO_LEFS) $(KLAYOUT_TECH),klayout $(GDS_ALLOW_EMPTY)))
 
 $(PART_BUDGETS): $(PART_BUDGET) $(PART_LIB:.lib=.insertion) $(PART_FAST_LIB:.lib=.insertion) flow/$(TOP)/budgets.py
@@ -112,6 +113,12 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.sum
 $(TOP)-eco: $(TOP_DIR)/eco.odb
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.sum
 	$(call run_top_layout,$(TOP_BACK_ENV),$(TOP_DIR),eco,flow/common/eco.tcl)
+
+# hold mended again on the ECO's own routes
+.PHONY: $(TOP)-eco-hold
+$(TOP)-eco-hold: $(TOP_DIR)/eco_hold.odb
+$(TOP_DIR)/eco_hold.odb: $(TOP_DIR)/eco_hold.sum
+	$(call run_top_layout,$(TOP_BACK_ENV),$(TOP_DIR),eco_hold,flow/common/eco.tcl)
 
 # hand-off: database, DEF, netlist and parasitics of each corner
 .PHONY: $(TOP)-final

@@ -413,7 +413,7 @@ if {[file exists $::env(DESIGN_DIR)/budgets.tcl]} {
   source $::env(DESIGN_DIR)/budgets.tcl
   partition_input_budgets max
 }
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_estimated $setup_margin
 repair_hold_estimated $tree_hold_margin $hold_setup_margin
 detailed_placement
 check_placement

@@ -1,7 +1,15 @@
 source $::env(COMMON_DIR)/setup.tcl
 source $::env(COMMON_DIR)/corners.tcl
 source $::env(COMMON_DIR)/report.tcl
-read_db $results/route.odb
+# The first pass (stage eco) mends the routed database. Its own routing
+# moves wires that it did not touch: on run 39's first layout the router
+# took 1,034 slice nets up to 53 um shorter, and a slice of u_part0 came
+# back 15 ps faster at FF than the repair had timed it. The top therefore
+# runs the script again on the first pass's routes (stage eco_hold, with
+# final_from eco_hold), where only the last hold pass runs.
+set stage $::env(STAGE)
+set first_pass [expr {$stage eq "eco"}]
+read_db $results/[expr {$first_pass ? "route" : "eco"}].odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::clock_tree_built 1
 source $::env(COMMON_DIR)/constraints.tcl
@@ -10,6 +18,19 @@ set block [ord::get_db_block]
 # timing on the routed wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+
+# port delays measured on the routed wires
+# The constraints count the port delays from the mean clock arrival at the
+# registers as they are read, which above was before extraction. Read so,
+# the top's reference for clk_core came 5.5 ps before sign-off's at FF and
+# the partition's 2.4 ps after it, so that repair padded the top's inputs
+# for hold that sign-off does not ask and left the partition's inputs short
+# of their margin (run 38's layout). The port delays are read again here.
+foreach clock [all_clocks] {
+  unset_input_delay -clock $clock [all_inputs]
+  unset_output_delay -clock $clock [all_outputs]
+}
+source $::env(COMMON_DIR)/constraints.tcl
 
 # places before the repair
 set places {}
@@ -62,7 +83,7 @@ set stock_sizes {}
 # of each block's own, beside its clock pin, bring it back within half a
 # buffer's step. Each stands beside the cell that it drives, so its own nets
 # are taken without parasitics until they are routed.
-if {[info exists clock_tree_blocks]} {
+if {$first_pass && [info exists clock_tree_blocks]} {
   foreach clock [all_clocks] {
     set name [get_name $clock]
     set pins [get_pins [dict keys [clock_arrivals $name slow [block_clock_pins]]]]
@@ -128,8 +149,9 @@ if {[info exists clock_tree_blocks]} {
 # A branch that leads the registers by more than early_register_limit gets
 # a delay buffer ahead of it, and the cells ahead of the branch then take
 # the size, of the buffers and the kit's delay cells, that leaves the lead
-# nearest the target without passing the limit.
-if {[info exists early_register_limit]} {
+# nearest the target without passing the limit. A branch within its limit
+# is left as the tree stage built it.
+if {$first_pass && [info exists early_register_limit]} {
   foreach {group ports} $early_register_ports {
     set branch [$block findInst ${group}_clkbuf]
     if {$branch eq "NULL"} {
@@ -145,12 +167,13 @@ if {[info exists early_register_limit]} {
     set clock [get_clocks clk_core]
     set loads [lmap iterm [port_register_clock_pins $ports] {sta_pin $iterm}]
     set group_lead [expr {[register_mean $clock] - [mean [dict values [clock_arrivals clk_core slow $loads]]]}]
-    set chain [own_clock_buffers [$branch findITerm A]]
-    if {$group_lead > $early_register_limit} {
-      delay_ahead [$branch findITerm A] clk_core_${group}_delay
-      set_dont_touch [lindex $delay_buffers end]
-      set chain [own_clock_buffers [$branch findITerm A]]
+    if {$group_lead <= $early_register_limit} {
+      puts [format "eco: %s registers %.1f ps ahead of the registers at SS, within the limit" $group $group_lead]
+      continue
     }
+    delay_ahead [$branch findITerm A] clk_core_${group}_delay
+    set_dont_touch [lindex $delay_buffers end]
+    set chain [own_clock_buffers [$branch findITerm A]]
     foreach inst $chain {
       if {![dict exists $stock_sizes [$inst getName]]} {
         dict set stock_sizes [$inst getName] [[$inst getMaster] getName]
@@ -174,7 +197,7 @@ if {[info exists early_register_limit]} {
   }
 }
 
-if {[info exists clock_alignments]} {
+if {$first_pass && [info exists clock_alignments]} {
   dict for {name reference} $clock_alignments {
     set clock [get_clocks $name]
     set root [tree_root $clock [sta::sta_to_db_pin [lindex [register_clock_pins $clock] 0]]]
@@ -201,7 +224,12 @@ if {[file exists $::env(DESIGN_DIR)/budgets.tcl]} {
     set max_margin $partition_max_margin
     unset partition_max_margin
   }
-  partition_input_budgets max
+  # The second pass pads hold alone: there a hold miss at a partition pin
+  # outweighs the pin's maximum budget, which the boundary check then
+  # reports.
+  if {$first_pass} {
+    partition_input_budgets max
+  }
   partition_input_budgets min
 }
 # outputs held longer for this repair alone
@@ -223,7 +251,9 @@ if {[info exists eco_hold_uncertainty]} {
     puts "eco: hold uncertainty $uncertainty ps at [llength $pins] pins of $pattern"
   }
 }
-repair_hold $eco_hold_margin $eco_hold_setup_margin
+if {$first_pass} {
+  repair_hold $eco_hold_margin $eco_hold_setup_margin
+}
 
 # Hold is a must and setup room is not, so the ends that the pass above left
 # for want of setup slack are padded in a second pass down to the last
@@ -240,7 +270,7 @@ if {[info exists eco_hold_last_setup_margin]} {
 # where every path through it keeps the hold margin without it, and else
 # takes the smallest delay cell that keeps the margin.
 set unpadded_nets {}
-if {[info exists eco_unpad_setup_margin]} {
+if {$first_pass && [info exists eco_unpad_setup_margin]} {
   set removed {}
   set resized 0
   set sizes [lsort -command {apply {{a b} {expr {[lsearch $::hold_cells $a] - [lsearch $::hold_cells $b]}}}} $hold_cells]
@@ -290,91 +320,6 @@ if {[info exists eco_unpad_setup_margin]} {
   }
   puts "eco: [dict size $removed] hold buffers taken out and $resized made smaller on [llength $paths] paths under $eco_unpad_setup_margin ps of setup"
 }
-# threshold voltage by slack
-# Each logic cell on a path short of vt_setup_margin at SS takes its SLVT
-# twin, which has the same footprint, in rounds from the worst path. Cells
-# held against repair, such as the slices' repeaters, take it too, since
-# neither their place nor their function changes. A cell
-# whose twin leaves a path through it short of the hold margin goes back.
-# The leakage recovery then gives every SLVT cell its LVT cell again where
-# all paths through it keep the setup margin without the twin.
-proc vt_twin {master} {
-  if {[string match *_ASAP7_75t_L $master]} {
-    return [string range $master 0 end-1]SL
-  }
-  return [string range $master 0 end-2]L
-}
-
-proc vt_swap {inst master} {
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $inst swapMaster [[ord::get_db] findMaster $master]
-  $inst setDoNotTouch $held
-}
-
-proc output_slacks {name} {
-  set worst_setup inf
-  set worst_hold inf
-  foreach pin [get_pins -quiet $name/*] {
-    if {[get_property $pin direction] eq "output"} {
-      set worst_setup [expr {min($worst_setup, [get_property $pin slack_max])}]
-      set worst_hold [expr {min($worst_hold, [get_property $pin slack_min])}]
-    }
-  }
-  list $worst_setup $worst_hold
-}
-
-if {[info exists max_margin]} {
-  set partition_max_margin $max_margin
-  partition_input_budgets max
-}
-if {[info exists vt_setup_margin]} {
-  set slvt {}
-  for {set round 0} {$round < $vt_rounds} {incr round} {
-    set changed 0
-    foreach path [find_timing_paths -path_delay max -slack_max $vt_setup_margin -group_path_count 5000 -endpoint_path_count 1] {
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
-          continue
-        }
-        set name [get_full_name [get_cells -of_objects $pin]]
-        set db_inst [$block findInst $name]
-        set master [[$db_inst getMaster] getName]
-        if {[dict exists $slvt $name] || ![string match *_ASAP7_75t_L $master]
-            || [regexp {^(DFF|SDF|ICG|DHL|DLL|HB|TIE|TAP|FILL|DECAP)} $master]} {
-          continue
-        }
-        if {[[ord::get_db] findMaster [vt_twin $master]] eq "NULL"} {
-          continue
-        }
-        vt_swap $db_inst [vt_twin $master]
-        if {[lindex [output_slacks $name] 1] < $eco_hold_margin} {
-          vt_swap $db_inst $master
-          continue
-        }
-        dict set slvt $name 1
-        incr changed
-      }
-    }
-    if {$changed == 0} {
-      break
-    }
-  }
-  set found [dict size $slvt]
-  foreach name [dict keys $slvt] {
-    set db_inst [$block findInst $name]
-    set twin [[$db_inst getMaster] getName]
-    vt_swap $db_inst [vt_twin $twin]
-    if {[lindex [output_slacks $name] 0] < $vt_setup_margin} {
-      vt_swap $db_inst $twin
-    } else {
-      dict unset slvt $name
-    }
-  }
-  puts "eco: $found cells took SLVT on paths under $vt_setup_margin ps of setup, [dict size $slvt] kept after leakage recovery"
-}
-
 foreach inst [$block getInsts] {
   if {[dict exists $places [$inst getName]] && ![$inst isBlock] && [$inst getName] ni $trimmed} {
     $inst setPlacementStatus LOCKED
@@ -414,26 +359,120 @@ dict for {name net} $touched {
 puts "eco: [llength [dict keys $touched]] nets routed again"
 global_route -end_incremental
 
+# threshold voltage by slack
+# The swaps come after the incremental global route, since a cell that
+# changes its master there has its nets routed anew: on run 39's first
+# layout a slice of u_part0 came back 43 um shorter and 15 ps faster at FF
+# than the repair had timed it, and missed hold. A twin has the same pins
+# and outline, so the wires stay.
+# Each logic cell on a path short of vt_setup_margin at SS takes its SLVT
+# twin, which has the same footprint, in rounds from the worst path. Cells
+# held against repair, such as the slices' repeaters, take it too, since
+# neither their place nor their function changes. Where vt_hold_cells is
+# set, the hold buffers take it too: the SLVT delay cell takes some 1.4 ps
+# at FF and 5 ps at SS off a path. A cell
+# whose twin leaves a path through it short of the hold margin goes back.
+# The leakage recovery then gives every SLVT cell its LVT cell again where
+# all paths through it keep the setup margin without the twin.
+proc vt_twin {master} {
+  if {[string match *_ASAP7_75t_L $master]} {
+    return [string range $master 0 end-1]SL
+  }
+  return [string range $master 0 end-2]L
+}
+
+proc vt_swap {inst master} {
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  $inst setDoNotTouch $held
+}
+
+proc output_slacks {name} {
+  set worst_setup inf
+  set worst_hold inf
+  foreach pin [get_pins -quiet $name/*] {
+    if {[get_property $pin direction] eq "output"} {
+      set worst_setup [expr {min($worst_setup, [get_property $pin slack_max])}]
+      set worst_hold [expr {min($worst_hold, [get_property $pin slack_min])}]
+    }
+  }
+  list $worst_setup $worst_hold
+}
+
+if {[info exists max_margin]} {
+  set partition_max_margin $max_margin
+  partition_input_budgets max
+}
+if {$first_pass && [info exists vt_setup_margin]} {
+  set slvt {}
+  for {set round 0} {$round < $vt_rounds} {incr round} {
+    set changed 0
+    foreach path [find_timing_paths -path_delay max -slack_max $vt_setup_margin -group_path_count 5000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        set name [get_full_name [get_cells -of_objects $pin]]
+        set db_inst [$block findInst $name]
+        set master [[$db_inst getMaster] getName]
+        if {[dict exists $slvt $name] || ![string match *_ASAP7_75t_L $master]
+            || [regexp {^(DFF|SDF|ICG|DHL|DLL|TIE|TAP|FILL|DECAP)} $master]
+            || ([string match HB* $master] && ![info exists vt_hold_cells])} {
+          continue
+        }
+        if {[[ord::get_db] findMaster [vt_twin $master]] eq "NULL"} {
+          continue
+        }
+        vt_swap $db_inst [vt_twin $master]
+        if {[lindex [output_slacks $name] 1] < $eco_hold_margin} {
+          vt_swap $db_inst $master
+          continue
+        }
+        dict set slvt $name 1
+        incr changed
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  set found [dict size $slvt]
+  foreach name [dict keys $slvt] {
+    set db_inst [$block findInst $name]
+    set twin [[$db_inst getMaster] getName]
+    vt_swap $db_inst [vt_twin $twin]
+    if {[lindex [output_slacks $name] 0] < $vt_setup_margin} {
+      vt_swap $db_inst $twin
+    } else {
+      dict unset slvt $name
+    }
+  }
+  puts "eco: $found cells took SLVT on paths under $vt_setup_margin ps of setup, [dict size $slvt] kept after leakage recovery"
+}
+
+
 filler_placement $fill_cells
 global_connect
 check_placement
 
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-set stream [open $reports/eco_drc.rpt]
+detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
+set stream [open $reports/${stage}_drc.rpt]
 set markers [regexp -all {violation type} [read $stream]]
 close $stream
 puts "eco: $markers markers"
 if {$markers > 0} {
-  error "eco: $markers markers left, see $reports/eco_drc.rpt"
+  error "eco: $markers markers left, see $reports/${stage}_drc.rpt"
 }
 
 check_macros
 check_supplies
 
 # written ahead of extraction, which drops the router's patches
-write_db $results/eco.odb
-write_def $results/eco.def
+write_db $results/$stage.odb
+write_def $results/$stage.def
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
-check_constraints eco
-report_stage eco
+check_constraints $stage
+report_stage $stage

@@ -24,6 +24,14 @@ foreach corner {slow typical fast} {
 foreach scene $scenes {
   read_spef -corner $scene $results/final_$scene.spef
 }
+# The port delays count from the mean clock arrival as the constraints
+# measure it when they are read, so they are read again on the extracted
+# wires, as sign-off reads them.
+foreach clock [all_clocks] {
+  unset_input_delay -clock $clock [all_inputs]
+  unset_output_delay -clock $clock [all_outputs]
+}
+source $::env(COMMON_DIR)/constraints.tcl
 
 check_constraints final
 report_stage final

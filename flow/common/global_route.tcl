@@ -23,7 +23,7 @@ if {[file exists $::env(DESIGN_DIR)/budgets.tcl]} {
   source $::env(DESIGN_DIR)/budgets.tcl
   partition_input_budgets max
 }
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_estimated $setup_margin
 repair_hold_estimated $routed_hold_margin $hold_setup_margin
 global_route -start_incremental
 detailed_placement

@@ -13,6 +13,20 @@ proc repair_hold {margin setup_margin} {
 # The ends in routed_hold_only are left to the ECO, which pads them on the
 # routed wires, where the estimates' error does not turn into padding that
 # setup then pays for.
+# Setup repair may change the clock tree a little and then pad the hold that
+# this breaks, which on the slices is the same padding on estimated wires,
+# so those ends are left out of it too.
+proc repair_setup_estimated {setup_margin} {
+  if {[info exists ::routed_hold_only]} {
+    set pins [get_pins $::routed_hold_only]
+    set_false_path -hold -to $pins
+  }
+  repair_timing -setup -setup_margin $setup_margin
+  if {[info exists ::routed_hold_only]} {
+    unset_path_exceptions -hold -to $pins
+  }
+}
+
 proc repair_hold_estimated {margin setup_margin} {
   if {[info exists ::routed_hold_only]} {
     set pins [get_pins $::routed_hold_only]
