@@ -112,18 +112,27 @@ set block_max_skew 10
 # of setup at u_part0's pattern slices; with 16 they are within 2 ps, the
 # top keeps 35.6 ps, and at FF, 8 to 9 ps after the top's, the partitions'
 # inputs keep 20 ps or more of hold (run 29).
-set block_lead_offset 16
+# Run 39: 16 ps less at each partition than release 1.7, since in 39E's
+# layout the partitions' registers came 4 to 10 ps later at SS and 12 to 15
+# ps later at FF against the top's than in run 38, which moved flat
+# timing's reference 28 ps after the top's registers at FF. 8 ps less
+# (39F) brought it to 24.7 ps and flat setup from -17.2 to -5.8 ps.
+set block_lead_offset 0
 # At 900 ps the far row's pattern slices, which cross the near row, need the
 # room, and its inputs kept 28 ps or more of hold at FF, so its partitions
 # are clocked some 60 ps later than the near row's. The near row keeps 16, since
 # its short slices are padded for hold and each ps later would cost more
 # padding.
-set block_lead_offsets {u_part0 80 u_part2 76}
+set block_lead_offsets {u_part0 64 u_part2 60}
 
 # clk_axi is matched to the clk_core registers, since both clocks are timed
 # as edge-aligned.
 set clock_alignments {clk_axi clk_core}
 set clock_alignment_window 30
+# With the partitions clocked earlier against the top's registers (run 39),
+# the register tree takes more delay ahead of it, and 16 buffers left
+# clk_axi 42.6 ps ahead of clk_core, which stopped the tree stage.
+set clock_alignment_buffers 28
 
 # early branch of the pattern tag's registers
 # They stand on the deep register tree without clock gates, so the derates
@@ -180,7 +189,9 @@ set partition_min_port_offset 12
 # The ECO asks the top's own scan outputs for 18 ps more hold, since flat
 # timing counts them from the mean clock arrival over all registers, which
 # at FF lies after the top's own registers.
-set eco_output_hold {clk_core {scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21]} -70}
+# The fail flag likewise: flat timing read its hold at -5.9 ps at FF in
+# 39F, from a reference register in the far row.
+set eco_output_hold {clk_core {scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] fail_flag} -70}
 # The slices' pins at the partitions are padded on the routed wires alone,
 # in a second pass that keeps 10 ps of setup, since at 900 ps the near
 # row's slices have less setup slack than the first pass keeps. Padding

@@ -142,6 +142,9 @@ dict for {net pins} $block_pins {
 # A tree that ends earlier than its reference gets buffers ahead of its root,
 # until it is as near to it as one buffer's step allows.
 if {[info exists clock_alignments]} {
+  if {![info exists clock_alignment_buffers]} {
+    set clock_alignment_buffers $clock_delay_buffers
+  }
   dict for {name reference} $clock_alignments {
     set clock [get_clocks $name]
     set root [first_load [[$block findBTerm [get_full_name [get_property $clock sources]]] getNet]]
@@ -155,7 +158,7 @@ if {[info exists clock_alignments]} {
       if {$gap <= $step / 2} {
         break
       }
-      if {$count == $clock_delay_buffers} {
+      if {$count == $clock_alignment_buffers} {
         break
       }
       set root [delay_ahead $root ${name}_delay]
