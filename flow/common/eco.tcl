@@ -6,7 +6,8 @@ source $::env(COMMON_DIR)/report.tcl
 # took 1,034 slice nets up to 53 um shorter, and a slice of u_part0 came
 # back 15 ps faster at FF than the repair had timed it. The top therefore
 # runs the script again on the first pass's routes (stage eco_hold, with
-# final_from eco_hold), where only the last hold pass runs.
+# final_from eco_hold), where only the last hold pass runs, followed by
+# the SLVT step for the paths that its padding took under the margin.
 set stage $::env(STAGE)
 set first_pass [expr {$stage eq "eco"}]
 read_db $results/[expr {$first_pass ? "route" : "eco"}].odb
@@ -404,7 +405,7 @@ if {[info exists max_margin]} {
   set partition_max_margin $max_margin
   partition_input_budgets max
 }
-if {$first_pass && [info exists vt_setup_margin]} {
+if {[info exists vt_setup_margin]} {
   set slvt {}
   for {set round 0} {$round < $vt_rounds} {incr round} {
     set changed 0
