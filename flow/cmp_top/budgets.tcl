@@ -54,6 +54,13 @@ proc partition_input_budgets {kind} {
   # takes that much of it off the target, since the top's own sign-off does
   # not read these budgets and the partition's view keeps its hold. The
   # earlier port delay of the SDC's layout mode is taken back out of it.
+  # A second call replaces the first one's delays: each is counted from the
+  # check's own required time, which a delay left in place would move (the
+  # ECO calls the maximum without margin for hold repair and with it for the
+  # steps that trade setup).
+  foreach pin $pins {
+    unset_path_exceptions -[dict get {max setup min hold} $kind] -to $pin
+  }
   set count 0
   set short 0
   foreach path [find_timing_paths -to $pins -path_delay $kind -scenes $scene -endpoint_path_count 1 -group_path_count [llength $pins]] {

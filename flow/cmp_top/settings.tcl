@@ -199,6 +199,15 @@ set eco_output_hold {clk_core {scan_out[16] scan_out[17] scan_out[18] scan_out[1
 # 20 ps of setup where the routed wires keep the hold margin without it.
 set routed_hold_only {u_part*/pat_* u_part*/rsp_*}
 set eco_unpad_setup_margin 20
+# A hold buffer on a path under 30 ps of setup, against the partitions'
+# maximum budgets with their margin, takes the faster master of these that
+# keeps the hold margin, and a pair of them may become one (stages eco and
+# eco_hold). The SLVT delay cell gives 11.3 ps at FF for 19.1 at SS, a
+# BUFx4f 9.6 for 15.1: on 39H's worst slices into u_part2 two delay cells
+# kept 8.8 ps of hold past the margin, which the trade turns into setup at
+# SS (run 40: flat setup at 900 ps from -0.5 to +8.2 ps).
+set hold_trade_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
+set hold_trade_setup_margin 30
 set eco_hold_last_setup_margin 10
 # SLVT by slack on the routed database (flow/common/eco.tcl), for the paths
 # under this much setup slack at SS. The hold buffers take it too: on run

@@ -321,6 +321,155 @@ if {$first_pass && [info exists eco_unpad_setup_margin]} {
   }
   puts "eco: [dict size $removed] hold buffers taken out and $resized made smaller on [llength $paths] paths under $eco_unpad_setup_margin ps of setup"
 }
+# threshold voltage twins and the worst slacks at a cell's outputs
+proc vt_twin {master} {
+  if {[string match *_ASAP7_75t_L $master]} {
+    return [string range $master 0 end-1]SL
+  }
+  return [string range $master 0 end-2]L
+}
+
+proc vt_swap {inst master} {
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  $inst setDoNotTouch $held
+}
+
+proc output_slacks {name} {
+  set worst_setup inf
+  set worst_hold inf
+  foreach pin [get_pins -quiet $name/*] {
+    if {[get_property $pin direction] eq "output"} {
+      set worst_setup [expr {min($worst_setup, [get_property $pin slack_max])}]
+      set worst_hold [expr {min($worst_hold, [get_property $pin slack_min])}]
+    }
+  }
+  list $worst_setup $worst_hold
+}
+
+# hold buffers traded for faster ones
+# A kit's delay cell takes more at SS for each ps that it gives at FF than
+# a buffer does, and the smallest one gives some 11 ps at FF, so a path
+# padded for hold often keeps more hold than its margin and pays at SS.
+# On each path short of hold_trade_setup_margin at SS, timed against the
+# partitions' maximum budgets with the flow's margin, each hold buffer
+# takes the master of hold_trade_cells, in its own threshold voltage, that
+# leaves the path the most setup while every path through the buffer keeps
+# the hold margin. Where it drives another hold buffer alone, the pair may
+# become one: the second goes, and the first takes the master that keeps
+# the margin less the second's delay at FF (and 1 ps for the wire), where
+# that leaves more setup than the two trades. The moved cells' places are
+# legalised and their nets routed again below.
+proc cell_delay {name kind} {
+  set in [get_pins $name/A]
+  set out [get_pins $name/Y]
+  if {$kind eq "min"} {
+    expr {min([get_property $out arrival_min_rise] - [get_property $in arrival_min_rise], \
+      [get_property $out arrival_min_fall] - [get_property $in arrival_min_fall])}
+  } else {
+    expr {max([get_property $out arrival_max_rise] - [get_property $in arrival_max_rise], \
+      [get_property $out arrival_max_fall] - [get_property $in arrival_max_fall])}
+  }
+}
+
+proc hold_buffer_vt {inst} {
+  if {![string match hold* [lindex [split [$inst getName] /] end]]
+      || ![regexp {^(HB[1-4]xp67|BUFx[0-9f]+)_ASAP7_75t_(S?L)$} [[$inst getMaster] getName] -> base vt]} {
+    return ""
+  }
+  return $vt
+}
+
+if {[info exists hold_trade_cells]} {
+  if {[info exists max_margin]} {
+    set partition_max_margin $max_margin
+    partition_input_budgets max
+    unset partition_max_margin
+  }
+  set traded 0
+  set merged {}
+  set gained 0.0
+  set done {}
+  set paths [find_timing_paths -path_delay max -slack_max $hold_trade_setup_margin -group_path_count 5000 -endpoint_path_count 1]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set name [get_full_name [get_cells -of_objects $pin]]
+      set db_inst [$block findInst $name]
+      if {$db_inst eq "NULL" || [dict exists $done $name] || $name in $trimmed} {
+        continue
+      }
+      set vt [hold_buffer_vt $db_inst]
+      if {$vt eq ""} {
+        continue
+      }
+      dict set done $name 1
+      # the hold buffer that this one drives alone, if any
+      set next ""
+      set loads [[[$db_inst findITerm Y] getNet] getITerms]
+      if {[llength $loads] == 2} {
+        foreach iterm $loads {
+          set other [$iterm getInst]
+          if {$other ne $db_inst && [$iterm isInputSignal] && [hold_buffer_vt $other] ne ""
+              && ![dict exists $done [$other getName]] && [$other getName] ni $trimmed} {
+            set next [$other getName]
+          }
+        }
+      }
+      if {$next ne ""} {
+        set next_fast [cell_delay $next min]
+        set next_slow [cell_delay $next max]
+      }
+      set stock [$db_inst getMaster]
+      lassign [output_slacks $name] start_setup hold
+      set best $stock
+      set best_setup $start_setup
+      set best_merge 0
+      foreach cell [list [$stock getName] {*}$hold_trade_cells] {
+        set master [[ord::get_db] findMaster [regsub {_S?L$} $cell _$vt]]
+        if {$master eq "NULL"} {
+          continue
+        }
+        vt_swap $db_inst [$master getName]
+        lassign [output_slacks $name] setup hold
+        if {$hold >= $eco_hold_margin && $setup > $best_setup + 0.1} {
+          set best $master
+          set best_setup $setup
+          set best_merge 0
+        }
+        if {$next ne "" && $hold - $next_fast >= $eco_hold_margin + 1.0 && $setup + $next_slow > $best_setup + 0.1} {
+          set best $master
+          set best_setup [expr {$setup + $next_slow}]
+          set best_merge 1
+        }
+      }
+      vt_swap $db_inst [$best getName]
+      if {$best_merge} {
+        dict set done $next 1
+        lappend merged $next
+        foreach iterm [[$block findInst $next] getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend unpadded_nets [[$iterm getNet] getName]
+          }
+        }
+      }
+      if {$best_merge || [$best getName] ne [$stock getName]} {
+        lappend trimmed $name
+        incr traded
+        set gained [expr {$gained + $best_setup - $start_setup}]
+      }
+    }
+  }
+  if {[llength $merged] > 0} {
+    remove_buffers {*}$merged
+  }
+  puts [format "eco: %d hold buffers traded for faster ones, %d of them merged with the next, on %d paths under %s ps of setup, %.1f ps gained in all" \
+    $traded [llength $merged] [llength $paths] $hold_trade_setup_margin $gained]
+}
 foreach inst [$block getInsts] {
   if {[dict exists $places [$inst getName]] && ![$inst isBlock] && [$inst getName] ni $trimmed} {
     $inst setPlacementStatus LOCKED
@@ -375,32 +524,6 @@ global_route -end_incremental
 # whose twin leaves a path through it short of the hold margin goes back.
 # The leakage recovery then gives every SLVT cell its LVT cell again where
 # all paths through it keep the setup margin without the twin.
-proc vt_twin {master} {
-  if {[string match *_ASAP7_75t_L $master]} {
-    return [string range $master 0 end-1]SL
-  }
-  return [string range $master 0 end-2]L
-}
-
-proc vt_swap {inst master} {
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $inst swapMaster [[ord::get_db] findMaster $master]
-  $inst setDoNotTouch $held
-}
-
-proc output_slacks {name} {
-  set worst_setup inf
-  set worst_hold inf
-  foreach pin [get_pins -quiet $name/*] {
-    if {[get_property $pin direction] eq "output"} {
-      set worst_setup [expr {min($worst_setup, [get_property $pin slack_max])}]
-      set worst_hold [expr {min($worst_hold, [get_property $pin slack_min])}]
-    }
-  }
-  list $worst_setup $worst_hold
-}
-
 if {[info exists max_margin]} {
   set partition_max_margin $max_margin
   partition_input_budgets max
