@@ -112,18 +112,27 @@ set block_max_skew 10
 # of setup at u_part0's pattern slices; with 16 they are within 2 ps, the
 # top keeps 35.6 ps, and at FF, 8 to 9 ps after the top's, the partitions'
 # inputs keep 20 ps or more of hold (run 29).
-set block_lead_offset 16
+# Run 39: 16 ps less at each partition than release 1.7, since in 39E's
+# layout the partitions' registers came 4 to 10 ps later at SS and 12 to 15
+# ps later at FF against the top's than in run 38, which moved flat
+# timing's reference 28 ps after the top's registers at FF. 8 ps less
+# (39F) brought it to 24.7 ps and flat setup from -17.2 to -5.8 ps.
+set block_lead_offset 0
 # At 900 ps the far row's pattern slices, which cross the near row, need the
 # room, and its inputs kept 28 ps or more of hold at FF, so its partitions
 # are clocked some 60 ps later than the near row's. The near row keeps 16, since
 # its short slices are padded for hold and each ps later would cost more
 # padding.
-set block_lead_offsets {u_part0 80 u_part2 76}
+set block_lead_offsets {u_part0 64 u_part2 60}
 
 # clk_axi is matched to the clk_core registers, since both clocks are timed
 # as edge-aligned.
 set clock_alignments {clk_axi clk_core}
 set clock_alignment_window 30
+# With the partitions clocked earlier against the top's registers (run 39),
+# the register tree takes more delay ahead of it, and 16 buffers left
+# clk_axi 42.6 ps ahead of clk_core, which stopped the tree stage.
+set clock_alignment_buffers 28
 
 # early branch of the pattern tag's registers
 # They stand on the deep register tree without clock gates, so the derates
@@ -171,10 +180,18 @@ set partition_hold_margin 7
 # top's own registers, so the flow holds each partition input to its
 # maximum budget less this much.
 set partition_max_margin 20
+# At FF the same mean lies some 18 ps after the top's registers (run 38's
+# layout: 410.8 against 392.8 ps), so the pattern and response slices are
+# held to their minimum budgets 12 ps early: held at the budget itself they
+# were padded up to 16 ps at FF past what the partitions' views ask, which
+# cost up to 30 ps of their room at SS (run 39).
+set partition_min_port_offset 12
 # The ECO asks the top's own scan outputs for 18 ps more hold, since flat
 # timing counts them from the mean clock arrival over all registers, which
 # at FF lies after the top's own registers.
-set eco_output_hold {clk_core {scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21]} -70}
+# The fail flag likewise: flat timing read its hold at -5.9 ps at FF in
+# 39F, from a reference register in the far row.
+set eco_output_hold {clk_core {scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] fail_flag} -70}
 # The slices' pins at the partitions are padded on the routed wires alone,
 # in a second pass that keeps 10 ps of setup, since at 900 ps the near
 # row's slices have less setup slack than the first pass keeps. Padding
@@ -182,22 +199,45 @@ set eco_output_hold {clk_core {scan_out[16] scan_out[17] scan_out[18] scan_out[1
 # 20 ps of setup where the routed wires keep the hold margin without it.
 set routed_hold_only {u_part*/pat_* u_part*/rsp_*}
 set eco_unpad_setup_margin 20
+# A hold buffer on a path under 30 ps of setup, against the partitions'
+# maximum budgets with their margin, takes the faster master of these that
+# keeps the hold margin, and a pair of them may become one (stages eco and
+# eco_hold). The SLVT delay cell gives 11.3 ps at FF for 19.1 at SS, a
+# BUFx4f 9.6 for 15.1: on 39H's worst slices into u_part2 two delay cells
+# kept 8.8 ps of hold past the margin, which the trade turns into setup at
+# SS (run 40: flat setup at 900 ps from -0.5 to +8.2 ps).
+set hold_trade_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
+set hold_trade_setup_margin 30
 set eco_hold_last_setup_margin 10
 # SLVT by slack on the routed database (flow/common/eco.tcl), for the paths
-# under this much setup slack at SS.
+# under this much setup slack at SS. The hold buffers take it too: on run
+# 38's layout the near row's slices reached u_part3 up to 13 ps after the
+# 900 ps grade's pattern budget in flat timing, through two LVT delay cells
+# each, and their SLVT twins gave u_part3's worst slice 9.9 ps of setup at
+# SS for 2.8 ps of hold at FF.
 set vt_setup_margin 35
 set vt_rounds 3
+set vt_hold_cells 1
 # Sign-off's extraction reaches the stage registers' clock pins up to 20 ps
 # later at FF than the flow's, and read the hold from the partitions' outputs
 # into them 8 ps below the flow, after the ECO's own routes had taken up to
 # 5 more (run 28). The ECO's repair therefore takes 21 ps of hold
 # uncertainty there, 13 more than the constraints (run 29).
 set eco_hold_uncertainty {{g_stage*u_stage*/CLK} 21}
-set final_from eco
+# The ECO runs a second time on its own routes, for hold alone
+# (flow/common/eco.tcl), and the hand-off starts from that pass.
+set final_from eco_hold
 
 # routing
 # M1 carries the cells' own pins, and router wires on it break the V0 rule of the deck.
 set signal_layers M2-M7
+# A route that ends on this many markers or fewer routes their nets again
+# once (flow/common/route.tcl).
+set route_retry_markers 10
+# Crossing slices that the router takes round a detour of over this many um
+# are routed again in the route stage (flow/common/route.tcl).
+set straight_rule slice_cross
+set straight_detour 5
 set routing_adjustment 0.15
 # M7 carries the crossing slices between the straps, which already take
 # their tracks out of each gcell's capacity. With the 15% reduction on top,
