@@ -142,6 +142,7 @@ set partition_classes [dict create \
   output "output (sum_*, cnt_*)" \
   shift "shift path (scan chain)" \
   register "register to register" \
+  register_shift "register to register and shift path, on one net" \
   memory "memory input (fakeram, fakeregfile)"]
 
 proc port_class {name} {
@@ -257,6 +258,13 @@ proc partition_class {inst input output} {
   set ends [lsort -unique $ends]
   if {[llength $ends] == 0} {
     error "hold buffer $name reaches no register, memory or output, so it falls into no class"
+  }
+  # A flop drives through an inverter from QN both its functional loads and
+  # the next flop's scan input, so a buffer on that net ahead of the split
+  # delays both (run 40: hold4073 on rsp_data_q[126]). Any other mix of
+  # ends is an error.
+  if {$ends eq {register shift}} {
+    return register_shift
   }
   if {[llength $ends] > 1} {
     error "hold buffer $name ends in more than one class: [join $ends {, }]"

@@ -39,17 +39,36 @@ switch $::env(FAULT) {
     }
   }
   two_classes {
-    # The D pin of a flop whose SI follows a hold buffer is moved onto that
-    # buffer's output, so that the buffer ends at a shift path and a register.
-    set moved ""
+    # An input pin of a memory is moved onto the output of a hold buffer
+    # that drives one scan input SI alone, so that the buffer ends at a
+    # shift path and a memory.
+    set buffer ""
     foreach inst [$block getInsts] {
-      if {![string match hold* [$inst getName]]} {
+      if {![string match hold* [$inst getName]] || [llength [[pin_net $inst Output] getITerms]] != 2} {
         continue
       }
       foreach iterm [[pin_net $inst Output] getITerms] {
         if {[[$iterm getMTerm] getName] eq "SI"} {
-          set moved [[$iterm getInst] findITerm D]
           set buffer $inst
+          break
+        }
+      }
+      if {$buffer ne ""} {
+        break
+      }
+    }
+    if {$buffer eq ""} {
+      error "no hold buffer drives a scan input SI directly"
+    }
+    set moved ""
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] ne "BLOCK"} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"
+            && ![string match *clk* [[$iterm getMTerm] getName]]} {
+          set moved $iterm
           break
         }
       }
@@ -57,10 +76,9 @@ switch $::env(FAULT) {
         break
       }
     }
-    if {$moved eq "" || $moved eq "NULL"} {
-      error "no hold buffer drives a scan input SI directly"
+    if {$moved eq ""} {
+      error "no memory input pin found"
     }
-    # the changed partition keeps its start cells held against repair
     [$moved getInst] setDoNotTouch 0
     $moved disconnect
     $moved connect [pin_net $buffer Output]

@@ -10,7 +10,7 @@ script=scripts/hold_classes/hold_classes.tcl
 # fault, database it is planted in, message that the count must stop with
 cases=(
   "part_no_class $PART_DB hold buffer hold_planted reaches no register, memory or output"
-  "part_two_classes $PART_DB ends in more than one class: register, shift"
+  "part_two_classes $PART_DB ends in more than one class: memory, shift"
   "top_no_class $TOP_DB hold buffer hold_planted falls into no class"
 )
 
