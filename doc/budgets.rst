@@ -709,6 +709,47 @@ Both stand in ``signoff/pending``; the partition's own paths keep the
 slack that closes them flat. At 1,000 ps every instance lies inside the
 grade's second table (boundary PASS).
 
+On release 1.7.1's layout (run 40: the top's ECO trades padded slices'
+hold buffers for faster masters), the same check reads:
+
+.. list-table:: Boundary of each instance after the grade's rebudget, at 900 ps (ps, run 40)
+   :header-rows: 1
+
+   * - Instance
+     - Pattern latest / earliest
+     - Response latest / earliest
+     - Worst setup at SS, in / out
+     - Worst hold at FF, in / out
+   * - ``u_part0``
+     - 669.6 / -5.0
+     - 541.6 / 10.1
+     - 14.1 / 250.0
+     - 14.8 / 21.2
+   * - ``u_part1``
+     - 673.3 / -4.9
+     - 558.4 / 38.5
+     - 14.0 / 277.9
+     - 14.5 / 16.2
+   * - ``u_part2``
+     - 679.2 / -4.4
+     - 573.6 / 9.9
+     - 8.2 / 418.9
+     - 13.8 / 20.2
+   * - ``u_part3``
+     - 681.5 / 0.9
+     - 582.6 / 43.7
+     - 9.9 / 422.5
+     - 21.4 / 16.5
+
+Flat timing closes at 900 ps with +8.2 ps of setup at SS and +3.1 ps of
+hold at FF. Two figures lie outside the second table, both pending: the
+pattern slices reach ``u_part2`` at 679.2 ps and ``u_part3`` at 681.5 ps.
+The top pads the slices for the partition's hold as the top's own sign-off
+reads it, from the top's registers, which at FF lie some 22 ps before the
+mean over all registers from which flat timing counts; the partition's own
+paths keep the slack that closes them flat. At 1,000 ps every instance
+lies inside the grade's second table (boundary PASS).
+
 Top-level ports
 ---------------
 

@@ -793,6 +793,12 @@ gains read between its trials):
      - both
      - 4 to 10 ps on the slices and the tag (258 SLVT cells in the
        partition, 882 at the top)
+   * - Hold buffers on paths short of setup traded for faster masters, and
+       pairs of them merged, where the hold margin allows (release 1.7.1,
+       run 40)
+     - top
+     - flat setup at 900 ps from -0.5 to +8.2 ps on one routed database;
+       the pattern slices 5 to 7 ps earlier at all four instances
    * - The grade's second budget table, which gives the partition 15 ps
        more of the pattern slice than the first
      - both
@@ -829,6 +835,23 @@ also found that the flow read the port delays before extraction, and that
 the ECO's own routing straightens detoured crossing slices after the
 repair has timed them (run record Run 39: flow trials on release 1.7's
 two open items at 900 ps).
+
+Release 1.7.1 (run 40) takes run 39's flow to the main line and adds a
+trade in the top's ECO. A path padded for hold can keep up to a whole
+delay cell more hold than its margin, since the smallest SLVT delay cell
+gives 11.3 ps at FF; on run 39's last layout the worst slices into
+``u_part2`` kept 8.8 ps more than the margin and paid for it at SS. On
+every path under 30 ps of setup against the partitions' maximum budgets,
+each hold buffer now takes the master, of four delay cells and three
+buffers in its own threshold voltage, that leaves the most setup while
+every path through it keeps the hold margin, and where it drives another
+hold buffer alone the pair may become one cell. The budgets' maximum
+delays were also set twice with the second counted from the first, which
+hid the budget from the SLVT step; they now replace each other. On the
+same routed database flat setup at 900 ps went from -0.5 to +8.2 ps,
+``u_part0`` and ``u_part1`` came inside the pattern budget, and
+``u_part2`` and ``u_part3`` stay 4.2 and 6.5 ps outside it (run record Run
+40: release 1.7.1, the 900 ps grade's hold buffer trade).
 
 RTL freeze
 ----------
