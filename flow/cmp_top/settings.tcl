@@ -205,7 +205,8 @@ set eco_unpad_setup_margin 20
 # eco_hold). The SLVT delay cell gives 11.3 ps at FF for 19.1 at SS, a
 # BUFx4f 9.6 for 15.1: on 39H's worst slices into u_part2 two delay cells
 # kept 8.8 ps of hold past the margin, which the trade turns into setup at
-# SS (run 40: flat setup at 900 ps from -0.5 to +8.2 ps).
+# SS (run 40: flat setup at 900 ps from -0.5 to +8.2 ps, and the pattern
+# slices 5 to 13 ps earlier at the four instances).
 set hold_trade_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
 set hold_trade_setup_margin 30
 set eco_hold_last_setup_margin 10

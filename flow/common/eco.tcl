@@ -359,8 +359,9 @@ proc output_slacks {name} {
 # the hold margin. Where it drives another hold buffer alone, the pair may
 # become one: the second goes, and the first takes the master that keeps
 # the margin less the second's delay at FF (and 1 ps for the wire), where
-# that leaves more setup than the two trades. The moved cells' places are
-# legalised and their nets routed again below.
+# that leaves more setup than the two trades; once the second ones are
+# gone, each remaining one takes the master that the timing then allows.
+# The moved cells' places are legalised and their nets routed again below.
 proc cell_delay {name kind} {
   set in [get_pins $name/A]
   set out [get_pins $name/Y]
@@ -389,6 +390,7 @@ if {[info exists hold_trade_cells]} {
   }
   set traded 0
   set merged {}
+  set merge_heads {}
   set gained 0.0
   set done {}
   set paths [find_timing_paths -path_delay max -slack_max $hold_trade_setup_margin -group_path_count 5000 -endpoint_path_count 1]
@@ -451,6 +453,7 @@ if {[info exists hold_trade_cells]} {
       if {$best_merge} {
         dict set done $next 1
         lappend merged $next
+        lappend merge_heads $name
         foreach iterm [[$block findInst $next] getITerms] {
           if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
             lappend unpadded_nets [[$iterm getNet] getName]
@@ -467,6 +470,33 @@ if {[info exists hold_trade_cells]} {
   if {[llength $merged] > 0} {
     remove_buffers {*}$merged
   }
+  # The merge chose on an estimate; with the second buffer gone, each
+  # remaining one takes the master that the timing now allows.
+  set retraded 0
+  foreach name $merge_heads {
+    set db_inst [$block findInst $name]
+    set vt [hold_buffer_vt $db_inst]
+    set stock [$db_inst getMaster]
+    lassign [output_slacks $name] best_setup hold
+    set best $stock
+    foreach cell $hold_trade_cells {
+      set master [[ord::get_db] findMaster [regsub {_S?L$} $cell _$vt]]
+      if {$master eq "NULL"} {
+        continue
+      }
+      vt_swap $db_inst [$master getName]
+      lassign [output_slacks $name] setup hold
+      if {$hold >= $eco_hold_margin && $setup > $best_setup + 0.1} {
+        set best $master
+        set best_setup $setup
+      }
+    }
+    vt_swap $db_inst [$best getName]
+    if {[$best getName] ne [$stock getName]} {
+      incr retraded
+    }
+  }
+  puts "eco: $retraded merged hold buffers traded again on the timing without their pair"
   puts [format "eco: %d hold buffers traded for faster ones, %d of them merged with the next, on %d paths under %s ps of setup, %.1f ps gained in all" \
     $traded [llength $merged] [llength $paths] $hold_trade_setup_margin $gained]
 }
