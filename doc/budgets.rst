@@ -731,19 +731,19 @@ hold buffers for faster masters), the same check reads:
      - 14.0 / 277.9
      - 14.5 / 16.2
    * - ``u_part2``
-     - 679.2 / -4.4
+     - 677.7 / -4.4
      - 573.6 / 9.9
      - 8.2 / 418.9
      - 13.8 / 20.2
    * - ``u_part3``
-     - 681.5 / 0.9
+     - 674.3 / 0.9
      - 582.6 / 43.7
-     - 9.9 / 422.5
+     - 15.8 / 422.5
      - 21.4 / 16.5
 
 Flat timing closes at 900 ps with +8.2 ps of setup at SS and +3.1 ps of
-hold at FF. Two figures lie outside the second table, both pending: the
-pattern slices reach ``u_part2`` at 679.2 ps and ``u_part3`` at 681.5 ps.
+hold at FF. One figure lies outside the second table, pending: the
+pattern slices reach ``u_part2`` at 677.7 ps.
 The top pads the slices for the partition's hold as the top's own sign-off
 reads it, from the top's registers, which at FF lie some 22 ps before the
 mean over all registers from which flat timing counts; the partition's own

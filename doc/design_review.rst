@@ -20,7 +20,8 @@ findings and demands of a review of release 1.5, which release 1.6 answers
 with a metal-only change at the top. Rows G1 to G3 are the findings of a
 review of the plan for the 900 ps grade, made before its limits were
 locked, and rows R48 to R55 the demands of release 1.7, which signs one
-layout off at both grades.
+layout off at both grades. Row R56 is a finding of runs 39 and 40, which
+release 1.7.1 answers in part.
 
 Each row gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Bench runs are named by their
@@ -433,7 +434,7 @@ run record in ``runs/``, or says that the run has not been made yet.
        The pattern slice is the grade's first problem (Brackley-CMP plan,
        section The 900 ps grade).
      - flat timing of the grade at SS, the slice's slack per instance:
-       runs 35 and 36 (``make flat-timing``)
+       runs 35, 36 and 40 (``make flat-timing``)
    * - G2
      - The grade's longest ``set_max_delay`` tightened to 0.9 ns would
        leave a reset-to-output path nothing with 900 ps of AXI output
@@ -441,7 +442,7 @@ run record in ``runs/``, or says that the run has not been made yet.
      - moderate
      - ``max_delay_ns`` stays 1.0 ns; the resets' bound in the top's
        constraints is 1,000 ps at both grades.
-     - sign-off ``sdc`` check of ``cmp_top_g900``, run 36
+     - sign-off ``sdc`` check of ``cmp_top_g900``, runs 36 and 40
    * - G3
      - A rebudget that lowers a minimum after the partitions are clocked
        later passes at 0.9 ns and fails the 1.0 ns grade's boundary check
@@ -450,14 +451,14 @@ run record in ``runs/``, or says that the run has not been made yet.
      - One minimum column for both grades, the 1.0 ns grade's second
        table's; the grade's tables set maximums only, and the later clock
        of the far row is paid for at the top by padding.
-     - boundary check at both grades on the one layout, run 36
+     - boundary check at both grades on the one layout, runs 36 and 40
    * - R48
      - The grade's limits and the bench must be the locked ones, and the
        bench must stay release 1.6's.
      - serious
      - The two limits files of the grade are copied from the lock; ``tb/``
        is unchanged.
-     - sign-off ``lock`` at all four levels, run 36
+     - sign-off ``lock`` at all four levels, runs 36 and 40
    * - R49
      - One layout must serve both grades, each signed off with its own
        constraints, limits, budgets and partition views, each top's levels
@@ -467,22 +468,23 @@ run record in ``runs/``, or says that the run has not been made yet.
        ``cmp_part``, ``cmp_top``, ``cmp_part_g900`` and ``cmp_top_g900``;
        the constraints take ``GRADE``; the views of each grade are written
        one corner a session.
-     - run 36
+     - runs 36 and 40 (all four SIGNOFF PASS at run 40)
    * - R50
      - The grade's budgets must follow the specification's method: first
        table from the floorplan, closure, flat timing, one rebudget, closure
        again, with both tables and the boundary before and after.
      - serious
      - Port budgets, section The 900 ps grade.
-     - runs 35 (first table and flat before) and 36 (after); two near-row
-       figures outside the second table are pending
+     - runs 35 (first table and flat before), 36 and 40 (after); on run
+       40's layout one pattern figure outside the second table
+       (``u_part2``, 677.7 ps) is pending
    * - R51
      - The 100 ps must come from paths read, in the order slice route and
        band, synthesis, Vt, sizing, with no latency change.
      - serious
      - Brackley-CMP plan, section The 900 ps grade; no RTL change.
-     - run 35, and the locked bench on the release RTL (sign-off bench),
-       run 36
+     - runs 35 and 40, and the locked bench on the release RTL (sign-off
+       bench), runs 36 and 40
    * - R52
      - The flow's extraction reads the top's far clock pins up to 20 ps
        earlier at FF than sign-off's (run 28); at 0.9 ns a hidden 20 ps
@@ -492,9 +494,11 @@ run record in ``runs/``, or says that the run has not been made yet.
        ECO's hold uncertainty at the stage registers. The cause at the far
        clock pins was not found. Run 39 found one at the ports: the flow
        read the port delays before extraction, 5.5 ps off sign-off's
-       reference at the top and 2.4 ps at the partition; read again on the
-       extracted wires on the branch ``wip-900-flow``, not released.
-     - sign-off hold at FF at all four levels, run 36 (open item); run 39
+       reference at the top and 2.4 ps at the partition; since release
+       1.7.1 the ECO and the final report read them again on the extracted
+       wires.
+     - sign-off hold at FF at all four levels, runs 36 and 40 (open item);
+       run 39
    * - R53
      - SLVT only where a path needs it, then a leakage recovery on the
        routed database; the share at each level and over the chip at most
@@ -503,17 +507,29 @@ run record in ``runs/``, or says that the run has not been made yet.
      - The ECO gives SLVT by slack and gives LVT back where the slack
        allows (``flow/common/eco.tcl``).
      - ``make check-targets`` (per level and chip) and ``make
-       slvt-pictures``, run 36
+       slvt-pictures``, runs 36 and 40
    * - R54
      - Clocking the far row later moves flat timing's reference, the mean
        over all registers, later for every other input of the top.
      - moderate
      - The flow holds partition inputs 20 ps inside their maximum budgets,
        and the pattern tag's registers stand on an early branch.
-     - flat timing at both grades, run 36
+     - flat timing at both grades, runs 36 and 40
    * - R55
      - The metal-only release 1.6 must stay buildable.
      - minor
      - It stands at commit ``e77a9d0`` with its make fragment and
        ``[frozen]`` configuration; the main line builds the full flow.
      - run 34 (release 1.6 at ``e77a9d0``)
+   * - R56
+     - The top's own sign-off reads the slices' hold from the top's
+       registers, and flat timing from the mean over all registers, some
+       22 ps later at FF; padding for the first costs the second's setup at
+       SS, about 1.7 ps for each ps at FF.
+     - serious
+     - The top's ECO trades padded paths' hold buffers for faster masters
+       and merges pairs where the hold margin allows, and reads the
+       partitions' budgets once for each step. Flat setup at 900 ps closes
+       (+8.2 ps); ``u_part2``'s pattern slices stay 2.7 ps outside the
+       second table and are pending.
+     - flat timing and the boundary check at both grades, run 40

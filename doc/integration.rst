@@ -12,10 +12,12 @@ takes bits ``128k+127:128k`` of ``pat_expect``, ``pat_mask`` and
 (Brackley-CMP interface).
 
 Figures measured on a layout name the run record that they come from, as
-"run NN". The runs cited are listed at the end. Release 1.7 builds both
-levels by the full flow from the sources, with spare cells, on release
-1.6's floorplans and pins, closed at 900 ps against that grade's second
-port budgets, and signs the one layout off at both grades (run 36).
+"run NN". The runs cited are listed at the end. Release 1.7.1, like
+release 1.7, builds both levels by the full flow from the sources, with
+spare cells, on release 1.6's floorplans and pins, closed at 900 ps against
+that grade's second port budgets, and signs the one layout off at both
+grades (runs 36 and 40); at release 1.7.1 all four sign-off configurations
+pass (run 40).
 
 The block
 ---------
@@ -894,7 +896,8 @@ Views
 ``make handoff`` writes the views of both levels under ``build/handoff``,
 one folder for each level, one for the reports and one with the RTL of
 both levels that the views were built from. The released views are those
-written by run 38 (release 1.7), whose layout is run 36's. One layout
+written by run 40 (release 1.7.1). Release 1.7's views are those of run
+38, whose layout is run 36's. One layout
 serves both speed grades, so the GDS, abstract, netlists and parasitics
 are the same for both; the partition's timing views and the budget tables
 are written for each grade.
@@ -975,6 +978,13 @@ written in that setting with ``TIMING_VIEWS`` set to 1, which leaves out
 the input drivers. The kit has one set of extraction rules, so one
 extraction serves every corner and the three SPEF files of a level are
 identical. No abstract or timing view of the top itself is written.
+
+Against release 1.7 (run 38), every view of release 1.7.1 is new: both
+levels were laid out again by the flow of runs 39 and 40, on the same
+floorplans, pins, pin order and die areas; the partition's port registers
+lie within 40.8 ps of its mean clock arrival at SS, and the top's hold
+buffers on the slices were traded for faster masters where the hold
+margin allows.
 
 Against release 1.6 (run 34), every view of release 1.7 is new: both
 levels were laid out again by the full flow, at 900 ps, with the spare
@@ -1218,3 +1228,19 @@ Runs cited
        release 1.5
    * - 27
      - ``make signoff`` from a clean checkout, release 1.5
+   * - 28
+     - ``make signoff`` from a clean checkout, the top's hold at FF
+   * - 29
+     - release 1.5 trials, the partitions' clock lead
+   * - 30
+     - ``make signoff`` from a clean checkout, release 1.5
+   * - 34
+     - ``make signoff`` from a clean checkout, release 1.6
+   * - 36
+     - ``make signoff`` from a clean checkout, the layout of release 1.7
+   * - 38
+     - ``make signoff`` from a clean checkout, release 1.7
+   * - 39
+     - flow trials at 900 ps, not released
+   * - 40
+     - ``make signoff`` from a clean checkout, release 1.7.1

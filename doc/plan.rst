@@ -798,7 +798,7 @@ gains read between its trials):
        run 40)
      - top
      - flat setup at 900 ps from -0.5 to +8.2 ps on one routed database;
-       the pattern slices 5 to 7 ps earlier at all four instances
+       the pattern slices 5 to 13 ps earlier at the four instances
    * - The grade's second budget table, which gives the partition 15 ps
        more of the pattern slice than the first
      - both
@@ -845,13 +845,14 @@ every path under 30 ps of setup against the partitions' maximum budgets,
 each hold buffer now takes the master, of four delay cells and three
 buffers in its own threshold voltage, that leaves the most setup while
 every path through it keeps the hold margin, and where it drives another
-hold buffer alone the pair may become one cell. The budgets' maximum
+hold buffer alone the pair may become one cell, which then takes the
+master that the timing allows once its pair is gone. The budgets' maximum
 delays were also set twice with the second counted from the first, which
 hid the budget from the SLVT step; they now replace each other. On the
 same routed database flat setup at 900 ps went from -0.5 to +8.2 ps,
-``u_part0`` and ``u_part1`` came inside the pattern budget, and
-``u_part2`` and ``u_part3`` stay 4.2 and 6.5 ps outside it (run record Run
-40: release 1.7.1, the 900 ps grade's hold buffer trade).
+``u_part0``, ``u_part1`` and ``u_part3`` came inside the pattern budget,
+and ``u_part2`` stays 2.7 ps outside it (run record Run 40: release 1.7.1,
+the 900 ps grade's hold buffer trade).
 
 RTL freeze
 ----------

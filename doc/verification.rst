@@ -160,6 +160,11 @@ its set and the set's other arm, and the ``STATUS`` read of bit 8. The two
 branches that are not reached are the saturation branches of release 1.5.
 The partition's RTL and bench are unchanged.
 
+Release 1.7.1 (run 40) has release 1.6's RTL and the locked bench, and its
+draws give the same figures: at the partition 29 of 30 and 16 of 20 in
+control logic, 142 of 142 lines and 40 of 40 branches; at the top 27 of 30
+and 20 of 20, 540 of 540 lines and 168 of 170 branches, at both grades.
+
 For release 1.5 sign-off's mutant check catches 29 of 30 drawn mutants at
 the partition and 16 of 20 in its control logic, with one more mutant
 proved equal and replaced, and coverage is 142 of 142 lines and 40 of 40
@@ -449,10 +454,13 @@ Own checks
      - ``make flat-timing-faults``: a late pattern pin, an unparsed line and
        a pending row with nothing under it, and the nine misses of the
        run 18 layout (run 19)
-   * - Hold buffers of both levels, each counted in exactly one class
+   * - Hold buffers of both levels, each counted in exactly one class (at
+       the partition, a buffer on a flop's output ahead of the split into
+       its functional loads and the next scan input in a class of its own,
+       since run 40)
      - ``make hold-classes``
      - ``make hold-classes-faults``: a buffer in no class at either level,
-       and one in two classes at the partition
+       and one ending at a memory input and a shift path at the partition
    * - The partition's timing views of each grade and its abstract against
        its routed layout
      - ``make view-check``
