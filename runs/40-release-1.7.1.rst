@@ -197,13 +197,84 @@ run's build, ``make hold-classes hold-classes-faults`` passed::
 make signoff at 59ab527 (layout 40D, release 1.7.1)
 ---------------------------------------------------
 
-Started from a fresh clone of ``59ab527`` with an empty ``build/``; its
-result is not yet recorded here.
+``make signoff THREADS=8`` in a fresh clone of ``59ab527`` with an empty
+``build/`` and the lock copied in ran the same steps in 102 minutes and
+ended without an error: every step passed. The rows of
+``runs/signoff.csv`` are this run's (written by the sign-off command's
+``--record``). The partition's final DEF is the first run's and the top's
+is 40D's, byte for byte.
+
+::
+
+  SIGNOFF PASS cmp_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS cmp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS cmp_part_g900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS cmp_top_g900: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  cmp_top_g900 setup/func/SS: 0.019263 ns (at least 0), pat_expect[368] to u_part2/pat_expect[112]
+  cmp_top_g900 port_skew/func/SS/clk_core: 0.040721 ns (at most 0.045), u_tag_line.tag_in[1]$_DFF_P_/CLK at 0.5909, mean 0.6316; 0 of 30 port registers over
+  boundary OPEN: 1 outside the budgets, 0 not pending, 0 stale pending rows   (900 ps)
+  boundary PASS: 0 outside the budgets, 0 not pending, 0 stale pending rows   (1,000 ps)
+  PASS slvt_share chip: 1.70% (1930 of 113861 cells), limit 35.0%
+  caught part_two_classes: exit 2, ends in more than one class: memory, shift
+
+.. list-table:: Sign-off figures of release 1.7.1 (run 40, ``59ab527``)
+   :header-rows: 1
+
+   * - Figure
+     - ``cmp_part``
+     - ``cmp_top``
+     - ``cmp_part_g900``
+     - ``cmp_top_g900``
+   * - Setup at SS (ps)
+     - +84.0
+     - +119.3
+     - +9.0
+     - +19.3
+   * - Hold at SS and FF (ps)
+     - +25.4, +2.0
+     - +15.7, +2.1
+     - +25.4, +2.0
+     - +15.7, +2.1
+   * - Power on the workload at TT (mW), leakage
+     - 92.168, 1.579
+     - 387.847, 0.358
+     - 102.304, 1.579
+     - 430.496, 0.358
+   * - Static drop, worst rail
+     - 0.51%
+     - 1.54%
+     - 0.57%
+     - 1.71%
+   * - Port registers' lead on the mean at SS (ps)
+     - 40.8
+     - 40.7
+     - 40.8
+     - 40.7
+
+Flat timing: at 1,000 ps +108.2 ps of setup at SS and +3.1 ps of hold at
+FF, every instance inside the grade's budgets; at 900 ps +8.2 and +3.1 ps
+(shift mode +952.1 and +3.1 ps), pattern pins up to 669.6, 673.3, 677.7
+and 674.3 ps at ``u_part0`` to ``u_part3``, ``u_part2`` outside 675
+(pending). Equivalence of both final netlists EQUIVALENT, the planted
+AND-to-OR changes NOT-EQUIVALENT; every chain flushed (4 chains of 4,853
+flops, 23 of 24,954) with five planted breaks caught; the four-state,
+floorplan, view, spares, hold-class, target and bench checks passed with
+their planted faults. SLVT: 29 cells in the partition (0.13%), 1,814 at
+the top (6.82%), 1,930 of 113,861 over the chip (1.70%). Cells without
+spares: 111,207 in the chip; 3,324.3 and 4,334.1 um2; 941 and 2,512 hold
+buffers. Chains: 1,213 (three) and 1,214 flops in the partition, 908,
+908, 909, 908, 908, 909 and 92 at the top.
+
+Against release 1.6 (run 34): setup at 1,000 ps +84.0, +119.3 and +108.2
+ps (partition, top, flat) against +34.2, +36.2 and +45.2; hold at FF
++2.0, +2.1 and +3.1 ps against +3.3, +3.2 and +3.5; power 92.168 and
+387.847 mW against 92.051 and 387.341 mW (+0.13% each); 111,207 placed
+cells in the chip without spares against 107,803.
 
 .. image:: pictures/40-cmp_top-routed.png
    :width: 400
 
-The routed top of release 1.7.1: release 1.7's floorplan, with the four
+The routed top of release 1.7.1 (layout 40D): release 1.7's floorplan, with the four
 partitions, the east strip and the pattern and response slices on M7.
 
 .. image:: pictures/40-cmp_part-routed.png
@@ -215,7 +286,7 @@ registers' branch held under 40 ps).
 .. image:: pictures/40-cmp_top-slvt.png
    :width: 400
 
-The top with its 1,834 SLVT cells marked in red (``make
+The top of release 1.7.1 with its 1,814 SLVT cells marked in red (``make
 slvt-pictures``): the slices' port buffers along the north pins and their
 channel buffers and delay cells beside the partitions' pattern pins.
 

@@ -453,14 +453,14 @@ reported by the flow (um2), macros excluded.
      - ``39-grade-900-flow-trials.rst``
    * - 40
      - both
-     - hold buffer trade in the top's ECO on 39H's routes (40A to 40C),
-       then ``make signoff`` from clean checkouts of ``39f2f65`` and
-       ``2b70cc9`` (release 1.7.1): PASS at all four configurations
+     - hold buffer trade in the top's ECO on 39H's routes (40A to 40D),
+       then ``make signoff`` from clean checkouts of ``39f2f65`` (40C) and
+       ``59ab527`` (40D, release 1.7.1): PASS at all four configurations
      - +84.0 part, +119.3 top (1,000 ps); +9.0 part, +19.3 top (900 ps);
        flat +108.2 and +8.2
      - 0
      - +2.0 part, +2.1 top (FF), flat +3.1
      - 0 router markers
      - 0 deck markers
-     - 3,324.3 part, 4,333.5 top (no spares)
+     - 3,324.3 part, 4,334.1 top (no spares)
      - ``40-release-1.7.1.rst``
