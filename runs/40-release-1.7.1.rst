@@ -202,7 +202,10 @@ make signoff at 59ab527 (layout 40D, release 1.7.1)
 ended without an error: every step passed. The rows of
 ``runs/signoff.csv`` are this run's (written by the sign-off command's
 ``--record``). The partition's final DEF is the first run's and the top's
-is 40D's, byte for byte.
+is 40D's, byte for byte. The hand-off holds the port budgets document
+of ``59ab527``, whose table of run 40 gives layout 40C's boundary
+(``u_part2`` 679.2 and ``u_part3`` 681.5 ps); the document on the main
+line gives 40D's.
 
 ::
 
@@ -264,6 +267,10 @@ the top (6.82%), 1,930 of 113,861 over the chip (1.70%). Cells without
 spares: 111,207 in the chip; 3,324.3 and 4,334.1 um2; 941 and 2,512 hold
 buffers. Chains: 1,213 (three) and 1,214 flops in the partition, 908,
 908, 909, 908, 908, 909 and 92 at the top.
+
+``.ci/run`` passed (exit 0) from a fresh clone of ``2a8c223`` (the
+release's code with this record's first version) with an empty ``HOME``,
+in about 14 minutes, after this run.
 
 Against release 1.6 (run 34): setup at 1,000 ps +84.0, +119.3 and +108.2
 ps (partition, top, flat) against +34.2, +36.2 and +45.2; hold at FF
