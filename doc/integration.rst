@@ -377,6 +377,15 @@ within the 5% of the period that sign-off allows a port register. In flat
 timing at 900 ps the near row's registers are clocked within 4 ps of the
 top's at SS and the far row's some 55 to 60 ps after them (run 36).
 
+Release 1.7.1 clocks every partition 16 ps earlier against the top's
+registers than release 1.7 (``block_lead_offset`` 0, ``u_part0`` 64 and
+``u_part2`` 60), since in run 39's layouts the partitions had come 12 to
+15 ps later at FF, which moved flat timing's reference, the mean over all
+registers, away from the top's registers. In flat timing of release
+1.7.1 the near row's registers are clocked 15 to 16 ps before the top's
+at SS and 9 to 10 ps after them at FF, the far row's 44 to 49 ps and 47
+to 48 ps after them (run 40).
+
 ``rst_core_n`` and ``rst_axi_n`` are active low. They may be asserted and
 released asynchronously to either clock, because each is asserted
 asynchronously at the pin and passes a two-stage synchronizer on
