@@ -99,7 +99,7 @@ $(eval $(call stamp,$(PART_DIR)/stitch.sum,$(PART_DIR)/place.odb $(PART_SDC) flo
 # back end, timed at the slow and fast corners
 PART_FAST_LIBS := $(FAST_CELL_LIBS) $(PART_MACROS:%=$(LIB_DIR)/%.lib)
 PART_TYPICAL_LIBS := $(TYPICAL_CELL_LIBS) $(PART_MACROS:%=$(LIB_DIR)/%.lib)
-PART_BACK_SCRIPTS := $(PART_SCRIPTS) flow/common/corners.tcl flow/common/report.tcl
+PART_BACK_SCRIPTS := $(PART_SCRIPTS) flow/common/corners.tcl flow/common/report.tcl flow/common/extract.tcl
 PART_BACK_ENV := $(PART_ENV) FAST_LIBERTY_FILES="$(PART_FAST_LIBS)"
 # timing views of each grade, in views/ for 1,000 ps and views_g900/ for 900 ps
 grade_views = $(PART_DIR)/views$(if $(filter 900,$(1)),_g900)
@@ -432,7 +432,7 @@ flat-timing-faults: $(FLAT_RUNS:%=$(FLAT_DIR)/%.txt) scripts/flat_timing/boundar
 
 # $(1) grade
 define flat_run
-$(call flat_dir,$(1))/%.txt: $(PART_DIR)/final.odb $(TOP_FINAL_DIR)/final.odb scripts/flat_timing/flat_timing.tcl $(TOP_SDC)
+$(call flat_dir,$(1))/%.txt: $(PART_DIR)/final.odb $(TOP_FINAL_DIR)/final.odb scripts/flat_timing/flat_timing.tcl scripts/flat_timing/clock_table.tcl $(TOP_SDC)
 	@mkdir -p $$(@D)
 	GRADE=$(1) MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) REPORT=$$@.new \
 	  LEF_FILES="$(FLAT_LEFS)" LIBERTY_FILES="$$(call flat_libs,$$(word 2,$$(subst _, ,$$*)))" \
@@ -442,6 +442,48 @@ $(call flat_dir,$(1))/%.txt: $(PART_DIR)/final.odb $(TOP_FINAL_DIR)/final.odb sc
 	mv -f $$@.new $$@
 endef
 $(foreach grade,$(GRADES),$(eval $(call flat_run,$(grade))))
+
+# clock tables and the clock check
+# Flat timing writes a clock table of each mode and corner
+# (scripts/flat_timing/clock_table.tcl). The func tables of the 1,000 ps
+# grade are timed once more on the parasitics that sign-off extracted at
+# each level, and the check compares the two, holds the final layout's
+# reference times to the margins that the flow used, and reports the clock
+# targets of the plan.
+FLAT_SIGNOFF_RC_DIR := $(FLAT_DIR)/signoff_rc
+FLAT_SIGNOFF_RC_RUNS := func_slow func_fast
+signoff_corner = $(if $(filter slow,$(1)),SS,FF)
+
+$(FLAT_SIGNOFF_RC_DIR)/%.txt: $(PART_DIR)/final.odb $(TOP_FINAL_DIR)/final.odb scripts/flat_timing/flat_timing.tcl scripts/flat_timing/clock_table.tcl $(TOP_SDC)
+	@mkdir -p $(@D)
+	GRADE=1000 MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT=$@.new \
+	  LEF_FILES="$(FLAT_LEFS)" LIBERTY_FILES="$(call flat_libs,$(word 2,$(subst _, ,$*)))" \
+	  PART_NETLIST=$(PART_DIR)/final.v TOP_NETLIST=$(TOP_FINAL_DIR)/final.v SDC_FILE=$(TOP_SDC) \
+	  PART_SPEF=$(BUILD)/signoff/$(PART)/parasitics/$(call signoff_corner,$(word 2,$(subst _, ,$*))).spef \
+	  TOP_SPEF=$(BUILD)/signoff/$(TOP)/parasitics/$(call signoff_corner,$(word 2,$(subst _, ,$*))).spef \
+	  $(LAYOUT) -threads $(THREADS) -exit scripts/flat_timing/flat_timing.tcl > $(@D)/$*.log 2>&1
+	mv -f $@.new $@
+
+CLOCK_CHECK := python3 scripts/flat_timing/clock_check.py --settings flow/$(TOP)/settings.tcl --sdc $(TOP_SDC)
+
+.PHONY: clock-check
+clock-check: $(FLAT_RUNS:%=$(FLAT_DIR)/%.txt) $(FLAT_SIGNOFF_RC_RUNS:%=$(FLAT_SIGNOFF_RC_DIR)/%.txt) scripts/flat_timing/clock_check.py
+	$(CLOCK_CHECK) --tables $(FLAT_DIR) --signoff-tables $(FLAT_SIGNOFF_RC_DIR) --report $(FLAT_DIR)/clock_check.txt
+
+# The clock check must fail on a flat reference past its margin, on an
+# arrival that the two extractions give 5 ps apart, and on an unparsed line.
+.PHONY: clock-check-faults
+clock-check-faults: $(FLAT_RUNS:%=$(FLAT_DIR)/%.txt) $(FLAT_SIGNOFF_RC_RUNS:%=$(FLAT_SIGNOFF_RC_DIR)/%.txt) scripts/flat_timing/clock_check.py tests/cases/flat_timing/clock_faults.py
+	python3 tests/cases/flat_timing/clock_faults.py $(FLAT_DIR) $(FLAT_SIGNOFF_RC_DIR) $(FLAT_DIR)/clock_faults flow/$(TOP)/settings.tcl
+	! $(CLOCK_CHECK) --tables $(FLAT_DIR)/clock_faults/late_reference --signoff-tables $(FLAT_SIGNOFF_RC_DIR) \
+	  --report $(FLAT_DIR)/clock_faults/late_reference.txt > /dev/null
+	grep '^FAIL margin partition_max_margin' $(FLAT_DIR)/clock_faults/late_reference.txt
+	! $(CLOCK_CHECK) --tables $(FLAT_DIR)/clock_faults/apart --signoff-tables $(FLAT_SIGNOFF_RC_DIR) \
+	  --report $(FLAT_DIR)/clock_faults/apart.txt > /dev/null
+	grep '^FAIL correlation at slow' $(FLAT_DIR)/clock_faults/apart.txt
+	! $(CLOCK_CHECK) --tables $(FLAT_DIR)/clock_faults/unparsed --signoff-tables $(FLAT_SIGNOFF_RC_DIR) \
+	  --report $(FLAT_DIR)/clock_faults/unparsed.txt > /dev/null
+	grep '^FAIL cannot check: .*unparsed line' $(FLAT_DIR)/clock_faults/unparsed.txt
 
 # hold buffers of both routed levels, counted by the kind of path that each
 # one delays
@@ -629,7 +671,7 @@ signoff:
 	$(SIGNOFF) run signoff/$(PART)_g900.toml --record || status=1; \
 	$(SIGNOFF) run signoff/$(TOP)_g900.toml --record || status=1; \
 	$(MAKE) -k scan-sim scan-sim-final scan-sim-final-faults xcheck xcheck-faults check-floorplan check-floorplan-faults check-targets \
-	  check-targets-faults flat-timing flat-timing-faults view-check view-check-faults hold-classes hold-classes-faults cell-classes \
+	  check-targets-faults flat-timing flat-timing-faults clock-check clock-check-faults view-check view-check-faults hold-classes hold-classes-faults cell-classes \
 	  spares spares-faults spares-pictures slvt-pictures bench-faults \
 	  $(PART)-equivalence $(PART)-equivalence-faults $(TOP)-equivalence $(TOP)-equivalence-faults || status=1; \
 	exit $$status

@@ -79,7 +79,22 @@ set clock_max_slew 40
 
 # Trees are aligned by buffers ahead of a root, each of which moves the tree
 # by about the step at the slow corner, less than the narrowest window.
-set clock_delay_buffer BUFx6f_ASAP7_75t_L
+# The chain ahead of the register tree (and clk_axi's, matched to it) sets
+# how far the top's registers lag the partitions' clock pins. Release
+# 1.7.1's chain of 11 LVT BUFx6f took 1.74 times as long at SS as at FF,
+# the partitions' wire-heavy branch and own trees about 1.48, so the near
+# row, 14 to 16 ps ahead of its partners at SS, came 7 to 8 ps after them at
+# FF (run 41, sign-off's extraction). The chain is made of SLVT BUFx24,
+# about 1.44 times as slow at SS as at FF, and its stages stand 50 um apart,
+# so that part of their delay is wire, which changes little between the
+# corners. At the tree stage this took the near row's change from SS to FF
+# from +29 to +5 and +8 ps, with the same mean insertion at SS (run 41).
+# The partitions' own delay cells and the macros' branch keep LVT buffers.
+set clock_delay_buffer BUFx24_ASAP7_75t_SL
+set delay_chain_spacing 50
+set block_delay_cells {BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set block_delay_step 16
+set macro_delay_cell BUFx6f_ASAP7_75t_L
 set clock_delay_step 16
 set clock_delay_buffers 16
 

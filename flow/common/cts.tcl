@@ -126,7 +126,14 @@ dict for {net pins} $block_pins {
       error [format "cts: the blocks of %s lead its registers by %.1f ps, not %.1f" $name $lead $target]
     }
     if {$lead < $target} {
+      if {![info exists tree_chain_place]} {
+        set tree_chain_place [place_of $tree_root]
+        set tree_chain_stage 0
+      }
       set tree_root [delay_ahead $tree_root ${name}_tree_delay]
+      if {[info exists delay_chain_spacing]} {
+        space_chain_stage $tree_root $tree_chain_place [incr tree_chain_stage] $delay_chain_spacing
+      }
     } else {
       set branch_root [delay_ahead $branch_root ${name}_block_delay]
     }
@@ -161,7 +168,13 @@ if {[info exists clock_alignments]} {
       if {$count == $clock_alignment_buffers} {
         break
       }
+      if {$count == 0} {
+        set chain_place [place_of $root]
+      }
       set root [delay_ahead $root ${name}_delay]
+      if {[info exists delay_chain_spacing]} {
+        space_chain_stage $root $chain_place [expr {$count + 1}] $delay_chain_spacing
+      }
       estimate_parasitics -placement
       set last_gap $gap
       incr count
@@ -246,7 +259,7 @@ dict for {net clock} $source_nets {
       if {$lead <= $bound} {
         break
       }
-      set branch_root [delay_ahead $branch_root ${clock}_macro_delay]
+      set branch_root [delay_ahead $branch_root ${clock}_macro_delay [expr {[info exists macro_delay_cell] ? $macro_delay_cell : ""}]]
       estimate_parasitics -placement
     }
   }

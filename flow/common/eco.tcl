@@ -16,9 +16,10 @@ set ::clock_tree_built 1
 source $::env(COMMON_DIR)/constraints.tcl
 set block [ord::get_db_block]
 
-# timing on the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+# timing on the routed wires, as sign-off extracts them
+source $::env(COMMON_DIR)/extract.tcl
+set routed_from [expr {$first_pass ? "route" : "eco"}]
+extract_as_signoff $results/$routed_from.def $results/${stage}_routed.spef $scenes
 
 # port delays measured on the routed wires
 # The constraints count the port delays from the mean clock arrival at the
@@ -627,6 +628,6 @@ check_supplies
 write_db $results/$stage.odb
 write_def $results/$stage.def
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+extract_as_signoff $results/$stage.def $results/$stage.spef $scenes
 check_constraints $stage
 report_stage $stage

@@ -14,15 +14,12 @@ write_db $results/final.odb
 write_def $results/final.def
 write_verilog -remove_cells [concat $tap_master $fill_cells] $results/final.v
 
-# parasitics of each corner
+# parasitics of each corner, as sign-off extracts them
 # The kit has one set of extraction rules, so the corners share one extraction.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-foreach corner {slow typical fast} {
-  write_spef $results/final_$corner.spef
-}
-foreach scene $scenes {
-  read_spef -corner $scene $results/final_$scene.spef
+source $::env(COMMON_DIR)/extract.tcl
+extract_as_signoff $results/final.def $results/final_slow.spef $scenes
+foreach corner {typical fast} {
+  file copy -force $results/final_slow.spef $results/final_$corner.spef
 }
 # The port delays count from the mean clock arrival as the constraints
 # measure it when they are read, so they are read again on the extracted

@@ -278,6 +278,26 @@ proc delay_ahead {iterm name {cell ""}} {
   [[ord::get_db_block] findInst [get_full_name $buffer]] findITerm A
 }
 
+# A delay chain whose stages stand some way apart has a share of wire delay,
+# which changes little between the corners, while a buffer's delay at SS is
+# about 1.5 to 1.8 times that at FF. Each new stage of such a chain is moved
+# to alternate between the chain's first place and one spacing (um) towards
+# the middle of the core, so that each stage drives one hop of that length.
+proc space_chain_stage {iterm first_place stage spacing} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  lassign $first_place x y
+  set middle [microns [expr {([$core xMin] + [$core xMax]) / 2}]]
+  set dx [expr {$x < $middle ? $spacing : -$spacing}]
+  if {$stage % 2 == 1} {
+    set x [expr {$x + $dx}]
+  }
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  $inst setLocation [expr {[$block micronsToDbu $x] - [$master getWidth] / 2}] [expr {[$block micronsToDbu $y] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
 # input of the first buffer behind a clock's source that is no delay buffer,
 # on the way to a pin
 proc tree_root {clock iterm} {

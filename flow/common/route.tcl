@@ -128,8 +128,8 @@ check_supplies
 write_db $results/route.odb
 write_def $results/route.def
 
-# timing on extracted wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+# timing on extracted wires, as sign-off extracts them
+source $::env(COMMON_DIR)/extract.tcl
+extract_as_signoff $results/route.def $results/route.spef $scenes
 check_constraints route
 report_stage route

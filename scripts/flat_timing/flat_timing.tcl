@@ -279,6 +279,10 @@ foreach inst $instances {
 }
 close $pins
 
+# clock table of this mode and corner (scripts/flat_timing/clock_table.tcl)
+source [file join [file dirname [info script]] clock_table.tcl]
+clock_table ${stem}_clocks.txt $mode $corner $instances
+
 report_checks -path_delay max -group_path_count 5 > ${stem}_setup.txt
 report_checks -path_delay min -group_path_count 5 > ${stem}_hold.txt
 if {$failed > 0} {
