@@ -33,6 +33,11 @@ proc extract_as_signoff {def spef {scenes {}}} {
   if {![file exists $spef] || [file size $spef] == 0} {
     error "extraction of $def wrote no parasitics, see $log"
   }
+  # A session that has timed the design without wires refuses to read
+  # parasitics until they have been estimated once (route stage). Every net
+  # of the SPEF replaces its estimate; the route stage's slack on the read
+  # SPEF equals that of a session that reads the SPEF alone.
+  estimate_parasitics -placement
   if {[llength $scenes] == 0} {
     read_spef $spef
   } else {
