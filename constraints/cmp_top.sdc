@@ -43,13 +43,15 @@ create_clock -name clk_axi -period $axi_period [get_ports clk_axi]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# The layout asks 12 ps more hold between the two clocks than sign-off does.
-# Sign-off read the clk_core registers behind the control map's gates up to
-# 11 ps later at FF than the flow, against clk_axi registers that lie early
-# in their own tree.
+# Until release 1.7.1 the layout asked 12 ps more hold between the two
+# clocks than sign-off does: sign-off's extraction read the clk_core
+# registers 6.6 to 15.1 ps later than the flow's and the clk_axi registers
+# only 1.9 to 3.0 ps later (release 1.7.1, run 41). The flow now reads
+# sign-off's own extraction, and the layout asks the same hold as sign-off;
+# the lines stay, so that the clock check reads the margin (now none).
 if {$timing_mode eq "layout"} {
-    set_clock_uncertainty -hold 20 -from [get_clocks clk_axi] -to [get_clocks clk_core]
-    set_clock_uncertainty -hold 20 -from [get_clocks clk_core] -to [get_clocks clk_axi]
+    set_clock_uncertainty -hold 8 -from [get_clocks clk_axi] -to [get_clocks clk_core]
+    set_clock_uncertainty -hold 8 -from [get_clocks clk_core] -to [get_clocks clk_axi]
 }
 
 # derates
@@ -79,11 +81,12 @@ set axi [at_mean_arrival clk_axi]
 
 # pattern stream, north edge
 # The layout asks 10 ps more hold of the pattern tag than sign-off does, for
-# the derates on the clock paths of its reference register, and 4 ps more
-# of the other inputs, since sign-off reads paths from the ports up to 6.5 ps
-# below the flow, where its clock arrivals at the far registers come later.
+# the derates on the clock paths of its reference register. Until release
+# 1.7.1 it asked 4 ps more of the other inputs, since sign-off's extraction
+# read paths from the ports up to 6.5 ps below the flow's; the flow now
+# reads sign-off's extraction.
 set input_minimum [dict get {layout -10 func 0 shift 0} $timing_mode]
-set port_minimum [dict get {layout -4 func 0 shift 0} $timing_mode]
+set port_minimum [dict get {layout 0 func 0 shift 0} $timing_mode]
 set pattern_stream [get_ports pat_*]
 set pattern_tag [get_ports {pat_valid pat_pattern[*] pat_word[*]}]
 set_input_delay {*}$core -max 550 $pattern_stream

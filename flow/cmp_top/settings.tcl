@@ -186,27 +186,30 @@ set hold_setup_margin 35
 set eco_hold_setup_margin 34
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # The ECO on the routed database mends what detailed routing leaves under
-# this. The layout mode of the SDC asks 4 ps more hold of the input ports,
-# where sign-off reads up to 6.5 ps below the flow.
+# this.
 set eco_hold_margin 3
 set partition_hold_margin 7
-# Flat timing counts the top's inputs from the mean clock arrival over all
-# registers, which the later clocked far row puts some 20 ps after the
-# top's own registers, so the flow holds each partition input to its
-# maximum budget less this much.
+# Boundary margins, each set from the trial layout of run 41 (the trees of
+# release 1.8, sign-off's extraction) with 8 ps for the next layout, and
+# held by the clock check (scripts/flat_timing/clock_check.py), which fails
+# where the final layout's figure exceeds the margin.
+# Flat timing counts the top's inputs from the register nearest the mean
+# clock arrival over all registers. At SS it lay 14.2 ps after the top's own
+# reference in run 41 (10.7 ps in release 1.7.1 on sign-off's extraction),
+# so the flow holds each partition input to its maximum budget less this
+# much; 20 is kept, 5.8 ps over the figure.
 set partition_max_margin 20
-# At FF the same mean lies some 18 ps after the top's registers (run 38's
-# layout: 410.8 against 392.8 ps), so the pattern and response slices are
-# held to their minimum budgets 12 ps early: held at the budget itself they
-# were padded up to 16 ps at FF past what the partitions' views ask, which
-# cost up to 30 ps of their room at SS (run 39).
-set partition_min_port_offset 12
-# The ECO asks the top's own scan outputs for 18 ps more hold, since flat
-# timing counts them from the mean clock arrival over all registers, which
-# at FF lies after the top's own registers.
-# The fail flag likewise: flat timing read its hold at -5.9 ps at FF in
-# 39F, from a reference register in the far row.
-set eco_output_hold {clk_core {scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] fail_flag} -70}
+# At FF that reference lay 4.1 ps before the top's own in run 41 (21.8 ps
+# after it in release 1.7.1, whose far row lagged at FF as much as at SS),
+# so the pattern and response slices are held to their minimum budgets 4 ps
+# early (12 until release 1.7.1): each ps there is padding at FF that costs
+# some 1.7 ps of the slices' room at SS.
+set partition_min_port_offset 4
+# The ECO asks the top's own scan outputs and the fail flag for 4 ps more
+# hold than the constraints' layout mode, for the same reference at FF
+# (18 ps until release 1.7.1; flat timing read the fail flag's hold at -5.9
+# ps at FF in 39F, from a reference register in the far row).
+set eco_output_hold {clk_core {scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] fail_flag} -56}
 # The slices' pins at the partitions are padded on the routed wires alone,
 # in a second pass that keeps 10 ps of setup, since at 900 ps the near
 # row's slices have less setup slack than the first pass keeps. Padding
@@ -234,12 +237,13 @@ set eco_hold_last_setup_margin 10
 set vt_setup_margin 35
 set vt_rounds 3
 set vt_hold_cells 1
-# Sign-off's extraction reaches the stage registers' clock pins up to 20 ps
-# later at FF than the flow's, and read the hold from the partitions' outputs
-# into them 8 ps below the flow, after the ECO's own routes had taken up to
-# 5 more (run 28). The ECO's repair therefore takes 21 ps of hold
-# uncertainty there, 13 more than the constraints (run 29).
-set eco_hold_uncertainty {{g_stage*u_stage*/CLK} 21}
+# Until release 1.7.1 the ECO took 21 ps of hold uncertainty at the stage
+# registers, 13 more than the constraints, since sign-off's extraction
+# reached their clock pins up to 20 ps later at FF than the flow's (runs 28
+# and 29; 15.1 ps at SS and 12.6 at FF on release 1.7.1, run 41). The flow
+# now reads sign-off's extraction (flow/common/extract.tcl), the same to the
+# byte, and the extra uncertainty is gone; eco_hold_uncertainty remains for
+# a level that needs it.
 # The ECO runs a second time on its own routes, for hold alone
 # (flow/common/eco.tcl), and the hand-off starts from that pass.
 set final_from eco_hold
