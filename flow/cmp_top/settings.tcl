@@ -184,6 +184,9 @@ set tree_hold_margin -10
 set routed_hold_margin -20
 set hold_setup_margin 35
 set eco_hold_setup_margin 34
+# The design rules are repaired again after the repairs of timing on the
+# global routes (flow/common/global_route.tcl).
+set repair_design_after_timing 1
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # The ECO on the routed database mends what detailed routing leaves under
 # this.

@@ -25,6 +25,12 @@ if {[file exists $::env(DESIGN_DIR)/budgets.tcl]} {
 }
 repair_setup_estimated $setup_margin
 repair_hold_estimated $routed_hold_margin $hold_setup_margin
+# A level may ask the design rules to be repaired again after timing
+# repair, whose rebuilt cones can leave a slew over its limit (the top of
+# run 42: one flop input at 422 ps against 320).
+if {[info exists repair_design_after_timing] && $repair_design_after_timing} {
+  repair_design
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
