@@ -80,16 +80,29 @@ set axi [at_mean_arrival clk_axi]
 # clk_core
 
 # pattern stream, north edge
-# The layout asks 10 ps more hold of the pattern tag than sign-off does, for
-# the derates on the clock paths of its reference register. Until release
-# 1.7.1 it asked 4 ps more of the other inputs, since sign-off's extraction
-# read paths from the ports up to 6.5 ps below the flow's; the flow now
-# reads sign-off's extraction.
-set input_minimum [dict get {layout -10 func 0 shift 0} $timing_mode]
-set port_minimum [dict get {layout 0 func 0 shift 0} $timing_mode]
+# Flat timing counts the top's clk_core inputs from the register nearest the
+# mean clock arrival over all registers of both levels, the top's own
+# sign-off from the one nearest the mean over the top's registers. At FF
+# flat timing's lay 3.8 to 4.1 ps before the top's (runs 41 and 42), so the
+# layout asks 8 ps more hold of those inputs than sign-off does (the figure
+# and 4 ps for the next layout). Until release 1.7.1 it asked 10 ps more of
+# the pattern tag, for the derates on its reference register's clock path,
+# then in a partition, and 4 ps more of the other inputs, since sign-off's
+# extraction read paths from the ports up to 6.5 ps below the flow's; the
+# flow now reads sign-off's extraction (run 41). At SS flat timing's
+# reference lay 14.2 to 14.9 ps after the top's, so the layout asks the
+# pattern tag, whose registers are the top's own, to arrive 20 ps earlier
+# than sign-off does, as the flow's partition_max_margin does for the
+# partitions' inputs: run 42 left the tag's ports at -1.3 ps of flat setup
+# at 900 ps with 13.0 ps in the flow's own reading. The clock check holds
+# both margins to the final layout's figures.
+set input_minimum [dict get {layout -8 func 0 shift 0} $timing_mode]
+set port_minimum [dict get {layout -8 func 0 shift 0} $timing_mode]
+set tag_maximum [dict get {layout 20 func 0 shift 0} $timing_mode]
 set pattern_stream [get_ports pat_*]
 set pattern_tag [get_ports {pat_valid pat_pattern[*] pat_word[*]}]
 set_input_delay {*}$core -max 550 $pattern_stream
+set_input_delay {*}$core -max [expr {550 + $tag_maximum}] $pattern_tag
 set_input_delay {*}$core -min $port_minimum $pattern_stream
 set_input_delay {*}$core -min $input_minimum $pattern_tag
 

@@ -107,7 +107,13 @@ def read_margins(settings, sdc):
                      "the layout's hold uncertainty between the clocks")
     base_hold = find(r"^set_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]", constraints,
                      "the hold uncertainty of the clocks")
+    input_hold = -find(r"^set port_minimum \[dict get \{layout (-?[0-9.]+) ", constraints,
+                       "the layout's input minimum in the constraints")
+    tag_setup = find(r"^set tag_maximum \[dict get \{layout (-?[0-9.]+) ", constraints,
+                     "the layout's extra maximum delay of the pattern tag in the constraints")
     return {
+        "input_hold": input_hold,
+        "tag_setup": tag_setup,
         "partition_max_margin": find(r"^set partition_max_margin ([0-9.]+)", flow, "partition_max_margin"),
         "partition_min_port_offset": find(r"^set partition_min_port_offset ([0-9.]+)", flow,
                                           "partition_min_port_offset"),
@@ -152,7 +158,11 @@ def main():
                 lines.append(f"INFO reference {name} {corner}: {ref['pin']} ({ref['level']}, {ref['clock']}) "
                              f"early {ref['early']:.1f} late {ref['late']:.1f} ps")
             lines.append(f"INFO flat reference after the top's at {corner}: {gap[corner]:.1f} ps")
+        status = "PASS" if -gap["fast"] <= margins["input_hold"] else "FAIL"
+        item(status, f"margin input_hold {margins['input_hold']:.1f} ps against the flat reference before the "
+                     f"top's at FF, {-gap['fast']:.1f} ps")
         checks = [
+            ("tag_setup", "slow", "flat reference after the top's at SS"),
             ("partition_max_margin", "slow", "flat reference after the top's at SS"),
             ("partition_min_port_offset", "fast", "flat reference after the top's at FF"),
             ("output_hold", "fast", "flat reference after the top's at FF"),
