@@ -99,6 +99,9 @@ set axi [at_mean_arrival clk_axi]
 set input_minimum [dict get {layout -8 func 0 shift 0} $timing_mode]
 set port_minimum [dict get {layout -8 func 0 shift 0} $timing_mode]
 set tag_maximum [dict get {layout 20 func 0 shift 0} $timing_mode]
+# clk_axi's registers are all the top's, so flat timing's reference for
+# clk_axi is the top's own, and its inputs get no more hold.
+set axi_minimum [dict get {layout 0 func 0 shift 0} $timing_mode]
 set pattern_stream [get_ports pat_*]
 set pattern_tag [get_ports {pat_valid pat_pattern[*] pat_word[*]}]
 set_input_delay {*}$core -max 550 $pattern_stream
@@ -121,7 +124,7 @@ set_output_delay {*}$core -min $output_minimum [get_ports fail_flag]
 set axi_inputs [get_ports -filter "direction == input" axi_*]
 set axi_outputs [get_ports -filter "direction == output" axi_*]
 set_input_delay {*}$axi -max 900 $axi_inputs
-set_input_delay {*}$axi -min $port_minimum $axi_inputs
+set_input_delay {*}$axi -min $axi_minimum $axi_inputs
 set_output_delay {*}$axi -max 900 $axi_outputs
 set_output_delay {*}$axi -min $output_minimum $axi_outputs
 
@@ -152,7 +155,7 @@ set_input_delay {*}$core -min $port_minimum $core_scan_inputs
 set_output_delay {*}$core -max $scan_output_delay $core_scan_outputs
 set_output_delay {*}$core -min $output_minimum $core_scan_outputs
 set_input_delay {*}$axi -max $scan_delay $axi_scan_inputs
-set_input_delay {*}$axi -min $port_minimum $axi_scan_inputs
+set_input_delay {*}$axi -min $axi_minimum $axi_scan_inputs
 set_output_delay {*}$axi -max $scan_output_delay $axi_scan_outputs
 set_output_delay {*}$axi -min $output_minimum $axi_scan_outputs
 
