@@ -750,6 +750,48 @@ mean over all registers from which flat timing counts; the partition's own
 paths keep the slack that closes them flat. At 1,000 ps every instance
 lies inside the grade's second table (boundary PASS).
 
+On release 1.8's layout (run 43: one extraction, the top's clock chain
+rebuilt for both corners, the margins measured), every figure is inside
+the second table at both grades:
+
+.. list-table:: Boundary of each instance after the grade's rebudget, at 900 ps (ps, run 43)
+   :header-rows: 1
+
+   * - Instance
+     - Pattern latest / earliest
+     - Response latest / earliest
+     - Worst setup at SS, in / out
+     - Worst hold at FF, in / out
+   * - ``u_part0``
+     - 674.5 / 1.5
+     - 484.6 / -2.7
+     - 8.1 / 268.1
+     - 15.1 / 3.6
+   * - ``u_part1``
+     - 644.1 / -0.7
+     - 555.6 / 42.9
+     - 32.5 / 285.4
+     - 25.0 / 19.3
+   * - ``u_part2``
+     - 668.2 / -5.4
+     - 527.9 / -6.3
+     - 14.6 / 415.8
+     - 13.8 / 4.1
+   * - ``u_part3``
+     - 641.7 / -2.5
+     - 576.3 / 48.2
+     - 38.4 / 316.5
+     - 19.7 / 19.0
+
+Flat timing closes at 900 ps with +8.1 ps of setup at SS and +3.1 ps of
+hold at FF, and ``signoff/pending`` is empty. The near row, now clocked
+19 to 26 ps before its partners at FF, pads its slices far less, and its
+pattern slices came 29 to 33 ps earlier; the far row's outputs keep 3.6
+and 4.1 ps of hold at FF, since the far row lags its partners there by 11
+to 13 ps (43 to 50 in release 1.7.1), and the stage registers that they
+feed no longer carry the old extraction's 13 ps of extra hold
+uncertainty.
+
 Top-level ports
 ---------------
 
@@ -762,14 +804,17 @@ the functional ports keep their ``func`` delays. The top's sign-off
 configuration therefore carries port limits for these two cases beside
 the specification's.
 
-The layout flow's own mode differs in four ways, which sign-off never
+The layout flow's own mode differs in these ways, which sign-off never
 reads. Every output asks 52 ps more hold, because in flat timing an output
-counts from a register inside a partition, which at FF is clocked about
-10 ps after the top's registers and shares no clock path with them. The
-inputs whose minimum is 0 ask 4 ps more hold, and paths between
-``clk_axi`` and ``clk_core`` 12 ps more, because sign-off's extraction
-reads the top's far clock pins up to 10 ps later at FF than the flow's
-(run 21). The scan outputs take all but 600 ps of the cycle, so that a
+can count from a register inside a partition, which shares no clock path
+with the top's registers. Since release 1.8 the ``clk_core`` inputs ask
+8 ps more hold, since flat timing's reference lay 3.8 to 4.1 ps before the
+top's at FF (runs 41 to 43), and the pattern tag 20 ps more setup, since it
+lay 12.2 to 14.9 ps after the top's at SS; ``clk_axi``'s inputs and the
+paths between the clocks ask no more than sign-off, since the flow now
+reads sign-off's own extraction (until release 1.7.1 the inputs asked 4 ps
+and the paths between the clocks 12 ps more, for that extraction's
+error). The scan outputs take all but 600 ps of the cycle, so that a
 partition's chain reaches its port within the 2,500 ps that the
 partition's shift budget leaves outside it, once the port's own 2,000 ps
 are spent. The

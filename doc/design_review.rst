@@ -21,7 +21,11 @@ with a metal-only change at the top. Rows G1 to G3 are the findings of a
 review of the plan for the 900 ps grade, made before its limits were
 locked, and rows R48 to R55 the demands of release 1.7, which signs one
 layout off at both grades. Row R56 is a finding of runs 39 and 40, which
-release 1.7.1 answers in part.
+release 1.7.1 answers in part. Rows C1 to C5 are the findings of a review of
+the plan for release 1.8 (the two levels' clocks kept in the same relation
+at SS and FF, the flow's boundary margins measured, the hold padding
+recovered), made before it was issued, and rows R57 to R63 the points of
+that plan.
 
 Each row gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Bench runs are named by their
@@ -533,3 +537,101 @@ run record in ``runs/``, or says that the run has not been made yet.
        (+8.2 ps); ``u_part2``'s pattern slices stay 2.7 ps outside the
        second table and are pending.
      - flat timing and the boundary check at both grades, run 40
+   * - C1
+     - The starting figures come from flat timing on the flow's parasitics,
+       while sign-off extracts afresh and reads the far clock pins 10 to 20
+       ps later at FF; a 5 ps clock target and a 2.7 ps boundary miss
+       cannot be judged across two extractions.
+     - serious
+     - Every stage that times routed wires, flat timing and the boundary
+       check read sign-off's own extraction (``flow/common/extract.tcl``);
+       release 1.7.1 was measured on it first, and targets stated against
+       it are taken from that measurement.
+     - run 41 (release 1.7.1 on both extractions; the flow's SPEF of its
+       DEF equal to sign-off's); ``make clock-check`` (correlation at every
+       register and partition clock pin)
+   * - C2
+     - A symmetric bound on the SS-to-FF change of the mean offset misses
+       the cause and forbids the cure; it could be met by moving the near
+       row later at SS.
+     - serious
+     - The bound is signed, per instance: the lag at FF no more than the
+       lag at SS plus 5 ps. Each partition's SS lead is set as in release
+       1.7.1; the near row came 7 to 12 ps later against its partners,
+       stated and kept for its pattern room.
+     - runs 41 to 43, clock tables before and after; ``make clock-check``
+       (targets)
+   * - C3
+     - Flat timing's reference is one register nearest the mean over all
+       registers, not a mean; margins sized from group means come out
+       short, and hold at FF on the fail flag and scan outputs fails.
+     - serious
+     - The clock table gives both reference pins, flat timing's and the
+       top sign-off's, with early and late arrival; the margins are sized
+       from them, and the top's ``clk_core`` inputs got their own (layout
+       42 left its scan inputs 0.2 ps short at FF without it).
+     - runs 41 to 43, flat timing at FF in both modes
+   * - C4
+     - ``clk_axi`` is matched at SS only, and the 12 ps margin between the
+       clocks covers an untraced correlation error behind the control
+       map's clock gates.
+     - serious
+     - The correlation covered the gated registers and ``clk_axi``'s tree:
+       the old extraction clocked the ``clk_core`` registers 6.6 to 15.1 ps
+       early and ``clk_axi``'s 1.9 to 3.0 ps, hence the margin, which went
+       with the one extraction; ``clk_axi`` is held within 30 ps of its
+       partners at SS and FF.
+     - run 41 (stage-by-stage paths); ``make clock-check``; sign-off hold
+       at FF between the clocks, run 43
+   * - C5
+     - Margins set from the layout at hand are release 1.7.1's, whose
+       trees the plan changes; too small fails only at the final sign-off.
+     - serious
+     - Trial layout 41 set the margins before the build; ``make
+       clock-check`` fails where a final figure exceeds the margin that the
+       flow used, seen to fail on planted cases; a correlation error over
+       3 ps fails it too.
+     - runs 41 to 43; ``make clock-check-faults``
+   * - R57
+     - Release 1.8: the bench stays the locked release 1.6 bench, with
+       every latency that it checks.
+     - serious
+     - ``tb/`` is the locked bench; ``signoff lock`` compares it.
+     - sign-off ``lock`` and ``bench``, run 43
+   * - R58
+     - One extraction for every flat figure.
+     - serious
+     - As row C1.
+     - run 41; ``make clock-check``
+   * - R59
+     - A clock table in flat timing, both modes, SS and FF.
+     - serious
+     - ``scripts/flat_timing/clock_table.tcl``, written by every flat run.
+     - runs 41 to 43 (``build/flat_timing/*_clocks.txt``)
+   * - R60
+     - The flow's and sign-off's clock arrival compared stage by stage on
+       far paths, the cause named and removed.
+     - serious
+     - Cause: the two extraction programs (segments and coupling on the
+       long trunks); removed by extracting as sign-off does.
+     - run 41
+   * - R61
+     - Balance at both corners by the trees' composition, not a constant.
+     - serious
+     - The register tree's and ``clk_axi``'s chains are SLVT ``BUFx24``
+       stages 50 um apart (about 1.44 times as slow at SS as at FF, against
+       1.74 for the LVT ``BUFx6f`` chain); every partition now lags less at
+       FF than at SS.
+     - runs 41 to 43, clock tables
+   * - R62
+     - Margins from a routed trial, checked on the final layout.
+     - serious
+     - As row C5.
+     - runs 41 to 43; ``make clock-check``
+   * - R63
+     - The padding recovered by the flow's ECO with the hold margin kept.
+     - moderate
+     - The correlation margins are gone and the slices' hold offset is 4
+       ps (12); the ECO's trade and merge of hold buffers stand.
+     - run 43 (hold buffers, area, SLVT and cells against releases 1.5 and
+       1.7.1)

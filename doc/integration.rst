@@ -386,6 +386,46 @@ registers, away from the top's registers. In flat timing of release
 at SS and 9 to 10 ps after them at FF, the far row's 44 to 49 ps and 47
 to 48 ps after them (run 40).
 
+Release 1.8 keeps the leads at SS as they were set in release 1.7.1 and
+builds the chain ahead of the top's register tree, and ``clk_axi``'s chain,
+of SLVT ``BUFx24`` stages 50 um apart, so that the top's registers keep the
+same relation to the partitions at FF as at SS (plan, section The clock
+across corners). An integrator who places the partitions in a tree of
+their own must reproduce the clock arrival at the clock pins against the
+top's registers at both corners, not at SS alone:
+
+.. list-table:: Release 1.8's clock arrival (run 43, the flow's final report on sign-off's extraction)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Mean arrival at the top's ``clk_core`` registers
+     - 622.9 ps (skew 49.9 ps)
+     - 431.9 ps (skew 32.5 ps)
+   * - ``u_part0`` and ``u_part2`` clock pins, lead on that mean
+     - 412.9 and 411.2 ps; 210.1 and 211.8 ps
+     - 274.5 and 274.8 ps; 157.4 and 157.1 ps
+   * - ``u_part1`` and ``u_part3`` clock pins, lead on that mean
+     - 350.1 and 349.8 ps; 272.8 and 273.1 ps
+     - 235.2 and 236.4 ps; 196.7 and 195.5 ps
+   * - The partition's insertion in its view (longest path, mean over
+       its registers)
+     - 271.6 to 278.2 ps; 251.6 ps
+     - 184.8 to 189.1 ps; 169.3 ps
+   * - ``clk_axi`` registers' mean
+     - 628.1 ps
+     - 437.5 ps
+
+In flat timing of release 1.8 the near row's registers are clocked 8 to 9
+ps before the top's registers that they exchange data with at SS and 19 to
+26 ps before them at FF, the far row's 42 to 53 ps after them at SS and 11
+to 13 ps after them at FF; ``clk_axi``'s registers 6 to 7 ps after their
+``clk_core`` partners at both corners (run 43, ``build/flat_timing/
+func_*_clocks.txt``). A tree that keeps the SS leads but not the FF ones
+moves flat timing's reference and the partitions' boundary hold by up to
+the difference.
+
 ``rst_core_n`` and ``rst_axi_n`` are active low. They may be asserted and
 released asynchronously to either clock, because each is asserted
 asynchronously at the pin and passes a two-stage synchronizer on

@@ -818,8 +818,9 @@ path at -223 ps after global route.
 The flow holds every partition input to its maximum budget less 20 ps,
 because flat timing counts the top's inputs from the mean clock arrival
 over all registers, which the later clocked far row puts some 20 ps after
-the top's own registers, and it asks the top's own scan outputs for 18 ps
-more hold for the same reason.
+the top's own registers, and until release 1.7.1 it asked the top's own
+scan outputs for 18 ps more hold for the same reason (release 1.8's margins
+are measured: section The clock across corners).
 
 After release 1.7, run 39 tried the grade's two open items in the flow
 (branch ``wip-900-flow``, not released). The partition's port skew closes
@@ -853,6 +854,61 @@ same routed database flat setup at 900 ps went from -0.5 to +8.2 ps,
 ``u_part0``, ``u_part1`` and ``u_part3`` came inside the pattern budget,
 and ``u_part2`` stays 2.7 ps outside it (run record Run 40: release 1.7.1,
 the 900 ps grade's hold buffer trade).
+
+The clock across corners
+------------------------
+
+Release 1.8 keeps the two levels' clocks in the same relation at SS and FF
+(run record Run 41: the clock across corners, measured and rebalanced).
+
+One extraction. Every layout stage that times routed wires, the
+partition's timing views, flat timing and the boundary check read the
+parasitics that sign-off extracts: the stage writes its DEF and extracts
+it with the program, rules and via resistances that sign-off uses
+(``flow/common/extract.tcl``), and the result equals sign-off's SPEF. The
+layout tool's own extraction, which the flow read until release 1.7.1,
+clocked release 1.7.1's registers 4 to 8 ps earlier than sign-off's, and
+the stage registers up to 15.1 ps earlier, through the long trunks of the
+top's register tree (finer RC segments and less coupling capacitance);
+the margins that covered that (12 ps of hold between the clocks, 13 ps at
+the stage registers, 4 ps at the input ports) are gone.
+
+Composition of the trees. The partitions' clock path is the top's block
+branch (``BUFx12f`` and ``BUFx16f`` on long trunks) and the partition's own
+tree, together some 1.48 times as slow at SS as at FF; the top's registers
+stood behind a chain of LVT ``BUFx6f`` (1.74 times) and their own tree
+(about 1.55). A partition balanced to its partners at SS therefore came
+later against them at FF, by 21 to 24 ps in the near row. The chain ahead
+of the register tree, and ``clk_axi``'s chain that matches it, are now
+SLVT ``BUFx24`` (1.44 times in Liberty), each stage 50 um from the next,
+so that part of its delay is wire, the same at both corners. The blocks'
+own delay cells and the macros' branch keep LVT buffers; the mean
+insertion at SS stays where it was.
+
+The leads at SS are set as before: the near row's clock pins lead the
+top's registers by the view's longest insertion, the far row's by 64 and
+60 ps less (``block_lead_offsets``). Measured against the registers they
+exchange data with, the near row now lies 4 to 7 ps before them at SS
+(release 1.7.1: 14 to 16 ps before); that is the lead that the pattern
+room of the near row asks (release 1.6's aims, 46.6 and 38.2 ps), and it
+was kept. At FF every partition lags less than at SS: the near row some 17
+to 22 ps before its partners, the far row some 14 to 16 ps after them
+(release 1.7.1: 7 to 8 ps after, and 43 to 50). The partitions' outputs
+keep their hold at FF in flat timing.
+
+Margins from a layout. The flow's boundary margins are set from trial
+layout 41 and checked on every final layout by ``make clock-check``
+(``scripts/flat_timing/clock_check.py``), which fails where the final
+layout's figure exceeds the margin: the partitions' inputs 20 ps inside
+their maximum budgets and the pattern tag's ports 20 ps early (flat
+timing's reference 14 to 15 ps after the top's at SS), the slices held
+4 ps early to their minimum budgets, the top's ``clk_core`` inputs 8 ps and
+its scan outputs and fail flag 4 ps more hold (the reference 4 ps before
+the top's at FF), and 52 ps more hold on the top's outputs (derates on two
+unshared clock paths where flat timing's reference lies in a partition).
+The check also compares the flow's clock arrival with sign-off's at every
+register and partition clock pin (within 3 ps) and reports the clock
+targets of the release.
 
 RTL freeze
 ----------

@@ -454,6 +454,18 @@ Own checks
      - ``make flat-timing-faults``: a late pattern pin, an unparsed line and
        a pending row with nothing under it, and the nine misses of the
        run 18 layout (run 19)
+   * - Clock tables of flat timing (each instance's mean clock arrival
+       against its partners', ``clk_axi`` against its ``clk_core`` partners,
+       the reference pins); the final layout's reference times against
+       the flow's boundary margins, and the flow's clock arrival against
+       sign-off's at every register and partition clock pin (within 3 ps)
+       (since release 1.8, run 41)
+     - ``make clock-check``
+     - ``make clock-check-faults``: flat timing's reference at SS moved 5 ps
+       past ``partition_max_margin``, one register 5 ps apart from the run
+       on sign-off's parasitics, and an unparsed line; release 1.7.1's own
+       tables, on the flow's old extraction, fail the correlation (15.8 ps)
+       and two margins (run 41)
    * - Hold buffers of both levels, each counted in exactly one class (at
        the partition, a buffer on a flop's output ahead of the split into
        its functional loads and the next scan input in a class of its own,

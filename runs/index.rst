@@ -464,3 +464,39 @@ reported by the flow (um2), macros excluded.
      - 0 deck markers
      - 3,324.3 part, 4,334.1 top (no spares)
      - ``40-release-1.7.1.rst``
+   * - 41
+     - both
+     - release 1.7.1 measured on sign-off's extraction; the flow's
+       extraction made sign-off's; tree-stage trials of the top's chain
+       (41a to 41d); trial layout at ``00a3d01`` through sign-off of
+       ``cmp_part`` and ``cmp_top`` (PASS)
+     - flat +104.8 (1,000 ps), +4.8 (900 ps)
+     - 0
+     - flat +3.1 (FF)
+     - 0 router markers
+     - 0 deck markers
+     - flat timing and ``make handoff`` only
+     - ``41-clock-across-corners.rst``
+   * - 42
+     - both
+     - layout at ``2447ced`` with the margins of trial 41, to flat timing
+       (failed: the scan inputs -0.2 ps of hold at FF)
+     - flat +98.7 (1,000 ps)
+     - 0
+     - flat -0.2 (FF)
+     - 0 router markers
+     - not run
+     - 1,714 top hold buffers
+     - ``41-clock-across-corners.rst``
+   * - 43
+     - both
+     - ``make signoff`` from a clean checkout of ``205e6cd`` (release
+       1.8): PASS at all four configurations, every project check passing
+     - +78.2 part, +118.7 top (1,000 ps); +3.2 part, +18.7 top (900 ps);
+       flat +108.1 and +8.1
+     - 0
+     - +3.1 part, +3.4 top (FF), flat +3.1
+     - 0 router markers
+     - 0 deck markers
+     - 3,325.3 part, 4,274.0 top (no spares)
+     - ``41-clock-across-corners.rst``

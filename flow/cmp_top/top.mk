@@ -151,6 +151,13 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/final.def flow/$(TOP)/route_picture.tcl
 	LEF_FILES="$(TOP_LEFS)" PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/$(TOP)/route_picture.tcl > $(TOP_DIR)/logs/final_picture.log 2>&1
 
+# picture of the top's clock nets on the routed layout (release 1.8)
+.PHONY: $(TOP)-clock-picture
+$(TOP)-clock-picture: $(TOP_DIR)/final_clock.png
+$(TOP_DIR)/final_clock.png: $(TOP_DIR)/final.def flow/$(TOP)/clock_picture.tcl
+	LEF_FILES="$(TOP_LEFS)" PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/$(TOP)/clock_picture.tcl > $(TOP_DIR)/logs/final_clock_picture.log 2>&1
+
 .PHONY: clean-$(TOP)
 clean-$(TOP):
 	rm -rf $(TOP_DIR)
