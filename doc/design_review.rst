@@ -557,7 +557,7 @@ run record in ``runs/``, or says that the run has not been made yet.
      - serious
      - The bound is signed, per instance: the lag at FF no more than the
        lag at SS plus 5 ps. Each partition's SS lead is set as in release
-       1.7.1; the near row came 7 to 12 ps later against its partners,
+       1.7.1; the near row came 6 to 7 ps later against its partners,
        stated and kept for its pattern room.
      - runs 41 to 43, clock tables before and after; ``make clock-check``
        (targets)

@@ -888,13 +888,13 @@ insertion at SS stays where it was.
 The leads at SS are set as before: the near row's clock pins lead the
 top's registers by the view's longest insertion, the far row's by 64 and
 60 ps less (``block_lead_offsets``). Measured against the registers they
-exchange data with, the near row now lies 4 to 7 ps before them at SS
-(release 1.7.1: 14 to 16 ps before); that is the lead that the pattern
-room of the near row asks (release 1.6's aims, 46.6 and 38.2 ps), and it
-was kept. At FF every partition lags less than at SS: the near row some 17
-to 22 ps before its partners, the far row some 14 to 16 ps after them
-(release 1.7.1: 7 to 8 ps after, and 43 to 50). The partitions' outputs
-keep their hold at FF in flat timing.
+exchange data with, the near row now lies 8 to 9 ps before them at SS
+(release 1.7.1: 14 to 16 ps before); that is the lead that gives the near
+row its pattern room (55.9 and 58.3 ps against release 1.6's aims, 46.6 and
+38.2 ps), and it was kept. At FF every partition lags less than at SS: the
+near row lies 19 to 26 ps before its partners, the far row 11 to 13 ps
+after them (release 1.7.1: 7 to 8 ps after, and 43 to 50; run 43). The
+partitions' outputs keep their hold at FF in flat timing (3.6 ps and more).
 
 Margins from a layout. The flow's boundary margins are set from trial
 layout 41 and checked on every final layout by ``make clock-check``
