@@ -517,6 +517,11 @@ Two targets of the release are missed and are open:
   branches since release 1.7, and 0.059 mW more clock power than release
   1.7.1 (2.535 mW). No attempt was made in this release.
 
+``.ci/run`` passed from a fresh clone of ``205e6cd`` with an empty
+``HOME`` in 13.5 minutes (``make ci``: the bench at both levels, the early
+sign-off runs, the equivalence proof of the stitched partition, the scan
+flush and the floorplan checks with their planted faults).
+
 Sign-off excerpts (run 43, ``build/signoff/*/report.json``):
 ``cmp_part`` 28 passed, setup +78.2, hold +3.1 ps at FF, power 92.168 mW;
 ``cmp_top`` 29 passed, setup +118.7, hold +3.4 ps at FF, power 387.886 mW,
