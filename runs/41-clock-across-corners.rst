@@ -509,8 +509,8 @@ Two targets of the release are missed and are open:
   inputs (``pat_mask[22]`` into ``pat_mask_q[22]``), whose slack the
   partition's ECO sets at 900 ps with its 5 ps margin; on sign-off's
   extraction, which the ECO now reads, it stops 3.2 ps above 0 at 900 ps,
-  where the old extraction had let it stop at +9.0. No attempt was made in
-  this release.
+  where the old extraction had let it stop at +9.0. One attempt, not taken:
+  run 44 below.
 * The top's power at 1,000 ps is 387.886 mW against release 1.6's 387.341
   (+0.14%; release 1.7.1: 387.847). The macros take 381.310 mW of it; the
   rest, 6.576 mW, carries the 900 ps grade's synthesis, repairs and early
@@ -527,3 +527,24 @@ Sign-off excerpts (run 43, ``build/signoff/*/report.json``):
 ``cmp_top`` 29 passed, setup +118.7, hold +3.4 ps at FF, power 387.886 mW,
 drop 1.54%, port skew 33.0 ps; ``cmp_part_g900`` 28 passed, setup +3.2 ps;
 ``cmp_top_g900`` 29 passed, setup +18.7 ps, power 430.540 mW, drop 1.71%.
+
+Run 44: a trial on the partition's setup (not released)
+-------------------------------------------------------
+
+Branch ``wip-part-early`` (commits ``c2aba0b`` and ``4147b28``), ``make
+signoff`` from a fresh checkout, stopped after flat timing. The partition's
+pattern inputs are hold-bound at FF: two ``HB2xp67`` and an input buffer
+(96.7 ps at SS) lie on ``pat_mask[22]``'s path into ``pat_mask_q[22]``,
+whose register leads on a branch of five LVT ``BUFx6f`` (1.74 times as slow
+at SS as at FF). The trial built those branches of delay cells first
+(``HB2xp67`` and ``HB1xp67``, about 1.9 times), for more lead at FF at the
+same lead at SS and so less padding. The branch came out 36.0 ps ahead at
+SS and 25.2 at FF at the tree (run 43: 29.9 and 20.5), since the delay
+cells' coarser steps left it further ahead at SS; the partition's own
+reading at 900 ps fell from +3.1 to -1.8 ps of setup with 972 hold buffers
+(953). The top, laid out anew on the new views, missed the 900 ps pattern
+budget at ``u_part2`` (680.9 ps) with +1.8 ps of flat setup. The trial is
+not taken; its second commit also moves the top's second design-rule repair
+after the incremental route of timing repair, where this layout's global
+route left five flop inputs at up to 575 ps of slew, and stays on the
+branch with it.

@@ -500,3 +500,16 @@ reported by the flow (um2), macros excluded.
      - 0 deck markers
      - 3,325.3 part, 4,274.0 top (no spares)
      - ``41-clock-across-corners.rst``
+   * - 44
+     - both
+     - trial (branch ``wip-part-early``, not released): the partition's
+       slice branches built of delay cells; stopped after flat timing
+       (``u_part2``'s pattern slices at 680.9 ps at 900 ps)
+     - partition -1.8 (flow, 900 ps); flat +101.8 (1,000 ps), +1.8
+       (900 ps)
+     - 2.4 (partition, flow)
+     - flat +3.1 (FF)
+     - 0 router markers
+     - not run
+     - 972 partition and 1,720 top hold buffers
+     - ``41-clock-across-corners.rst``
