@@ -509,8 +509,8 @@ Two targets of the release are missed and are open:
   inputs (``pat_mask[22]`` into ``pat_mask_q[22]``), whose slack the
   partition's ECO sets at 900 ps with its 5 ps margin; on sign-off's
   extraction, which the ECO now reads, it stops 3.2 ps above 0 at 900 ps,
-  where the old extraction had let it stop at +9.0. One attempt, not taken:
-  run 44 below.
+  where the old extraction had let it stop at +9.0. Two attempts, not
+  taken: runs 44 and 45 below.
 * The top's power at 1,000 ps is 387.886 mW against release 1.6's 387.341
   (+0.14%; release 1.7.1: 387.847). The macros take 381.310 mW of it; the
   rest, 6.576 mW, carries the 900 ps grade's synthesis, repairs and early
@@ -548,3 +548,22 @@ not taken; its second commit also moves the top's second design-rule repair
 after the incremental route of timing repair, where this layout's global
 route left five flop inputs at up to 575 ps of slew, and stays on the
 branch with it.
+
+Run 45: the hold buffer trade in the partition (not released)
+-------------------------------------------------------------
+
+Branch ``wip-part-trade`` (commit ``7a4aee8``): the partition's ECO runs the
+top's hold buffer trade (``hold_trade_cells``, on paths under 20 ps of
+setup at SS). In a fresh checkout ``make cmp_part-gds cmp_part-views`` and
+then ``make signoff``: the ECO traded 252 hold buffers for faster masters
+(12 merged) on 243 paths, the partition's own reading at 900 ps rose from
++3.1 to +11.7 ps of setup with +2.5 ps of hold at FF, and its sign-off
+(``cmp_part``, PASS) read +84.2 ps of setup at 1,000 ps (run 43: +78.2),
++2.2 ps of hold at FF (+3.1), 941 hold buffers (953), 3,407.1 um2 of cell
+area (3,401.0) and 92.173 mW (92.168, the release's limit for the
+partition). The top's global-route stage, on the new views, then stopped
+on five pins over the slew limit (up to 674 ps against 320), which the
+design-rule repair of ``4147b28`` (run 44) moves after the incremental
+route; the top was not built again, since its sign-off would have ended
+past the time left for this release. The trial meets the partition's
+setup target and misses its power target by 0.005 mW; it is not taken.

@@ -513,3 +513,15 @@ reported by the flow (um2), macros excluded.
      - not run
      - 972 partition and 1,720 top hold buffers
      - ``41-clock-across-corners.rst``
+   * - 45
+     - partition
+     - trial (branch ``wip-part-trade``, not released): the hold buffer
+       trade in the partition's ECO; partition signed off (PASS), the top
+       stopped at global route (five pins over the slew limit)
+     - +84.2 part (1,000 ps, sign-off); +11.7 (flow, 900 ps)
+     - 0
+     - +2.2 part (FF)
+     - 0 router markers
+     - 0 deck markers (partition)
+     - 3,407.1 part
+     - ``41-clock-across-corners.rst``
