@@ -442,11 +442,13 @@ falls. The reset pins have no input budget.
      - Reaches the last register
      - Resets
    * - ``rst_core_n``
-     - 16 ns (8 ``clk_axi`` cycles)
+     - 8 ``clk_axi`` cycles (16 ns at the 1,000 ps grade, 14.4 ns at
+       900 ps)
      - 13 ns after the pin at the latest
      - the checker, its configuration and ``fail_flag``
    * - ``rst_axi_n``
-     - 16 ns (8 ``clk_axi`` cycles)
+     - 8 ``clk_axi`` cycles (16 ns at the 1,000 ps grade, 14.4 ns at
+       900 ps)
      - 8 ns after the pin at the latest
      - the AXI4-Lite slave alone
 
@@ -491,7 +493,7 @@ Chain ``c`` below 16 is chain ``c mod 4`` of partition ``c / 4``.
    * - 0 to 15, four in each partition
      - ``scan_in[15:0]``, ``scan_out[15:0]``
      - ``clk_core``
-     - 957
+     - 1,213 or 1,214
    * - 16 to 21, the top's own
      - ``scan_in[21:16]``, ``scan_out[21:16]``
      - ``clk_core``
@@ -1022,7 +1024,10 @@ their arcs come from the same netlist and parasitics.
 Each level has one constraint file for every mode. The mode is read from
 ``SIGNOFF_MODE``, as a Tcl variable or from the environment, and must be
 ``func`` or ``shift``. Without it, the file gives the layout flow's
-setting, which leaves ``scan_en`` free. The partition's timing views are
+setting, which leaves ``scan_en`` free. Both files source the sign-off
+command's SDC helper and need it at its install path
+(``/opt/signoff/sdc.tcl``), since every port delay is set through its
+procedure ``at_mean_arrival``. The partition's timing views are
 written in that setting with ``TIMING_VIEWS`` set to 1, which leaves out
 the input drivers. The kit has one set of extraction rules, so one
 extraction serves every corner and the three SPEF files of a level are

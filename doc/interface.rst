@@ -37,7 +37,8 @@ after the pin rises.
      - Effect
    * - ``rst_core_n``
      - ``clk_axi``, then a copy stage in ``clk_core``
-     - 16 ns (8 ``clk_axi`` cycles)
+     - 8 ``clk_axi`` cycles (16 ns at the 1,000 ps grade, 14.4 ns at
+       900 ps)
      - Returns the checker to idle, disarms it, clears the configuration,
        the sticky status bits, the event log count, ``WORDS``,
        ``BIN_DROPS`` and ``fail_flag``,
@@ -45,7 +46,8 @@ after the pin rises.
        ``CORE_RESET_SEEN``.
    * - ``rst_axi_n``
      - ``clk_axi``
-     - 16 ns (8 ``clk_axi`` cycles)
+     - 8 ``clk_axi`` cycles (16 ns at the 1,000 ps grade, 14.4 ns at
+       900 ps)
      - Resets the AXI4-Lite slave alone. Transfers in progress are
        abandoned without a response. The core, its configuration and a
        running test are not affected.
@@ -56,9 +58,8 @@ lowers its READY outputs from that edge. The core leaves reset a few
 ``clk_core`` cycles after the synchronized reset falls, and the slave raises
 READY again only once the core reports that it is out of reset. A core
 reset shorter than the minimum may be missed or may leave some registers
-unreset. The memories are not cleared by either reset. Counters, bins and
-event records read before the first Start after a core reset have no
-defined value.
+unreset. The memories are not cleared by either reset. Counters and bins
+read before the first Start after a core reset have no defined value.
 
 For ``rst_core_n`` the minimum length makes the synchronized reset stay
 high until every core register has been reset and the slave has seen the
@@ -172,8 +173,16 @@ Checker states
        is done. Then the state becomes idle.
 
 The state and every status figure read through AXI are the core's values
-at the time the read reaches the core. Slots in flight when Stop is taken
-are still counted, because the arm point lies ahead of them.
+at the time the read reaches the core: at the first ``clk_core`` edge after
+the ``clk_axi`` edge that accepts it, the read takes the values held in the
+cycle that this edge ends. Counted like the fail flag from the cycle ``m``
+in which a slot's response is at the south pins, the slot enters
+``WORDS``, ``ALIGN_ERROR``, ``OVERRUN`` and ``FAIL`` at edge ``m+6``, the
+edge at which ``fail_flag`` rises, and ``LOG_COUNT``, ``LOG_FULL`` and
+``LOG_LOST`` at edge ``m+8``. A read that reaches the core at edge ``m+7``
+or later, or ``m+9`` or later for the log figures, returns them with the
+slot. Slots in flight when Stop is taken are still counted, because the arm
+point lies ahead of them.
 
 Per-pattern results
 -------------------
@@ -317,15 +326,15 @@ data, and holds one transfer at a time.
   BVALID or RVALID with its data until BREADY or RREADY.
 * Every transfer except those to ``AXI_STATUS`` is carried to the core as a
   request level and answered by an acknowledge level (four phases). A
-  transfer costs about ten ``clk_axi`` cycles plus the core's own wait.
-* An unaligned address (``addr[1:0]`` not zero), an address outside the
-  map, a write with ``WSTRB`` other than ``4'b1111``, or a write to a
+  transfer costs about four ``clk_axi`` cycles plus the core's own wait.
+* An unaligned address (``addr[1:0]`` not zero) in any location, an
+  address outside the map, a write with ``WSTRB`` other than ``4'b1111``, or a write to a
   read-only location gives SLVERR with no effect. A read of a write-only
   location returns zero with OKAY.
 * While the core is in reset, or has not yet reported that it left reset,
   the slave accepts nothing. A core-bound transfer that the slave accepted
-  before it saw the core reset, and has not answered, is answered with
-  SLVERR, and ``AXI_STATUS.CORE_RESET_SEEN`` is set.
+  at or before the edge at which it sees the core reset, and has not
+  answered, is answered with SLVERR, and ``AXI_STATUS.CORE_RESET_SEEN`` is set.
 
 Address map
 -----------
@@ -392,7 +401,11 @@ Address map
      - ``AXI_STATUS``
      - read, write 1 to clear
      - Bit 0 ``CORE_RESET_SEEN``. Kept in the ``clk_axi`` domain and
-       cleared by ``rst_axi_n``.
+       cleared by ``rst_axi_n``. A core reset sets it while held, also
+       during an AXI reset, so after overlapping resets it is 0 only when
+       ``rst_axi_n`` ends last.
+
+Bits that no field lists read as zero.
 
 Reads of the counter or bin window in any state other than idle, and
 writes to ``ROUND_TRIP`` or ``DOMAIN_MAP`` outside idle, give SLVERR with
@@ -413,6 +426,7 @@ no effect.
        then idle without arming. In idle or draining: no effect, OKAY.
 
 Writing both bits gives SLVERR. Writing neither is accepted with no effect.
+Bits 31:2 are ignored.
 
 .. list-table:: STATUS
    :header-rows: 1
