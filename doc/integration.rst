@@ -12,12 +12,12 @@ takes bits ``128k+127:128k`` of ``pat_expect``, ``pat_mask`` and
 (Brackley-CMP interface).
 
 Figures measured on a layout name the run record that they come from, as
-"run NN". The runs cited are listed at the end. Release 1.7.1, like
-release 1.7, builds both levels by the full flow from the sources, with
-spare cells, on release 1.6's floorplans and pins, closed at 900 ps against
-that grade's second port budgets, and signs the one layout off at both
-grades (runs 36 and 40); at release 1.7.1 all four sign-off configurations
-pass (run 40).
+"run NN". The runs cited are listed at the end. Release 1.8, like
+releases 1.7 and 1.7.1, builds both levels by the full flow from the
+sources, with spare cells, on release 1.6's floorplans and pins, closed at
+900 ps against that grade's second port budgets, and signs the one layout
+off at both grades (runs 36, 40 and 43); at release 1.8 all four sign-off
+configurations pass (run 43).
 
 The block
 ---------
@@ -947,8 +947,8 @@ Views
 ``make handoff`` writes the views of both levels under ``build/handoff``,
 one folder for each level, one for the reports and one with the RTL of
 both levels that the views were built from. The released views are those
-written by run 40 (release 1.7.1). Release 1.7's views are those of run
-38, whose layout is run 36's. One layout
+written by run 43 (release 1.8). Release 1.7.1's views are those of run
+40, and release 1.7's those of run 38, whose layout is run 36's. One layout
 serves both speed grades, so the GDS, abstract, netlists and parasitics
 are the same for both; the partition's timing views and the budget tables
 are written for each grade.
@@ -1032,6 +1032,12 @@ written in that setting with ``TIMING_VIEWS`` set to 1, which leaves out
 the input drivers. The kit has one set of extraction rules, so one
 extraction serves every corner and the three SPEF files of a level are
 identical. No abstract or timing view of the top itself is written.
+
+Against release 1.7.1 (run 40), every view of release 1.8 is new: both
+levels were laid out again by the flow of runs 41 to 43, which extracts
+the routed layout as sign-off does, on the same floorplans, pins, pin order
+and die areas; the top's register tree and ``clk_axi``'s tree stand behind
+chains of SLVT ``BUFx24`` stages (section Clocks and resets).
 
 Against release 1.7 (run 38), every view of release 1.7.1 is new: both
 levels were laid out again by the flow of runs 39 and 40, on the same
@@ -1298,3 +1304,10 @@ Runs cited
      - flow trials at 900 ps, not released
    * - 40
      - ``make signoff`` from a clean checkout, release 1.7.1
+   * - 41
+     - release 1.7.1 on sign-off's extraction, trial layout of release
+       1.8's flow, not released
+   * - 42
+     - layout with trial 41's margins, not released
+   * - 43
+     - ``make signoff`` from a clean checkout, release 1.8
