@@ -370,7 +370,8 @@ ci-early: $(PART_DIR)/stitch.odb $(TOP_DIR)/stitch.odb
 
 # four-state check
 # No control output of the top may be unknown once the resets have acted.
-# It runs on the stitched netlists of both levels, with the kit's cell models.
+# It runs on the stitched netlists of both levels, with the kit's cell models,
+# clk_axi rising at every second rising edge of clk_core.
 XCHECK_DIR := $(BUILD)/xcheck
 
 .PHONY: xcheck

@@ -434,7 +434,8 @@ Own checks
      - ``make scan-sim-final-faults``: a tied SI in the partition and in the
        top's ``clk_axi`` chain, a clock gate held shut, two swapped links
        and an undriven scan output
-   * - Four-state check: no control output unknown after reset
+   * - Four-state check: no control output unknown after reset, with
+       ``clk_axi`` rising at every second rising edge of ``clk_core``
      - ``make xcheck``
      - ``make xcheck-faults``: a read valid register never reset
    * - Floorplan and scan targets of both placed levels, every spare flop

@@ -40,9 +40,17 @@ module cmp_top_xcheck;
 
   cmp_top dut (.*);
 
-  always #0.5 clk_core = ~clk_core;
-
-  always #1.0 clk_axi = ~clk_axi;
+  // clk_core has a 1 ns period; clk_axi rises at every second rising edge of clk_core,
+  // in the same time step, as the interface's clocks require
+  initial begin
+    forever begin
+      #0.5;
+      clk_core = 1'b1;
+      clk_axi = ~clk_axi;
+      #0.5;
+      clk_core = 1'b0;
+    end
+  end
 
   // control outputs after reset
   always @(posedge clk_core) begin
@@ -50,7 +58,7 @@ module cmp_top_xcheck;
       errors++;
       if (errors <= 10) begin
         $display("unknown control output at %0t: awready %b wready %b arready %b bvalid %b rvalid %b fail_flag %b",
-                 $time, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, fail_flag);
+                 $realtime, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, fail_flag);
       end
     end
   end
