@@ -16,8 +16,8 @@ Figures measured on a layout name the run record that they come from, as
 releases 1.7 and 1.7.1, builds both levels by the full flow from the
 sources, with spare cells, on release 1.6's floorplans and pins, closed at
 900 ps against that grade's second port budgets, and signs the one layout
-off at both grades (runs 36, 40 and 43); at release 1.8 all four sign-off
-configurations pass (run 43).
+off at both grades (runs 36, 40 and 43); at releases 1.8 and 1.8.1 all
+four sign-off configurations pass (runs 43 and 46).
 
 The block
 ---------
@@ -947,8 +947,10 @@ Views
 ``make handoff`` writes the views of both levels under ``build/handoff``,
 one folder for each level, one for the reports and one with the RTL of
 both levels that the views were built from. The released views are those
-written by run 43 (release 1.8). Release 1.7.1's views are those of run
-40, and release 1.7's those of run 38, whose layout is run 36's. One layout
+written by run 46 (release 1.8.1), which built release 1.8's sources again
+with every sign-off figure of run 43 (release 1.8). Release 1.7.1's views
+are those of run 40, and release 1.7's those of run 38, whose layout is
+run 36's. One layout
 serves both speed grades, so the GDS, abstract, netlists and parasitics
 are the same for both; the partition's timing views and the budget tables
 are written for each grade.
@@ -1311,3 +1313,5 @@ Runs cited
      - layout with trial 41's margins, not released
    * - 43
      - ``make signoff`` from a clean checkout, release 1.8
+   * - 46
+     - ``make signoff`` from a clean checkout, release 1.8.1

@@ -525,3 +525,17 @@ reported by the flow (um2), macros excluded.
      - 0 deck markers (partition)
      - 3,407.1 part
      - ``41-clock-across-corners.rst``
+   * - 46
+     - both
+     - ``make signoff`` from a clean checkout of ``e964d1f`` (release
+       1.8.1, documents and the four-state check's clocks): PASS at all
+       four configurations, every project check passing; every sign-off
+       figure run 43's
+     - +78.2 part, +118.7 top (1,000 ps); +3.2 part, +18.7 top (900 ps);
+       flat +108.1 and +8.1
+     - 0
+     - +3.1 part, +3.4 top (FF), flat +3.1
+     - 0 router markers
+     - 0 deck markers
+     - 3,325.3 part, 4,274.0 top (no spares)
+     - ``46-release-1.8.1.rst``
